@@ -191,7 +191,7 @@ The configuration stream carries register-write packets. The handshake and the T
      - 31:0
      - data for register index + (beat - 1)
 
-A packet is well formed when its header is as above, every beat has ``cfg_tkeep`` = ``4'hF``, and ``cfg_tlast`` is 1 on beat N and on no other beat. A packet is received into the staging queue of the top (32 entries of target, index and data). It becomes complete when its last beat is accepted, and only then can it be applied. A malformed packet is dropped whole, and the bad-packet count of the next status record increments. A packet whose ``cfg_tlast`` comes early ends at that beat. A packet with no ``cfg_tlast`` on beat N is dropped together with every further beat up to and including the next ``cfg_tlast``.
+A packet is well formed when its header is as above, every beat has ``cfg_tkeep`` = ``4'hF``, and ``cfg_tlast`` is 1 on beat N and on no other beat. A packet is received into the staging queue of the top (32 entries of target, index and data). It becomes complete when its last beat is accepted, and only then can it be applied. A malformed packet is dropped whole, and the bad-packet count of the next status record increments. A packet whose ``cfg_tlast`` comes early ends at that beat. A packet with no ``cfg_tlast`` on beat N is dropped together with every further beat up to and including the next ``cfg_tlast``. A packet with a bad header is dropped up to and including its next ``cfg_tlast``. Each malformed packet counts once.
 
 ``cfg_tready`` is 1 while the queue has at least 16 free entries, so a packet of any length fits once its header has been accepted. It is 0 during the core reset and in the first cycle after the synchronized reset ends.
 
@@ -305,7 +305,7 @@ Every record is one AXI4-Stream packet, with ``meas_tkeep`` = ``4'hF`` on every 
      - 23:16
      - frames lost since the last record, saturating at 255
 
-Other bits are zero.
+Other bits are zero. Bits 0 and 1 and the two counts of word 3 cover the time since the previous period status record was formed. A period status record is formed when the last engine status record of its period has been taken by the measurement transmitter's output stage, or after the register writes of a period without passes. Frames lost to an overrun, to ``bist_en`` and to an ADC reset all count in bits 23:16.
 
 .. list-table:: Measurement record (type 2, 6 words)
    :header-rows: 1
@@ -395,7 +395,7 @@ Other bits are zero.
      - period number
    * - 1
      - 7:0
-     - slots despread in the period
+     - slots despread in the period, bit j for slot j
 
 Order of records
 ~~~~~~~~~~~~~~~~
@@ -405,7 +405,7 @@ An engine produces, for each pass of a period in which it despreads an enabled s
 Frames and periods
 ------------------
 
-Samples are numbered as they are read from the capture FIFO, from 0 after a reset of either domain. A frame starts at every sample number s with s mod 2046 equal to the epoch offset O. A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. The period number counts frame starts since the core reset, modulo 2^16, from 0.
+Samples are numbered as they are read from the capture FIFO, from 0 after a reset of either domain. A frame starts at every sample number s with s mod 2046 equal to the epoch offset O. A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. A frame that starts with the sample after a complete frame counts as being captured from the end of that frame, so an offset written at a period start always waits for the end of the frame after the period's frame. The period number counts frame starts since the core reset, modulo 2^16, from 0.
 
 A frame is captured into a free raw bank. When it is complete, the next processed period starts as soon as the previous processed period's status record has been sent. When a frame starts and no bank is free (one holds a frame waiting for its period, the other is read by pass 1), the frame is lost and counted as an overrun.
 
@@ -416,14 +416,14 @@ BIST
 
 ``bist_sel`` numbers the macros as follows: 0 and 1 are the low and high halves of raw bank 0, 2 and 3 of raw bank 1; 4 + 4b + 2q + h is residual bank b, pair q, half h (h = 0 holds samples 0 and 1 of a word); 12 + e is the soft-symbol macro of engine e. A write stores ``bist_din`` at ``bist_addr`` in the bits where ``bist_bm`` is 1. A read returns the word on ``bist_dout`` 8 cycles after the cycle in which ``bist_men`` and ``bist_ren`` are 1 at the port, and ``bist_dout`` holds it until the next read's data.
 
-While ``bist_en`` is 1, every macro's clock gate is open, capture discards its samples (the frame being captured is lost and flagged), and no period starts. The host must raise ``bist_en`` only while the pass count is 0 and the last status record has arrived, and must leave 8 cycles after raising it and after the last access before lowering it. Accesses outside these windows are ignored, and passes or symbol blocks that overlap BIST carry undefined data. Around every change of a macro's A_BIST_EN, its A_MEN and A_BIST_MEN are held low for one cycle on each side.
+While ``bist_en`` is 1, every macro's clock gate is open, capture numbers and discards its samples (the frame being captured and every frame that starts are lost and flagged), and no period starts. The host must raise ``bist_en`` only while the pass count is 0 and the last status record has arrived, and must leave 8 cycles after raising it and after the last access before lowering it. Accesses outside these windows are ignored, and passes or symbol blocks that overlap BIST carry undefined data. Around every change of a macro's A_BIST_EN, its A_MEN and A_BIST_MEN are held low for one cycle on each side.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through synchronizers.
 
-A core reset alone resets all core logic, both host streams (``core_rst_n`` is their ARESETn), both sides of the capture FIFO and the partitions. Status records restart at period 0, and the core reset flag is set. No stream port accepts or offers a transfer until the first cycle after the synchronized reset ends.
+A core reset alone resets all core logic, both host streams (``core_rst_n`` is their ARESETn), both sides of the capture FIFO and the partitions. Status records restart at period 0, the core reset flag is set and the ADC reset flag is cleared. When both resets are released together, as at power-up, the ADC reset flag can be set as well, so the host clears both flags with its first configuration. No stream port accepts or offers a transfer until the first cycle after the synchronized reset ends.
 
 An ADC reset alone resets the ADC input registers and the FIFO's write side, and reaches the core through a synchronizer as a synchronous clear of the FIFO's read side and the capture state: the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
 

@@ -133,7 +133,7 @@ Every partition input and output is registered inside the partition, and the top
    * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
      - out
      - 1, 32, 1
-     - report word, and the last word of a record
+     - report word, and the last word of a record; bits 27:26 of a record's first word are 0, and the top's transmitter puts the engine number there
    * - ``rpt_ready``
      - in
      - 1
@@ -307,7 +307,7 @@ Every record is one AXI4-Stream packet, with ``meas_tkeep`` = ``4'hF`` on every 
 
 Other bits are zero. Bits 0 and 1 and the two counts of word 3 cover the time since the previous period status record was formed. A period status record is formed when the last engine status record of its period has been taken by the measurement transmitter's output stage, or after the register writes of a period without passes. Frames lost to an overrun, to ``bist_en`` and to an ADC reset all count in bits 23:16.
 
-.. list-table:: Measurement record (type 2, 6 words)
+.. list-table:: Measurement record (type 2, 6 + ``TAPS`` words)
    :header-rows: 1
    :widths: 10 14 76
 
@@ -350,6 +350,9 @@ Other bits are zero. Bits 0 and 1 and the two counts of word 3 cover the time si
    * - 5
      - 15:0
      - code discriminator, sat16(e_code >>> 8)
+   * - 6 + t
+     - 31:0
+     - tap profile: M_t of tap t, for t = 0 to ``TAPS`` - 1
 
 .. list-table:: Symbol block record (type 3, 33 - p words)
    :header-rows: 1

@@ -169,7 +169,8 @@ After a slot's despread pass, with M(s) = |P_I(s)| + |P_Q(s)| and sums over the 
 
 - e_code = sum over s of (|E_I(s)| + |E_Q(s)|) - (|L_I(s)| + |L_Q(s)|);
 - e_carr = sum over s of (P_Q(s) if P_I(s) >= 0, else -P_Q(s));
-- M = sum over s of M(s).
+- M = sum over s of M(s);
+- M_t = sum over s of |C_I(t, s)| + |C_Q(t, s)| for every tap t, the tap profile that shows the correlation peak's shape (for multipath).
 
 If LOOP bit 31 is 1:
 
@@ -178,12 +179,12 @@ If LOOP bit 31 is 1:
 - theta' = (theta_F + (sat24(e_carr) << kcp)) mod 2^32;
 - rf' = (rf + (e_carr >>> kcf)) mod 2^32.
 
-Otherwise phi' = phi_F, theta' = theta_F and the rates stay. In both cases REF_SAMPLE becomes F. The measurement record carries phi', rc', theta', rf', M and e_code.
+Otherwise phi' = phi_F, theta' = theta_F and the rates stay. In both cases REF_SAMPLE becomes F. The measurement record carries phi', rc', theta', rf', M, e_code and the tap profile. The tracker's ``TAPS`` = 3 covers the early, prompt and late taps that the loops need; more taps only widen the profile.
 
 Demodulator
 ~~~~~~~~~~~
 
-Each slot has an open symbol O (complex, 28-bit signed), a flag V that O is a whole symbol's start, the position of the next symbol in its block, and a 16-bit symbol sequence number. A SLOT_CTRL write clears O, V and the sequence number, and sets the position and the block's first position to its p0 field. Before the slot's segments are taken, V is cleared if D differs from 2,046, because the frames are then not contiguous. Then, for each prompt epoch of the frame in order, with s the segment that ends at it:
+Each slot has an open symbol O (complex, 28-bit signed), a flag V that O is a whole symbol's start, the position of the next symbol in its block, and a 16-bit symbol sequence number. A SLOT_CTRL write clears O, V and the sequence number, and sets the position and the block's first position to its p0 field. Before the slot's segments are taken, V is cleared if D (its low 21 bits) differs from 2,046, because the frames are then not contiguous. Then, for each prompt epoch of the frame in order, with s the segment that ends at it:
 
 - if V is 1, the symbol O + P(s) is completed;
 - O becomes 0 and V becomes 1.

@@ -438,7 +438,18 @@ def measurement_record(engine, slot_index, period, result, update):
         update.carr_rate,
         to_unsigned(saturate(update.magnitude >> 8, 16), 16) << 16
         | to_unsigned(saturate(update.code_error >> 8, 16), 16),
-    ]
+    ] + tap_profile(result)
+
+
+def tap_profile(result):
+    words = []
+    for t in range(result.taps):
+        total = 0
+        for s in range(3):
+            values = result.correlation[t, s]
+            total += abs(int(values[0])) + abs(int(values[1]))
+        words.append(total)
+    return words
 
 
 def symbol_block_record(engine, slot_index, block):

@@ -1,0 +1,215 @@
+module srx_residual_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        write_valid,
+  input  logic        write_bank,
+  input  logic [8:0]  write_word,
+  input  logic [95:0] write_data,
+  input  logic        read_valid,
+  input  logic        read_bank,
+  input  logic [8:0]  read_word,
+  output logic [95:0] read_data,
+  input  logic        bist_mode,
+  input  logic        bist_guard,
+  input  logic        bist_gates_open,
+  input  logic        bist_request,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [3:0]  bist_select,
+  input  logic [7:0]  bist_address,
+  input  logic [47:0] bist_data,
+  input  logic [47:0] bist_mask,
+  output logic [47:0] bist_read_data
+);
+
+  // macro m = 4 x bank + 2 x pair + half, pair 1 holding words 256 to 511
+  // half 0 holds samples 0 and 1 of a word, half 1 samples 2 and 3
+
+  // bank address and write data
+  logic [1:0]       bank_access;
+  logic [1:0]       bank_write;
+  logic [1:0][8:0]  bank_word;
+  logic [1:0][7:0]  address;
+  logic [1:0][95:0] data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
+
+    assign bank_write[bank] = write_valid & (write_bank == bank[0]);
+    assign bank_access[bank] = bank_write[bank] | (read_valid & (read_bank == bank[0]));
+    assign bank_word[bank] = bank_write[bank] ? write_word : read_word;
+
+    srx_clock_gate u_gate (
+      .clk(clk),
+      .enable(bank_access[bank]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      address[bank] <= bank_word[bank][7:0];
+      data[bank] <= write_data;
+    end
+  end
+
+  // bist address and data, shared by the eight macros
+  logic        bist_clk;
+  logic [7:0]  bist_address_q;
+  logic [47:0] bist_data_q;
+  logic [47:0] bist_mask_q;
+  logic        bist_here;
+
+  assign bist_here = bist_request & (bist_select[3:2] == 2'd1 || bist_select[3:2] == 2'd2) & bist_mode & ~bist_guard;
+
+  srx_clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(bist_here),
+    .test_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
+    bist_address_q <= bist_address;
+    bist_data_q <= bist_data;
+    bist_mask_q <= bist_mask;
+  end
+
+  // macros and their read data registers
+  logic [2:0]       bist_macro_select;
+  logic [7:0]       enable;
+  logic [7:0]       write_enable;
+  logic [7:0]       read_enable;
+  logic [7:0]       read_follow;
+  logic [7:0]       read_ready;
+  logic [7:0]       bist_enable;
+  logic [7:0]       bist_write_enable;
+  logic [7:0]       bist_read_enable;
+  logic [7:0]       bist_read_follow;
+  logic [7:0]       bist_read_ready;
+  logic [7:0][47:0] captured;
+
+  assign bist_macro_select = 3'(bist_select - 4'd4);
+
+  for (genvar macro = 0; macro < 8; macro++) begin : g_macro
+    localparam int BANK = macro / 4;
+    localparam int PAIR = (macro / 2) % 2;
+    localparam int HALF = macro % 2;
+    logic        selected;
+    logic        bist_selected;
+    logic        macro_clk;
+    logic [47:0] dout;
+
+    assign selected = bank_access[BANK] & (bank_word[BANK][8] == PAIR[0]) & ~bist_guard;
+    assign bist_selected = bist_here & (bist_macro_select == macro[2:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable[macro] <= 1'b0;
+        write_enable[macro] <= 1'b0;
+        read_enable[macro] <= 1'b0;
+        read_follow[macro] <= 1'b0;
+        read_ready[macro] <= 1'b0;
+        bist_enable[macro] <= 1'b0;
+        bist_write_enable[macro] <= 1'b0;
+        bist_read_enable[macro] <= 1'b0;
+        bist_read_follow[macro] <= 1'b0;
+        bist_read_ready[macro] <= 1'b0;
+      end else begin
+        enable[macro] <= selected;
+        write_enable[macro] <= selected & bank_write[BANK];
+        read_enable[macro] <= selected & ~bank_write[BANK];
+        read_follow[macro] <= enable[macro] & read_enable[macro];
+        read_ready[macro] <= read_follow[macro];
+        bist_enable[macro] <= bist_selected;
+        bist_write_enable[macro] <= bist_selected & bist_write;
+        bist_read_enable[macro] <= bist_selected & bist_read;
+        bist_read_follow[macro] <= bist_enable[macro] & bist_read_enable[macro];
+        bist_read_ready[macro] <= bist_read_follow[macro];
+      end
+    end
+
+    // the read data register shares the macro's clock gate
+    srx_clock_gate u_gate (
+      .clk(clk),
+      .enable(enable[macro] | read_follow[macro] | bist_gates_open),
+      .test_enable(scan_en),
+      .gated_clk(macro_clk)
+    );
+
+    srx_sram_256x48 u_sram (
+      .clk(macro_clk),
+      .men(enable[macro]),
+      .wen(write_enable[macro]),
+      .ren(read_enable[macro]),
+      .addr(address[BANK]),
+      .din(data[BANK][48*HALF+:48]),
+      .bm({48{1'b1}}),
+      .dout(dout),
+      .bist_en(bist_mode),
+      .bist_men(bist_enable[macro]),
+      .bist_wen(bist_write_enable[macro]),
+      .bist_ren(bist_read_enable[macro]),
+      .bist_addr(bist_address_q),
+      .bist_din(bist_data_q),
+      .bist_bm(bist_mask_q)
+    );
+
+    logic [47:0] dout_q;
+
+    always_ff @(posedge macro_clk) begin
+      dout_q <= dout;
+    end
+
+    assign captured[macro] = dout_q;
+  end
+
+  // transport to the hub, both halves of the pair read
+  logic       transport_clk;
+  logic [1:0] read_pair;
+
+  always_comb begin
+    read_pair = 2'd0;
+    for (int pair = 0; pair < 4; pair++) begin
+      if (read_ready[2*pair]) begin
+        read_pair = 2'(pair);
+      end
+    end
+  end
+
+  srx_clock_gate u_transport_gate (
+    .clk(clk),
+    .enable(|read_ready),
+    .test_enable(scan_en),
+    .gated_clk(transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    read_data <= {captured[{read_pair, 1'b1}], captured[{read_pair, 1'b0}]};
+  end
+
+  // bist read data
+  logic       bist_out_clk;
+  logic [2:0] bist_macro;
+
+  always_comb begin
+    bist_macro = 3'd0;
+    for (int macro = 0; macro < 8; macro++) begin
+      if (bist_read_ready[macro]) begin
+        bist_macro = 3'(macro);
+      end
+    end
+  end
+
+  srx_clock_gate u_bist_out_gate (
+    .clk(clk),
+    .enable(|bist_read_ready),
+    .test_enable(scan_en),
+    .gated_clk(bist_out_clk)
+  );
+
+  always_ff @(posedge bist_out_clk) begin
+    bist_read_data <= captured[bist_macro];
+  end
+
+endmodule

@@ -76,8 +76,8 @@ Top-level ports
      - scan shift enable and scan mode; 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40 each
-     - scan chains: bits 8e to 8e+7 are partition ``u_chan``\ e, bits 32 to 38 the top's ``core_clk`` chains, bit 39 its ``adc_clk`` chain
+     - 48 each
+     - scan chains: bits 8e to 8e+7 are partition ``u_chan``\ e, bits 32 to 46 the top's ``core_clk`` chains, bit 47 its ``adc_clk`` chain
 
 All ``cfg_``, ``meas_`` and ``bist_`` inputs and outputs are registered at the port on ``core_clk``. The ADC inputs are registered at the port on ``adc_clk``.
 

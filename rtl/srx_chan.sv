@@ -120,6 +120,7 @@ module srx_chan
   logic       pass_busy;
   logic       update_done;
   logic       symbols_done;
+  logic       profile_done;
   logic       replay_enable;
   logic [2:0] replay_slot;
 
@@ -137,6 +138,7 @@ module srx_chan
     .despread_slot(replay_slot),
     .update_done(update_done),
     .symbols_done(symbols_done),
+    .profile_done(profile_done),
     .pass_cycle(pass_cycle),
     .corr_valid(corr_valid),
     .replay_allowed(replay_allowed),
@@ -292,6 +294,8 @@ module srx_chan
   logic [ACC_BITS-1:0] amplitude_q;
   logic [1:0]          epoch_count;
   logic [10:0]         segment_length [3];
+  logic                profile_valid;
+  logic [23:0]         profile_sum;
 
   srx_correlator u_correlator (
     .clk(engine_clk),
@@ -312,7 +316,11 @@ module srx_chan
     .amplitude_i(amplitude_i),
     .amplitude_q(amplitude_q),
     .epoch_count(epoch_count),
-    .segment_length(segment_length)
+    .segment_length(segment_length),
+    .profile_start(post_start),
+    .profile_valid(profile_valid),
+    .profile_sum(profile_sum),
+    .profile_done(profile_done)
   );
 
   // replica of the previous pass's tower
@@ -400,6 +408,8 @@ module srx_chan
     .record_epochs(epoch_count),
     .record_magnitude(magnitude_report),
     .record_discriminator(discriminator_report),
+    .profile_load(profile_valid && replay_enable),
+    .profile_sum(profile_sum),
     .record_block(block_ready),
     .record_position(block_position),
     .record_sequence(block_sequence),

@@ -19,7 +19,11 @@ module srx_correlator
   output logic [ACC_BITS-1:0] amplitude_i,
   output logic [ACC_BITS-1:0] amplitude_q,
   output logic [1:0]          epoch_count,
-  output logic [10:0]         segment_length [3]
+  output logic [10:0]         segment_length [3],
+  input  logic                profile_start,
+  output logic                profile_valid,
+  output logic [23:0]         profile_sum,
+  output logic                profile_done
 );
 
   // the tap stage sees word k in cycle 50 + k, with the generator two words ahead
@@ -272,5 +276,97 @@ module srx_correlator
   end
   assign amplitude_i = segment_value(closed_i[PROMPT_TAP][0], closed_i[PROMPT_TAP][1], open_i[PROMPT_TAP], segment, amplitude_segment);
   assign amplitude_q = segment_value(closed_q[PROMPT_TAP][0], closed_q[PROMPT_TAP][1], open_q[PROMPT_TAP], segment, amplitude_segment);
+
+  // tap profile, one segment sum a cycle, I before Q
+  localparam int TAP_BITS = $clog2(TAPS);
+
+  logic                walk_active;
+  logic [TAP_BITS-1:0] walk_tap;
+  logic [1:0]          walk_segment;
+  logic                walk_quadrature;
+  logic                walk_tap_end;
+  logic                walk_end;
+
+  assign walk_tap_end = (walk_segment == 2'd2) && walk_quadrature;
+  assign walk_end = walk_tap_end && (walk_tap == TAP_BITS'(TAPS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_tap <= '0;
+      walk_segment <= '0;
+      walk_quadrature <= 1'b0;
+    end else if (profile_start) begin
+      walk_active <= 1'b1;
+      walk_tap <= '0;
+      walk_segment <= '0;
+      walk_quadrature <= 1'b0;
+    end else if (walk_active) begin
+      walk_quadrature <= !walk_quadrature;
+      if (walk_quadrature) begin
+        walk_segment <= walk_tap_end ? 2'd0 : walk_segment + 2'd1;
+      end
+      if (walk_tap_end) begin
+        walk_tap <= walk_tap + TAP_BITS'(1);
+      end
+      if (walk_end) begin
+        walk_active <= 1'b0;
+      end
+    end
+  end
+
+  // Only the low 24 bits of a segment sum are read, because 2,046 wiped samples of at most 2,816
+  // in magnitude keep a segment sum within 24 bits signed and a tap's total within 24 bits unsigned.
+  logic [ACC_BITS-1:0] walk_i;
+  logic [ACC_BITS-1:0] walk_q;
+  logic [23:0]         walk_value;
+  logic [23:0]         walk_magnitude;
+  logic                walk_read;
+  logic                walk_first;
+  logic                walk_last;
+  logic                walk_final;
+
+  always_comb begin
+    walk_i = '0;
+    walk_q = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (walk_tap == TAP_BITS'(t)) begin
+        walk_i = segment_value(closed_i[t][0], closed_i[t][1], open_i[t], segment, walk_segment);
+        walk_q = segment_value(closed_q[t][0], closed_q[t][1], open_q[t], segment, walk_segment);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_read <= 1'b0;
+      walk_last <= 1'b0;
+      walk_final <= 1'b0;
+      profile_valid <= 1'b0;
+      profile_done <= 1'b0;
+    end else begin
+      walk_read <= walk_active;
+      walk_last <= walk_active && walk_tap_end;
+      walk_final <= walk_active && walk_end;
+      profile_valid <= walk_last;
+      profile_done <= walk_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_active) begin
+      walk_value <= 24'(walk_quadrature ? walk_q : walk_i);
+      walk_first <= (walk_segment == 2'd0) && !walk_quadrature;
+    end
+  end
+
+  // absolute value as ones' complement and carry
+  assign walk_magnitude = walk_value[23] ? ~walk_value : walk_value;
+
+  always_ff @(posedge clk) begin
+    if (walk_read) begin
+      profile_sum <= (walk_first ? 24'd0 : profile_sum) + walk_magnitude + 24'(walk_value[23]);
+    end
+  end
 
 endmodule

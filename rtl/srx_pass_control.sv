@@ -14,6 +14,7 @@ module srx_pass_control
   input  logic [2:0] despread_slot,
   input  logic       update_done,
   input  logic       symbols_done,
+  input  logic       profile_done,
   output logic [9:0] pass_cycle,
   output logic       corr_valid,
   output logic       replay_allowed,
@@ -119,15 +120,16 @@ module srx_pass_control
     end
   end
 
-  // records after the tracker and demodulator finish
+  // records after the tracker, the demodulator and the tap profile finish
   logic post_pending;
   logic post_last;
   logic post_enable;
   logic update_seen;
   logic symbols_seen;
+  logic profile_seen;
   logic post_finished;
 
-  assign post_finished = post_pending && (update_seen || update_done) && (symbols_seen || symbols_done);
+  assign post_finished = post_pending && (update_seen || update_done) && (symbols_seen || symbols_done) && (profile_seen || profile_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,6 +138,7 @@ module srx_pass_control
       post_enable <= 1'b0;
       update_seen <= 1'b0;
       symbols_seen <= 1'b0;
+      profile_seen <= 1'b0;
       record_ready <= 1'b0;
       status_ready <= 1'b0;
       despread_mask <= '0;
@@ -153,11 +156,13 @@ module srx_pass_control
         post_enable <= despread_enable;
         update_seen <= 1'b0;
         symbols_seen <= 1'b0;
+        profile_seen <= 1'b0;
       end else if (post_finished) begin
         post_pending <= 1'b0;
       end else begin
         update_seen <= update_seen || update_done;
         symbols_seen <= symbols_seen || symbols_done;
+        profile_seen <= profile_seen || profile_done;
       end
     end
   end
@@ -174,6 +179,12 @@ module srx_pass_control
     @(posedge clk) disable iff (!rst_n)
     corr_valid == ((pass_cycle >= CORR_FIRST_CYCLE) && (pass_cycle <= CORR_LAST_CYCLE))
   ) else $error("pass_corr_valid not in cycles T+47 to T+558");
+
+  // the reporter takes the slot number of a record before the next despread replaces it
+  records_before_next_slot : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    despread_code_load |-> !post_pending
+  ) else $error("records of the previous pass not queued before the next slot is loaded");
 
   register_outside_pass : assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -1,7 +1,7 @@
 package srx_pkg;
 
   // correlator size
-  localparam int TAPS = 5;
+  localparam int TAPS = 3;
   localparam int PROMPT_TAP = TAPS / 2;
 
   // frame and pass
@@ -27,7 +27,7 @@ package srx_pkg;
 
   // scan
   localparam int PART_CHAINS = 8;
-  localparam int TOP_CHAINS = 40;
+  localparam int TOP_CHAINS = 48;
 
   // register map
   localparam logic [11:0] REG_LOOP = 12'h000;

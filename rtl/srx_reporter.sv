@@ -11,6 +11,8 @@ module srx_reporter
   input  logic [1:0]  record_epochs,
   input  logic [15:0] record_magnitude,
   input  logic [15:0] record_discriminator,
+  input  logic        profile_load,
+  input  logic [23:0] profile_sum,
   input  logic        record_block,
   input  logic [4:0]  record_position,
   input  logic [15:0] record_sequence,
@@ -47,6 +49,7 @@ module srx_reporter
   logic [15:0]      slot_discriminator [SLOTS];
   logic [4:0]       slot_position [SLOTS];
   logic [15:0]      slot_sequence [SLOTS];
+  logic [23:0]      slot_profile [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        slot_clk;
@@ -118,9 +121,11 @@ module srx_reporter
   logic stage_free;
   logic field_word;
   logic memory_word;
+  logic profile_shift;
 
   assign stage_free = !staged_valid || send;
   assign field_word = (record == RECORD_MEASUREMENT) && (word >= 6'd1) && (word <= 6'd4);
+  assign profile_shift = (record == RECORD_MEASUREMENT) && (word >= 6'd6) && fill;
   assign memory_word = (record == RECORD_BLOCK) && (word != 6'd0);
   assign field_request = field_word && stage_free;
   assign memory_request = memory_word && stage_free && !memory_waiting;
@@ -145,9 +150,12 @@ module srx_reporter
         end else if (field_word) begin
           fill = field_grant;
           fill_data = field_data;
-        end else begin
+        end else if (word == 6'd5) begin
           fill = stage_free;
           fill_data = {slot_magnitude[slot], slot_discriminator[slot]};
+        end else begin
+          fill = stage_free;
+          fill_data = {8'd0, slot_profile[slot]};
         end
       end
       RECORD_BLOCK: begin
@@ -171,6 +179,29 @@ module srx_reporter
         fill = 1'b0;
       end
     endcase
+  end
+
+  // Each slot keeps its own tap profile, because the records of several passes can wait for
+  // credit. The profile enters at the tail one tap at a time and leaves from the head as it is sent.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_profile
+    logic        profile_clk;
+    logic [23:0] profile [TAPS];
+
+    srx_clock_gate u_gate (
+      .clk(clk),
+      .enable((profile_load && (record_slot == 3'(s))) || (profile_shift && (slot == 3'(s)))),
+      .test_enable(scan_en),
+      .gated_clk(profile_clk)
+    );
+
+    always_ff @(posedge profile_clk) begin
+      for (int t = 0; t < TAPS - 1; t++) begin
+        profile[t] <= profile[t + 1];
+      end
+      profile[TAPS - 1] <= profile_sum;
+    end
+
+    assign slot_profile[s] = profile[0];
   end
 
   assign field_slot = slot;
@@ -215,7 +246,7 @@ module srx_reporter
             slot <= pick_slot;
             if (measurement_pending[pick_slot]) begin
               record <= RECORD_MEASUREMENT;
-              last_word <= 6'd5;
+              last_word <= 6'(5 + TAPS);
               measurement_pending[pick_slot] <= 1'b0;
             end else begin
               record <= RECORD_BLOCK;
@@ -274,6 +305,12 @@ module srx_reporter
       rpt_last <= staged_last;
     end
   end
+
+  // a profile is loaded only into a slot with no record waiting
+  profile_overwrite : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    profile_load |-> !measurement_pending[record_slot] && !((record == RECORD_MEASUREMENT) && (slot == record_slot))
+  ) else $error("tap profile of slot %0d loaded while its record waits", record_slot);
 
   assign busy = (|measurement_pending) || (|block_pending) || status_pending || (record != RECORD_NONE) || staged_valid || rpt_valid;
 

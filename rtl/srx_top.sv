@@ -27,8 +27,8 @@ module srx_top (
   output logic [63:0] bist_dout,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [47:0] scan_in,
+  output logic [47:0] scan_out
 );
 
   // resets

@@ -1,0 +1,137 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/sim.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+macro_lib = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+# LEF views as sign-off reads them: the open flow's platform, and the kit for SRAMs that it lacks
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+macro_lef = $(firstword $(wildcard $(PLATFORM_LEF)/$(1).lef) $(KIT)/sg13g2_sram/lef/$(1).lef)
+
+# channel partition
+CHAN := srx_chan
+B := build/$(CHAN)
+CHAN_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist
+CHAN_LIBS := $(CELL_LIB) $(foreach macro,$(CHAN_MACROS),$(call macro_lib,$(macro)))
+CHAN_FILES := $(wildcard designs/$(CHAN).json)
+CHAN_RTL ?= $(if $(CHAN_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_FILES)),rtl/srx_pkg.sv $(filter-out rtl/srx_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CHAN_SDC_FUNC := constraints/$(CHAN)_func.sdc
+CHAN_SDC := $(CHAN_SDC_FUNC) constraints/$(CHAN)_shift.sdc
+CHAN_LIMITS := signoff/$(CHAN).limits.toml
+FLOW_COMMON := flow/setup.tcl flow/$(CHAN).tcl $(B)/rules.tcl
+
+# A stage reruns only when the content of one of its inputs changes: each input has a checksum
+# file that is rewritten only when the sum differs, and the stages depend on those files.
+SUMS := $(B)/sums
+sums = $(patsubst %,$(SUMS)/%.sha,$(1))
+$(SUMS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# One stage script in its own session of the router, with its log and run time.
+define stage
+@mkdir -p $(B)/logs
+@echo "$(CHAN): $(1)"
+@start=$$(date +%s); \
+LEVEL=$(CHAN) BUILD_DIR=$(B) $(PNR) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -25 $(B)/logs/$(1).log; exit 1; }; \
+echo "$(CHAN): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
+endef
+
+.PHONY: ci chan-elab chan-synth chan-floorplan chan-ci chan-place chan-equiv chan-early check-floorplan check-floorplan-fault
+
+# continuous integration: the partition through scan stitching with its checks, equivalence,
+# early sign-off and floorplan targets, then the top's synthesis and early sign-off
+ci: chan-ci chan-equiv chan-early check-floorplan top-early
+
+chan-elab:
+	@mkdir -p $(B)
+	$(ELABORATE) --top $(CHAN) $(foreach lib,$(CHAN_LIBS),--lib $(lib)) -o $(B)/elab.sv $(CHAN_RTL)
+
+# manufacturability rules, from the technology LEF
+$(B)/rules.tcl $(B)/reserved.tcl $(B)/rules.json &: $(call sums,flow/rules.py $(CHAN_LIMITS))
+	python3 flow/rules.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --liberty $(CELL_LIB) \
+		--limits $(CHAN_LIMITS) --out $(B)
+
+# synthesis
+$(B)/1_synth.v: $(call sums,$(CHAN_RTL) tools/synth.tcl $(CHAN_SDC_FUNC))
+	@mkdir -p $(B)/logs
+	@echo "$(CHAN): synthesis"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(CHAN) SYNTH_RTL="$(CHAN_RTL)" SYNTH_SDC=$(CHAN_SDC_FUNC) SYNTH_MACROS="$(CHAN_MACROS)" SYNTH_RESETS=core_rst_n \
+	SYNTH_OUT=$(B) THREADS=$(THREADS) $(SYNTH) > $(B)/logs/synthesis.log 2>&1 || { tail -25 $(B)/logs/synthesis.log; exit 1; }; \
+	echo "$(CHAN): synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
+
+$(B)/synth_report.txt: $(call sums,$(B)/1_synth.v flow/cell_report.py)
+	python3 flow/cell_report.py $(B)/1_synth.v $(foreach lib,$(CHAN_LIBS),--lib $(lib)) \
+		$(foreach macro,$(CHAN_MACROS),--macro $(macro)) --margin 4.8 3.78 --out $@
+
+chan-synth: $(B)/1_synth.v $(B)/synth_report.txt
+
+# floorplan, scan flops and power grid
+$(B)/2_1_floorplan.odb: $(call sums,$(B)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,floorplan)
+
+$(B)/2_2_scan_replace.odb: $(call sums,$(B)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON))
+	$(call stage,scan_replace)
+
+$(B)/2_3_power_grid.odb: $(call sums,$(B)/2_2_scan_replace.odb flow/power_grid.tcl $(B)/reserved.tcl $(FLOW_COMMON))
+	$(call stage,power_grid)
+
+chan-floorplan: $(B)/2_3_power_grid.odb
+
+# placement
+$(B)/3_1_global_place.odb: $(call sums,$(B)/2_3_power_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,global_place)
+
+$(B)/3_2_scan_stitch.odb $(B)/3_2_scan_stitch.v $(B)/3_2_scan_stitch.def &: $(call sums,$(B)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stage,scan_stitch)
+
+$(B)/3_3_detail_place.odb $(B)/3_3_detail_place.def &: $(call sums,$(B)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,detail_place)
+
+chan-place: $(B)/3_3_detail_place.odb
+
+# the continuous-integration flow: constraints, macros and supplies of the stitched placement
+$(B)/ci_%.pass: $(call sums,$(B)/3_2_scan_stitch.odb flow/ci_check.tcl $(FLOW_COMMON) $(CHAN_SDC))
+	@echo "$(CHAN): checks in mode $*"
+	@LEVEL=$(CHAN) BUILD_DIR=$(B) MODE=$* $(PNR) flow/ci_check.tcl > $(B)/logs/ci_$*.log 2>&1 || { tail -5 $(B)/logs/ci_$*.log; cat $(B)/ci_$*.txt; exit 1; }
+	@cat $(B)/ci_$*.txt
+	@touch $@
+
+chan-ci: $(B)/ci_func.pass $(B)/ci_shift.pass
+
+chan-equiv: $(B)/3_2_scan_stitch.v $(B)/1_synth.v
+	$(call EQUIVALENCE,$(realpath $(B))/equiv,$(B),$(B)/3_2_scan_stitch.v,$(CHAN),$(CHAN_LIBS),$(CHAN_RTL),core_clk,scan_out)
+
+chan-early: $(B)/3_2_scan_stitch.def
+	signoff run signoff/$(CHAN).toml --early $< --out build/signoff_early/$(CHAN)
+
+# floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(B)/3_2_scan_stitch.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	$(foreach macro,$(CHAN_MACROS),--lef $(call macro_lef,$(macro))) --rules $(B)/rules.json \
+	--settings flow/$(CHAN).tcl --limits $(CHAN_LIMITS)
+
+check-floorplan: $(B)/3_2_scan_stitch.def $(B)/rules.json
+	$(CHECK_FLOORPLAN)
+
+# The same check must fail on a planted Metal5 strap 1.48 um wide, which leaves 0.21 um to a reserved track.
+check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
+	@$(CHECK_FLOORPLAN) --plant reserved_strap > $(B)/check_floorplan_fault.txt; status=$$?; \
+	grep "^FAIL" $(B)/check_floorplan_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  no Metal5 shape on or within" $(B)/check_floorplan_fault.txt; then \
+		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
+
+include flow/srx_top.mk

@@ -1,0 +1,111 @@
+TOP := srx_top
+T := build/$(TOP)
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_FILES := $(wildcard designs/$(TOP).json)
+TOP_RTL ?= $(if $(TOP_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_FILES)),rtl/srx_pkg.sv $(filter-out rtl/srx_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+TOP_LIMITS := signoff/$(TOP).limits.toml
+TOP_COMMON := flow/setup.tcl flow/$(TOP).tcl $(T)/rules.tcl $(T)/views/srx_chan.lef $(T)/views/srx_chan_slow.lib
+
+# The partition's views come from its placed database until it is routed. A view written
+# before the partition's clock tree takes ideal clocks.
+CHAN_VIEW_SOURCE ?= $(B)/3_3_detail_place.odb
+CHAN_VIEW_TREE ?= 0
+VIEWS := $(T)/views
+VIEW_CORNERS := slow typ fast
+
+TOP_SUMS := $(T)/sums
+top_sums = $(patsubst %,$(TOP_SUMS)/%.sha,$(1))
+$(TOP_SUMS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# One stage script in its own session of the router, with its log and run time.
+define top_stage
+@mkdir -p $(T)/logs
+@echo "$(TOP): $(1)"
+@start=$$(date +%s); \
+LEVEL=$(TOP) BUILD_DIR=$(T) $(2) $(PNR) flow/$(1).tcl > $(T)/logs/$(1)$(3).log 2>&1 || { tail -25 $(T)/logs/$(1)$(3).log; exit 1; }; \
+echo "$(TOP): $(1)$(3) took $$(( $$(date +%s) - start )) s" | tee -a $(T)/logs/times.txt
+endef
+
+.PHONY: top-views top-synth top-early top-floorplan top-place top-ci top-crossings top-congestion
+
+# partition views, each corner in a session of its own
+$(VIEWS)/srx_chan_%.lib: $(call top_sums,$(CHAN_VIEW_SOURCE) flow/srx_top_views.tcl flow/$(CHAN).tcl constraints/$(CHAN)_func.sdc)
+	@mkdir -p $(VIEWS)
+	$(call top_stage,srx_top_views,CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SOURCE=$(CHAN_VIEW_SOURCE) CLOCK_TREE=$(CHAN_VIEW_TREE),_$*)
+
+$(VIEWS)/srx_chan.lef: $(VIEWS)/srx_chan_slow.lib
+
+top-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef
+
+# manufacturability rules for the top's layers, from the technology LEF
+$(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json &: $(call top_sums,flow/rules.py $(TOP_LIMITS))
+	python3 flow/rules.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --liberty $(CELL_LIB) \
+		--limits $(TOP_LIMITS) --out $(T)
+
+# synthesis, the partitions as black boxes timed by their slow view
+$(T)/1_synth.v: $(call top_sums,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(VIEWS)/srx_chan_slow.lib)
+	@mkdir -p $(T)/logs
+	@echo "$(TOP): synthesis"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_MACROS="$(TOP_MACROS)" \
+	SYNTH_BLOCK_LIBS=$(VIEWS)/srx_chan_slow.lib SYNTH_BLACKBOX=$(CHAN) SYNTH_RESETS="core_rst_n adc_rst_n" \
+	SYNTH_OUT=$(T) THREADS=$(THREADS) $(TOP_SYNTH) > $(T)/logs/synthesis.log 2>&1 || { tail -25 $(T)/logs/synthesis.log; exit 1; }; \
+	echo "$(TOP): synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(T)/logs/times.txt
+
+$(T)/synth_report.txt: $(call top_sums,$(T)/1_synth.v flow/cell_report.py)
+	python3 flow/cell_report.py $(T)/1_synth.v --lib $(CELL_LIB) $(foreach macro,$(TOP_MACROS),--lib $(call macro_lib,$(macro))) \
+		--lib $(VIEWS)/srx_chan_slow.lib $(foreach macro,$(TOP_MACROS) $(CHAN),--macro $(macro)) --out $@
+
+top-synth: $(T)/1_synth.v $(T)/synth_report.txt
+
+# sign-off reads the partition's views at every corner
+top-early: $(T)/1_synth.v top-views
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early/$(TOP)
+
+# floorplan, scan flops and power grid
+$(T)/2_1_floorplan.odb: $(call top_sums,$(T)/1_synth.v flow/srx_top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_floorplan)
+
+$(T)/2_2_scan_replace.odb: $(call top_sums,$(T)/2_1_floorplan.odb flow/scan_replace.tcl $(TOP_COMMON))
+	$(call top_stage,scan_replace)
+
+$(T)/2_3_power_grid.odb: $(call top_sums,$(T)/2_2_scan_replace.odb flow/srx_top_power_grid.tcl $(T)/reserved.tcl $(TOP_COMMON))
+	$(call top_stage,srx_top_power_grid)
+
+top-floorplan: $(T)/2_3_power_grid.odb
+
+# placement and the top's own scan chains, with the crossing count of every macro row
+$(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_3_power_grid.odb flow/global_place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,global_place)
+
+$(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
+	$(call top_stage,scan_stitch)
+
+$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,detail_place)
+
+$(T)/crossings.txt: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_crossings.tcl $(TOP_COMMON))
+	$(call top_stage,srx_top_crossings)
+
+top-place: $(T)/3_3_detail_place.odb $(T)/crossings.txt
+
+top-crossings: $(T)/crossings.txt
+
+# trial global route of the placement, for its congestion
+$(T)/congestion.rpt: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_congestion.tcl $(TOP_COMMON))
+	$(call top_stage,srx_top_congestion)
+
+top-congestion: $(T)/congestion.rpt
+
+# constraints, macros and supplies of the stitched top, in each mode
+$(T)/ci_%.pass: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/ci_check.tcl $(TOP_COMMON) $(TOP_SDC))
+	@echo "$(TOP): checks in mode $*"
+	@LEVEL=$(TOP) BUILD_DIR=$(T) MODE=$* $(PNR) flow/ci_check.tcl > $(T)/logs/ci_$*.log 2>&1 || { tail -5 $(T)/logs/ci_$*.log; cat $(T)/ci_$*.txt; exit 1; }
+	@cat $(T)/ci_$*.txt
+	@touch $@
+
+top-ci: $(T)/ci_func.pass $(T)/ci_shift.pass

@@ -1,0 +1,84 @@
+include = "signoff/srx_top.limits.toml"
+design = "designs/srx_top.json"
+
+[files]
+synth = "build/srx_top/1_synth.v"
+def = "build/srx_top/3_3_detail_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the hardened channel partition, by the abstract and timing views that the flow writes from its layout
+[[macro]]
+name = "srx_chan"
+lef = "build/srx_top/views/srx_chan.lef"
+lib = { slow = "build/srx_top/views/srx_chan_slow.lib", typical = "build/srx_top/views/srx_chan_typ.lib", fast = "build/srx_top/views/srx_chan_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srx_top_shift.sdc"]
+
+# Scan ports keep 40% of their clock's period outside in both modes, and the functional ports
+# take the same share while the chains shift. Every input is driven and every output loaded alike.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after the floorplan and its chains stitched after the first global placement"
+
+# capture FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.write_gray"]
+reason = "Gray write pointer into the core clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.read_gray"]
+reason = "Gray read pointer into the ADC clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_fifo.g_entry*word"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+# reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset.u_sync.q"]
+reason = "released ADC reset into the core clock domain, where it clears the FIFO's read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+reason = "asynchronous reset pins, released through srx_reset_sync in each clock domain"

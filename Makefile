@@ -135,3 +135,29 @@ check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
 		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
 
 include flow/srx_top.mk
+
+# the test command of the README, which CI runs
+.PHONY: test test-model test-cases test-signoff
+
+test: test-model test-cases test-signoff ci check-floorplan-fault
+
+test-model:
+	python3 model/test_srx_model.py
+
+# the committed cases must equal what the generator writes now
+test-cases:
+	@rm -rf build/cases_check && mkdir -p build/cases_check/runs
+	python3 tests/cases/generate.py --out build/cases_check/runs > build/cases_check/log.txt
+	@diff -r -q -x generate.py -x README.rst -x __pycache__ tests/cases build/cases_check/runs
+
+test-signoff:
+	signoff run signoff/srx_top.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_top
+	signoff run signoff/srx_chan.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_chan
+
+# layout picture of the README, from the top's latest placed or routed DEF
+PICTURE_STAGE ?= 3_3_detail_place
+.PHONY: picture
+picture: build/srx_top/$(PICTURE_STAGE).def
+	@mkdir -p build/picture
+	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record gives the paths, the diagnosis and what followed. Timing is at the slow corner with 5% OCV and the uncertainty; "ideal" means before the clock tree. Area is the synthesized standard-cell area with every register a scan flop, without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 16 9 9 10 10 7 12
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - srx_chan
+     - before 82d4acb
+     - detailed placement
+     - +0.72 ideal
+     - 0
+     - -0.46 ideal
+     - not routed
+     - not run
+     - 612,500
+   * - r02
+     - srx_top
+     - before 82d4acb
+     - global route (trial)
+     - +0.93 ideal
+     - 0
+     - not run
+     - 11% of the die, then 8%
+     - not run
+     - estimate
+   * - r03
+     - srx_chan
+     - 3281f18
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - 569,170 (TAPS 3, before scan)
+   * - r04
+     - both
+     - 0da03a1
+     - detailed placement, top global route (trial)
+     - +0.95 (chan), +0.16 (top) ideal
+     - 0, 0
+     - -0.41, -0.72 ideal, not repaired
+     - top 3.9% of the die
+     - not run
+     - 660,376 (chan)
+
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_.

@@ -123,3 +123,58 @@ Second review
      - moderate
      - A period starts only after the previous period's records have been sent, so no symbol is written while a block is unsent; frames that find no free raw bank are lost and flagged as overruns.
      - ``overrun``
+
+Review of the changed plan
+--------------------------
+
+The plan changed after the first synthesis (outline, column, raw rows, scan chains, tower state against sample numbers, report and configuration rules, resets), and the changed plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A frame with two prompt epochs completes a block at its first epoch and writes the next block's position 0 at its second, before the reporter has read the block.
+     - moderate
+     - The later symbol waits in a one-word register of the slot until the block's record has read the block.
+     - ``drift`` (a block completed at the first of two epochs) and a partition-level check
+   * - R-2
+     - A second packet's header is accepted with 16 entries free, and its first data beat drops ``cfg_tready``, so the packet stalls for a period.
+     - moderate
+     - The free entries are tested before a header only; ``cfg_tready`` stays 1 from an accepted header to the packet's last beat.
+     - ``config`` (back-to-back packets at exactly 16 free entries)
+   * - R-3
+     - A pulse on ``adc_rst_n`` shorter than a core cycle is missed by a level synchronizer on the core side.
+     - moderate
+     - No change: the core side synchronizes the ADC domain's synchronized reset, which lasts until the second ``adc_clk`` edge after the pin rises, however short the pulse. The interface now says so.
+     - ``adc_reset`` (a pulse shorter than a core cycle)
+   * - R-4
+     - STATUS_CLEAR, applied at the next period start, erases an ADC reset that came after the record the host read.
+     - moderate
+     - A clear covers only resets that a status record has already reported.
+     - ``adc_reset`` (a reset between a record and the clear's period start)
+   * - R-5
+     - Channel pins alternating Metal3 and Metal5 do not fit the free Metal5 tracks of the east and west channels.
+     - minor
+     - Channel pins are assigned by free tracks of each layer.
+     - the top's floorplan check
+   * - R-6
+     - Partition utilization is above 50% already after placement, before the tree and hold repair.
+     - moderate
+     - No change: the outline is sized for 50% utilization of the synthesized area with scan flops, as the floorplan document derives it; placed and routed utilization are reported in the run table.
+     - utilization check and run records
+   * - R-7
+     - The crossing budget counts TopMetal1 at a 3.28 um pitch, but the platform's technology view has 2.28 um tracks, so either DRC fails or there are fewer tracks than counted.
+     - moderate
+     - TopMetal1 signal tracks at the kit's 3.28 um pitch, and the crossing budget recounted with them.
+     - the top's global route and DRC
+   * - R-8
+     - The widened column still overflows at global route beside the south residual rows, where the residual BIST buses run along each row, and in the east channel.
+     - serious
+     - Each residual and raw macro's BIST data, mask and address pins are driven from registers of its own next to it, so the wide bus reaches each row once; no repair buffers in the east channel.
+     - the top's global route, with the overflow in a run record

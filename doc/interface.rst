@@ -193,7 +193,7 @@ The configuration stream carries register-write packets. The handshake and the T
 
 A packet is well formed when its header is as above, every beat has ``cfg_tkeep`` = ``4'hF``, and ``cfg_tlast`` is 1 on beat N and on no other beat. A packet is received into the staging queue of the top (32 entries of target, index and data). It becomes complete when its last beat is accepted, and only then can it be applied. A malformed packet is dropped whole, and the bad-packet count of the next status record increments. A packet whose ``cfg_tlast`` comes early ends at that beat. A packet with no ``cfg_tlast`` on beat N is dropped together with every further beat up to and including the next ``cfg_tlast``. A packet with a bad header is dropped up to and including its next ``cfg_tlast``. Each malformed packet counts once.
 
-``cfg_tready`` is 1 while the queue has at least 16 free entries, so a packet of any length fits once its header has been accepted. It is 0 during the core reset and in the first cycle after the synchronized reset ends.
+Before a header, ``cfg_tready`` is 1 only while the queue has at least 16 free entries. From an accepted header to the packet's last beat it stays 1, so a packet of any length is taken without a stall once its header has been accepted, and the beats of a dropped packet are taken alike. It is 0 during the core reset and in the first cycle after the synchronized reset ends.
 
 Complete packets take effect together when the next processed period starts, in the order in which they completed, one write per cycle. A packet that completes while the writes of a period are being applied waits for the next processed period. A later write to the same register wins. Writes to engine registers never meet a running pass, a tracker update or a report of the engine, because a period starts only after the previous period's status record has been sent.
 
@@ -257,7 +257,7 @@ Writes to other indices are ignored. The tracker updates REF_SAMPLE, the code an
      - [10:0] epoch offset O, 0 to 2045; a write of 2046 or more is ignored
    * - ``0x002``
      - STATUS_CLEAR
-     - write 1 to clear: [0] core reset flag, [1] ADC reset flag
+     - write 1 to clear: [0] core reset flag, [1] ADC reset flag. A clear takes effect when its packet is applied, and only for resets that a status record has already reported: a reset after the last status record keeps its flag set.
 
 Measurement stream
 ------------------
@@ -428,7 +428,7 @@ Both resets are asserted asynchronously and released through synchronizers.
 
 A core reset alone resets all core logic, both host streams (``core_rst_n`` is their ARESETn), both sides of the capture FIFO and the partitions. Status records restart at period 0, the core reset flag is set and the ADC reset flag is cleared. When both resets are released together, as at power-up, the ADC reset flag can be set as well, so the host clears both flags with its first configuration. No stream port accepts or offers a transfer until the first cycle after the synchronized reset ends.
 
-An ADC reset alone resets the ADC input registers and the FIFO's write side, and reaches the core through a synchronizer as a synchronous clear of the FIFO's read side and the capture state: the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
+An ADC reset alone resets the ADC input registers and the FIFO's write side, and reaches the core as the ADC domain's synchronized reset, which lasts until at least the second rising edge of ``adc_clk`` after the pin rises however short the pulse, through ``srx_sync`` as a synchronous clear of the FIFO's read side and the capture state: the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
 
 After either reset, the first sample taken is the one presented at the third rising edge of ``adc_clk`` after the reset pin rises (the pin must not rise within 1 ns of an edge). Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
 

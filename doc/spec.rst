@@ -189,7 +189,7 @@ Each slot has an open symbol O (complex, 28-bit signed), a flag V that O is a wh
 - if V is 1, the symbol O + P(s) is completed;
 - O becomes 0 and V becomes 1.
 
-Finally O becomes O + P(s) for the last segment. A completed symbol is stored as (sat16(S_I >>> 8), sat16(S_Q >>> 8)) at word 32j + position of the soft-symbol macro, and the sequence number and position advance. When position 32 is reached, the block is complete and is reported as a symbol block record of the positions from the block's first position to 31, whose sequence number is that of its first symbol; the position and the block's first position return to 0. A period runs only after the previous period's records have left, so a block is always sent before any symbol can overwrite it.
+Finally O becomes O + P(s) for the last segment. A completed symbol is stored as (sat16(S_I >>> 8), sat16(S_Q >>> 8)) at word 32j + position of the soft-symbol macro, and the sequence number and position advance. When position 32 is reached, the block is complete and is reported as a symbol block record of the positions from the block's first position to 31, whose sequence number is that of its first symbol; the position and the block's first position return to 0. A frame with two prompt epochs can complete a block at its first epoch and a symbol of the next block at its second. The record carries the completed block as it stood at its completion: a symbol completed after it in the same pass is held in a one-word register of the slot and written to position 0 only once the block's record has read the block. A period runs only after the previous period's records have left, so no later symbol can overwrite a block that waits for its record.
 
 Capture, clocks and resets
 --------------------------

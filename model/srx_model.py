@@ -393,7 +393,7 @@ class Symbols:
     block: tuple = None                              # (first position, sequence, [(I, Q)])
 
 
-# memory is the slot's 32 words of the soft-symbol macro
+# memory is the slot's 32 words of the soft-symbol macro, None where never written
 def demodulate(slot, result, memory):
     symbols = Symbols()
     if result.start.distance != FRAME_SAMPLES:
@@ -454,6 +454,8 @@ def tap_profile(result):
 
 def symbol_block_record(engine, slot_index, block):
     first, sequence, values = block
+    if any(value is None for value in values):
+        raise ValueError(f"engine {engine} slot {slot_index}: a symbol block holds a word of unknown content")
     words = [REC_SYMBOL_BLOCK << 28 | engine << 26 | slot_index << 23 | first << 16 | sequence]
     words += [to_unsigned(i, 16) << 16 | to_unsigned(q, 16) for i, q in values]
     return words
@@ -520,7 +522,7 @@ class Engine:
         self.frame_start = 0
         self.period_register = 0
         self.slots = [SlotState() for _ in range(SLOTS)]
-        self.memory = [[(0, 0)] * BLOCK_SYMBOLS for _ in range(SLOTS)]
+        self.memory = [[None] * BLOCK_SYMBOLS for _ in range(SLOTS)]
 
     def write(self, index, data):
         data &= 0xFFFFFFFF
@@ -632,11 +634,17 @@ EVENT_ADC_RESET = 2
 EVENT_READY = 3
 EVENT_BIST = 4
 EVENT_END = 5
+EVENT_SCAN = 6
+
+BIST_WRITE = 1
+BIST_READ = 2
+BIST_MASK = 3
 
 # model latencies, in slots, for placing decisions in time
 SAMPLE_LATENCY = 3.0
 COMPLETE_LATENCY = 1.0
 RESET_SYNC_CYCLES = 4
+SCAN_SYNC_CYCLES = 2
 TRACKER_CYCLES = 60
 BIST_GUARD_CYCLES = 16
 RACE_MARGIN = 40.0
@@ -647,6 +655,26 @@ def reset_slots(event, cycle):
     if event.code == EVENT_ADC_RESET:
         return event.argument
     return int(math.floor(0.25 + event.argument * cycle)) + 1
+
+
+# adc edges from a reset's release to the one that takes the first sample; in scan
+# mode the reset pins bypass the two synchronizer stages
+def first_sample_edge(scan_mode):
+    return 1 if scan_mode else 3
+
+
+def first_sample_slot(event, cycle, scan_mode=False):
+    return event.slot + reset_slots(event, cycle) + first_sample_edge(scan_mode)
+
+
+def macro_bits(sel):
+    if sel < 4:
+        return 64
+    return 48 if sel < 12 else 32
+
+
+def symbol_word(value):
+    return to_unsigned(value[0], 16) << 16 | to_unsigned(value[1], 16)
 
 
 @dataclass
@@ -684,9 +712,12 @@ class Timeline:
         "end": ("period_start", "status_sent", "frame_complete"),
     }
 
-    def __init__(self, scenario, taps=TAPS):
+    def __init__(self, scenario, taps=TAPS, observer=None):
         self.scenario = scenario
         self.taps = taps
+        self.observer = observer
+        self.scan_mode = any(e.code == EVENT_SCAN for e in scenario.events)
+        self.bist_lines = []
         self.cycle = scenario.period_ns / ADC_PERIOD_NS
         self.expected = []
         self.moments = []
@@ -715,6 +746,8 @@ class Timeline:
         self.offset_pending = None
         self.core_flag = True
         self.adc_flag = False
+        self.core_flag_new = True
+        self.adc_flag_new = False
         self.overrun_flag = False
         self.bist_flag = False
         self.malformed = 0
@@ -752,6 +785,10 @@ class Timeline:
         kinds = {EVENT_CORE_RESET: ("core_reset", 0), EVENT_ADC_RESET: ("adc_reset", 0),
                  EVENT_READY: ("ready", 1), EVENT_BIST: ("bist_on", 1), EVENT_END: ("end", 9)}
         for event in self.scenario.events:
+            if event.code == EVENT_SCAN:
+                if event.slot != 0 or event.argument != 1:
+                    raise ValueError("scan mode is set from slot 0 with argument 1 only")
+                continue
             if event.code not in kinds:
                 raise ValueError(f"unknown event {event.code}")
             kind, priority = kinds[event.code]
@@ -776,14 +813,14 @@ class Timeline:
         adc = self.scenario.adc
         resets = sorted((e for e in self.scenario.events if e.code in (EVENT_CORE_RESET, EVENT_ADC_RESET)),
                         key=lambda e: e.slot)
-        first_allowed = 2
+        first_allowed = first_sample_edge(self.scan_mode) - 1
         epoch = 0
         number = 0
         reset_index = 0
         for slot in range(len(adc)):
             while reset_index < len(resets) and resets[reset_index].slot < slot:
                 event = resets[reset_index]
-                first_allowed = event.slot + reset_slots(event, self.cycle) + 3
+                first_allowed = first_sample_slot(event, self.cycle, self.scan_mode)
                 epoch += 1
                 number = 0
                 reset_index += 1
@@ -884,12 +921,15 @@ class Timeline:
 
         passes = min(self.pass_count & 0xF, MAX_PASSES)
         period = frame.period & 0xFFFF
-        records = process_period(self.engines, frame.sample_i, frame.sample_q, frame.start, period, passes)
+        trace = [] if self.observer is not None else None
+        records = process_period(self.engines, frame.sample_i, frame.sample_q, frame.start, period, passes, trace)
         entry = {"period": period, "frame_start": frame.start, "passes": passes, "start": time, "cause": cause,
                  "writes": len(writes), "frame_complete": frame.complete_time, "generation": self.generation,
                  "status": [0, 0, 0, 0], "snapshot": None, "sent": None,
                  "records": [len(r) for r in records]}
         self.periods.append(entry)
+        if self.observer is not None:
+            self.observer(entry, trace)
         self.log.append((time, f"period {period} starts: sample {frame.start}, {passes} passes, "
                                f"{len(writes)} writes"))
         for e in range(ENGINES):
@@ -942,6 +982,8 @@ class Timeline:
         entry["snapshot"] = time
         self.overrun_flag = False
         self.bist_flag = False
+        self.core_flag_new = False
+        self.adc_flag_new = False
         self.malformed = 0
         self.lost = 0
         self.moment(time, "snapshot", f"period {entry['period']}")
@@ -1026,7 +1068,8 @@ class Timeline:
         if time < self.core_reset_release:
             self._push_cfg(self.core_reset_release)
             return
-        if CFG_QUEUE_DEPTH - self.queue_used < CFG_READY_FREE:
+        # the free entries are tested before a header only, so a packet never stalls once started
+        if self.parser == "header" and CFG_QUEUE_DEPTH - self.queue_used < CFG_READY_FREE:
             self.cfg_stalled = True
             return
         beat = self.scenario.beats[self.cfg_index]
@@ -1099,9 +1142,10 @@ class Timeline:
             elif index == TOP_EPOCH_OFFSET and data < FRAME_SAMPLES:
                 self._set_offset(time, data & 0x7FF)
             elif index == TOP_STATUS_CLEAR:
-                if data & 1:
+                # a clear covers only resets that a status record has reported
+                if data & 1 and not self.core_flag_new:
                     self.core_flag = False
-                if data & 2:
+                if data & 2 and not self.adc_flag_new:
                     self.adc_flag = False
             return
         for e in (range(ENGINES) if target == TARGET_ALL else [target]):
@@ -1130,7 +1174,7 @@ class Timeline:
         self.generation += 1
         self.sample_epoch += 1
         self.core_reset_release = (event.slot + reset_slots(event, self.cycle) + 0.25
-                                   + RESET_SYNC_CYCLES * self.cycle)
+                                   + (SCAN_SYNC_CYCLES if self.scan_mode else RESET_SYNC_CYCLES) * self.cycle)
         self._power_on()
         if self.cfg_index < len(self.scenario.beats):
             self._push_cfg(max(self.core_reset_release, float(self.scenario.beats[self.cfg_index].slot)))
@@ -1147,6 +1191,7 @@ class Timeline:
             self.offset = self.offset_pending
             self.offset_pending = None
         self.adc_flag = True
+        self.adc_flag_new = True
         self.sample_epoch += 1
 
     def _on_bist_on(self, time, event):
@@ -1156,9 +1201,56 @@ class Timeline:
         frame = self.capturing
         if frame is not None and frame.lost is None:
             self._lose(frame, "bist", time)
-        accesses = len(self.scenario.bist)
+        self._play_bist()
+        accesses = sum(1 for access in self.scenario.bist if access[0] != BIST_MASK)
         self.moment(time + (1 + 2 * BIST_GUARD_CYCLES + accesses) * self.cycle, "bist_off", "earliest")
         self.push(time + (8 + 2 * BIST_GUARD_CYCLES + 2 * accesses) * self.cycle, "bist_off", None, priority=1)
+
+    # a write stores its data where the last mask line and the macro's width allow; a read
+    # returns the macro's word, which must be known in every bit
+    def _play_bist(self):
+        words = {}
+        mask = (1 << 64) - 1
+        self.bist_lines = []
+        for op, sel, addr, data in self.scenario.bist:
+            if op == BIST_MASK:
+                mask = data
+                self.bist_lines.append((op, sel, addr, data))
+                continue
+            width = (1 << macro_bits(sel)) - 1
+            value, known = self._macro_word(sel, addr, words)
+            if op == BIST_WRITE:
+                bits = mask & width
+                value = value & ~bits | data & bits
+                known |= bits
+                self._store_macro_word(sel, addr, value, known, words)
+                self.bist_lines.append((op, sel, addr, data & width))
+            elif op == BIST_READ:
+                if known != width:
+                    raise ValueError(f"BIST read of macro {sel} address {addr} with unknown bits {width & ~known:x}")
+                if data is not None and data != value:
+                    raise ValueError(f"BIST read of macro {sel} address {addr}: {data:x} given, the model holds "
+                                     f"{value:x}")
+                self.bist_lines.append((op, sel, addr, value))
+            else:
+                raise ValueError(f"unknown BIST access {op}")
+
+    # raw and residual words are known only once written in the session
+    def _macro_word(self, sel, addr, words):
+        if (sel, addr) in words:
+            return words[(sel, addr)]
+        if sel >= 12:
+            value = self.engines[sel - 12].memory[addr >> 5][addr & 31]
+            if value is not None:
+                return symbol_word(value), (1 << 32) - 1
+        return 0, 0
+
+    def _store_macro_word(self, sel, addr, value, known, words):
+        words[(sel, addr)] = (value, known)
+        if sel >= 12:
+            whole = known == (1 << 32) - 1
+            symbol = (wrap_signed(value >> 16, 16), wrap_signed(value, 16)) if whole else None
+            self.engines[sel - 12].memory[addr >> 5][addr & 31] = symbol
 
     def _on_bist_off(self, time, _):
         self.bist = False

@@ -218,7 +218,7 @@ def test_timeline_and_races():
     timeline = model.Timeline(quiet_scenario(top_packet(1000, model.TOP_STATUS_CLEAR, 3), [end])).run()
     timeline.assert_no_races()
     status = [words for queue, words in timeline.expected if queue == model.STATUS_QUEUE]
-    assert status == [[1 << 28, 0, 0, 0]]
+    assert status == [[1 << 28, 0, 0, 0b0100]]  # the clear precedes the first record, so it waits
 
     # a packet that completes a few slots before a period start is refused
     timeline = model.Timeline(quiet_scenario(top_packet(2045, model.TOP_STATUS_CLEAR, 3), [end])).run()

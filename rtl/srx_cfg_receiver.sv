@@ -74,6 +74,18 @@ module srx_cfg_receiver (
   logic rollback;
   logic [5:0] used;
 
+  // Ready is tested against the free entries only ahead of a header. Within a packet it stays
+  // 1 up to its TLAST, and the header's test leaves room for every beat that a packet can store.
+  // The test counts the beats that are still on their way to the queue.
+  logic packet_open;
+  logic [5:0] used_ahead;
+  logic fits;
+  logic fits_after_beat;
+
+  assign used_ahead = used + {5'd0, store};
+  assign fits = used_ahead <= 6'(CFG_QUEUE_DEPTH - CFG_MAX_BEATS);
+  assign fits_after_beat = used_ahead < 6'(CFG_QUEUE_DEPTH - CFG_MAX_BEATS);
+
   assign keep_good = beat_keep == 4'hf;
   assign header_good = beat_data[31:24] == CFG_PACKET_TYPE && beat_data[15:12] == 4'd0 &&
                        (beat_data[23:20] <= CFG_TARGET_TOP || beat_data[23:20] == CFG_TARGET_ALL) && keep_good;
@@ -92,9 +104,15 @@ module srx_cfg_receiver (
       commit_pointer <= '0;
       event_malformed <= 1'b0;
       cfg_tready <= 1'b0;
+      packet_open <= 1'b0;
     end else begin
       event_malformed <= 1'b0;
-      cfg_tready <= used <= 6'(CFG_QUEUE_DEPTH - CFG_MAX_BEATS);
+      if (accept) begin
+        packet_open <= !cfg_tlast;
+        cfg_tready <= !cfg_tlast || fits_after_beat;
+      end else begin
+        cfg_tready <= packet_open || fits;
+      end
 
       if (beat_valid) begin
         case (state)

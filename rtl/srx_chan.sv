@@ -354,6 +354,7 @@ module srx_chan
   logic [15:0] block_sequence;
   logic        memory_request;
   logic [7:0]  memory_address;
+  logic        memory_last;
   logic        memory_grant;
   logic        memory_valid;
   logic [31:0] memory_data;
@@ -380,6 +381,7 @@ module srx_chan
     .block_sequence(block_sequence),
     .read_request(memory_request),
     .read_address(memory_address),
+    .read_last(memory_last),
     .read_grant(memory_grant),
     .read_valid(memory_valid),
     .read_data(memory_data),
@@ -422,6 +424,7 @@ module srx_chan
     .field_data(field_data),
     .memory_request(memory_request),
     .memory_address(memory_address),
+    .memory_last(memory_last),
     .memory_grant(memory_grant),
     .memory_valid(memory_valid),
     .memory_data(memory_data),

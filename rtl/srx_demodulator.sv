@@ -21,6 +21,7 @@ module srx_demodulator
   output logic [15:0]         block_sequence,
   input  logic                read_request,
   input  logic [7:0]          read_address,
+  input  logic                read_last,
   output logic                read_grant,
   output logic                read_valid,
   output logic [31:0]         read_data,
@@ -223,7 +224,7 @@ module srx_demodulator
     assign sequence_number[s] = slot_sequence;
   end
 
-  // soft-symbol port, symbol writes ahead of report reads
+  // soft-symbol words
   function automatic logic [15:0] soft_value(input logic signed [OPEN_BITS-1:0] value);
     logic signed [19:0] shifted;
     shifted = 20'(value >>> 8);
@@ -236,6 +237,72 @@ module srx_demodulator
     end
   endfunction
 
+  // A symbol that follows a block's end in the same pass belongs to position 0 of the next
+  // block. It waits in its slot's register until the block's record has read position 31,
+  // because the record must still see the old position 0.
+  logic             hold;
+  logic             symbol_store;
+  logic [SLOTS-1:0] held;
+  logic [SLOTS-1:0] held_released;
+  logic [31:0]      held_word [SLOTS];
+  logic [SLOTS-1:0] held_ready;
+  logic             held_write;
+  logic [2:0]       held_slot;
+  logic             block_read;
+
+  assign hold = symbol_write && (symbol_state == SYMBOL_SEGMENTS) && block_ready;
+  assign symbol_store = symbol_write && !hold;
+  assign held_ready = held & held_released;
+  assign held_write = (|held_ready) && !symbol_write && !read_request;
+  assign block_read = read_request && read_last && !symbol_write;
+
+  always_comb begin
+    held_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (held_ready[s]) begin
+        held_slot = 3'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      held_released <= '0;
+    end else begin
+      if (hold) begin
+        held[slot] <= 1'b1;
+        held_released[slot] <= 1'b0;
+      end
+      if (block_read) begin
+        held_released[read_address[7:5]] <= held[read_address[7:5]];
+      end
+      if (held_write) begin
+        held[held_slot] <= 1'b0;
+        held_released[held_slot] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_held
+    logic        held_clk;
+    logic [31:0] word;
+
+    srx_clock_gate u_gate (
+      .clk(clk),
+      .enable(hold && (slot == 3'(s))),
+      .test_enable(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      word <= {soft_value(symbol_i), soft_value(symbol_q)};
+    end
+
+    assign held_word[s] = word;
+  end
+
+  // macro port, symbol writes first, then report reads, then held symbols
   logic        memory_enable;
   logic        memory_write;
   logic        memory_read;
@@ -250,18 +317,21 @@ module srx_demodulator
       memory_write <= 1'b0;
       memory_read <= 1'b0;
     end else begin
-      memory_enable <= symbol_write || read_request;
-      memory_write <= symbol_write;
-      memory_read <= !symbol_write && read_request;
+      memory_enable <= symbol_store || read_grant || held_write;
+      memory_write <= symbol_store || held_write;
+      memory_read <= read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_write) begin
+    if (symbol_store) begin
       memory_address <= {slot, current_position};
       memory_data <= {soft_value(symbol_i), soft_value(symbol_q)};
     end else if (read_request) begin
       memory_address <= read_address;
+    end else if (held_write) begin
+      memory_address <= {held_slot, 5'd0};
+      memory_data <= held_word[held_slot];
     end
   end
 
@@ -381,6 +451,12 @@ module srx_demodulator
   assign read_data = captured;
   assign bist_dout = captured;
 
-  assign busy = segment_valid || (symbol_state != SYMBOL_IDLE) || memory_enable || read_issued || functional_issued || read_captured || bist_strobe || bist_mode || bist_mode_late;
+  // a held symbol is written before its slot completes another
+  held_before_next_symbol : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    symbol_write |-> !held[slot]
+  ) else $error("symbol of slot %0d completed while its held symbol waits", slot);
+
+  assign busy = segment_valid || (symbol_state != SYMBOL_IDLE) || (|held) || memory_enable || read_issued || functional_issued || read_captured || bist_strobe || bist_mode || bist_mode_late;
 
 endmodule

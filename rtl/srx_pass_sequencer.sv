@@ -360,17 +360,19 @@ module srx_pass_sequencer (
 
   // top registers
   logic top_write;
+  logic clear_write;
   logic core_reset_flag;
   logic adc_reset_flag;
+  logic core_reset_new;
+  logic adc_reset_new;
 
   assign top_write = apply_valid && apply_target == CFG_TARGET_TOP;
+  assign clear_write = top_write && apply_index == TOP_STATUS_CLEAR;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_count <= '0;
       epoch_offset <= '0;
-      core_reset_flag <= 1'b1;
-      adc_reset_flag <= 1'b0;
     end else begin
       if (top_write && apply_index == TOP_PASS_COUNT) begin
         pass_count <= apply_data[3:0];
@@ -378,13 +380,35 @@ module srx_pass_sequencer (
       if (top_write && apply_index == TOP_EPOCH_OFFSET && apply_data < 32'(FRAME_SAMPLES)) begin
         epoch_offset <= apply_data[10:0];
       end
-      if (top_write && apply_index == TOP_STATUS_CLEAR && apply_data[0]) begin
+    end
+  end
+
+  // A clear acts only on a flag that a status record has carried. A reset since the last
+  // record was formed stays new until the next record, so the host cannot lose it unseen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_flag <= 1'b1;
+      core_reset_new <= 1'b1;
+      adc_reset_flag <= 1'b0;
+      adc_reset_new <= 1'b0;
+    end else begin
+      if (period_done) begin
+        core_reset_new <= 1'b0;
+      end
+      if (clear_write && apply_data[0] && !core_reset_new) begin
         core_reset_flag <= 1'b0;
       end
+
       if (event_adc_reset) begin
         adc_reset_flag <= 1'b1;
-      end else if (top_write && apply_index == TOP_STATUS_CLEAR && apply_data[1]) begin
-        adc_reset_flag <= 1'b0;
+        adc_reset_new <= 1'b1;
+      end else begin
+        if (period_done) begin
+          adc_reset_new <= 1'b0;
+        end
+        if (clear_write && apply_data[1] && !adc_reset_new) begin
+          adc_reset_flag <= 1'b0;
+        end
       end
     end
   end

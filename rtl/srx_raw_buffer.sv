@@ -52,27 +52,10 @@ module srx_raw_buffer (
     end
   end
 
-  // bist address and data, shared by the four macros
-  logic        bist_clk;
-  logic [7:0]  bist_address_q;
-  logic [63:0] bist_data_q;
-  logic [63:0] bist_mask_q;
-  logic        bist_here;
+  // bist requests for these macros
+  logic bist_here;
 
   assign bist_here = bist_request & (bist_select[3:2] == 2'd0) & bist_mode & ~bist_guard;
-
-  srx_clock_gate u_bist_gate (
-    .clk(clk),
-    .enable(bist_here),
-    .test_enable(scan_en),
-    .gated_clk(bist_clk)
-  );
-
-  always_ff @(posedge bist_clk) begin
-    bist_address_q <= bist_address;
-    bist_data_q <= bist_data;
-    bist_mask_q <= bist_mask;
-  end
 
   // macros and their read data registers
   logic [3:0]       enable;
@@ -91,10 +74,12 @@ module srx_raw_buffer (
     localparam int BANK = macro / 2;
     localparam int HALF = macro % 2;
     logic        selected;
+    logic        bist_selected;
     logic        macro_clk;
     logic [63:0] dout;
 
     assign selected = bank_access[BANK] & (bank_word[BANK][8] == HALF[0]) & ~bist_guard;
+    assign bist_selected = bist_here & (bist_select[1:0] == macro[1:0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -114,12 +99,32 @@ module srx_raw_buffer (
         read_enable[macro] <= selected & ~bank_write[BANK];
         read_follow[macro] <= enable[macro] & read_enable[macro];
         read_ready[macro] <= read_follow[macro];
-        bist_enable[macro] <= bist_here & (bist_select[1:0] == macro[1:0]);
-        bist_write_enable[macro] <= bist_here & (bist_select[1:0] == macro[1:0]) & bist_write;
-        bist_read_enable[macro] <= bist_here & (bist_select[1:0] == macro[1:0]) & bist_read;
+        bist_enable[macro] <= bist_selected;
+        bist_write_enable[macro] <= bist_selected & bist_write;
+        bist_read_enable[macro] <= bist_selected & bist_read;
         bist_read_follow[macro] <= bist_enable[macro] & bist_read_enable[macro];
         bist_read_ready[macro] <= bist_read_follow[macro];
       end
+    end
+
+    // Each macro has BIST address, data and mask registers of its own, to be placed beside
+    // it, so that the wide bus runs once to each macro row instead of along the row.
+    logic        bist_clk;
+    logic [7:0]  bist_address_q;
+    logic [63:0] bist_data_q;
+    logic [63:0] bist_mask_q;
+
+    srx_clock_gate u_bist_gate (
+      .clk(clk),
+      .enable(bist_selected),
+      .test_enable(scan_en),
+      .gated_clk(bist_clk)
+    );
+
+    always_ff @(posedge bist_clk) begin
+      bist_address_q <= bist_address;
+      bist_data_q <= bist_data;
+      bist_mask_q <= bist_mask;
     end
 
     // the read data register shares the macro's clock gate

@@ -25,6 +25,7 @@ module srx_reporter
   input  logic [31:0] field_data,
   output logic        memory_request,
   output logic [7:0]  memory_address,
+  output logic        memory_last,
   input  logic        memory_grant,
   input  logic        memory_valid,
   input  logic [31:0] memory_data,
@@ -206,6 +207,7 @@ module srx_reporter
 
   assign field_slot = slot;
   assign memory_address = {slot, 5'(slot_position[slot] + 5'(word - 6'd1))};
+  assign memory_last = (word == last_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

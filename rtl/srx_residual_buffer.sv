@@ -53,27 +53,10 @@ module srx_residual_buffer (
     end
   end
 
-  // bist address and data, shared by the eight macros
-  logic        bist_clk;
-  logic [7:0]  bist_address_q;
-  logic [47:0] bist_data_q;
-  logic [47:0] bist_mask_q;
-  logic        bist_here;
+  // bist requests for these macros
+  logic bist_here;
 
   assign bist_here = bist_request & (bist_select[3:2] == 2'd1 || bist_select[3:2] == 2'd2) & bist_mode & ~bist_guard;
-
-  srx_clock_gate u_bist_gate (
-    .clk(clk),
-    .enable(bist_here),
-    .test_enable(scan_en),
-    .gated_clk(bist_clk)
-  );
-
-  always_ff @(posedge bist_clk) begin
-    bist_address_q <= bist_address;
-    bist_data_q <= bist_data;
-    bist_mask_q <= bist_mask;
-  end
 
   // macros and their read data registers
   logic [2:0]       bist_macro_select;
@@ -127,6 +110,26 @@ module srx_residual_buffer (
         bist_read_follow[macro] <= bist_enable[macro] & bist_read_enable[macro];
         bist_read_ready[macro] <= bist_read_follow[macro];
       end
+    end
+
+    // Each macro has BIST address, data and mask registers of its own, to be placed beside
+    // it, so that the wide bus runs once to each macro row instead of along the row.
+    logic        bist_clk;
+    logic [7:0]  bist_address_q;
+    logic [47:0] bist_data_q;
+    logic [47:0] bist_mask_q;
+
+    srx_clock_gate u_bist_gate (
+      .clk(clk),
+      .enable(bist_selected),
+      .test_enable(scan_en),
+      .gated_clk(bist_clk)
+    );
+
+    always_ff @(posedge bist_clk) begin
+      bist_address_q <= bist_address;
+      bist_data_q <= bist_data;
+      bist_mask_q <= bist_mask;
     end
 
     // the read data register shares the macro's clock gate

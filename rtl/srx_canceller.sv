@@ -134,13 +134,23 @@ module srx_canceller
     corr_data <= {4{corrected_word}};
   end
 
-  // fixed pass timing
+  // fixed pass timing, judged once reset has acted
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_check
-    replica_on_time : assert property (@(posedge clk) replica_valid_q[engine] == replica_expected)
+    replica_on_time : assert property (@(posedge clk) checking |-> replica_valid_q[engine] == replica_expected)
       else $error("replica word from engine %0d outside its window", engine);
   end
 
-  pad_samples_zero : assert property (@(posedge clk) pad_out |-> corrected_word[95:48] == '0)
+  pad_samples_zero : assert property (@(posedge clk) checking && pad_out |-> corrected_word[95:48] == '0)
     else $error("pad samples of a corrected word not zero");
 
 endmodule

@@ -216,6 +216,7 @@ module srx_meas_transmitter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_tvalid <= 1'b0;
+      meas_tlast <= 1'b0;
       skid_valid <= 1'b0;
       out_status_last <= 1'b0;
       status_sent <= 1'b0;
@@ -223,6 +224,7 @@ module srx_meas_transmitter (
       status_sent <= transfer & out_status_last;
       if (out_load) begin
         meas_tvalid <= skid_valid | upstream_accept;
+        meas_tlast <= skid_valid ? skid_word[32] : upstream_accept & upstream_word[32];
         out_status_last <= skid_valid ? skid_status_last : upstream_accept & upstream_status_last;
         skid_valid <= 1'b0;
       end else if (upstream_accept) begin
@@ -239,7 +241,7 @@ module srx_meas_transmitter (
   );
 
   always_ff @(posedge out_clk) begin
-    {meas_tlast, meas_tdata} <= skid_valid ? skid_word : upstream_word;
+    meas_tdata <= skid_valid ? skid_word[31:0] : upstream_word[31:0];
   end
 
   srx_clock_gate u_skid_gate (

@@ -26,11 +26,12 @@ SIM_POPPY_LIST := $(SIM_OUT)/poppy.f
 SIM_LOGS := $(SIM_OUT)/logs
 SIM_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# a run passes on a last line of BENCH PASS with no BENCH FAIL; the simulators' own closing lines start with "- "
+# a run passes on a last line of BENCH PASS with no BENCH FAIL and a zero exit status;
+# the simulators' own closing lines start with "- "
 sim_verdict = seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   last=$$(grep -v '^- ' $(1) | tail -n 1); \
-  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then echo "PASS $(2) ($$seconds ms)"; \
-  else echo "FAIL $(2) ($$seconds ms): $$(grep -m 1 'BENCH FAIL' $(1) || echo "$$last")"; exit 1; fi
+  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then echo "PASS $(2) ($$seconds ms)"; \
+  else echo "FAIL $(2) ($$seconds ms, exit $$rc): $$(grep -m 1 'BENCH FAIL' $(1) || echo "$$last")"; exit 1; fi
 
 .PHONY: sim sim-verilator sim-poppy sim-verilator-build sim-poppy-list
 
@@ -56,7 +57,7 @@ $(SIM_VERILATOR_BIN): $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
 sim-verilator-%: $(SIM_VERILATOR_BIN)
 	@mkdir -p $(SIM_LOGS)/verilator
 	@start=$$(date +%s%N); \
-	$(SIM_VERILATOR_BIN) +test=$* $(SIM_PLUSARGS) > $(SIM_LOGS)/verilator/$*.log 2>&1; \
+	$(SIM_VERILATOR_BIN) +test=$* $(SIM_PLUSARGS) > $(SIM_LOGS)/verilator/$*.log 2>&1; rc=$$?; \
 	$(call sim_verdict,$(SIM_LOGS)/verilator/$*.log,verilator $*)
 
 sim-verilator: $(SIM_VERILATOR_BIN)
@@ -72,7 +73,7 @@ sim-poppy-%: sim-poppy-list
 	@mkdir -p $(SIM_LOGS)/poppy
 	@start=$$(date +%s%N); \
 	poppy sim $(SIM_DEFINES) -f $(SIM_POPPY_LIST) --top srx_tb --threads $(SIM_THREADS) \
-	  --cache $(SIM_OUT)/poppy_cache +test=$* $(SIM_PLUSARGS) > $(SIM_LOGS)/poppy/$*.log 2>&1; \
+	  --cache $(SIM_OUT)/poppy_cache +test=$* $(SIM_PLUSARGS) > $(SIM_LOGS)/poppy/$*.log 2>&1; rc=$$?; \
 	$(call sim_verdict,$(SIM_LOGS)/poppy/$*.log,poppy $*)
 
 sim-poppy: sim-poppy-list

@@ -135,6 +135,7 @@ check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
 		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
 
 include flow/srx_top.mk
+include scripts/checks.mk
 
 # the test command of the README, which CI runs
 .PHONY: test test-model test-cases test-signoff
@@ -148,7 +149,7 @@ test-model:
 test-cases:
 	@rm -rf build/cases_check && mkdir -p build/cases_check/runs
 	python3 tests/cases/generate.py --out build/cases_check/runs > build/cases_check/log.txt
-	@diff -r -q -x generate.py -x README.rst -x __pycache__ tests/cases build/cases_check/runs
+	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks tests/cases build/cases_check/runs
 
 test-signoff:
 	signoff run signoff/srx_top.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_top

@@ -1,0 +1,248 @@
+include tools/scan_sim.mk
+
+CHECKS_OUT ?= runs/checks
+CHECKS_BUILD := build/checks
+CHECKS_FAULTS := $(CHECKS_BUILD)/faults
+CHECKS_CASES := tests/cases/checks
+
+# final netlists, layouts and parasitics
+CHECKS_STAGE ?= 6_final
+CHECKS_CHAN_NETLIST ?= $(B)/$(CHECKS_STAGE).v
+CHECKS_TOP_NETLIST ?= $(T)/$(CHECKS_STAGE).v
+CHECKS_CHAN_DEF ?= $(B)/$(CHECKS_STAGE).def
+CHECKS_TOP_DEF ?= $(T)/$(CHECKS_STAGE).def
+CHECKS_CHAN_GDS ?= $(B)/$(CHECKS_STAGE).gds
+CHECKS_TOP_GDS ?= $(T)/$(CHECKS_STAGE).gds
+CHECKS_SPEF_DIR_CHAN ?= $(B)
+CHECKS_SPEF_DIR_TOP ?= $(T)
+checks_spef = $($(1))/$(CHECKS_STAGE)_$(2).spef
+
+# A trial (CHECKS_TRIAL=1) times with whatever SPEF exists, for a level that is not routed yet.
+CHECKS_TRIAL ?= 0
+
+# limits of the specification that sign-off does not measure
+CHECKS_MAX_INSERTION_NS := 5.1
+CHECKS_MAX_SKEW_NS := 0.7
+CHECKS_MAX_IDLE_PERCENT := 15
+CHECKS_MIN_GATED_PERCENT := 90
+CHECKS_MAX_HOLD_PERCENT := 10
+CHECKS_MAX_CHANNEL_UM := 25
+# least share of registers and clock gates that take the RTL activity
+CHECKS_MIN_ANNOTATED_PERCENT := 90
+
+CHECKS_MACROS = $(CHAN_MACROS) $(TOP_MACROS)
+CHECKS_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(CHECKS_MACROS),$(call macro_lef,$(macro)))
+CHECKS_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(CHECKS_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CHECKS_KIT_TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECKS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CHECKS_CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(CHECKS_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# one session of the timer on both levels flat: corner $(1), mode $(2), report $(3), extra SDC $(4), script $(5)
+define flat_session
+@mkdir -p $(dir $(3))
+@echo "$(notdir $(5)): $(2) mode at the $(1) corner"
+@CORNER=$(1) MODE=$(2) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) FLAT_SDC=constraints/$(TOP)_$(2).sdc \
+FLAT_MACROS="$(CHECKS_MACROS)" FLAT_LEFS="$(CHECKS_LEFS)" FLAT_NETLISTS="$(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)" \
+FLAT_TOP=$(TOP) FLAT_BLOCK=$(CHAN) FLAT_TRIAL=$(CHECKS_TRIAL) \
+FLAT_TOP_SPEF=$(call checks_spef,CHECKS_SPEF_DIR_TOP,$(1)) FLAT_BLOCK_SPEF=$(call checks_spef,CHECKS_SPEF_DIR_CHAN,$(1)) \
+$(6) $(PNR) $(5) > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; true; }
+endef
+
+# A check must fail on its bad input: command $(1), result file $(2), a pattern that the result must hold.
+define expect_failure
+@mkdir -p $(CHECKS_FAULTS)
+@$(1) > /dev/null; status=$$?; \
+if [ $$status -eq 1 ] && grep -q "^result  FAIL" $(2) && grep -qE -- "$(3)" $(2); then echo "$(notdir $(basename $(2))): fails on its bad input"; \
+else echo "$(notdir $(basename $(2))): did not fail on its bad input (exit $$status)"; cat $(2); exit 1; fi
+endef
+
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
+	checks-manufacturing checks-scan checks-reset
+CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
+
+.PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
+
+checks:
+	@status=0; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+
+checks-faults:
+	@status=0; for check in $(CHECKS_FAULT_TARGETS); do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+
+# flat timing, each mode and corner in a session of its own
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+checks-flat-timing:
+	@rm -f $(FLAT_SESSIONS:%=$(CHECKS_BUILD)/flat_timing/%.txt)
+	@for session in $(FLAT_SESSIONS); do $(CHECKS_MAKE) flat-timing-$$session; done
+	python3 scripts/flat_timing.py $(FLAT_SESSIONS:%=$(CHECKS_BUILD)/flat_timing/%.txt) --out $(CHECKS_OUT)/flat_timing.txt
+
+flat-timing-%:
+	$(call flat_session,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(CHECKS_BUILD)/flat_timing/$*.txt,,scripts/flat_timing.tcl)
+
+checks-flat-timing-fault:
+	$(call flat_session,slow,func,$(CHECKS_FAULTS)/flat_timing/func_slow.txt,$(CHECKS_CASES)/flat_timing_overclock.sdc,scripts/flat_timing.tcl)
+	$(call expect_failure,python3 scripts/flat_timing.py $(CHECKS_FAULTS)/flat_timing/func_slow.txt --modes func --corners slow \
+		--out $(CHECKS_FAULTS)/flat_timing.txt,$(CHECKS_FAULTS)/flat_timing.txt,setup WNS -)
+
+# insertion delay and skew of the core clock, flat, at the slow corner
+checks-clock-latency:
+	@rm -f $(CHECKS_BUILD)/clock_latency/func_slow.txt
+	$(call flat_session,slow,func,$(CHECKS_BUILD)/clock_latency/func_slow.txt,,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
+	python3 scripts/clock_latency.py $(CHECKS_BUILD)/clock_latency/func_slow.txt --max-insertion $(CHECKS_MAX_INSERTION_NS) \
+		--max-skew $(CHECKS_MAX_SKEW_NS) --out $(CHECKS_OUT)/clock_latency.txt
+
+checks-clock-latency-fault:
+	$(call flat_session,slow,func,$(CHECKS_FAULTS)/clock_latency/func_slow.txt,$(CHECKS_CASES)/clock_latency_source.sdc,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
+	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_FAULTS)/clock_latency/func_slow.txt --max-insertion $(CHECKS_MAX_INSERTION_NS) \
+		--max-skew $(CHECKS_MAX_SKEW_NS) --out $(CHECKS_FAULTS)/clock_latency.txt,$(CHECKS_FAULTS)/clock_latency.txt,from ([6-9]|[1-9][0-9]+)\.[0-9]+ ns at)
+
+# Idle against full-load power: the bench's idle and workload runs in Verilator, traced over their
+# steady-state windows, and their RTL activity put on the flat netlist at the typical corner.
+POWER_DIR := $(CHECKS_BUILD)/power
+POWER_TRACE := $(POWER_DIR)/verilator/power_trace
+POWER_RUN = $(POWER_TRACE) +test=$* $(SIM_PLUSARGS)
+
+$(POWER_TRACE): $(SIM_RTL) $(SIM_BENCH) scripts/power_trace.sv
+	@mkdir -p $(POWER_DIR)/verilator
+	verilator --binary --timing -Wno-fatal $(SIM_DEFINES) --top-module power_trace --timescale 1ps/1ps --trace-saif --trace-underscore \
+		-j 2 -Mdir $(POWER_DIR)/verilator -o power_trace $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) scripts/power_trace.sv \
+		> $(POWER_DIR)/verilator_build.log 2>&1 || { tail -20 $(POWER_DIR)/verilator_build.log; exit 1; }
+
+$(POWER_DIR)/%.act: $(POWER_TRACE)
+	$(POWER_RUN) > $(POWER_DIR)/$*.log 2>&1 || true
+	@grep -q "^BENCH PASS" $(POWER_DIR)/$*.log || { echo "the $* run did not pass"; tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER_DIR)/$*.log); to=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER_DIR)/$*.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "the $* run printed no window"; exit 1; }; \
+	echo "$*: tracing $$from ns to $$to ns"; \
+	$(POWER_RUN) +trace_from_ns=$$from +trace_to_ns=$$to +trace_file=$(POWER_DIR)/$*.saif > $(POWER_DIR)/$*_trace.log 2>&1; \
+	python3 scripts/saif_activity.py $(POWER_DIR)/$*.saif --scope power_trace.bench.dut --from-ns $$from --to-ns $$to --out $@
+
+checks-power: $(POWER_DIR)/idle.act $(POWER_DIR)/workload.act
+	@rm -f $(POWER_DIR)/idle_power.txt $(POWER_DIR)/workload_power.txt
+	$(call flat_session,typ,func,$(POWER_DIR)/idle_power.txt,,scripts/power_activity.tcl,POWER_ACTIVITY=$(POWER_DIR)/idle.act POWER_GATE_CELLS='sg13g2_slgcp*')
+	$(call flat_session,typ,func,$(POWER_DIR)/workload_power.txt,,scripts/power_activity.tcl,POWER_ACTIVITY=$(POWER_DIR)/workload.act POWER_GATE_CELLS='sg13g2_slgcp*')
+	python3 scripts/power_ratio.py --idle $(POWER_DIR)/idle_power.txt --workload $(POWER_DIR)/workload_power.txt \
+		--bench-log $(POWER_DIR)/idle.log --bench-log $(POWER_DIR)/workload.log --max-percent $(CHECKS_MAX_IDLE_PERCENT) \
+		--min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) --out $(CHECKS_OUT)/power_ratio.txt
+
+checks-power-fault:
+	$(call expect_failure,python3 scripts/power_ratio.py --idle $(CHECKS_CASES)/power/idle.txt --workload $(CHECKS_CASES)/power/workload.txt \
+		--max-percent $(CHECKS_MAX_IDLE_PERCENT) --min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) --out $(CHECKS_FAULTS)/power_ratio.txt,$(CHECKS_FAULTS)/power_ratio.txt,ratio 20.7%)
+
+# flops behind clock gates
+checks-clock-gates:
+	python3 scripts/clock_gated_share.py --top $(CHECKS_TOP_NETLIST) --block $(CHECKS_CHAN_NETLIST) $(foreach lib,$(CHECKS_LIBS),--liberty $(lib)) \
+		--min-percent $(CHECKS_MIN_GATED_PERCENT) --list $(CHECKS_BUILD)/ungated_flops.txt --out $(CHECKS_OUT)/clock_gated_share.txt
+
+checks-clock-gates-fault:
+	$(call expect_failure,python3 scripts/clock_gated_share.py --top $(CHECKS_CASES)/clock_gates/top.v --block $(CHECKS_CASES)/clock_gates/block.v \
+		--liberty $(firstword $(CHECKS_LIBS)) --min-percent $(CHECKS_MIN_GATED_PERCENT) --out $(CHECKS_FAULTS)/clock_gated_share.txt,$(CHECKS_FAULTS)/clock_gated_share.txt,1 of 4 flops)
+
+# hold-buffer area in each level
+checks-hold-buffers:
+	python3 scripts/hold_buffer_area.py --def $(CHECKS_CHAN_DEF) --def $(CHECKS_TOP_DEF) $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) \
+		--max-percent $(CHECKS_MAX_HOLD_PERCENT) --out $(CHECKS_OUT)/hold_buffer_area.txt
+
+checks-hold-buffers-fault:
+	$(call expect_failure,python3 scripts/hold_buffer_area.py --def $(CHECKS_CASES)/hold_buffers.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		--max-percent $(CHECKS_MAX_HOLD_PERCENT) --out $(CHECKS_FAULTS)/hold_buffer_area.txt,$(CHECKS_FAULTS)/hold_buffer_area.txt,45.61%)
+
+# channels between the partitions, and the partition's utilization from the floorplan check
+checks-channels:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_FLOORPLAN) --def $(CHECKS_CHAN_DEF) > $(CHECKS_BUILD)/floorplan_$(CHAN).txt || true
+	python3 scripts/channel_width.py --def $(CHECKS_TOP_DEF) $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) --block $(CHAN) \
+		--utilization $(CHECKS_BUILD)/floorplan_$(CHAN).txt --max-channel $(CHECKS_MAX_CHANNEL_UM) --out $(CHECKS_OUT)/channel_width.txt
+
+checks-channels-fault:
+	$(call expect_failure,python3 scripts/channel_width.py --def $(CHECKS_CASES)/channels/wide_channel.def --lef $(CHECKS_CASES)/channels/block.lef \
+		--block quadrant --utilization $(CHECKS_CASES)/channels/utilization.txt --max-channel $(CHECKS_MAX_CHANNEL_UM) \
+		--out $(CHECKS_FAULTS)/channel_width.txt,$(CHECKS_FAULTS)/channel_width.txt,along y: 34.00 um)
+
+# manufacturability rules on each level's merged GDS
+MANUFACTURING_ARGS = $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) --tech-lef $(CHECKS_KIT_TECH_LEF) --map $(CHECKS_LAYER_MAP)
+
+checks-manufacturing:
+	@status=0; for level in $(CHAN) $(TOP); do $(CHECKS_MAKE) checks-manufacturing-$$level || status=1; done; exit $$status
+
+checks-manufacturing-$(CHAN):
+	$(CHECKS_KLAYOUT_PYTHON) scripts/manufacturing_rules.py --gds $(CHECKS_CHAN_GDS) --def $(CHECKS_CHAN_DEF) $(MANUFACTURING_ARGS) \
+		--settings flow/$(CHAN).tcl --clock core_clk --out $(CHECKS_OUT)/manufacturing_$(CHAN).txt
+
+checks-manufacturing-$(TOP):
+	$(CHECKS_KLAYOUT_PYTHON) scripts/manufacturing_rules.py --gds $(CHECKS_TOP_GDS) --def $(CHECKS_TOP_DEF) $(MANUFACTURING_ARGS) \
+		--settings flow/$(TOP).tcl --clock core_clk --clock adc_clk --block $(CHAN) --out $(CHECKS_OUT)/manufacturing_$(TOP).txt
+
+# Layouts streamed from a level's DEF with the kit's cells, for trial runs on placed designs. The top
+# takes the partition's layout from CHECKS_TRIAL_BLOCK_GDS.
+CHECKS_TRIAL_GDS := $(CHECKS_BUILD)/gds
+CHECKS_TRIAL_BLOCK_GDS ?= $(CHECKS_TRIAL_GDS)/$(CHAN).gds
+
+checks-trial-gds-$(CHAN):
+	@mkdir -p $(CHECKS_TRIAL_GDS)
+	$(CHECKS_KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(CHECKS_CHAN_DEF) $(foreach lef,$(CHECKS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CHECKS_CELL_GDS),--gds $(gds)) --map $(CHECKS_LAYER_MAP) --out $(CHECKS_TRIAL_GDS)/$(CHAN).gds \
+		> $(CHECKS_TRIAL_GDS)/$(CHAN).log 2>&1
+
+checks-trial-gds-$(TOP):
+	@mkdir -p $(CHECKS_TRIAL_GDS)
+	$(CHECKS_KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(CHECKS_TOP_DEF) $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) \
+		$(foreach gds,$(CHECKS_CELL_GDS) $(CHECKS_TRIAL_BLOCK_GDS),--gds $(gds)) --map $(CHECKS_LAYER_MAP) \
+		--out $(CHECKS_TRIAL_GDS)/$(TOP).gds > $(CHECKS_TRIAL_GDS)/$(TOP).log 2>&1
+
+checks-manufacturing-fault:
+	@mkdir -p $(CHECKS_FAULTS)
+	@$(CHECKS_KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(CHECKS_CASES)/manufacturing/three_faults.def $(foreach lef,$(CHECKS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CHECKS_CELL_GDS),--gds $(gds)) --map $(CHECKS_LAYER_MAP) --out $(CHECKS_FAULTS)/three_faults.gds > $(CHECKS_FAULTS)/three_faults.log 2>&1
+	$(call expect_failure,$(CHECKS_KLAYOUT_PYTHON) scripts/manufacturing_rules.py --gds $(CHECKS_FAULTS)/three_faults.gds \
+		--def $(CHECKS_CASES)/manufacturing/three_faults.def $(MANUFACTURING_ARGS) --settings flow/$(CHAN).tcl --clock core_clk --out $(CHECKS_FAULTS)/manufacturing.txt,$(CHECKS_FAULTS)/manufacturing.txt,1 on or within spacing)
+	@grep -q "first clock_root" $(CHECKS_FAULTS)/manufacturing.txt && grep -q "1 neighbours closer" $(CHECKS_FAULTS)/manufacturing.txt \
+		|| { echo "manufacturing: the trunk or padding fault was not found"; exit 1; }
+
+# scan shift through every chain of each level, on the kit's cell models
+SCAN_EXTRA_$(CHAN) :=
+SCAN_EXTRA_$(TOP) := --block $(CHAN) --block-chains $(B)/scan_chains.txt --extra $(CHECKS_CHAN_NETLIST)
+SCAN_NETLIST_$(CHAN) = $(CHECKS_CHAN_NETLIST)
+SCAN_NETLIST_$(TOP) = $(CHECKS_TOP_NETLIST)
+SCAN_CHAINS_$(CHAN) := $(B)/scan_chains.txt
+SCAN_CHAINS_$(TOP) := $(T)/scan_chains.txt
+
+checks-scan:
+	@status=0; for level in $(CHAN) $(TOP); do $(CHECKS_MAKE) checks-scan-$$level || status=1; done; exit $$status
+
+checks-scan-%:
+	@mkdir -p $(CHECKS_BUILD)/scan/$*
+	@rm -f $(CHECKS_BUILD)/scan/$*/sim.log $(CHECKS_BUILD)/scan/$*/sim.log.exit
+	python3 scripts/scan_shift.py bench --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) \
+		--bench $(CHECKS_BUILD)/scan/$*/scan_shift_tb.sv --file-list $(CHECKS_BUILD)/scan/$*/files.f || true
+	@echo "scan shift of $* in the simulator"
+	@$(call scan_sim,$(CHECKS_BUILD)/scan/$*/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/$*/sim.log) || true
+	python3 scripts/scan_shift.py judge --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) \
+		--log $(CHECKS_BUILD)/scan/$*/sim.log --out $(CHECKS_OUT)/scan_shift_$*.txt
+
+checks-scan-fault:
+	@mkdir -p $(CHECKS_FAULTS)/scan
+	@python3 scripts/scan_shift.py bench --netlist $(CHECKS_CASES)/scan_skipped_flop/netlist.v --top scan_pair \
+		--chains $(CHECKS_CASES)/scan_skipped_flop/scan_chains.txt --bench $(CHECKS_FAULTS)/scan/scan_shift_tb.sv --file-list $(CHECKS_FAULTS)/scan/files.f
+	@$(call scan_sim,$(CHECKS_FAULTS)/scan/files.f,scan_shift_tb,$(CHECKS_FAULTS)/scan/sim.log) || true
+	$(call expect_failure,python3 scripts/scan_shift.py judge --netlist $(CHECKS_CASES)/scan_skipped_flop/netlist.v --top scan_pair \
+		--chains $(CHECKS_CASES)/scan_skipped_flop/scan_chains.txt --log $(CHECKS_FAULTS)/scan/sim.log --out $(CHECKS_FAULTS)/scan_shift.txt,$(CHECKS_FAULTS)/scan_shift.txt,arrives after 2 cycles instead of 3)
+
+# four-state RTL from X: no control output unknown once reset has acted
+checks-reset:
+	@mkdir -p $(CHECKS_BUILD)/reset
+	@rm -f $(CHECKS_BUILD)/reset/sim.log $(CHECKS_BUILD)/reset/sim.log.exit
+	@printf '%s\n' $(TOP_RTL) scripts/reset_unknown_tb.sv > $(CHECKS_BUILD)/reset/files.f
+	@echo "reset run of $(TOP) in the simulator"
+	@$(call reset_sim,$(CHECKS_BUILD)/reset/files.f,reset_unknown_tb,$(CHECKS_BUILD)/reset/sim.log) || true
+	python3 scripts/reset_unknown.py --log $(CHECKS_BUILD)/reset/sim.log --sources $(CHECKS_BUILD)/reset/files.f --out $(CHECKS_OUT)/reset_unknown.txt
+
+checks-reset-fault:
+	@mkdir -p $(CHECKS_FAULTS)/reset
+	@printf '%s\n' $(CHECKS_CASES)/reset_unknown/srx_top.sv scripts/reset_unknown_tb.sv > $(CHECKS_FAULTS)/reset/files.f
+	@$(call reset_sim,$(CHECKS_FAULTS)/reset/files.f,reset_unknown_tb,$(CHECKS_FAULTS)/reset/sim.log) || true
+	$(call expect_failure,python3 scripts/reset_unknown.py --log $(CHECKS_FAULTS)/reset/sim.log --sources $(CHECKS_FAULTS)/reset/files.f \
+		--out $(CHECKS_FAULTS)/reset_unknown.txt,$(CHECKS_FAULTS)/reset_unknown.txt,cfg_tready unknown)

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew of the core clock at every register, measured flat."""
+
+import argparse
+import sys
+
+from check_result import CannotRun, cannot_run, need, write
+
+KEYS = ("register_pins", "partition_pins", "latest_ns", "earliest_late_ns", "earliest_early_ns", "parasitics")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="report of scripts/clock_latency.tcl")
+    parser.add_argument("--max-insertion", type=float, required=True)
+    parser.add_argument("--max-skew", type=float, required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    title = "core_clk insertion delay and skew, flat across srx_top and every srx_chan instance"
+
+    try:
+        values = {}
+        for line in open(need(args.report)).read().splitlines():
+            key, _, value = line.partition(" ")
+            values[key] = value.strip()
+        missing = [key for key in KEYS if key not in values]
+        if missing:
+            raise CannotRun(f"{args.report} lacks {', '.join(missing)}")
+    except CannotRun as reason:
+        return cannot_run(args.out, title, reason, [args.report])
+
+    latest, latest_pin = values["latest_ns"].split(maxsplit=1)
+    earliest, earliest_pin = values["earliest_late_ns"].split(maxsplit=1)
+    insertion = float(latest)
+    skew = insertion - float(earliest)
+    figures = [
+        f"insertion delay {insertion:.3f} ns at {latest_pin}",
+        f"skew {skew:.3f} ns, from {earliest} ns at {earliest_pin}",
+        f"{values['register_pins']} register clock pins, {values['partition_pins']} of them in partitions, "
+        f"{values.get('macro_pins', '0')} macro clock pins left out",
+    ]
+    notes = ["latest arrivals at the slow corner with the late derate of the committed SDC"]
+    passed = insertion <= args.max_insertion and skew <= args.max_skew
+    if int(values["partition_pins"]) == 0:
+        notes.append("no partition register was reached")
+        passed = False
+    if values["parasitics"].startswith("none"):
+        notes.append(f"parasitics {values['parasitics']}, so the figures are not sign-off figures")
+        passed = False
+    inputs = [args.report] + [word.rstrip(",") for item in ("netlists", "sdc", "parasitics")
+                              for word in values.get(item, "").split() if "/" in word]
+    return write(args.out, title, figures,
+                 f"insertion delay at most {args.max_insertion} ns, skew at most {args.max_skew} ns",
+                 passed, list(dict.fromkeys(inputs)), notes)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -50,7 +50,8 @@ LEVEL=$(CHAN) BUILD_DIR=$(B) $(PNR) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || {
 echo "$(CHAN): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
 endef
 
-.PHONY: ci chan-elab chan-synth chan-floorplan chan-ci chan-place chan-equiv chan-early check-floorplan check-floorplan-fault
+.PHONY: ci chan-elab chan-synth chan-floorplan chan-ci chan-place chan-equiv chan-early check-floorplan check-floorplan-fault \
+	chan-route chan-gds chan-views chan-signoff
 
 # continuous integration: the partition through scan stitching with its checks, equivalence,
 # early sign-off and floorplan targets, then the top's synthesis and early sign-off
@@ -133,6 +134,75 @@ check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
 	grep "^FAIL" $(B)/check_floorplan_fault.txt; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL  no Metal5 shape on or within" $(B)/check_floorplan_fault.txt; then \
 		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
+
+# clock tree and post-tree repair
+CHAN_BACK := flow/clock_nets.tcl flow/corners.tcl flow/layout_rules.tcl
+
+$(B)/4_1_clock_tree.odb: $(call sums,$(B)/3_3_detail_place.odb flow/clock_tree.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,clock_tree)
+
+$(B)/4_2_clock_repair.odb: $(call sums,$(B)/4_1_clock_tree.odb flow/clock_repair.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,clock_repair)
+
+# routing
+$(B)/5_1_global_route.odb: $(call sums,$(B)/4_2_clock_repair.odb flow/global_route.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,global_route)
+
+$(B)/5_2_antenna.odb: $(call sums,$(B)/5_1_global_route.odb flow/antenna_repair.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,antenna_repair)
+
+$(B)/5_3_detail_route.odb: $(call sums,$(B)/5_2_antenna.odb flow/detail_route.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,detail_route)
+
+# the last timing misses on extracted wires, as a scripted change of the routed database
+$(B)/5_4_eco.odb: $(call sums,$(B)/5_3_detail_route.odb flow/eco.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,eco)
+
+$(B)/5_5_fill.odb: $(call sums,$(B)/5_4_eco.odb flow/fill.tcl flow/layout_rules.tcl $(FLOW_COMMON))
+	$(call stage,fill)
+
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final_slow.spef $(B)/6_final_typ.spef $(B)/6_final_fast.spef &: \
+		$(call sums,$(B)/5_5_fill.odb flow/final.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+	$(call stage,final)
+
+chan-route: $(B)/6_final.def
+
+# GDS from the DEF, with the kit's cells and the macro
+CHAN_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(CHAN_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(B)/6_final.gds: $(call sums,$(B)/6_final.def flow/gds.py)
+	python3 flow/gds.py --def $(B)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach macro,$(CHAN_MACROS),--lef $(call macro_lef,$(macro))) \
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(foreach gds,$(CHAN_GDS),--gds $(gds)) --top $(CHAN) --out $@
+
+chan-gds: $(B)/6_final.gds
+
+# Hand-off views, each corner's timing model in a session of its own. The abstract and the
+# models go where the top's flow and sign-off read them.
+CHAN_VIEWS := $(B)/views
+TOP_VIEWS := build/srx_top/views
+
+$(CHAN_VIEWS)/srx_chan_%.lib: $(call sums,$(B)/6_final.odb $(B)/6_final_%.spef flow/views.tcl flow/$(CHAN).tcl $(CHAN_SDC_FUNC))
+	@mkdir -p $(CHAN_VIEWS) $(B)/logs
+	@echo "$(CHAN): views at the $* corner"
+	@CORNER=$* VIEW_DIR=$(CHAN_VIEWS) LEVEL=$(CHAN) BUILD_DIR=$(B) $(PNR) flow/views.tcl > $(B)/logs/views_$*.log 2>&1 || { tail -25 $(B)/logs/views_$*.log; exit 1; }
+
+$(CHAN_VIEWS)/srx_chan.lef: $(CHAN_VIEWS)/srx_chan_slow.lib
+
+.SECONDARY: $(foreach corner,slow typ fast,$(SUMS)/$(B)/6_final_$(corner).spef.sha)
+
+chan-views: $(foreach corner,slow typ fast,$(CHAN_VIEWS)/srx_chan_$(corner).lib) $(CHAN_VIEWS)/srx_chan.lef $(B)/6_final.gds
+	cp $(B)/6_final.v $(CHAN_VIEWS)/srx_chan.v
+	cp $(B)/6_final.gds $(CHAN_VIEWS)/srx_chan.gds
+	for corner in slow typ fast; do cp $(B)/6_final_$$corner.spef $(CHAN_VIEWS)/srx_chan_$$corner.spef; done
+	cp $(CHAN_SDC) $(CHAN_VIEWS)/
+	mkdir -p $(TOP_VIEWS)
+	cp $(CHAN_VIEWS)/srx_chan.lef $(foreach corner,slow typ fast,$(CHAN_VIEWS)/srx_chan_$(corner).lib) $(TOP_VIEWS)/
+
+# the whole sign-off run of the partition
+SIGNOFF_JOBS ?= 6
+
+chan-signoff: $(B)/6_final.def $(B)/6_final.gds
+	signoff run signoff/$(CHAN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(CHAN) $(SIGNOFF_ARGS)
 
 include flow/srx_top.mk
 include scripts/checks.mk

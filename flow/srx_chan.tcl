@@ -44,3 +44,29 @@ set sync_first_stage {*.stage1*}
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_port core_clk
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_macro_buffer sg13g2_buf_4
+set clock_fanout 8
+set clock_max_skew 0.20
+
+# post-tree repair
+set hold_margin 0.05
+
+# antennas and routing
+set diode_master sg13g2_antennanp
+set antenna_margin 10
+set route_seed 1
+
+# A trunk wire below the trunk layers is pin access if it lies wholly within this reach of a pin
+# of its net, a few tracks around a via stack's landing.
+set pin_access_reach 2.5
+
+# extraction, the kit's rules as sign-off reads them
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Fill cells without decap: IHP's decap cells break rule M1.b.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -75,15 +75,15 @@ def read_def(path, layers):
         name = item.split()[1]
         rule = {key: [int(value) for value in values.split()] for key, values in
                 re.findall(r"\+\s*(CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL)\s+([\d\s]+?)(?=\s*\+|\s*$)", item)}
-        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", item)
+        via_layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", item)
         shapes = []
-        if layers and "CUTSIZE" in rule:
+        if via_layers and "CUTSIZE" in rule:
             rows, columns = rule.get("ROWCOL", [1, 1])
             width = columns * rule["CUTSIZE"][0] + (columns - 1) * rule["CUTSPACING"][0]
             height = rows * rule["CUTSIZE"][1] + (rows - 1) * rule["CUTSPACING"][1]
             bottom_x, bottom_y, top_x, top_y = rule["ENCLOSURE"]
-            shapes.append((layers.group(1), width / 2 + bottom_x, height / 2 + bottom_y))
-            shapes.append((layers.group(3), width / 2 + top_x, height / 2 + top_y))
+            shapes.append((via_layers.group(1), width / 2 + bottom_x, height / 2 + bottom_y))
+            shapes.append((via_layers.group(3), width / 2 + top_x, height / 2 + top_y))
         for layer, x1, y1, x2, y2 in re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
             shapes.append((layer, max(abs(int(x1)), abs(int(x2))), max(abs(int(y1)), abs(int(y2)))))
         vias[name] = [(layer, half_x * scale, half_y * scale) for layer, half_x, half_y in shapes]
@@ -101,12 +101,12 @@ def read_def(path, layers):
     for item in statements(section(text, "PINS")):
         name = item.split()[1].replace("\\", "")
         place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
-        layers = re.findall(r"\+\s*LAYER\s+(\S+)", item)
+        pin_layers = re.findall(r"\+\s*LAYER\s+(\S+)", item)
         use = re.search(r"\+\s*USE\s+(\w+)", item)
         direction = re.search(r"\+\s*DIRECTION\s+(\w+)", item)
         design["pins"][name] = {"x": int(place.group(2)) * scale if place else None,
                                 "y": int(place.group(3)) * scale if place else None,
-                                "layers": layers, "use": use.group(1) if use else "SIGNAL",
+                                "layers": pin_layers, "use": use.group(1) if use else "SIGNAL",
                                 "direction": direction.group(1) if direction else "INPUT"}
 
     design["blockages"] = []

@@ -3,7 +3,8 @@ design = "designs/srx_chan.json"
 
 [files]
 synth = "build/srx_chan/1_synth.v"
-def = "build/srx_chan/3_3_detail_place.def"
+def = "build/srx_chan/6_final.def"
+gds = "build/srx_chan/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -40,6 +41,11 @@ input_ns = [0.0, 19.78]
 output_ns = [0.0, 19.78]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode bypasses the reset synchronizers, which are all in the top, and the port keeps the scan port list of both levels alike"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -64,7 +64,8 @@
       "+test=epoch",
       "+test=bist",
       "+test=overrun",
-      "+test=drift"
+      "+test=drift",
+      "+test=scan"
     ],
     "instance": "dut.u_chan0"
   },

@@ -76,7 +76,8 @@
       "+test=epoch",
       "+test=bist",
       "+test=overrun",
-      "+test=drift"
+      "+test=drift",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -430,7 +430,7 @@ A core reset alone resets all core logic, both host streams (``core_rst_n`` is t
 
 An ADC reset alone resets the ADC input registers and the FIFO's write side, and reaches the core as the ADC domain's synchronized reset, which lasts until at least the second rising edge of ``adc_clk`` after the pin rises however short the pulse, through ``srx_sync`` as a synchronous clear of the FIFO's read side and the capture state: the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
 
-After either reset, the first sample taken is the one presented at the third rising edge of ``adc_clk`` after the reset pin rises (the pin must not rise within 1 ns of an edge). Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
+After either reset, the first sample taken is the one presented at the third rising edge of ``adc_clk`` after the reset pin rises (the pin must not rise within 1 ns of an edge). In scan capture mode (``scan_mode`` at 1), the reset synchronizers are bypassed, and it is the one presented at the first rising edge after the pin rises. Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
 
 Where requests meet
 -------------------

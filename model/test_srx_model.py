@@ -240,6 +240,40 @@ def test_core_reset_marker():
     assert statuses[0][3] == 0b0100 and statuses[-1] == [1 << 28, 0, 0, 0b0100]
 
 
+def test_scan_mode_reset_timing():
+    adc_reset = model.Event(3000, model.EVENT_ADC_RESET, 3)
+    assert model.first_sample_slot(adc_reset, 0.15) == 3006
+    assert model.first_sample_slot(adc_reset, 0.15, scan_mode=True) == 3004
+    end = model.Event(3000, model.EVENT_END)
+    for events, first in (([end], 2), ([model.Event(0, model.EVENT_SCAN, 1), end], 0)):
+        timeline = model.Timeline(quiet_scenario([], events)).run()
+        starts = [time for time, kind, _, _ in timeline.moments if kind == "frame_start"]
+        assert starts[0] == first + model.SAMPLE_LATENCY, starts
+
+
+def test_bist_words():
+    write, read, mask = model.BIST_WRITE, model.BIST_READ, model.BIST_MASK
+    accesses = [(write, 5, 7, 0xFFFF_0000_1234), (mask, 0, 0, 0xFF00FF), (write, 5, 7, 0xABCDEF),
+                (read, 5, 7, None), (mask, 0, 0, (1 << 64) - 1), (write, 13, 33, 0x8000_7FFF),
+                (mask, 0, 0, 0xFFFF), (write, 13, 33, 0x1111_0001), (read, 13, 33, None)]
+    events = [model.Event(1000, model.EVENT_BIST), model.Event(3000, model.EVENT_END)]
+    scenario = quiet_scenario([], events)
+    scenario.bist = accesses
+    timeline = model.Timeline(scenario).run()
+    reads = [line for line in timeline.bist_lines if line[0] == read]
+    assert reads == [(read, 5, 7, 0xFFFF_00AB_12EF), (read, 13, 33, 0x8000_0001)]
+    assert timeline.engines[1].memory[1][1] == (-32768, 1)
+
+    # a symbol word that no pass or write has stored cannot be read
+    scenario.bist = [(read, 12, 40, None)]
+    try:
+        model.Timeline(scenario).run()
+    except ValueError as error:
+        assert "unknown bits" in str(error)
+    else:
+        raise AssertionError("a read of an unwritten word was accepted")
+
+
 if __name__ == "__main__":
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

@@ -27,9 +27,9 @@ module srx_tb;
 
   // dut ports
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        adc_clk = 1'b0;
-  logic        adc_rst_n = 1'b0;
+  logic        adc_rst_n = 1'b1;
   logic [7:0]  adc_data_i = '0;
   logic [7:0]  adc_data_q = '0;
   logic        adc_data_valid = 1'b0;
@@ -110,6 +110,7 @@ module srx_tb;
   int expect_count = 0;
   int bist_count = 0;
   int core_reset_events = 0;
+  bit scan_capture = 1'b0;
 
   // expected words of each queue, chained by entry
   int expect_first [QUEUES];
@@ -165,7 +166,7 @@ module srx_tb;
   logic [63:0] bist_read_expected [$];
   int          bist_read_line [$];
   logic [63:0] bist_shadow [16][256];
-  bit          bist_known [16][256];
+  logic [63:0] bist_known [16][256];
   logic [63:0] bist_history [BIST_READ_LATENCY];
   int          bist_first_due = -1;
   int          bist_reads_checked = 0;
@@ -301,6 +302,12 @@ module srx_tb;
         8'd5: begin
           ends++;
         end
+        8'd6: begin
+          if (event_mem[i][63:40] != 0 || argument != 1) begin
+            fail($sformatf("%s entry %0d: scan capture mode is set at slot 0 with argument 1 only", path, i + 1));
+          end
+          scan_capture = 1'b1;
+        end
         default: begin
           fail($sformatf("%s entry %0d: unknown event %0d", path, i + 1, code));
         end
@@ -383,11 +390,11 @@ module srx_tb;
         bist_count = i;
         break;
       end
-      if (bist_mem[i][95:92] != 4'd1 && bist_mem[i][95:92] != 4'd2) begin
+      if (bist_mem[i][95:92] < 4'd1 || bist_mem[i][95:92] > 4'd3) begin
         fail($sformatf("%s entry %0d: unknown access %0d", path, i + 1, bist_mem[i][95:92]));
         return;
       end
-      if ((bist_mem[i][63:0] & ~macro_mask(bist_mem[i][91:88])) != 64'h0) begin
+      if (bist_mem[i][95:92] != 4'd3 && (bist_mem[i][63:0] & ~macro_mask(bist_mem[i][91:88])) != 64'h0) begin
         fail($sformatf("%s entry %0d: data wider than macro %0d", path, i + 1, bist_mem[i][91:88]));
         return;
       end
@@ -412,7 +419,7 @@ module srx_tb;
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 256; j++) begin
         bist_shadow[i][j] = '0;
-        bist_known[i][j] = 1'b0;
+        bist_known[i][j] = '0;
       end
     end
     if (!file_exists({folder, "/adc.hex"})) fail({"missing ", folder, "/adc.hex"});
@@ -815,21 +822,28 @@ module srx_tb;
     logic [7:0]  addr;
     logic [63:0] data;
     logic [63:0] mask;
+    logic [63:0] write_mask;
     bit          write;
     @(negedge core_clk);
     bist_en <= 1'b1;
     repeat (BIST_GUARD_CYCLES) @(negedge core_clk);
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 256; j++) begin
-        bist_known[i][j] = 1'b0;
+        bist_known[i][j] = '0;
       end
     end
+    write_mask = {64{1'b1}};
     for (int i = 0; i < bist_count; i++) begin
+      // a mask line sets the bit mask of the writes that follow and takes no cycle
+      if (bist_mem[i][95:92] == 4'd3) begin
+        write_mask = bist_mem[i][63:0];
+        continue;
+      end
       write = bist_mem[i][95:92] == 4'd1;
       sel = bist_mem[i][91:88];
       addr = bist_mem[i][87:80];
       data = bist_mem[i][63:0];
-      mask = macro_mask(sel);
+      mask = write_mask & macro_mask(sel);
       bist_sel <= sel;
       bist_addr <= addr;
       bist_men <= 1'b1;
@@ -838,11 +852,12 @@ module srx_tb;
       bist_din <= write ? data : '0;
       bist_bm <= write ? mask : '0;
       if (write) begin
-        bist_shadow[sel][addr] = data;
-        bist_known[sel][addr] = 1'b1;
+        bist_shadow[sel][addr] = (bist_shadow[sel][addr] & ~mask) | (data & mask);
+        bist_known[sel][addr] |= mask;
       end else begin
-        if (bist_known[sel][addr] && bist_shadow[sel][addr] != data) begin
-          fail($sformatf("bist.hex entry %0d expects %h where the session wrote %h", i + 1, data, bist_shadow[sel][addr]));
+        if (((bist_shadow[sel][addr] ^ data) & bist_known[sel][addr]) != 64'h0) begin
+          fail($sformatf("bist.hex entry %0d expects %h where the session wrote %h in the bits %h",
+                         i + 1, data, bist_shadow[sel][addr], bist_known[sel][addr]));
         end
         bist_read_due.push_back(edge_count + 1 + BIST_READ_LATENCY);
         bist_read_expected.push_back(data);
@@ -948,6 +963,7 @@ module srx_tb;
         8'd2: adc_reset(int'(argument));
         8'd3: set_ready_mode(argument);
         8'd4: bist_session();
+        8'd6: ;
         default: end_of_run();
       endcase
     end
@@ -978,7 +994,18 @@ module srx_tb;
     if (errors > 0) begin
       $finish;
     end
+
+    // scan capture mode bypasses the reset synchronizers from before the first release
+    if (scan_capture) begin
+      scan_mode = 1'b1;
+      $display("scan capture mode: scan_mode 1, scan_en 0");
+    end
     end_slot_ps = ADC_FIRST_EDGE_PS + 1.0e6 + event_mem[event_count - 1][63:40] * ADC_PERIOD_PS;
+
+    // a real falling edge, so that registers behind closed clock gates are reset as well
+    #1;
+    core_rst_n = 1'b0;
+    adc_rst_n = 1'b0;
 
     fork
       run_core_clock();

@@ -240,7 +240,7 @@ Each engine has its own register space, written through its ``reg_`` port. Regis
      - CARR_RATE
      - carrier phase increment per sample, in units of 2^-32 cycle, modulo 2^32
 
-Writes to other indices are ignored. The tracker updates REF_SAMPLE, the code and carrier phases and the two rates of each slot that it despreads, so a later host write overrides the tracked state. A slot's state is valid for frames that start less than 2^21 samples (about 102 ms) after its REF_SAMPLE.
+Writes to other indices are ignored. The phases of a slot always refer to its REF_SAMPLE as it stands, so a host that writes a phase writes REF_SAMPLE with it. The tracker updates REF_SAMPLE, the code and carrier phases and the two rates of each slot that it despreads, so a later host write overrides the tracked state. A slot's state is valid for frames that start less than 2^21 samples (about 102 ms) after its REF_SAMPLE.
 
 .. list-table:: Top registers (target 4)
    :header-rows: 1
@@ -257,7 +257,7 @@ Writes to other indices are ignored. The tracker updates REF_SAMPLE, the code an
      - [10:0] epoch offset O, 0 to 2045; a write of 2046 or more is ignored
    * - ``0x002``
      - STATUS_CLEAR
-     - write 1 to clear: [0] core reset flag, [1] ADC reset flag. A clear takes effect when its packet is applied, and only for resets that a status record has already reported: a reset after the last status record keeps its flag set.
+     - write 1 to clear: [0] core reset flag, [1] ADC reset flag. A clear takes effect when its packet is applied, and only for resets that a status record has already reported (a record reports what stood when it was formed): a reset after the last status record was formed keeps its flag set.
 
 Measurement stream
 ------------------
@@ -430,7 +430,7 @@ A core reset alone resets all core logic, both host streams (``core_rst_n`` is t
 
 An ADC reset alone resets the ADC input registers and the FIFO's write side, and reaches the core as the ADC domain's synchronized reset, which lasts until at least the second rising edge of ``adc_clk`` after the pin rises however short the pulse, through ``srx_sync`` as a synchronous clear of the FIFO's read side and the capture state: the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
 
-After either reset, the first sample taken is the one presented at the third rising edge of ``adc_clk`` after the reset pin rises (the pin must not rise within 1 ns of an edge). In scan capture mode (``scan_mode`` at 1), the reset synchronizers are bypassed, and it is the one presented at the first rising edge after the pin rises. Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
+After either reset, the first sample taken is the one presented at the third rising edge of ``adc_clk`` after the reset pin rises (the pin must not rise within 1 ns of a rising edge). In scan capture mode (``scan_mode`` at 1), the reset synchronizers are bypassed, and it is the one presented at the first rising edge after the pin rises. Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
 
 Where requests meet
 -------------------

@@ -635,6 +635,8 @@ EVENT_READY = 3
 EVENT_BIST = 4
 EVENT_END = 5
 EVENT_SCAN = 6
+EVENT_ADC_PULSE = 7
+ADC_RESETS = (EVENT_ADC_RESET, EVENT_ADC_PULSE)
 
 BIST_WRITE = 1
 BIST_READ = 2
@@ -650,8 +652,11 @@ BIST_GUARD_CYCLES = 16
 RACE_MARGIN = 40.0
 
 
-# slots from an event's slot to the edge after which its reset is released
+# slots from an event's slot to the edge after which its reset is released, none for a
+# pulse, which ends before the next adc_clk edge
 def reset_slots(event, cycle):
+    if event.code == EVENT_ADC_PULSE:
+        return 0
     if event.code == EVENT_ADC_RESET:
         return event.argument
     return int(math.floor(0.25 + event.argument * cycle)) + 1
@@ -783,6 +788,7 @@ class Timeline:
     def run(self):
         self._push_samples()
         kinds = {EVENT_CORE_RESET: ("core_reset", 0), EVENT_ADC_RESET: ("adc_reset", 0),
+                 EVENT_ADC_PULSE: ("adc_reset", 0),
                  EVENT_READY: ("ready", 1), EVENT_BIST: ("bist_on", 1), EVENT_END: ("end", 9)}
         for event in self.scenario.events:
             if event.code == EVENT_SCAN:
@@ -811,7 +817,7 @@ class Timeline:
 
     def _push_samples(self):
         adc = self.scenario.adc
-        resets = sorted((e for e in self.scenario.events if e.code in (EVENT_CORE_RESET, EVENT_ADC_RESET)),
+        resets = sorted((e for e in self.scenario.events if e.code in (EVENT_CORE_RESET,) + ADC_RESETS),
                         key=lambda e: e.slot)
         first_allowed = first_sample_edge(self.scan_mode) - 1
         epoch = 0
@@ -1181,7 +1187,7 @@ class Timeline:
 
     def _on_adc_reset(self, time, event):
         self.moment(time, "adc_reset")
-        self.log.append((time, "ADC reset"))
+        self.log.append((time, "ADC reset pulse" if event.code == EVENT_ADC_PULSE else "ADC reset"))
         frame = self.capturing
         if frame is not None and frame.lost is None:
             self._lose(frame, "adc", time)

@@ -251,6 +251,26 @@ def test_scan_mode_reset_timing():
         assert starts[0] == first + model.SAMPLE_LATENCY, starts
 
 
+def test_adc_reset_pulse_and_clear():
+    pulse = model.Event(2300, model.EVENT_ADC_PULSE, 3000)
+    assert model.first_sample_slot(pulse, 0.15) == 2303
+    clear = top_packet(4500, model.TOP_STATUS_CLEAR, 2)
+    end = model.Event(7500, model.EVENT_END)
+
+    # the clear completes after the pulse has been reported, so it clears the flag
+    timeline = model.Timeline(quiet_scenario(clear, [pulse, end], 8000)).run()
+    timeline.assert_no_races()
+    status = [words for queue, words in timeline.expected if queue == model.STATUS_QUEUE]
+    assert [(words[1], words[3]) for words in status] == [(0, 0b0100), (0, 0x1_000C), (2046, 0b0100)]
+
+    # a reset after that record and before the clear is applied keeps the flag set
+    late = model.Event(4700, model.EVENT_ADC_RESET, 3)
+    timeline = model.Timeline(quiet_scenario(clear, [pulse, late, end], 8000)).run()
+    timeline.assert_no_races()
+    status = [words for queue, words in timeline.expected if queue == model.STATUS_QUEUE]
+    assert [(words[1], words[3]) for words in status] == [(0, 0b0100), (0, 0x1_000C), (0, 0x1_000C)]
+
+
 def test_bist_words():
     write, read, mask = model.BIST_WRITE, model.BIST_READ, model.BIST_MASK
     accesses = [(write, 5, 7, 0xFFFF_0000_1234), (mask, 0, 0, 0xFF00FF), (write, 5, 7, 0xABCDEF),

@@ -22,6 +22,8 @@ module srx_tb;
   localparam real ADC_FIRST_EDGE_PS = 10000.2;
   localparam real ADC_QUARTER_PS = 12218.7;
   localparam real ADC_PERIOD_PS = 2.0 * ADC_HALF_PS;
+  localparam real ADC_PULSE_LEAD_PS = 300.0;
+  localparam real ADC_PULSE_CLEARANCE_PS = 1000.0;
   localparam real END_WAIT_PS = 300.0e6;
   localparam real WATCHDOG_MARGIN_PS = 500.0e6;
 
@@ -204,6 +206,14 @@ module srx_tb;
     return {32'h0, {32{1'b1}}};
   endfunction
 
+  // a pulse starts 300 ps after a rising core_clk edge and ends before the next falling edge of either clock
+  function automatic bit adc_pulse_fits(logic [31:0] width_ps);
+    return width_ps > 0
+        && real'(width_ps) + 2.0 * ADC_PULSE_LEAD_PS <= core_half_ps
+        && ADC_QUARTER_PS + 2.0 * core_half_ps + ADC_PULSE_LEAD_PS + real'(width_ps) + ADC_PULSE_CLEARANCE_PS
+           <= ADC_HALF_PS;
+  endfunction
+
   // file loading
 
   task automatic load_adc(string path);
@@ -307,6 +317,12 @@ module srx_tb;
             fail($sformatf("%s entry %0d: scan capture mode is set at slot 0 with argument 1 only", path, i + 1));
           end
           scan_capture = 1'b1;
+        end
+        8'd7: begin
+          if (!adc_pulse_fits(argument)) begin
+            fail($sformatf("%s entry %0d: an adc reset pulse of %0d ps does not fit in a high phase of core_clk",
+                           path, i + 1, argument));
+          end
         end
         default: begin
           fail($sformatf("%s entry %0d: unknown event %0d", path, i + 1, code));
@@ -811,6 +827,15 @@ module srx_tb;
     adc_rst_n = 1'b1;
   endtask
 
+  // no core_clk edge samples the pin while it is low
+  task automatic adc_reset_pulse(int width_ps);
+    @(posedge core_clk);
+    #(ADC_PULSE_LEAD_PS);
+    adc_rst_n = 1'b0;
+    #(width_ps);
+    adc_rst_n = 1'b1;
+  endtask
+
   task automatic set_ready_mode(logic [31:0] argument);
     ready_mode = int'(argument[31:24]);
     ready_percent = int'(argument[23:16]);
@@ -964,6 +989,7 @@ module srx_tb;
         8'd3: set_ready_mode(argument);
         8'd4: bist_session();
         8'd6: ;
+        8'd7: adc_reset_pulse(int'(argument));
         default: end_of_run();
       endcase
     end

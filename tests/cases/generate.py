@@ -22,6 +22,11 @@ WEAKEST = 3
 LOOP_GAINS = model.Loop(code_phase_gain=12, code_rate_gain=10, carr_phase_gain=11, carr_rate_gain=4,
                         closed=True)
 END_AFTER_COMPLETE = 1300
+ADC_PULSE_PS = 3000
+ADC_FLAG = 1 << 3
+AFTER_RECORD = 1000
+CODE_RATE_STEP = 4000
+CARR_RATE_STEP = 40000
 COMPACT_SLOT_ENTRIES = 10
 FIRST_WINDOW_ENTRIES = 4 + COMPACT_SLOT_ENTRIES
 WINDOW_AFTER_COMPLETE = 150
@@ -400,29 +405,66 @@ def run_core_reset():
 
 
 def run_adc_reset():
-    run = Run("adc_reset", 105, "ADC reset during a frame while passes and reports run")
-    run.valid = np.ones(20000, dtype=bool)
+    run = Run("adc_reset", 105, "ADC resets in mid-frame: one while passes and reports run, a pulse shorter "
+                                "than a core cycle, and one between a status record and a clear")
+    run.valid = np.ones(24000, dtype=bool)
     run.start_numbering(2)
     run.towers = make_towers(run.rng, 2)
     first_window(run, 8, [30] * 4)
     run.event(100, model.EVENT_READY, ready_argument(1, 10, 0x3AD1))
+
+    # reset of three adc cycles in period 1's passes, reported in period 3 and cleared at period 4
     reset = model.Event(run.complete_slot(model.FRAME_SAMPLES) + 120, model.EVENT_ADC_RESET, 3)
-    reset_slot = reset.slot
+    restart_after_adc_reset(run, reset)
+    window = run.window(0)
+    for tower in run.towers[2:4]:
+        run.full_slot(window, tower, 30, 1000, run.sample_slot(1000))
+    run.top(window, clear=2)
+
+    # a 3 ns pulse inside one high phase of core_clk, after period 4's status record
+    pulse = model.Event(run.complete_slot(model.FRAME_SAMPLES) + AFTER_RECORD, model.EVENT_ADC_PULSE, ADC_PULSE_PS)
+    restart_after_adc_reset(run, pulse)
+    after_pulse = run.complete_slot(0)
+
+    # a clear completed after the pulse's status record, then a reset before the period start
+    # that applies the clear
+    run.top(after_pulse + AFTER_RECORD, clear=2)
+    late = model.Event(after_pulse + AFTER_RECORD + 200, model.EVENT_ADC_RESET, 3)
+    restart_after_adc_reset(run, late)
+    run.finish(run.complete_slot(0) + END_AFTER_COMPLETE)
+    check_adc_reset(run, pulse, late)
+    return run
+
+
+# sample numbers restart, so the towers of slot 0 are set up again against the new numbers:
+# two at once, the other two disabled until a later window
+def restart_after_adc_reset(run, reset):
     run.events.append(reset)
     first = model.first_sample_slot(reset, CYCLE_SLOTS)
     run.start_numbering(first)
-
-    slot_zero = [t for t in run.towers if t.slot == 0]
-    window = reset_slot + 60
-    for tower in slot_zero[:2]:
+    window = reset.slot + 60
+    for tower in run.towers[:2]:
         run.full_slot(window, tower, 30, 0, first)
-    for tower in slot_zero[2:]:
+    for tower in run.towers[2:4]:
         run.slot_ctrl(window, tower, 30, enabled=False)
-    window = run.window(0)
-    for tower in slot_zero[2:]:
-        run.full_slot(window, tower, 30, 1000, run.sample_slot(1000))
-    run.top(window, clear=2)
-    return run.finish(run.complete_slot(model.FRAME_SAMPLES * 2) + END_AFTER_COMPLETE)
+
+
+def check_adc_reset(run, pulse, late):
+    timeline = run.timeline
+    periods = [p for p in timeline.periods if p["start"] > pulse.slot]
+    before = [p for p in timeline.periods if p["snapshot"] < pulse.slot][-1]
+    first, second = periods[:2]
+    flags = [p["status"][3] for p in (before, first, second)]
+    if flags[0] & ADC_FLAG or not flags[1] & ADC_FLAG or flags[1] >> 16 & 0xFF != 1 or first["frame_start"] != 0:
+        raise ValueError(f"adc_reset: the pulse does not show as a new ADC reset flag, a lost frame and sample 0 "
+                         f"(flags {flags[0]:x} and {flags[1]:x}, frame start {first['frame_start']})")
+    clear = max(time for time, _ in timeline.tlasts if time < late.slot)
+    if not first["snapshot"] + model.RACE_MARGIN < clear < late.slot < second["start"]:
+        raise ValueError(f"adc_reset: the clear (slot {clear:.0f}) and the late reset (slot {late.slot}) are not "
+                         f"between the status record (slot {first['snapshot']:.0f}) and the period start "
+                         f"(slot {second['start']:.0f})")
+    if not flags[2] & ADC_FLAG:
+        raise ValueError("adc_reset: the clear removed the flag of the late reset")
 
 
 def run_config():
@@ -454,6 +496,17 @@ def run_config():
     base = model.REG_SLOT_BASE + 16 * tower.slot
     run.packet(slot, tower.engine, base + model.SLOT_CODE_CHIP, [200, 0, tower.code_rate, 0, 0])
     run.slot_ctrl(slot, tower, 30)
+
+    # rates of engine 1, slot 0: packet A completes ahead of period 1, and packet B for the
+    # same registers straddles the start of period 1, so that B takes effect at period 2
+    complete = run.complete_slot(model.FRAME_SAMPLES)
+    rated = run.towers[1]
+    base = model.REG_SLOT_BASE + 16 * rated.slot + model.SLOT_CODE_RATE
+    first = rate_values(run, rated, +1, 0)
+    second = rate_values(run, rated, -1, model.FRAME_SAMPLES)
+    run.packet(complete - 600, rated.engine, base, first)
+    beats = run.packet(complete - 100, rated.engine, base, second)
+    beats[-1].slot = complete + 100
 
     # period 2: clamped pass count, ignored offset, loop gains to all engines
     slot = run.window(model.FRAME_SAMPLES)
@@ -495,7 +548,34 @@ def run_config():
     levels = {value for pair in amplitudes for value in pair}
     if not {127, -128} <= levels:
         raise ValueError(f"config: the strong tower's amplitudes {amplitudes} do not reach both limits")
+    check_rates(run, rated, {1: first, 2: second})
     return run
+
+
+# CODE_RATE, CARR_PHASE and CARR_RATE of a tower, with both rates moved by a step in one
+# direction and the carrier phase true at the slot's REF_SAMPLE when the packet is applied
+def rate_values(run, tower, sign, ref_sample):
+    return [(tower.code_rate + sign * CODE_RATE_STEP) % model.PHASE_MODULUS,
+            tower.carr_phase_at(run.sample_slot(ref_sample)),
+            (tower.carr_rate + sign * CARR_RATE_STEP) % model.PHASE_MODULUS]
+
+
+# the updated rates in a period stay closer to the packet applied at its start than a
+# quarter step, so that a period run on the other packet's rates, or on a mix, shows
+def check_rates(run, tower, written):
+    for words in measurements(run, tower.engine, tower.slot):
+        period = words[0] & 0xFFFF
+        if period not in written:
+            continue
+        code_rate, _, carr_rate = written.pop(period)
+        code_error = abs(model.wrap_signed(words[2] - code_rate, 32))
+        carr_error = abs(model.wrap_signed(words[4] - carr_rate, 32))
+        if code_error > CODE_RATE_STEP // 4 or carr_error > CARR_RATE_STEP // 4:
+            raise ValueError(f"config: period {period} of engine {tower.engine}, slot {tower.slot} moves the "
+                             f"written rates by {code_error} and {carr_error}")
+    if written:
+        raise ValueError(f"config: no measurement of engine {tower.engine}, slot {tower.slot} in periods "
+                         f"{sorted(written)}")
 
 
 def run_epoch():

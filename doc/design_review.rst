@@ -107,7 +107,7 @@ Second review
      - A partly received packet overwrites a complete one in the staging copy and is applied with it.
      - serious
      - Packets are received into the staging queue uncommitted and committed only at a well-formed TLAST; the writes are applied at a period start only from committed entries.
-     - ``config``
+     - ``config`` (a complete packet and a later one for the same registers that straddles the period start)
    * - 4
      - Four or five report words can be in flight for a three-word buffer.
      - moderate
@@ -152,7 +152,7 @@ The plan changed after the first synthesis (outline, column, raw rows, scan chai
      - A pulse on ``adc_rst_n`` shorter than a core cycle is missed by a level synchronizer on the core side.
      - moderate
      - No change: the core side synchronizes the ADC domain's synchronized reset, which lasts until the second ``adc_clk`` edge after the pin rises, however short the pulse. The interface now says so.
-     - ``adc_reset`` (a pulse shorter than a core cycle)
+     - ``adc_reset`` (a 3 ns pulse between core clock edges)
    * - R-4
      - STATUS_CLEAR, applied at the next period start, erases an ADC reset that came after the record the host read.
      - moderate

@@ -3,7 +3,7 @@ Suwannee-RX floorplan
 
 The top level ``srx_top`` is a landscape die with the four channel partitions in its quadrants and a center column between them. The column holds the top's twelve SRAMs and its logic. Its middle is the hub band, where the canceller, the pass sequencer and the port registers of the partitions sit, and where the partitions' pass ports face each other across the column. The residual banks lie directly north and south of the hub band and the raw banks beyond them. The ADC stream enters through the west channel between the partitions, the host streams through the east channel, and the BIST, scan, clock and reset ports along the south edge of the column. The floorplan is built by ``flow/srx_top_floorplan.tcl`` from the settings in ``flow/srx_top.tcl``, and every object is found by query.
 
-All coordinates are in micrometers from the die's lower left corner. Figures of the top marked (est.) rest on the partition's abstract and on its timing view, which is written from the placed partition before its clock tree.
+All coordinates are in micrometers from the die's lower left corner. The top is laid out with the partition's abstract and timing views, which the partition's flow writes from its routed layout.
 
 Outline
 -------
@@ -103,7 +103,9 @@ Signal pins are on Metal3. The channel adds 11.55 um, so the pass pins lie withi
 Center column
 -------------
 
-The column runs from x = 1,154.40 to 2,700.00, and its center line is x = 1,927.20. Its macros are placed in rows on the placement-row grid. The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side, 10.24 um apart. A 256x64 macro is 784.48 um wide, so two of them need 1,568.96 um and do not fit side by side. Each raw half therefore has a row of its own, centered on the column. The pin edges of all rows face the hub, which makes every row R0 in the north and MX in the south.
+The column runs from x = 1,154.40 to 2,700.00, and its center line is x = 1,927.20. Its macros are placed in rows on the placement-row grid. The pin edges of all rows face the hub, which makes every row R0 in the north and MX in the south. Macros are found by master, and their names in dictionary order follow the BIST numbering.
+
+The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side. The 352.64 um that they leave free in a row is split into three passages for the wires that cross the row: a gap of 176.32 um between the macros and a strip of 88 um at each side. Most of these wires run between the hub and the raw banks, whose read and write data meet the hub near the center line, so the gap takes half the free width. A 256x64 macro is 784.48 um wide, so two of them need 1,568.96 um and do not fit side by side. Each raw half therefore has a row of its own. The south raw rows are centered, so that the south pins stand beside them. The north raw rows stand against the column's west (half 0) and east (half 1) edges.
 
 .. list-table::
    :header-rows: 1
@@ -117,54 +119,56 @@ The column runs from x = 1,154.40 to 2,700.00, and its center line is x = 1,927.
    * - residual bank 0, pair 0
      - 4, 5
      - R0
-     - 1,325.76, 1,932.48
+     - 1,242.72, 2,015.52
      - 1,693.44
    * - residual bank 0, pair 1
      - 6, 7
      - R0
-     - 1,325.76, 1,932.48
-     - 1,942.92
+     - 1,242.72, 2,015.52
+     - 1,980.72
    * - raw bank 0, half 0
      - 0
      - R0
-     - 1,535.04
-     - 2,192.40
+     - 1,159.20
+     - 2,211.30
    * - raw bank 0, half 1
      - 1
      - R0
-     - 1,535.04
+     - 1,910.40
      - 2,441.88
    * - residual bank 1, pair 0
      - 8, 9
      - MX
-     - 1,325.76, 1,932.48
+     - 1,242.72, 2,015.52
      - 771.12
    * - residual bank 1, pair 1
      - 10, 11
      - MX
-     - 1,325.76, 1,932.48
-     - 521.64
+     - 1,242.72, 2,015.52
+     - 483.84
    * - raw bank 1, half 0
      - 2
      - MX
      - 1,535.04
-     - 272.16
+     - 253.26
    * - raw bank 1, half 1
      - 3
      - MX
      - 1,535.04
      - 22.68
 
-The hub band runs from y = 889.90 to 1,693.44 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,292.55), which covers the partitions' pins with one row of halo to spare. The rows repeat every 66 placement rows (249.48 um), so each row's pin edge faces a logic channel of 130.70 um, over three times the 40 um minimum, and the outermost rows end 9.74 um (north) and 11.34 um (south) inside the core. The row pitch is the least that keeps the partitions' clock pins clear of the residual rows and their halos. The channels hold the macros' capture, address and write registers. Macros are found by master, and their names in dictionary order follow the BIST numbering.
+The hub band runs from y = 889.90 to 1,693.44 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,292.55), which covers the partitions' pins with one row of halo to spare. The two residual rows of a bank lie 76 placement rows (287.28 um) apart and the raw rows 61 (230.58 um). The channel between the residual rows is therefore 168.50 um high and the raw channels 111.80 um, all well over the 40 um minimum. The far residual row's wires turn in its channel toward the passages of the near row, which is why that channel is the widest. The outermost rows end 9.74 um (north) and 11.34 um (south) inside the core. The partitions' clock pins (y = 647.64 in the south and 1,937.46 in the north) lie in the channels between the residual rows.
 
-Within the hub band the capture logic sits at the west end, where the ADC wires arrive through the west channel, and the configuration receiver and measurement transmitter at the east end, next to the host streams. The BIST port and the scan ports are at the south edge of the column.
+Every SRAM's port registers stand along its pin edge in eight placement rows: the read registers under the data outputs, and the BIST address, data and mask registers under the pins that they drive. The top's register of each partition pin that serves that pin alone stands beside it, so the replica, report and partition BIST registers line the partitions' inner edges. The detailed placement stage places them, removes the buffers that placement repair had put between them and their pins, and fixes them there once legalized, so that the hold buffers of later steps cannot push a register away from its pin. An SRAM input whose net reaches a second SRAM (the shared write data and address of a bank) gets a buffer of its own beside its pin, because the SRAMs' input slew limit falls to 0.38 ns at the fast corner.
+
+Within the hub band the capture logic sits at the west end, where the ADC wires arrive through the west channel, and the configuration receiver and measurement transmitter at the east end, next to the host streams. The BIST port registers stand at the south edge of the column beside their pins.
 
 Keep-outs
 ---------
 
 * Every macro has a halo of 4.80 um in x and 3.78 um in y, where the rows are cut.
-* The two channels between the partitions carry soft blockages, so that only repair buffers stand there.
-* The column's strips beside the residual rows carry soft blockages, so that their Metal2 and Metal4 tracks stay free for the wires that cross the rows.
+* The two channels between the partitions carry hard blockages. Their wires are buffered in the column.
+* The passages beside the residual rows, 30 um of each passage's mouth into the logic above and below, and the 30 um of the hub beyond each channel's mouth carry blockages that cap the cell density at 5%. The placer does not keep logic out of a soft blockage.
 * The core strips north and south of the partitions carry hard blockages.
 
 Pins
@@ -190,21 +194,24 @@ Pins
      - ``core_clk``
      - x = 1,927.20, Metal4
    * - south
-     - ``bist_`` (208 pins), ``scan_`` (98 pins), ``core_rst_n``
-     - column, x = 1,174.40 to 2,680.00, Metal2 and Metal4
+     - ``bist_en``, ``bist_sel``, ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_men``, ``bist_wen``, ``bist_ren`` (144 pins)
+     - x = 1,174.40 to 1,510.24, west of the south raw macros, Metal2 and Metal4
+   * - south
+     - ``bist_dout``, ``scan_`` (98 pins), ``core_rst_n``
+     - x = 2,344.32 to 2,680.00, east of the south raw macros, Metal2 and Metal4
 
-The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
+The south pins stand beside the south raw macros, because only 22.68 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
 
 Crossing budget
 ---------------
 
-Metal1 to Metal4 are blocked over the SRAMs, and Metal5 runs horizontally, so a vertical wire passes a macro row on Metal2 or Metal4 beside its macros, or on TopMetal1 over them. The wires that must pass each row are:
+Metal1 to Metal4 are blocked over the SRAMs, and Metal5 runs horizontally, so a vertical wire passes a macro row on Metal2 or Metal4 in a passage beside its macros, or on TopMetal1 over them. The wires that must pass each row are:
 
-* the BIST port's bus from the south edge to the hub (208 wires), and the raw and residual BIST registers' buses to the macros of both banks (136 and 104 wires)
+* the BIST port's request bus from the south edge to the macros' own BIST registers and to the partitions' BIST registers in the hub (136 wires), and the read data back (64)
 * the data, address and controls of the rows beyond it, 206 wires for a residual pair and 206 for a raw bank (its two read words are multiplexed only in the hub)
 * the scan ports (98 wires), the clock trunk and branches, and the resets
 
-For the south row of residual pair 0, which every south-edge port passes, this sums to 958 wires before logic that the placement splits across the row. The table gives the counts of the placement below, where a net crosses a row if it has pins on both sides of it (est., before the clock tree and routing). Capacity is the Metal2 and Metal4 tracks at 0.48 um beside the macros and the TopMetal1 tracks at 3.28 um (width plus spacing) across the column, before the power straps take about 60 TopMetal1 and 15 Metal4 tracks.
+The table gives the counts of the final placement (``flow/srx_top_crossings.tcl``, ``build/srx_top/crossings.txt``), where a net crosses a row if it has pins on both sides of it. Capacity is the Metal2 and Metal4 tracks at 0.48 um beside the macros and the TopMetal1 tracks at 3.28 um (width plus spacing) across the column, before the power straps take about 60 TopMetal1 and 15 Metal4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -225,74 +232,63 @@ For the south row of residual pair 0, which every south-edge port passes, this s
      - 0
      - 0%
    * - raw bank 0, half 0
-     - 2,192.40
+     - 2,211.30
      - 761.12
      - 3,170
      - 471
-     - 280
-     - 8%
+     - 324
+     - 9%
    * - residual bank 0, pair 1
-     - 1,942.92
+     - 1,980.72
      - 352.64
      - 1,468
      - 471
-     - 384
-     - 20%
+     - 597
+     - 31%
    * - residual bank 0, pair 0
      - 1,693.44
      - 352.64
      - 1,468
      - 471
-     - 1,027
-     - 53%
+     - 929
+     - 48%
    * - residual bank 1, pair 0
      - 771.12
      - 352.64
      - 1,468
      - 471
-     - 1,377
-     - 71%
+     - 1,119
+     - 58%
    * - residual bank 1, pair 1
-     - 521.64
+     - 483.84
      - 352.64
      - 1,468
      - 471
-     - 823
-     - 42%
+     - 669
+     - 35%
    * - raw bank 1, half 0
-     - 272.16
+     - 253.26
      - 761.12
      - 3,170
      - 471
-     - 567
+     - 591
      - 16%
    * - raw bank 1, half 1
      - 22.68
      - 761.12
      - 3,170
      - 471
-     - 290
-     - 8%
+     - 273
+     - 7%
 
 A column of 1,400.16 um, the first size of the plan, leaves 207.20 um beside a residual row, 862 Metal2 and Metal4 tracks and 426 TopMetal1 tracks. A trial placement with that column counted 1,379 crossings at the south residual row, 107% of its tracks, and its global route left 11% of the die over capacity. The column was therefore widened to 1,545.60 um.
 
-A trial global route of the placement below (``make top-congestion``) derates Metal2 and Metal3 by half and the upper layers by 0.15, except in the two channels. It still leaves 3.9% of the die over capacity (est.). The column between y = 600 and 1,000, which holds the south residual rows and the logic channel between them, carries 13,069 of the tracks over capacity, since the residual BIST buses run there along the rows from one macro to the other. The east channel carries 4,715, and the rest lies beside the north residual rows and at the south edge under the BIST and scan pins. The table compares this route with the trial on the stand-in partition views, which derated the channels too.
+Routing capacity
+----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The global router's capacity follows the placement (``flow/srx_top_route_layers.tcl``). Every layer keeps its full capacity, less a margin of 10% on Metal2 and Metal4, and of 10% on Metal3 and Metal5 in the column. Metal2 and Metal3 are derated further where logic stands, in proportion to its density: by 0.4 in the hub band (45% cell density after placement) and by 0.2 in the rest of the column (at most 19%). The passages beside the residual rows, their mouths and the channels' mouths hold no logic and are not derated, and the channels keep full Metal3 and Metal5 capacity, since their pins take every free track. TopMetal1 keeps its full capacity on tracks at its rule pitch of 3.28 um. A gcell that two regions share takes the cuts of both, so the regions meet along the direction of the layer that they derate where the layout allows.
 
-   * - trial global route
-     - stand-in partitions, 960.00 x 1,058.40 um
-     - placed partition, 1,144.80 x 1,266.30 um
-   * - gcell edges over capacity
-     - 19,672
-     - 11,962
-   * - tracks over capacity
-     - 33,845
-     - 23,212
-
-``flow/srx_top_crossings.tcl`` writes the crossing table for every placement to ``build/srx_top/crossings.txt``.
+The global route of the final placement ends with 12 gcell edges one track over the derated capacity, each with free tracks left, and the detailed route closes without a violation. The run records give the figures of each stage.
 
 Reserved Metal5 tracks
 ----------------------
@@ -366,14 +362,18 @@ VDD! and VDDARRAY! of the SRAMs both join VDD. Rails lie every 3.78 um and reser
      - 10.00
      - 100.80 for a pair
 
-The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection. The Metal5 pair in the middle of each channel feeds the rails of the repair buffers there, which no TopMetal1 strap reaches.
+The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection. The channels hold no cells, and the Metal5 pair in the middle of each channel only keeps the channel pins off its tracks.
 
 The static drop of each rail is at most 2.5% of the supply. Because the drops of the two levels add, each level has 1.25%, 15 mV at the typical 1.20 V. The partition's drop is measured from its TopMetal1 pins and the top's from its TopMetal2 pins. A hand estimate of the top gives under 1 mV (est.): a hub rail collects about 60 nA per micrometre at 20 mW in the hub band and is fed every 151.68 um, and an active 256x48 macro draws about 6 mA through nine Metal5 straps a net.
 
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the south edge on Metal4. Its trunk runs north on TopMetal1 over the south raw macros and through the 10.24 um gap of the residual rows on Metal4 to the die's center. From there branches run on Metal5 to the partitions' clock pins, which lie in the logic channels between the residual rows (y = 647.64 in the south and 1,937.46 in the north), and to the hub and the macros' clock gates. Trunks, from the root through the clock gates to the last buffer level, use Metal4 and above, and leaves use Metal2 and Metal3. ``adc_clk`` enters in the west channel on Metal5 and runs along it to the capture logic at the west end of the hub.
+``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. Each side's branch feeds its two partitions' clock pins, in the channels between the residual rows, and the hub's tree hangs behind the east branch. The tree builder balances the partitions' branches against the hub by the latency of each partition's own tree, which its timing view gives.
+
+Each partition's clock pin has a net of its own, fed through two delay buffers (sg13g2_buf_4) beside the pin. The top's tree comes out about 0.3 ns later on routed wires than the tree builder foresees, while the partitions' branches are short, and the delay buffers put the partitions' registers amid the top's. Each SRAM shares its last clock buffer with the six capture registers nearest its clock pin: that buffer stands at the clock pin and drives the macro's two clock pins and those registers.
+
+Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5 and has its own tree of 52 buffers at the west end of the hub.
 
 Technology views
 ----------------
@@ -383,38 +383,63 @@ Synthesis, the flow and sign-off read the technology and cell LEFs of the open f
 Placement
 ---------
 
-Both levels were built from a clean build folder with ``make ci`` and then ``make top-place top-ci top-congestion``, with the partition at ``TAPS`` = 3. The top's partition views come from the partition's detailed placement. Slack is at the slow corner with ideal clocks, before the clock tree, and repair covered setup and electrical rules only.
+The partition was built from a clean build folder with ``make ci`` at ``TAPS`` = 3. Slack is at the slow corner with ideal clocks, before the clock tree, and repair covered setup and electrical rules only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 50 50
 
    * - figure
      - ``srx_chan``
-     - ``srx_top`` (est.)
    * - cells after synthesis
      - 34,070 standard cells (6,251 registers), 1 SRAM
-     - 16,964 standard cells (7,793 registers), 12 SRAMs, 4 partitions
    * - standard cells after detailed placement
      - 37,905
-     - 25,432
    * - utilization
      - 51.6% of the core
-     - 39.7% of the core outside the partitions
    * - scan chains
      - 8 of at most 782 flops
-     - 15 ``core_clk`` chains of at most 509 flops and one ``adc_clk`` chain of 165
    * - setup slack
      - WNS +0.95 ns, TNS 0
-     - WNS +0.16 ns, TNS 0
    * - worst register path
      - ``u_tracker.prepared_code_rate[2]`` to ``u_tracker.lead_product_held[33]``, +0.95 ns
-     - SRAM read into ``u_raw.g_macro[0].dout_q[2]``, +0.40 ns
    * - worst port path
      - ``core_rst_n`` recovery at ``u_tracker.g_slot[5].rate[25]``, +1.30 ns
-     - ``u_chan1`` ``scan_out[6]`` to ``scan_out[14]``, +0.16 ns
    * - hold slack, not yet repaired
      - -0.41 ns
-     - -0.72 ns
 
-The clock tree, hold repair and routing were not run.
+Top layout
+----------
+
+The top was built with ``make top-route top-gds`` on the partition's routed views and GDS. Slack is at the slow corner for setup and at the slow and fast corners for hold, with the stage's parasitics: placement estimates up to the clock repair, global routes, then extraction with the slow corner's capacitance 12% over the nominal rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - figure
+     - clock repair
+     - global route
+     - final
+   * - setup WNS / TNS (ns)
+     - +0.23 / 0
+     - +0.62 / 0
+     - +0.54 / 0
+   * - hold WNS (ns)
+     - +0.05
+     - +0.07
+     - +0.03
+   * - latest clock arrival at the top's registers (ns)
+     - 2.84 to 2.99
+     - 2.96 to 3.34
+     - 3.14 to 3.54
+   * - gcell edges over the derated capacity
+     - not routed
+     - 12, one track each, all with free tracks
+     - routed
+   * - router violations
+     - not routed
+     - not routed
+     - 0
+
+The detailed placement had +0.39 ns of setup slack with ideal clocks, and its cells and macros fill 41.5% of the core outside the partitions. The top's own 18,137 synthesized cells (8,932 registers) grow to 35,009 standard cells of 826,711 um2 in the final layout, with 4,373 hold buffers (7.2% of that area), 1,750 antenna diodes and 302 buffers at SRAM inputs that two macros share. The top has 15 ``core_clk`` scan chains and one ``adc_clk`` chain of 165 flops. The worst setup path of the final layout runs from ``scan_in[15]`` into ``u_chan1`` (+0.54 ns), and the worst hold path carries raw write data into a raw macro (+0.03 ns).

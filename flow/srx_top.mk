@@ -7,12 +7,11 @@ TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 TOP_LIMITS := signoff/$(TOP).limits.toml
 TOP_COMMON := flow/setup.tcl flow/$(TOP).tcl $(T)/rules.tcl $(T)/views/srx_chan.lef $(T)/views/srx_chan_slow.lib
 
-# The partition's views come from its placed database until it is routed. A view written
-# before the partition's clock tree takes ideal clocks.
-CHAN_VIEW_SOURCE ?= $(B)/3_3_detail_place.odb
-CHAN_VIEW_TREE ?= 0
+# The partition's views are its hand-off, which chan-views writes from its routed layout into
+# this folder. A missing view is made that way; top-views refreshes them all.
 VIEWS := $(T)/views
 VIEW_CORNERS := slow typ fast
+CHAN_GDS_FINAL := $(B)/6_final.gds
 
 TOP_SUMS := $(T)/sums
 top_sums = $(patsubst %,$(TOP_SUMS)/%.sha,$(1))
@@ -30,16 +29,13 @@ LEVEL=$(TOP) BUILD_DIR=$(T) $(2) $(PNR) flow/$(1).tcl > $(T)/logs/$(1)$(3).log 2
 echo "$(TOP): $(1)$(3) took $$(( $$(date +%s) - start )) s" | tee -a $(T)/logs/times.txt
 endef
 
-.PHONY: top-views top-synth top-early top-floorplan top-place top-ci top-crossings top-congestion
+.PHONY: top-views top-synth top-early top-floorplan top-place top-ci top-crossings top-congestion top-cts top-route top-gds top-signoff
 
-# partition views, each corner in a session of its own
-$(VIEWS)/srx_chan_%.lib: $(call top_sums,$(CHAN_VIEW_SOURCE) flow/srx_top_views.tcl flow/$(CHAN).tcl constraints/$(CHAN)_func.sdc)
-	@mkdir -p $(VIEWS)
-	$(call top_stage,srx_top_views,CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SOURCE=$(CHAN_VIEW_SOURCE) CLOCK_TREE=$(CHAN_VIEW_TREE),_$*)
+# partition views
+$(VIEWS)/srx_chan.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib):
+	$(MAKE) chan-views
 
-$(VIEWS)/srx_chan.lef: $(VIEWS)/srx_chan_slow.lib
-
-top-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef
+top-views: chan-views
 
 # manufacturability rules for the top's layers, from the technology LEF
 $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json &: $(call top_sums,flow/rules.py $(TOP_LIMITS))
@@ -85,8 +81,8 @@ $(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_3_power_grid.odb flow/global_p
 $(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
 	$(call top_stage,scan_stitch)
 
-$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
-	$(call top_stage,detail_place)
+$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_detail_place)
 
 $(T)/crossings.txt: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_crossings.tcl $(TOP_COMMON))
 	$(call top_stage,srx_top_crossings)
@@ -109,3 +105,51 @@ $(T)/ci_%.pass: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/ci_check.tcl $(TOP
 	@touch $@
 
 top-ci: $(T)/ci_func.pass $(T)/ci_shift.pass
+
+# clock trees and the repair behind them
+TOP_BACK := flow/srx_top_clock_nets.tcl flow/clock_nets.tcl flow/srx_top_corners.tcl
+
+$(T)/4_1_clock_tree.odb: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_clock_tree.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_clock_tree)
+
+$(T)/4_2_clock_repair.odb: $(call top_sums,$(T)/4_1_clock_tree.odb flow/srx_top_clock_repair.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_clock_repair)
+
+top-cts: $(T)/4_2_clock_repair.odb
+
+# routing
+$(T)/5_1_global_route.odb: $(call top_sums,$(T)/4_2_clock_repair.odb flow/srx_top_global_route.tcl flow/srx_top_route_layers.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_global_route)
+
+$(T)/5_2_antenna.odb: $(call top_sums,$(T)/5_1_global_route.odb flow/srx_top_antenna.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_antenna)
+
+$(T)/5_3_detail_route.odb: $(call top_sums,$(T)/5_2_antenna.odb flow/srx_top_detail_route.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_detail_route)
+
+# the last timing misses on extracted wires, as a scripted change of the routed database
+$(T)/5_4_eco.odb: $(call top_sums,$(T)/5_3_detail_route.odb flow/srx_top_eco.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_eco)
+
+$(T)/5_5_fill.odb: $(call top_sums,$(T)/5_4_eco.odb flow/fill.tcl $(TOP_COMMON))
+	$(call top_stage,fill)
+
+$(T)/6_final.odb $(T)/6_final.def $(T)/6_final.v $(T)/6_final_slow.spef $(T)/6_final_typ.spef $(T)/6_final_fast.spef &: \
+		$(call top_sums,$(T)/5_5_fill.odb flow/srx_top_final.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call top_stage,srx_top_final)
+
+top-route: $(T)/6_final.def
+
+# GDS from the DEF, with the kit's cells and SRAMs and the partition's own GDS
+TOP_GDS_INPUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS) $(CHAN_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(T)/6_final.gds: $(call top_sums,$(T)/6_final.def flow/gds.py $(CHAN_GDS_FINAL))
+	python3 flow/gds.py --def $(T)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach macro,$(TOP_MACROS),--lef $(call macro_lef,$(macro))) \
+		--lef $(VIEWS)/srx_chan.lef --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(foreach gds,$(TOP_GDS_INPUTS) $(CHAN_GDS_FINAL),--gds $(gds)) --top $(TOP) --out $@
+
+top-gds: $(T)/6_final.gds
+
+# A whole sign-off run of the top; the levels check reads the partition's own whole run.
+top-signoff: $(T)/6_final.gds
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)

@@ -27,25 +27,43 @@ set partitions {
 }
 
 # Macro rows, from the hub outward. The hub clearance runs from mid-height to the first row's
-# pin edge and covers the partitions' pins. The row pitch is counted in placement rows.
+# pin edge and covers the partitions' pins. The row pitches are counted in placement rows, the
+# residual pair's wider for the far row's wires, which turn in the channel between the pairs.
 set hub_clearance 400.00
-set macro_row_pitch 66
-set residual_gap 9.76
+set residual_row_pitch 76
+set raw_row_pitch 61
+set residual_gap 176.00
+set raw_alignment {0 {west east} 1 {centre centre}}
 set macro_halo_x 4.80
 set macro_halo_y 3.78
 
+# Areas kept for wiring, the strips beside the residual rows and the mouths of these strips
+# and of the channels into the logic, hold at most this density of cells, in percent.
+set wiring_density 5
+set mouth_reach 30.00
+
+# An SRAM's port registers stand in this many placement rows along its pin edge, and an input
+# that it shares with another SRAM has a buffer of this kind beside its pin.
+set port_register_rows 8
+set sram_input_buffer sg13g2_buf_2
+
 # pins: ADC stream in the west channel, host streams in the east channel, the rest on the
-# south edge of the column
+# south edge of the column, on either side of the raw macros
 set pins_west {adc_*}
 set pins_east {cfg_* meas_*}
-set pins_south {bist_* scan_* core_rst_n}
+set pins_south_west {bist_en bist_sel* bist_addr* bist_din* bist_bm* bist_men bist_wen bist_ren}
+set pins_south_east {bist_dout* scan_* core_rst_n}
 set south_pin_layers {Metal2 Metal4}
 set clock_pin_layer Metal4
 set adc_clock_pin_layer Metal5
 set pin_clearance 0.60
 
-# routing
+# Routing. Metal2 and Metal3 are derated on top of the layers' margin in proportion to the cell
+# density of the hub (45%) and of the channels between the macro rows (at most 19%).
 set signal_layers Metal2-TopMetal1
+set layer_margin 0.10
+set hub_derate 0.4
+set channel_derate 0.2
 
 # power grid
 set rail_width 0.44
@@ -66,4 +84,34 @@ set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
 
 # placement
-set place_density 0.55
+set place_density 0.70
+
+# clock tree
+set clock_port core_clk
+set adc_clock_port adc_clk
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout 8
+set clock_max_skew 0.30
+set clock_repair_skew 0.15
+set clock_macro_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_4
+set clock_partition_delay 2
+
+# post-tree repair
+set hold_margin 0.05
+
+# antennas and routing
+set diode_master sg13g2_antennanp
+set antenna_margin 10
+set route_seed 1
+
+# A trunk wire below the trunk layers is pin access if it is no longer than this and lies this
+# close to a pin of its net, a few tracks of a via stack's landing.
+set pin_access_reach 2.5
+
+# extraction, the kit's rules as sign-off reads them
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Fill cells without decap: IHP's decap cells break rule M1.b.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

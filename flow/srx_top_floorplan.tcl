@@ -30,7 +30,9 @@ puts [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_w
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1
+# TopMetal1 wires need 1.64 um width and spacing, so its tracks lie at 3.28 um and not at the
+# technology LEF's 2.28 um, where neighbours would break the spacing
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2
 
 # Partitions in the four quadrants. Their x must be a multiple of the site and their y of the
@@ -93,18 +95,23 @@ lassign [size_of [[$block findInst [lindex $raw 0]] getMaster]] raw_width
 set residual_west [snap [expr {$center - $residual_gap / 2 - $residual_width}] 0.48 floor]
 set residual_east [snap [expr {$center + $residual_gap / 2}] 0.48 ceil]
 set raw_x [expr {round(($center - $raw_width / 2) / 0.48) * 0.48}]
+set raw_place [dict create \
+    centre $raw_x \
+    west [snap [expr {$column_west + $macro_halo_x}] 0.48 ceil] \
+    east [snap [expr {$column_east - $macro_halo_x - $raw_width}] 0.48 floor]]
 set north_first [snap [expr {$middle + $hub_clearance}] $row_height ceil]
 set south_first [snap [expr {$middle - $hub_clearance - $macro_height}] $row_height floor]
-set step [expr {$macro_row_pitch * $row_height}]
+set offsets [list 0 $residual_row_pitch [expr {$residual_row_pitch + $raw_row_pitch}] [expr {$residual_row_pitch + 2 * $raw_row_pitch}]]
+set offsets [lmap rows $offsets { expr {$rows * $row_height} }]
 
 set placements {}
 foreach {bank side} {0 north 1 south} {
     for {set row 0} {$row < 4} {incr row} {
         if {$side eq "north"} {
-            set y [expr {$north_first + $row * $step}]
+            set y [expr {$north_first + [lindex $offsets $row]}]
             set orientation R0
         } else {
-            set y [expr {$south_first - $row * $step}]
+            set y [expr {$south_first - [lindex $offsets $row]}]
             set orientation MX
         }
         if {$row < 2} {
@@ -115,7 +122,8 @@ foreach {bank side} {0 north 1 south} {
         } else {
             set half [expr {$row - 2}]
             set name [lindex $raw [expr {2 * $bank + $half}]]
-            lappend placements $name $raw_x $y $orientation "raw bank $bank half $half"
+            set x [dict get $raw_place [lindex [dict get $raw_alignment $bank] $half]]
+            lappend placements $name $x $y $orientation "raw bank $bank half $half"
         }
     }
 }
@@ -124,8 +132,8 @@ foreach {name x y orientation role} $placements {
     [$block findInst $name] setPlacementStatus FIRM
     puts [format "macro %-60s %-28s (%.2f, %.2f) %s" $name $role $x $y $orientation]
 }
-set outer_north [expr {$north_first + 3 * $step + $macro_height}]
-set outer_south [expr {$south_first - 3 * $step}]
+set outer_north [expr {$north_first + [lindex $offsets end] + $macro_height}]
+set outer_south [expr {$south_first - [lindex $offsets end]}]
 if {$outer_north > $core_north || $outer_south < $core_south} {
     error "macro rows reach beyond the core (north $outer_north, south $outer_south)"
 }
@@ -156,24 +164,36 @@ if {[dict exists $beside pass]} {
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Beside the residual rows the column keeps its Metal2 and Metal4 tracks for the wires that
-# cross the rows, so logic is kept out there. Repair buffers may still stand.
+# Beside and between the residual macros the column keeps its Metal2 and Metal4 tracks for the
+# wires that cross the rows, and their mouths, where the wires fan out into the logic above and
+# below, are kept as empty. The placer does not keep logic out of a soft blockage, so these
+# blockages cap the density instead.
 foreach {name x y orientation role} $placements {
     if {![string match residual* $role]} continue
-    set top [expr {$y + $macro_height}]
+    set bottom [expr {$y - $mouth_reach}]
+    set top [expr {$y + $macro_height + $mouth_reach}]
     if {[string match *west $role]} {
-        create_blockage -region [list $column_west $y $x $top] -soft
+        create_blockage -region [list $column_west $bottom $x $top] -max_density $wiring_density
+        create_blockage -region [list [expr {$x + $residual_width}] $bottom $residual_east $top] -max_density $wiring_density
     } else {
-        create_blockage -region [list [expr {$x + $residual_width}] $y $column_east $top] -soft
+        create_blockage -region [list [expr {$x + $residual_width}] $bottom $column_east $top] -max_density $wiring_density
     }
 }
 
-# Soft blockages keep logic out of the channels between partitions, where only the
-# repair buffers of the ADC and host wires may stand.
+# The channels between partitions hold wires only. Their ports' buffers and registers stand in
+# the column, beyond the channels' mouths.
 set channel_south [expr {$edge_y + $partition_height}]
 set channel_north [expr {$channel_south + $channel}]
-create_blockage -region [list $edge_x $channel_south $column_west $channel_north] -soft
-create_blockage -region [list $column_east $channel_south [expr {$die_width - $edge_x}] $channel_north] -soft
+foreach {west east} [list $edge_x $column_west $column_east [expr {$die_width - $edge_x}]] {
+    create_blockage -region [list $west $channel_south $east $channel_north]
+}
+
+# The wires of a channel fan out into the column at its mouth, which is kept as empty.
+set mouth_south [expr {$channel_south - $mouth_reach}]
+set mouth_north [expr {$channel_north + $mouth_reach}]
+foreach {west east} [list $column_west [expr {$column_west + $mouth_reach}] [expr {$column_east - $mouth_reach}] $column_east] {
+    create_blockage -region [list $west $mouth_south $east $mouth_north] -max_density $wiring_density
+}
 
 # the core's strips north and south of the partitions, where there are any, hold nothing
 set strip_north [expr {$die_height - $edge_y}]
@@ -234,10 +254,15 @@ set west_ports [lsearch -all -inline -not -exact [ports_of $pins_west] adc_clk]
 place_channel_pins $west_ports 0 [channel_slots $pin_low $pin_high $strap_track $adc_clock_y]
 place_channel_pins [ports_of $pins_east] $die_width [channel_slots $pin_low $pin_high $strap_track -1]
 
-# core clock in the middle of the south edge, the other south pins along the column
+# Core clock in the middle of the south edge. The other south pins stand beside the raw
+# macros, because the south raw row leaves too few tracks under it to lead wires past it.
 place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [snap $center 0.48 round] 0] -force_to_die_boundary
-set south_ports [ports_of $pins_south]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$column_west + 20}]-[expr {$column_east - 20}]
+set pin_margin 20.00
+set south_raw_x [dict get $raw_place [lindex [dict get $raw_alignment 1] 1]]
+set raw_west [expr {$south_raw_x - $macro_halo_x - $pin_margin}]
+set raw_east [expr {$south_raw_x + $raw_width + $macro_halo_x + $pin_margin}]
+set_io_pin_constraint -pin_names [ports_of $pins_south_west] -region bottom:[expr {$column_west + $pin_margin}]-$raw_west
+set_io_pin_constraint -pin_names [ports_of $pins_south_east] -region bottom:$raw_east-[expr {$column_east - $pin_margin}]
 foreach bus {bist_sel bist_addr bist_din bist_bm bist_dout scan_in scan_out} {
     set_io_pin_constraint -pin_names [ports_of [list $bus*]] -group -order
 }

@@ -60,6 +60,61 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# pdngen joins the short TopMetal1 pieces in the channels between the partitions by narrow
+# TopMetal2 straps, which come closer to the regular straps than TopMetal2's wide-metal spacing
+# allows (TM2.bR, 5 um). The channels hold no cells, and their pieces reach the grid through the
+# rails and Metal5, so those straps go with their vias.
+proc via_top {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    [$via getTopLayer] getName
+}
+
+set narrow {}
+foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach swire [$net getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && \
+                    min([$box getDX], [$box getDY]) < [ord::microns_to_dbu $topmetal2_width]} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend narrow $box
+            }
+        }
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [lsearch -exact $narrow $box] >= 0} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [via_top $box] eq "TopMetal2"} {
+                    lappend narrow $box
+                    break
+                }
+            }
+        }
+    }
+}
+set pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getName] eq "TopMetal2" && \
+                    min([$pin_box getDX], [$pin_box getDY]) < [ord::microns_to_dbu $topmetal2_width]} {
+                odb::dbBox_destroy $pin_box
+                incr pins
+            }
+        }
+    }
+}
+foreach box $narrow {
+    odb::dbSBox_destroy $box
+}
+puts "narrow TopMetal2 straps, their vias and pins removed: [llength $narrow], $pins"
+
 # Reserved tracks of the chip go in once the grid stands, because the grid builder drops a
 # strap that comes near an obstruction.
 source $build/reserved.tcl

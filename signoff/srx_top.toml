@@ -1,9 +1,17 @@
 include = "signoff/srx_top.limits.toml"
 design = "designs/srx_top.json"
 
+# The die is 10 mm2 and holds four routed partitions, so every tool gets three times its time.
+patience = 3
+
 [files]
 synth = "build/srx_top/1_synth.v"
-def = "build/srx_top/3_3_detail_place.def"
+def = "build/srx_top/6_final.def"
+gds = "build/srx_top/6_final.gds"
+
+# The top holds about 180,000 cells with its partitions; the kit's extra rules run as at a release.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -18,6 +26,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "srx_chan"
 lef = "build/srx_top/views/srx_chan.lef"
+gds = "build/srx_chan/6_final.gds"
 lib = { slow = "build/srx_top/views/srx_chan_slow.lib", typical = "build/srx_top/views/srx_chan_typ.lib", fast = "build/srx_top/views/srx_chan_fast.lib" }
 
 [[mode]]
@@ -49,6 +58,12 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The measurement stream carries four bytes on every beat, so its TKEEP is tied high.
+[[allow]]
+what = "constant_output"
+names = ["meas_tkeep"]
+reason = "every measurement beat carries four bytes, so meas_tkeep is 4'hF by the interface"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,105 @@
+set input 3_3_detail_place
+source flow/setup.tcl
+source flow/srx_top_clock_nets.tcl
+read_sdc $sdc_func
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each SRAM shares its last clock buffer with the capture registers nearest its clock pin. The
+# buffer stands at the clock pin and drives both clock pins of the macro, which must stay on one
+# net, and as many capture registers as the fanout limit leaves. The tree builder balances it as
+# one sink, so it is kept as it is.
+set shared [expr {$clock_fanout - 2}]
+set count 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $macro_masters} continue
+    set clock [$macro findITerm A_CLK]
+    set bist_clock [$macro findITerm A_BIST_CLK]
+    set gated [$clock getNet]
+    if {[$bist_clock getNet] ne $gated} {
+        error "[$macro getName] has its two clock pins on different nets"
+    }
+    lassign [centre $clock] pin_x pin_y
+    set registers {}
+    foreach iterm [$gated getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $macro || [$iterm isOutputSignal] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        lassign [centre $iterm] x y
+        lappend registers [list $iterm [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    if {[llength $registers] < $shared} {
+        error "[$macro getName] has [llength $registers] capture registers on its clock net"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] "macro_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "macro_clock_$count"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    foreach iterm [concat [list $clock $bist_clock] [lmap item [lrange [lsort -real -index 1 $registers] 0 [expr {$shared - 1}]] { lindex $item 0 }]] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr count
+}
+puts "SRAM clock buffers: $count"
+detailed_placement
+set_dont_touch [get_cells macro_clock_buffer_*]
+
+# both trees, the core clock's with the partitions' own latency from their views
+set_cts_config -sink_clustering_size $clock_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -no_inverters -apply_ndr none
+unset_dont_touch [get_cells macro_clock_buffer_*]
+detailed_placement
+check_placement -verbose
+
+# A partition's clock pin must have its own net, which is routed as a trunk. The top's own tree
+# comes out later on routed wires than the tree builder foresees, against the partitions'
+# branches, which are short, so each partition's pin is fed through delay buffers beside it.
+# Their count is set from the flat latency of a routed run.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    set pin [$inst findITerm $clock_port]
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] != 2} {
+        error "the clock net of [$inst getName] has [llength [$net getITerms]] pins"
+    }
+    set name [$inst getName]
+    lassign [$pin getAvgXY] found x y
+    set x [expr {$x > [[$block getDieArea] xMax] / 2 ? $x - [ord::microns_to_dbu 12] : $x + [ord::microns_to_dbu 12]}]
+    for {set stage 0} {$stage < $clock_partition_delay} {incr stage} {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/$clock_port] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_clock_delay_buffer_$stage -net_name ${name}_clock_delay_$stage
+    }
+}
+detailed_placement
+foreach port [list $clock_port $adc_clock_port] {
+    assign_clock_layers $port
+}
+
+# reports, with the port budgets counted from the tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+set report $build/4_1_clock_tree.txt
+report_cts -out_file $report
+report_top_latency $clock_port $report
+report_top_latency $adc_clock_port $report
+source flow/srx_top_corners.tcl
+report_clock_skew -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_check_types -max_fanout -max_slew -max_capacitance -violators >> $report
+report_design_area
+
+write_db $build/4_1_clock_tree.odb
+write_verilog $build/4_1_clock_tree.v

@@ -1,0 +1,33 @@
+set input 5_2_antenna
+source flow/setup.tcl
+source flow/srx_top_clock_nets.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_func
+foreach port [list $clock_port $adc_clock_port] {
+    assign_clock_layers $port
+}
+
+# Trunks are routed first and held to their layers net by net, so that their pins are reached
+# by short stacks while the rows are still open.
+set trunk {}
+foreach port [list $clock_port $adc_clock_port] {
+    lappend trunk {*}[lmap net [lindex [clock_nets $port] 0] { $net getName }]
+}
+set_net_routing -layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
+detailed_route -output_drc $build/5_3_route_drc.rpt -or_seed $route_seed -verbose 1 -first_nets $trunk
+
+# the router's own check, then wiring, antennas and the clock layers
+detailed_route -check_only -output_drc $build/5_3_route_check.rpt
+set faults [check_wiring]
+set antennas [check_antennas -report_file $build/5_3_antenna.txt]
+set clock_faults 0
+foreach port [list $clock_port $adc_clock_port] {
+    incr clock_faults [report_clock_layers $port $build/5_3_clock_layers_$port.txt]
+}
+puts "wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
+
+# the database before extraction, which would drop the router's patches
+write_db $build/5_3_detail_route.odb
+if {$clock_faults} {
+    error "$clock_faults clock wires off their layers, listed in $build/5_3_clock_layers_*.txt"
+}

@@ -57,5 +57,45 @@ Each row is one run of the flow that decided something; its record gives the pat
      - top 3.9% of the die
      - not run
      - 660,376 (chan)
+   * - r05
+     - srx_chan
+     - RTL of 0ab0286
+     - final database, GDS and views
+     - +0.41
+     - 0
+     - +0.08
+     - 0
+     - 0 (router)
+     - 740,961 (routed cells)
+   * - r06
+     - srx_top
+     - 1e86727 and the flow of r06
+     - GDS, whole sign-off run (FAIL: gatesim, drc, lvs, levels)
+     - +0.541
+     - 0
+     - +0.026
+     - 12 gcell edges one track over the derated capacity
+     - 0
+     - 412,862 (before scan)
+   * - r07
+     - srx_chan
+     - RTL of 0ab0286
+     - sign-off run (FAIL: gatesim, rtl)
+     - +0.697
+     - 0
+     - +0.099
+     - 0
+     - 0 (KLayout)
+     - 740,961 (routed cells)
+   * - r08
+     - srx_chan
+     - 7ca6244 (RTL of 0ab0286)
+     - whole sign-off run, SIGNOFF PASS
+     - +0.697
+     - 0
+     - +0.099
+     - 0
+     - 0 (KLayout)
+     - 740,961 (routed cells)
 
-Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_.
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_.

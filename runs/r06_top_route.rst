@@ -118,11 +118,19 @@ The worst setup path of the final layout runs from ``scan_in[15]`` into ``u_chan
 Sign-off
 --------
 
-SIGNOFF
+The whole run on this layout ended ``SIGNOFF FAIL``. Setup slack was +0.585 ns and hold slack +0.042 ns over both modes and corners, clock latency 3.13 ns with 0.37 ns of skew, IR drop 0.23%, and routing, antennas, equivalence, the RTL comparison, crossings, coverage (99.9% of lines, 99.4% of branches) and mutants passed. Four checks failed::
+
+  FAIL  gatesim  fail synth/test=workload: fails from seed2: BENCH FAIL record mismatch: queue 0 record 0 word 1 expected 0281fec8 got 012cd7e8
+                 fail final/test=workload: fails from seed3: (the same word)
+  FAIL  drc      rule/metal1_pin_Offgrid: 2048 markers, first at (3156.89, 2479.26) in srx_top
+  ERROR lvs      inside/srx_chan: nothing shows that this macro is clean
+  FAIL  levels   srx_chan: no run of its own has judged this GDS
+
+The last two read the partition's own sign-off report while that run, which later passed on the same GDS (r08), was still under way, so they are expected to pass on the next run. The gate simulations fail only from some random power-up states, on engine 0's first measurement record (the code phase word), with the top's netlist and the partition's RTL, while the RTL alone passes from random starts; the cause is not found yet. The Metal1 pin markers have not been traced to their source. All four stand in ``signoff/pending``.
 
 Not run or not judged
 ---------------------
 
-* The partition views and GDS were those of 17:50, written before 1e86727 changed the partition's reset. The partition's own whole run on that GDS failed (gatesim, rtl), so the levels check of the top stays open.
+* The partition views and GDS were those of 17:50; 1e86727 changed only the partition's design description, and the partition's own whole run on that GDS passed later (r08).
 * The kit's extra DRC rules were left out (``extra_rules = false``), as at a release, and density was not checked.
 * The project's own checks other than the flat clock latency (flat timing, manufacturability rules on the merged GDS, scan shift, power, channels) were not run on this layout.

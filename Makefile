@@ -226,9 +226,19 @@ test-signoff:
 	signoff run signoff/srx_chan.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_chan
 
 # layout picture of the README, from the top's latest placed or routed DEF
-PICTURE_STAGE ?= 3_3_detail_place
+PICTURE_STAGE ?= 6_final
 .PHONY: picture
 picture: build/srx_top/$(PICTURE_STAGE).def
 	@mkdir -p build/picture
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
+
+# every level from a clean checkout to GDS, the sign-off command on each, the partition first,
+# then the project's own checks; the status of each part is kept, so one miss stops nothing
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory chan-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -22,4 +22,4 @@ if {[info exists block_lefs]} {
 }
 read_def $build/$stage.def
 
-save_image -resolution 4 $::env(PICTURE)
+save_image -resolution 6 $::env(PICTURE)

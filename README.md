@@ -2,35 +2,36 @@
 
 Suwannee-RX is the beacon receiver baseband of an indoor-positioning chip, on IHP SG13G2 at 137 MHz. It captures 8-bit I/Q samples at 20.46 Msample/s, cancels the strongest beacon towers one group at a time in up to eight passes per 100 us code period, and tracks and demodulates 32 towers. The design is one top level, `srx_top`, with four instances of one hardened channel partition, `srx_chan`, each holding one channel engine, and 16 SRAMs.
 
-![Placed top level: four partitions around the center column of SRAM rows](doc/layout.png)
+![Routed top level: four partitions around the center column of SRAM rows](doc/layout.png)
 
-The picture is the top level after detailed placement (`flow/picture.tcl`, from the build of the commit below), with the partitions as abstracts and the power grid drawn over the column.
+The picture is the routed top level (`make picture`, `flow/picture.tcl`), with the partitions as abstracts and the power grid drawn over them.
 
 ## Targets and results
 
-Figures come from commit 0da03a1 (placement) and from the testbench at that commit. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the uncertainty, with ideal clocks, since no clock tree is built yet. Nothing is signed off.
+Figures come from the layouts built at commit 6491319 (partition RTL unchanged since 0ab0286) and from their sign-off runs (runs r06 and r08) and the project's own checks (`runs/checks/`). Timing is at the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5% OCV, extracted parasitics and the uncertainty. **The partition `srx_chan` is signed off (SIGNOFF PASS); the top `srx_top` is not (SIGNOFF FAIL, four checks open).**
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | placed WNS +0.95 ns (`srx_chan`), +0.16 ns (`srx_top`), TNS 0 | placed, ideal clocks |
-| ADC clock | 20.46 MHz, asynchronous | crossings check passes on the placed top | placed |
-| scan shift | 25 MHz | constrained in mode `shift`; not yet timed after the tree | open |
-| eight passes | at most 4,566 cycles | 4,560 (`FIGURE eight_pass_cycles`, workload run) | met |
-| cells, partition | 18,000 (estimate), 36,000 ceiling | 34,070 after synthesis, `TAPS` = 3 | over the estimate |
-| cells, top | 14,000 (estimate), 28,000 ceiling | 16,964 after synthesis | over the estimate |
-| partition utilization | 50% | 51.6% after detailed placement | met |
+| core clock | 137 MHz (7.299 ns) | setup +0.697 ns, hold +0.099 ns (`srx_chan`); setup +0.585 ns, hold +0.042 ns (`srx_top`); flat +0.356 / +0.026 ns | met |
+| ADC clock | 20.46 MHz, asynchronous | crossings check passes at both levels | met |
+| scan shift | 25 MHz | mode `shift` timed by sign-off at both levels; shift simulation through every partition chain | met; top chains open |
+| port budgets | 20 ns ADC, 3.3 ns host, 3.6 ns BIST | sign-off `sdc` and `slack` pass; port skew 0.056 ns | met |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns | 3.54 ns, 0.40 ns flat | met |
+| idle power | at most 15% of full load | 11.7% (6.66 of 56.8 mW, estimate from RTL activity) | met (estimate) |
+| flops behind clock gates | at least 90% | 99.9% partition, 95.0% top, 98.7% flat | met |
+| hold buffers | under 10% of cell area | 0.56% partition, 7.55% top | met |
+| partition utilization | 50% | 55.3% routed; outline sized for 50% of the synthesized area | open |
 | channels between partitions | at most 25 um | 23.10 um | met |
-| outline | about 1.5:1 | 3,854.40 x 2,585.10 um (1.49:1), 9,964,009 um2 | not frozen |
-| insertion delay, skew | 5.1 ns, 0.7 ns | no tree yet | open |
-| idle power | at most 15% of full load | not measured | open |
-| flops behind clock gates | at least 90% | 94.3% at the top after synthesis; partition not counted | open |
-| hold buffers | under 10% of cell area | no hold repair yet | open |
-| static IR drop | 1.25% per level | not measured | open |
-| manufacturability rules | zero trunk wiring below Metal4, zero shapes on reserved tracks, padding | padding and reserved-track keep-outs applied; not routed | open |
+| static IR drop | 1.25% per level | 0.075% partition, 0.23% top | met |
+| manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels | met |
+| eight passes | at most 4,566 cycles | 4,560 | met |
+| DRC, LVS | clean | partition clean; top: 2,048 Metal1 pin off-grid markers, LVS of the partition inside the top pending | open |
+| cells | 18,000 and 14,000 (estimates) | 34,572 partition (`TAPS` = 3), 18,121 top | over the estimates |
+| outline | about 1.5:1, frozen | 3,854.40 x 2,585.10 um (1.49:1), 9,964,009 um2 | frozen |
 
 ## State
 
-The RTL of both levels, the reference model and the testbench are complete, and all ten testbench runs pass in the simulator and in Verilator. Both levels are synthesized and placed at 137 MHz. Clock trees, routing, GDS and the full sign-off are not done yet. The mutant score is below the bar (see `signoff/pending`). Open items are listed in `signoff/pending` and the runs in `runs/`.
+RTL freeze is declared at the commit that carries this README: after it, an RTL change needs a reason from a report, a review or a failing test. The partition is signed off. The top reached GDS and a whole sign-off run; its gate simulation from some random power-up states, one DRC rule and two checks that read the partition's report before its passing run had finished are open. All misses stand in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Use
 
@@ -40,7 +41,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets. Other targets: `make sim` (all testbench runs in both simulators), `make chan-place`, `make top-place`.
+It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets. `make signoff` rebuilds both levels to GDS and runs the sign-off command on each and the project's own checks (about 1.5 hours). Other targets: `make sim` (all testbench runs in both simulators), `make chan-route chan-gds chan-views chan-signoff` (the partition to GDS and its sign-off), `make top-route top-gds top-signoff` (the top), `make checks` (the project's own checks) and `make checks-faults` (each own check on its bad input).
 
 ## Documents
 

@@ -25,13 +25,13 @@ Figures come from the layouts built at commit 6491319 (partition RTL unchanged s
 | static IR drop | 1.25% per level | 0.075% partition, 0.23% top | met |
 | manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels | met |
 | eight passes | at most 4,566 cycles | 4,560 | met |
-| DRC, LVS | clean | partition clean; top: 2,048 Metal1 pin off-grid markers, LVS of the partition inside the top pending | open |
+| DRC, LVS | clean | partition clean; top clean in a run of drc, lvs and levels alone on the final layout, open in the last whole run | open until the next whole run |
 | cells | 18,000 and 14,000 (estimates) | 34,572 partition (`TAPS` = 3), 18,121 top | over the estimates |
 | outline | about 1.5:1, frozen | 3,854.40 x 2,585.10 um (1.49:1), 9,964,009 um2 | frozen |
 
 ## State
 
-RTL freeze is declared at the commit that carries this README: after it, an RTL change needs a reason from a report, a review or a failing test. The partition is signed off. The top reached GDS and a whole sign-off run; its gate simulation from some random power-up states, one DRC rule and two checks that read the partition's report before its passing run had finished are open. All misses stand in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
+RTL freeze is declared at the commit that carries this README: after it, an RTL change needs a reason from a report, a review or a failing test. The partition is signed off. The top reached GDS and three whole sign-off runs. Its gate simulation from some random power-up states fails (cause not found), and drc, lvs and levels, which failed in the last whole run because it read the partition's report before the partition's passing run had finished, passed in a run of those checks alone on the same layout; they close only with the next whole run. All misses stand in `signoff/pending` with their figures, and the runs are recorded in `runs/`.
 
 ## Use
 

@@ -145,3 +145,8 @@ Not run or not judged
 * The kit's extra DRC rules were left out (``extra_rules = false``), as at a release, and density was not checked.
 * The project's own checks other than the flat clock latency (flat timing, manufacturability rules on the merged GDS, scan shift, power, channels) were not run on this layout by this record.
 * Off-grid Metal1 pin shapes inside a mirrored partition, which the deck finds when it checks inside the partitions, are not traced.
+
+Changes to consider
+-------------------
+
+The top's back end points to four RTL changes, none made, each needing its reason from a report after the freeze: a 64-bit read register beside each raw bank that picks between its two halves, which would take 64 raw read-data wires off each residual row (about 6% of the 1,119 crossings at the worst south row) for one cycle of the 11-cycle budget; copies of the bank write data and address registers for each macro row, which would remove 302 SRAM input nets shared by two macros (a slew relief); the BIST registers of each macro under that macro's own clock gate, or a stronger gate, since each BIST gate drives a long branch; and a registered copy of the core reset for each partition, since the reset is buffered in chains of about 30 stages and gives the worst recovery path.

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline frozen at RTL freeze: 50% utilization after routing, rounded to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 1680000

@@ -66,3 +66,9 @@ output_ns = [0.0, 3.6]
 [[goal]]
 figure = "bench_eight_pass_cycles"
 max = 4566
+
+# outline frozen at RTL freeze: four partitions at 50% utilization after routing, the center
+# column and the channels, rounded to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 11200000

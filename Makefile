@@ -242,3 +242,4 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+-include flow/handoff.mk

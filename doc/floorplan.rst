@@ -8,7 +8,9 @@ All coordinates are in micrometers from the die's lower left corner. The top is 
 Outline
 -------
 
-The partition outline is 1,144.80 x 1,266.30 um, for 50% utilization. Its width is 2,385 sites of 0.48 um. Its height is 67 times 18.90 um, the length of five placement rows and of nine reserved-track periods. The first synthesis with the tap profile and ``TAPS`` = 3 gave 34,071 cells and 618,659 um2 with the soft-symbol macro, or 709,865 um2 once every register is a scan flop. The outline is that area over 0.5 plus the core margins of 4.80 um in x and 3.78 um in y, at the aspect of the plan's first size, with the width rounded up to 0.48 um and the height to 18.90 um. The scan-enable tree and the port buffers come on top, so the stitched placement fills 51.3% of the core.
+The partition outline is 1,248.96 x 1,323.00 um, so that the routed partition fills at most 50% of its core. Its width is 2,602 sites of 0.48 um. Its height is 70 times 18.90 um, the length of five placement rows and of nine reserved-track periods.
+
+The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.4% of this core.
 
 The die is the sum of the partitions, the channel between the two partitions of a side and the center column, with a margin on each edge.
 
@@ -32,16 +34,16 @@ The die is the sum of the partitions, the channel between the two partitions of 
      - 1,545.60
      - crossing budget, see below
    * - die width
-     - 3,854.40
-     - 2 x (9.60 + 1,144.80) + 1,545.60
+     - 4,062.72
+     - 2 x (9.60 + 1,248.96) + 1,545.60
    * - die height
-     - 2,585.10
-     - 2 x (14.70 + 1,266.30) + 23.10
+     - 2,698.50
+     - 2 x (14.70 + 1,323.00) + 23.10
    * - core
-     - 9.60, 11.34 to 3,844.80, 2,570.40
-     - 677 rows of 3.78 um, 7,990 sites
+     - 9.60, 11.34 to 4,053.12, 2,683.80
+     - 707 rows of 3.78 um, 8,424 sites
 
-The die area is 9,964,009 um2 and its aspect ratio is 1.49:1. The core's north edge meets the northern partitions, and its 3.36 um strips south of the southern partitions are blocked for placement.
+The die area is 10,963,250 um2 and its aspect ratio is 1.51:1. The core's north edge meets the northern partitions, and its 3.36 um strips south of the southern partitions are blocked for placement.
 
 Partitions
 ----------
@@ -59,7 +61,7 @@ Each partition is placed at a multiple of 0.48 um in x and of 2.10 um in y. Its 
    * - ``u_chan0``
      - north-west
      - R0
-     - 9.60, 1,304.10
+     - 9.60, 1,360.80
    * - ``u_chan1``
      - south-west
      - MX
@@ -67,13 +69,13 @@ Each partition is placed at a multiple of 0.48 um in x and of 2.10 um in y. Its 
    * - ``u_chan2``
      - north-east
      - MY
-     - 2,700.00, 1,304.10
+     - 2,804.16, 1,360.80
    * - ``u_chan3``
      - south-east
      - R180
-     - 2,700.00, 14.70
+     - 2,804.16, 14.70
 
-The partition's pins all lie on its east edge in R0, so in every quadrant they face the column. Its signal pins lie within 379.89 um (0.30 of its height) of the corner nearest the die's mid-height, in groups from that corner outward. Each group takes a share of that band in proportion to its pins, and buses keep their bit order.
+The partition's pins all lie on its east edge in R0, so in every quadrant they face the column. Its signal pins lie within 377.05 um (0.285 of its height) of the corner nearest the die's mid-height, in groups from that corner outward. Each group takes a share of that band in proportion to its pins, and buses keep their bit order.
 
 .. list-table::
    :header-rows: 1
@@ -84,26 +86,26 @@ The partition's pins all lie on its east edge in R0, so in every quadrant they f
      - distance from the corner (um)
    * - ``pass_``
      - 166
-     - 0 to 168.61
+     - 0 to 167.36
    * - ``reg_`` and ``core_rst_n``
      - 47
-     - 168.61 to 216.35
+     - 167.36 to 214.74
    * - ``rpt_``
      - 35
-     - 216.35 to 251.91
+     - 214.74 to 250.03
    * - ``bist_``
      - 108
-     - 251.91 to 361.61
+     - 250.03 to 358.91
    * - ``scan_``
      - 18
-     - 361.61 to 379.89
+     - 358.91 to 377.05
 
-Signal pins are on Metal3. The channel adds 11.55 um, so the pass pins lie within 180.16 um of mid-height and the last scan pin 391.44 um from it, all facing the hub band. ``core_clk`` is on Metal5, a clock trunk layer, in the middle of the edge at 633.36 um from the corner, on a track clear of the reserved ones. The floorplan script stops if a ``pass_`` pin lies outside the hub band, and it lists other pins that lie beside a macro row, since their wires then add to that row's crossings. The current placement lists none.
+Signal pins are on Metal3. The channel adds 11.55 um, so the pass pins lie within 178.91 um of mid-height and the last scan pin 388.60 um from it, all facing the hub band. ``core_clk`` is on Metal5, a clock trunk layer, at 661.92 um from the corner, the first track above the middle of the edge that is clear of the reserved ones. The floorplan script stops if a ``pass_`` pin lies outside the hub band, and it lists other pins that lie beside a macro row, since their wires then add to that row's crossings. The current placement lists none.
 
 Center column
 -------------
 
-The column runs from x = 1,154.40 to 2,700.00, and its center line is x = 1,927.20. Its macros are placed in rows on the placement-row grid. The pin edges of all rows face the hub, which makes every row R0 in the north and MX in the south. Macros are found by master, and their names in dictionary order follow the BIST numbering.
+The column runs from x = 1,258.56 to 2,804.16, and its center line is x = 2,031.36. Its macros are placed in rows on the placement-row grid. The pin edges of all rows face the hub, which makes every row R0 in the north and MX in the south. Macros are found by master, and their names in dictionary order follow the BIST numbering.
 
 The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side. The 352.64 um that they leave free in a row is split into three passages for the wires that cross the row: a gap of 176.32 um between the macros and a strip of 88 um at each side. Most of these wires run between the hub and the raw banks, whose read and write data meet the hub near the center line, so the gap takes half the free width. A 256x64 macro is 784.48 um wide, so two of them need 1,568.96 um and do not fit side by side. Each raw half therefore has a row of its own. The south raw rows are centered, so that the south pins stand beside them. The north raw rows stand against the column's west (half 0) and east (half 1) edges.
 
@@ -119,45 +121,45 @@ The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side. The 
    * - residual bank 0, pair 0
      - 4, 5
      - R0
-     - 1,242.72, 2,015.52
-     - 1,693.44
+     - 1,346.88, 2,119.68
+     - 1,750.14
    * - residual bank 0, pair 1
      - 6, 7
      - R0
-     - 1,242.72, 2,015.52
-     - 1,980.72
+     - 1,346.88, 2,119.68
+     - 2,052.54
    * - raw bank 0, half 0
      - 0
      - R0
-     - 1,159.20
-     - 2,211.30
+     - 1,263.36
+     - 2,302.02
    * - raw bank 0, half 1
      - 1
      - R0
-     - 1,910.40
-     - 2,441.88
+     - 2,014.56
+     - 2,551.50
    * - residual bank 1, pair 0
      - 8, 9
      - MX
-     - 1,242.72, 2,015.52
-     - 771.12
+     - 1,346.88, 2,119.68
+     - 827.82
    * - residual bank 1, pair 1
      - 10, 11
      - MX
-     - 1,242.72, 2,015.52
-     - 483.84
+     - 1,346.88, 2,119.68
+     - 525.42
    * - raw bank 1, half 0
      - 2
      - MX
-     - 1,535.04
-     - 253.26
+     - 1,639.20
+     - 275.94
    * - raw bank 1, half 1
      - 3
      - MX
-     - 1,535.04
-     - 22.68
+     - 1,639.20
+     - 26.46
 
-The hub band runs from y = 889.90 to 1,693.44 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,292.55), which covers the partitions' pins with one row of halo to spare. The two residual rows of a bank lie 76 placement rows (287.28 um) apart and the raw rows 61 (230.58 um). The channel between the residual rows is therefore 168.50 um high and the raw channels 111.80 um, all well over the 40 um minimum. The far residual row's wires turn in its channel toward the passages of the near row, which is why that channel is the widest. The outermost rows end 9.74 um (north) and 11.34 um (south) inside the core. The partitions' clock pins (y = 647.64 in the south and 1,937.46 in the north) lie in the channels between the residual rows.
+The hub band runs from y = 946.60 to 1,750.14 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,349.25), which covers the partitions' pins with three rows of halo to spare. The two residual rows of a bank lie 80 placement rows (302.40 um) apart and the raw rows 66 (249.48 um). The channel between the residual rows is therefore 183.62 um high and the raw channels 130.70 um, all well over the 40 um minimum. The far residual row's wires turn in its channel toward the passages of the near row, which is why that channel is the widest. The row pitches were 76 and 61 rows with the first partition outline; the taller die leaves room for 4 and 5 more, which go to these channels. The outermost rows end 13.52 um (north) and 15.12 um (south) inside the core. The partitions' clock pins (y = 675.78 in the south and 2,022.72 in the north) lie in the channels between the residual rows.
 
 Every SRAM's port registers stand along its pin edge in eight placement rows: the read registers under the data outputs, and the BIST address, data and mask registers under the pins that they drive. The top's register of each partition pin that serves that pin alone stands beside it, so the replica, report and partition BIST registers line the partitions' inner edges. The detailed placement stage places them, removes the buffers that placement repair had put between them and their pins, and fixes them there once legalized, so that the hold buffers of later steps cannot push a register away from its pin. An SRAM input whose net reaches a second SRAM (the shared write data and address of a bank) gets a buffer of its own beside its pin, because the SRAMs' input slew limit falls to 0.38 ns at the fast corner.
 
@@ -183,24 +185,24 @@ Pins
      - place
    * - west
      - ``adc_clk``
-     - y = 1,290.66, Metal5
+     - y = 1,347.36, Metal5
    * - west
      - ``adc_rst_n``, ``adc_data_i``, ``adc_data_q``, ``adc_data_valid``
-     - west channel, y = 1,281.84 to 1,285.62, Metal3 and Metal5 in turn
+     - west channel, y = 1,338.54 to 1,342.32, Metal3 and Metal5 in turn
    * - east
      - ``cfg_`` and ``meas_`` streams (78 pins)
-     - east channel, y = 1,281.84 to 1,301.58, Metal3 and Metal5 in turn
+     - east channel, y = 1,338.54 to 1,358.28, Metal3 and Metal5 in turn
    * - south
      - ``core_clk``
-     - x = 1,927.20, Metal4
+     - x = 2,031.36, Metal4
    * - south
      - ``bist_en``, ``bist_sel``, ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_men``, ``bist_wen``, ``bist_ren`` (144 pins)
-     - x = 1,174.40 to 1,510.24, west of the south raw macros, Metal2 and Metal4
+     - x = 1,278.56 to 1,614.40, west of the south raw macros, Metal2 and Metal4
    * - south
      - ``bist_dout``, ``scan_`` (98 pins), ``core_rst_n``
-     - x = 2,344.32 to 2,680.00, east of the south raw macros, Metal2 and Metal4
+     - x = 2,448.48 to 2,784.16, east of the south raw macros, Metal2 and Metal4
 
-The south pins stand beside the south raw macros, because only 22.68 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
+The south pins stand beside the south raw macros, because only 15.12 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
 
 Crossing budget
 ---------------
@@ -225,61 +227,61 @@ The table gives the counts of the final placement (``flow/srx_top_crossings.tcl`
      - crossing
      - share
    * - raw bank 0, half 1
-     - 2,441.88
+     - 2,551.50
      - 761.12
      - 3,170
      - 471
      - 0
      - 0%
    * - raw bank 0, half 0
-     - 2,211.30
+     - 2,302.02
      - 761.12
      - 3,170
      - 471
-     - 324
-     - 9%
+     - 290
+     - 8%
    * - residual bank 0, pair 1
-     - 1,980.72
+     - 2,052.54
      - 352.64
      - 1,468
      - 471
-     - 597
-     - 31%
+     - 575
+     - 30%
    * - residual bank 0, pair 0
-     - 1,693.44
+     - 1,750.14
      - 352.64
      - 1,468
      - 471
-     - 929
-     - 48%
+     - 918
+     - 47%
    * - residual bank 1, pair 0
-     - 771.12
+     - 827.82
      - 352.64
      - 1,468
      - 471
-     - 1,119
-     - 58%
+     - 1,041
+     - 54%
    * - residual bank 1, pair 1
-     - 483.84
+     - 525.42
      - 352.64
      - 1,468
      - 471
-     - 669
+     - 683
      - 35%
    * - raw bank 1, half 0
-     - 253.26
+     - 275.94
      - 761.12
      - 3,170
      - 471
-     - 591
-     - 16%
+     - 558
+     - 15%
    * - raw bank 1, half 1
-     - 22.68
+     - 26.46
      - 761.12
      - 3,170
      - 471
-     - 273
-     - 7%
+     - 168
+     - 5%
 
 A column of 1,400.16 um, the first size of the plan, leaves 207.20 um beside a residual row, 862 Metal2 and Metal4 tracks and 426 TopMetal1 tracks. A trial placement with that column counted 1,379 crossings at the south residual row, 107% of its tracks, and its global route left 11% of the die over capacity. The column was therefore widened to 1,545.60 um.
 

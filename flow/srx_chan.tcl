@@ -4,8 +4,8 @@ set sdc_shift constraints/srx_chan_shift.sdc
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
 
 # floorplan
-set die_width 1144.80
-set die_height 1266.30
+set die_width 1248.96
+set die_height 1323.00
 set core_margin_x 4.80
 set core_margin_y 3.78
 set utilization_target 50
@@ -15,7 +15,7 @@ set utilization_tolerance 3
 # south-east corner, which faces the die's mid-height, in groups from that corner outward.
 set pin_layer Metal3
 set pin_edge right
-set pin_share 0.30
+set pin_share 0.285
 set pin_groups {pass_* {reg_* core_rst_n} rpt_* bist_* scan_*}
 set clock_pin_layer Metal5
 

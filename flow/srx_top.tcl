@@ -10,8 +10,8 @@ set block_libs [list $build/views/srx_chan_slow.lib]
 
 # floorplan: partition outline, partition margins to the die edge, the channel between the
 # two partitions of a side, the center column and the core's margin in y
-set partition_width 1144.80
-set partition_height 1266.30
+set partition_width 1248.96
+set partition_height 1323.00
 set edge_x 9.60
 set edge_y 14.70
 set channel 23.10
@@ -30,8 +30,8 @@ set partitions {
 # pin edge and covers the partitions' pins. The row pitches are counted in placement rows, the
 # residual pair's wider for the far row's wires, which turn in the channel between the pairs.
 set hub_clearance 400.00
-set residual_row_pitch 76
-set raw_row_pitch 61
+set residual_row_pitch 80
+set raw_row_pitch 66
 set residual_gap 176.00
 set raw_alignment {0 {west east} 1 {centre centre}}
 set macro_halo_x 4.80

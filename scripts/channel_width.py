@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plain channels between the top's partitions, and the partition's utilization as the floorplan check gives it."""
+"""Plain channels between the top's partitions, and the routed partition's utilization, which the floorplan check measures, at most its target."""
 
 import argparse
 import re
@@ -77,13 +77,14 @@ def main():
     figures = [f"channel {first} to {second} along {axis}: {gap:.2f} um" for first, second, axis, gap in channels]
     if utilization:
         mark, value, tolerance, target = utilization
-        figures.append(f"{args.block} utilization {value}% against {target}% (the floorplan check allows {tolerance} points)")
+        mark = "pass" if float(value) <= float(target) else "FAIL"
+        figures.append(f"{args.block} utilization {value}% of the core, at most {target}% after routing")
     else:
         mark = "FAIL"
         figures.append(f"{args.block} utilization could not be read: {problem}")
     passed = bool(channels) and all(0 <= gap <= args.max_channel for *_, gap in channels) and mark == "pass"
     notes = [] if channels else ["no plain channel found between the partitions"]
-    status = write(args.out, title, figures, f"every plain channel at most {args.max_channel:g} um; utilization as the floorplan check judges it",
+    status = write(args.out, title, figures, f"every plain channel at most {args.max_channel:g} um; routed utilization (cells and macros over the core) at most the target",
                  passed, inputs, notes)
     return 2 if problem else status
 

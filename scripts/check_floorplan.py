@@ -39,7 +39,7 @@ def read_lef(paths):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
             kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
             pins = {}
-            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1[ \t]*$", body, re.M | re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 use = re.search(r"USE\s+(\w+)", pin_body)
                 pins[pin] = {"direction": direction.group(1) if direction else "INPUT",

@@ -97,6 +97,8 @@ set clock_repair_skew 0.15
 set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set clock_partition_delay 2
+set sram_clock_gates {u_r*.u_sram_gate.u_cell}
+set sram_clock_advance 4
 
 # post-tree repair
 set hold_margin 0.05

@@ -11,11 +11,8 @@ proc centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM shares its last clock buffer with the capture registers nearest its clock pin. The
-# buffer stands at the clock pin and drives both clock pins of the macro, which must stay on one
-# net, and as many capture registers as the fanout limit leaves. The tree builder balances it as
-# one sink, so it is kept as it is.
-set shared [expr {$clock_fanout - 2}]
+# Each SRAM has a gate of its own and a last clock buffer at its clock pin, which drives the
+# macro's two clock pins. These must stay on one net, so the tree builder keeps the buffer.
 set count 0
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] ni $macro_masters} continue
@@ -26,16 +23,6 @@ foreach macro [$block getInsts] {
         error "[$macro getName] has its two clock pins on different nets"
     }
     lassign [centre $clock] pin_x pin_y
-    set registers {}
-    foreach iterm [$gated getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $macro || [$iterm isOutputSignal] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-        lassign [centre $iterm] x y
-        lappend registers [list $iterm [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    }
-    if {[llength $registers] < $shared} {
-        error "[$macro getName] has [llength $registers] capture registers on its clock net"
-    }
     set buffer [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] "macro_clock_buffer_$count"]
     set net [odb::dbNet_create $block "macro_clock_$count"]
     $net setSigType CLOCK
@@ -43,7 +30,7 @@ foreach macro [$block getInsts] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $net
-    foreach iterm [concat [list $clock $bist_clock] [lmap item [lrange [lsort -real -index 1 $registers] 0 [expr {$shared - 1}]] { lindex $item 0 }]] {
+    foreach iterm [list $clock $bist_clock] {
         $iterm disconnect
         $iterm connect $net
     }
@@ -79,6 +66,43 @@ foreach inst [$block getInsts] {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${name}_clock_delay_buffer_$stage -net_name ${name}_clock_delay_$stage
     }
+}
+
+# An SRAM holds its inputs 0.38 ns past its clock at the fast corner, longer than its port
+# registers take to change their outputs. Each SRAM's own gate is therefore fed from a few
+# levels higher in the tree than the registers, as high as the fanout limit allows, which puts
+# the macro's clock ahead of theirs. The SRAMs' inputs have over 4 ns of setup slack.
+set gates [lmap inst [$block getInsts] { if {[string match $sram_clock_gates [$inst getName]]} { set inst } else continue }]
+foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    set chosen $net
+    for {set level 0} {$level < $sram_clock_advance} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$loads < $clock_fanout} {
+            set chosen $net
+        }
+    }
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $chosen
+
+    # a tree buffer left without loads goes, and its net with it
+    while {$old ne $chosen && [llength [lmap iterm [$old getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        set next [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $next
+    }
+    puts "SRAM clock gate [$gate getName] on [$chosen getName]"
 }
 detailed_placement
 foreach port [list $clock_port $adc_clock_port] {

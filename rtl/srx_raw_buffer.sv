@@ -76,6 +76,7 @@ module srx_raw_buffer (
     logic        selected;
     logic        bist_selected;
     logic        macro_clk;
+    logic        sram_clk;
     logic [63:0] dout;
 
     assign selected = bank_access[BANK] & (bank_word[BANK][8] == HALF[0]) & ~bist_guard;
@@ -127,7 +128,9 @@ module srx_raw_buffer (
       bist_mask_q <= bist_mask;
     end
 
-    // the read data register shares the macro's clock gate
+    // The macro has a clock gate of its own, with the read data register's enable, so that
+    // the clock tree can feed the macro ahead of its port registers. The macro holds its inputs
+    // longer past its clock than a register takes to change its output.
     srx_clock_gate u_gate (
       .clk(clk),
       .enable(enable[macro] | read_follow[macro] | bist_gates_open),
@@ -135,8 +138,15 @@ module srx_raw_buffer (
       .gated_clk(macro_clk)
     );
 
+    srx_clock_gate u_sram_gate (
+      .clk(clk),
+      .enable(enable[macro] | read_follow[macro] | bist_gates_open),
+      .test_enable(scan_en),
+      .gated_clk(sram_clk)
+    );
+
     srx_sram_256x64 u_sram (
-      .clk(macro_clk),
+      .clk(sram_clk),
       .men(enable[macro]),
       .wen(write_enable[macro]),
       .ren(read_enable[macro]),

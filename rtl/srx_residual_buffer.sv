@@ -81,6 +81,7 @@ module srx_residual_buffer (
     logic        selected;
     logic        bist_selected;
     logic        macro_clk;
+    logic        sram_clk;
     logic [47:0] dout;
 
     assign selected = bank_access[BANK] & (bank_word[BANK][8] == PAIR[0]) & ~bist_guard;
@@ -132,7 +133,9 @@ module srx_residual_buffer (
       bist_mask_q <= bist_mask;
     end
 
-    // the read data register shares the macro's clock gate
+    // The macro has a clock gate of its own, with the read data register's enable, so that
+    // the clock tree can feed the macro ahead of its port registers. The macro holds its inputs
+    // longer past its clock than a register takes to change its output.
     srx_clock_gate u_gate (
       .clk(clk),
       .enable(enable[macro] | read_follow[macro] | bist_gates_open),
@@ -140,8 +143,15 @@ module srx_residual_buffer (
       .gated_clk(macro_clk)
     );
 
+    srx_clock_gate u_sram_gate (
+      .clk(clk),
+      .enable(enable[macro] | read_follow[macro] | bist_gates_open),
+      .test_enable(scan_en),
+      .gated_clk(sram_clk)
+    );
+
     srx_sram_256x48 u_sram (
-      .clk(macro_clk),
+      .clk(sram_clk),
       .men(enable[macro]),
       .wen(write_enable[macro]),
       .ren(read_enable[macro]),

@@ -100,7 +100,7 @@ $(B)/3_1_global_place.odb: $(call sums,$(B)/2_3_power_grid.odb flow/global_place
 $(B)/3_2_scan_stitch.odb $(B)/3_2_scan_stitch.v $(B)/3_2_scan_stitch.def &: $(call sums,$(B)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call stage,scan_stitch)
 
-$(B)/3_3_detail_place.odb $(B)/3_3_detail_place.def &: $(call sums,$(B)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/3_3_detail_place.odb $(B)/3_3_detail_place.def &: $(call sums,$(B)/3_2_scan_stitch.odb flow/detail_place.tcl flow/unloaded_buffers.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,detail_place)
 
 chan-place: $(B)/3_3_detail_place.odb
@@ -222,8 +222,8 @@ test-cases:
 	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks tests/cases build/cases_check/runs
 
 test-signoff:
-	signoff run signoff/srx_top.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_top
-	signoff run signoff/srx_chan.toml --only lock,design,bench,mutants --out build/signoff_ci/srx_chan
+	signoff run signoff/srx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_top
+	signoff run signoff/srx_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_chan
 
 # layout picture of the README, from the top's latest placed or routed DEF
 PICTURE_STAGE ?= 6_final

@@ -81,7 +81,7 @@ $(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_3_power_grid.odb flow/global_p
 $(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
 	$(call top_stage,scan_stitch)
 
-$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl flow/unloaded_buffers.tcl $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_detail_place)
 
 $(T)/crossings.txt: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_crossings.tcl $(TOP_COMMON))
@@ -152,4 +152,4 @@ top-gds: $(T)/6_final.gds
 
 # A whole sign-off run of the top; the levels check reads the partition's own whole run.
 top-signoff: $(T)/6_final.gds
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) $(SIGNOFF_ARGS)

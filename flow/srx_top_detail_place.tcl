@@ -154,6 +154,8 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source flow/unloaded_buffers.tcl
+remove_unloaded_buffers
 
 detailed_placement
 check_placement -verbose

@@ -34,8 +34,8 @@ read_sdc $sdc
 read_spef $build/6_final_$corner.spef
 write_timing_model -library_name srx_chan_$corner -cell_name srx_chan $views/srx_chan_$corner.lib
 # The abstract blocks every layer that the partition routes or powers on, pins aside. On Metal5
-# it leaves the chip's reserved tracks open, with the spacing that a wire on them needs, so that
-# the abstract claims none of them.
+# it leaves the chip's reserved tracks open, with the spacing that a wire on them needs from a
+# shape of the strips' width, so that the abstract claims none of them.
 if {$corner eq "slow"} {
     set whole $views/srx_chan_whole.lef
     write_abstract_lef -bloat_occupied_layers $whole
@@ -46,8 +46,8 @@ if {$corner eq "slow"} {
     set top [ord::dbu_to_microns [$die yMax]]
     set strips {}
     for {set track $rules_reserved_offset} {$track < $top} {set track [expr {$track + $rules_reserved_period}]} {
-        set low [expr {max($bottom, $track + $rules_keepout_narrow)}]
-        set high [expr {min($top, $track + $rules_reserved_period - $rules_keepout_narrow)}]
+        set low [expr {max($bottom, $track + $rules_keepout_wide)}]
+        set high [expr {min($top, $track + $rules_reserved_period - $rules_keepout_wide)}]
         if {$high > $low} {
             lappend strips [format "        RECT %.3f %.3f %.3f %.3f ;" $left $low $right $high]
         }

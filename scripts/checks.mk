@@ -82,10 +82,21 @@ checks-flat-timing:
 flat-timing-%:
 	$(call flat_session,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(CHECKS_BUILD)/flat_timing/$*.txt,,scripts/flat_timing.tcl)
 
+# Two bad inputs: an uncertainty that takes nearly the whole period, and a partition SPEF
+# without its first net, which leaves that net's driver unannotated in every instance.
+FLAT_FAULT_SPEF = $(CHECKS_FAULTS)/flat_timing/$(CHAN)_slow_short.spef
+
 checks-flat-timing-fault:
+	@rm -f $(CHECKS_FAULTS)/flat_timing/func_slow.txt $(CHECKS_FAULTS)/flat_timing/func_slow_unannotated.txt
 	$(call flat_session,slow,func,$(CHECKS_FAULTS)/flat_timing/func_slow.txt,$(CHECKS_CASES)/flat_timing_overclock.sdc,scripts/flat_timing.tcl)
 	$(call expect_failure,python3 scripts/flat_timing.py $(CHECKS_FAULTS)/flat_timing/func_slow.txt --modes func --corners slow \
 		--out $(CHECKS_FAULTS)/flat_timing.txt,$(CHECKS_FAULTS)/flat_timing.txt,setup WNS -)
+	@awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+		$(call checks_spef,CHECKS_SPEF_DIR_CHAN,slow) > $(FLAT_FAULT_SPEF)
+	$(call flat_session,slow,func,$(CHECKS_FAULTS)/flat_timing/func_slow_unannotated.txt,,scripts/flat_timing.tcl,FLAT_BLOCK_SPEF=$(FLAT_FAULT_SPEF))
+	$(call expect_failure,python3 scripts/flat_timing.py $(CHECKS_FAULTS)/flat_timing/func_slow_unannotated.txt --modes func --corners slow \
+		--out $(CHECKS_FAULTS)/flat_timing_unannotated.txt,$(CHECKS_FAULTS)/flat_timing_unannotated.txt,[1-9][0-9]* drivers with a load without SPEF values)
+	@rm -f $(FLAT_FAULT_SPEF)
 
 # insertion delay and skew of the core clock, flat, at the slow corner
 checks-clock-latency:
@@ -172,33 +183,56 @@ checks-manufacturing-fault:
 		|| { echo "manufacturing: the trunk or padding fault was not found"; exit 1; }
 
 # scan shift through every chain of each level, on the kit's cell models
-SCAN_EXTRA_$(CHAN) :=
-SCAN_EXTRA_$(TOP) := --block $(CHAN) --block-chains $(B)/scan_chains.txt --extra $(CHECKS_CHAN_NETLIST)
+CHECKS_CHAN_CHAINS ?= $(B)/scan_chains.txt
+CHECKS_TOP_CHAINS ?= $(T)/scan_chains.txt
+SCAN_LIBERTY = $(foreach lib,$(CHECKS_LIBS),--liberty $(lib))
+SCAN_EXTRA_$(CHAN) =
+SCAN_EXTRA_$(TOP) = --block $(CHAN) --block-chains $(CHECKS_CHAN_CHAINS) --extra $(CHECKS_CHAN_NETLIST)
 SCAN_NETLIST_$(CHAN) = $(CHECKS_CHAN_NETLIST)
 SCAN_NETLIST_$(TOP) = $(CHECKS_TOP_NETLIST)
-SCAN_CHAINS_$(CHAN) := $(B)/scan_chains.txt
-SCAN_CHAINS_$(TOP) := $(T)/scan_chains.txt
+SCAN_CHAINS_$(CHAN) = $(CHECKS_CHAN_CHAINS)
+SCAN_CHAINS_$(TOP) = $(CHECKS_TOP_CHAINS)
 
 checks-scan:
 	@status=0; for level in $(CHAN) $(TOP); do $(CHECKS_MAKE) checks-scan-$$level || status=1; done; exit $$status
 
 checks-scan-%:
 	@mkdir -p $(CHECKS_BUILD)/scan/$*
-	@rm -f $(CHECKS_BUILD)/scan/$*/sim.log $(CHECKS_BUILD)/scan/$*/sim.log.exit
-	python3 scripts/scan_shift.py bench --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) \
+	@rm -f $(addprefix $(CHECKS_BUILD)/scan/$*/,scan_shift_tb.sv files.f sim.log sim.log.exit)
+	python3 scripts/scan_shift.py bench --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) $(SCAN_LIBERTY) \
 		--bench $(CHECKS_BUILD)/scan/$*/scan_shift_tb.sv --file-list $(CHECKS_BUILD)/scan/$*/files.f || true
 	@echo "scan shift of $* in the simulator"
 	@$(call scan_sim,$(CHECKS_BUILD)/scan/$*/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/$*/sim.log) || true
-	python3 scripts/scan_shift.py judge --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) \
+	python3 scripts/scan_shift.py judge --netlist $(SCAN_NETLIST_$*) --top $* --chains $(SCAN_CHAINS_$*) $(SCAN_EXTRA_$*) $(SCAN_LIBERTY) \
 		--log $(CHECKS_BUILD)/scan/$*/sim.log --out $(CHECKS_OUT)/scan_shift_$*.txt
 
+# Bad inputs: a chain one flop short, and a small top with a partition in which one chain gains an
+# inverter and another has its two flops swapped. An inverter pair on a third chain must pass.
+SCAN_FAULT_CASES := skipped_flop inverted_chain
+SCAN_FAULT_ARGS_skipped_flop = --netlist $(CHECKS_CASES)/scan_skipped_flop/netlist.v --top scan_pair \
+	--chains $(CHECKS_CASES)/scan_skipped_flop/scan_chains.txt
+SCAN_FAULT_ARGS_inverted_chain = --netlist $(CHECKS_CASES)/scan_inverted_chain/top.v --top scan_top \
+	--chains $(CHECKS_CASES)/scan_inverted_chain/top_chains.txt --block scan_block \
+	--block-chains $(CHECKS_CASES)/scan_inverted_chain/block_chains.txt --extra $(CHECKS_CASES)/scan_inverted_chain/block.v
+SCAN_FAULT_PATTERN_skipped_flop = arrives after 2 cycles instead of 3
+SCAN_FAULT_PATTERN_inverted_chain = chain 1: inverts its data
+
 checks-scan-fault:
-	@mkdir -p $(CHECKS_FAULTS)/scan
-	@python3 scripts/scan_shift.py bench --netlist $(CHECKS_CASES)/scan_skipped_flop/netlist.v --top scan_pair \
-		--chains $(CHECKS_CASES)/scan_skipped_flop/scan_chains.txt --bench $(CHECKS_FAULTS)/scan/scan_shift_tb.sv --file-list $(CHECKS_FAULTS)/scan/files.f
-	@$(call scan_sim,$(CHECKS_FAULTS)/scan/files.f,scan_shift_tb,$(CHECKS_FAULTS)/scan/sim.log) || true
-	$(call expect_failure,python3 scripts/scan_shift.py judge --netlist $(CHECKS_CASES)/scan_skipped_flop/netlist.v --top scan_pair \
-		--chains $(CHECKS_CASES)/scan_skipped_flop/scan_chains.txt --log $(CHECKS_FAULTS)/scan/sim.log --out $(CHECKS_FAULTS)/scan_shift.txt,$(CHECKS_FAULTS)/scan_shift.txt,arrives after 2 cycles instead of 3)
+	@status=0; for case in $(SCAN_FAULT_CASES); do $(CHECKS_MAKE) checks-scan-fault-$$case || status=1; done; exit $$status
+
+checks-scan-fault-%:
+	@mkdir -p $(CHECKS_FAULTS)/scan_$*
+	@rm -f $(addprefix $(CHECKS_FAULTS)/scan_$*/,scan_shift_tb.sv files.f sim.log sim.log.exit)
+	@python3 scripts/scan_shift.py bench $(SCAN_FAULT_ARGS_$*) $(SCAN_LIBERTY) \
+		--bench $(CHECKS_FAULTS)/scan_$*/scan_shift_tb.sv --file-list $(CHECKS_FAULTS)/scan_$*/files.f
+	@$(call scan_sim,$(CHECKS_FAULTS)/scan_$*/files.f,scan_shift_tb,$(CHECKS_FAULTS)/scan_$*/sim.log) || true
+	$(call expect_failure,python3 scripts/scan_shift.py judge $(SCAN_FAULT_ARGS_$*) $(SCAN_LIBERTY) \
+		--log $(CHECKS_FAULTS)/scan_$*/sim.log --out $(CHECKS_FAULTS)/scan_shift_$*.txt,$(CHECKS_FAULTS)/scan_shift_$*.txt,$(SCAN_FAULT_PATTERN_$*))
+	@if [ "$*" = inverted_chain ]; then \
+		grep -q "chain 2: .*runs from u_chain2_second to u_chain2_first" $(CHECKS_FAULTS)/scan_shift_$*.txt \
+			|| { echo "scan_shift: the swapped flops were not found"; exit 1; }; \
+		! grep -q "chain 0:" $(CHECKS_FAULTS)/scan_shift_$*.txt || { echo "scan_shift: the inverter pair on chain 0 failed"; exit 1; }; \
+	fi
 
 # four-state RTL from X: no control output unknown once reset has acted
 checks-reset:

@@ -14,7 +14,7 @@ foreach lef $::env(FLAT_LEFS) {
     read_lef $lef
 }
 
-# netlists; every instance of the partition gets a uniquified module of its own
+# netlists, linked with the hierarchy kept so that each partition instance can take its own SPEF
 foreach netlist $::env(FLAT_NETLISTS) {
     read_verilog $netlist
 }
@@ -25,7 +25,8 @@ if {[llength $partitions] == 0} {
 }
 puts "partitions: [lmap partition $partitions { get_full_name $partition }]"
 
-# parasitics, the top's and then the partition's under each of its instances
+# Parasitics: the top's SPEF for the top's nets, then the partition's SPEF once under each
+# instance path. A net that crosses a partition pin takes its wire from both files.
 set top_spef $::env(FLAT_TOP_SPEF)
 set block_spef $::env(FLAT_BLOCK_SPEF)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL)}]
@@ -41,7 +42,7 @@ if {[file exists $block_spef]} {
     foreach partition $partitions {
         read_spef -path [get_full_name $partition] $block_spef
     }
-    lappend parasitics "$block_spef under [llength $partitions] instances"
+    lappend parasitics "$block_spef under [join [lmap partition $partitions { get_full_name $partition }] {, }]"
 } else {
     lappend absent $block_spef
 }

@@ -2,6 +2,7 @@
 """Setup and hold across both levels, from one report per mode and corner."""
 
 import argparse
+import re
 import sys
 
 from check_result import CannotRun, cannot_run, need, write
@@ -10,13 +11,23 @@ KEYS = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "unannotat
 
 
 def read_report(path):
-    values = {}
+    values = {"drivers": []}
     for line in open(need(path)).read().splitlines():
         key, _, value = line.partition(" ")
+        if key in ("unannotated_driver", "partially_unannotated_driver"):
+            found = re.fullmatch(r"(\S+) loads (\d+)", value.strip())
+            if not found:
+                raise CannotRun(f"unread line in {path}: {line}")
+            values["drivers"].append((key.replace("_driver", ""), found.group(1), int(found.group(2))))
+            continue
         values[key] = value.strip()
     missing = [key for key in KEYS if key not in values]
     if missing:
         raise CannotRun(f"{path} lacks {', '.join(missing)}")
+    for kind in ("unannotated", "partially_unannotated"):
+        listed = sum(driver[0] == kind for driver in values["drivers"])
+        if listed != int(values[f"{kind}_drivers"]):
+            raise CannotRun(f"{path} counts {values[f'{kind}_drivers']} {kind} drivers but lists {listed}")
     return values
 
 
@@ -51,14 +62,20 @@ def main():
         if report["parasitics"].startswith("none"):
             notes.append(f"{where}: parasitics {report['parasitics']}, so the figures are not sign-off figures")
             passed = False
-        unannotated = int(report["unannotated_drivers"]) + int(report["partially_unannotated_drivers"])
-        if unannotated and not report["parasitics"].startswith("none"):
-            notes.append(f"{where}: {unannotated} drivers without SPEF values")
+        # a driver without a load has no wire to extract and no timing to carry
+        loaded = [driver for driver in report["drivers"] if driver[0] == "partially_unannotated" or driver[2] > 0]
+        unloaded = [driver[1] for driver in report["drivers"] if driver not in loaded]
+        if loaded and not report["parasitics"].startswith("none"):
+            listed = ", ".join(f"{name} ({loads} loads)" for _, name, loads in loaded[:8])
+            notes.append(f"{where}: {len(loaded)} drivers with a load without SPEF values: {listed}"
+                         + (f" and {len(loaded) - 8} more" if len(loaded) > 8 else ""))
             passed = False
+        if unloaded:
+            notes.append(f"{where}: {len(unloaded)} drivers without a load, so without a SPEF net: {', '.join(unloaded)}")
         for item in ("netlists", "sdc", "parasitics"):
             inputs.extend(word.rstrip(",") for word in report[item].split() if "/" in word)
     inputs = list(dict.fromkeys(inputs))
-    return write(args.out, title, figures, "setup and hold WNS at least 0 ns in every mode and corner, every driver annotated",
+    return write(args.out, title, figures, "setup and hold WNS at least 0 ns in every mode and corner, every driver with a load annotated",
                  passed, inputs, notes)
 
 

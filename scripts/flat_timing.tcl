@@ -7,12 +7,34 @@ puts $report "netlists $::env(FLAT_NETLISTS)"
 puts $report "sdc $::env(FLAT_SDC) $::env(FLAT_EXTRA_SDC)"
 puts $report "parasitics $parasitics"
 
-# drivers that the SPEF left without values
+# Drivers that the SPEF left without values, each with the load count of its net. A driver
+# with no load has no wire, so the extractor writes no net for it.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-foreach {match count kind} [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation] {
-    puts $report "[string map {" " _} $kind]_drivers $count"
+set kind ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.?$} $line match count kind]} {
+        set kind [string map {" " _} $kind]
+        puts $report "${kind}_drivers $count"
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line match name]} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            error "unannotated driver $name is neither a pin nor a port"
+        }
+        sta::redirect_string_begin
+        report_net [get_nets -of_objects $driver]
+        set net_report [sta::redirect_string_end]
+        if {![regexp {Number of loads: (\d+)} $net_report match loads]} {
+            error "no load count in the net report of $name"
+        }
+        puts $report "${kind}_driver $name loads $loads"
+    } elseif {[string trim $line] ne ""} {
+        error "unread line in the annotation report: $line"
+    }
 }
 
 foreach {kind path} {setup max hold min} {

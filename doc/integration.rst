@@ -1,0 +1,526 @@
+Suwannee-RX integration notes
+=============================
+
+Suwannee-RX is delivered as the routed top level ``srx_top``, which holds four instances of the hardened channel partition ``srx_chan``. The chip places ``srx_top`` as one block. The partition's views are delivered as well, for timing and layout checks inside the block, but the chip connects only to the top's pins. The views are written by ``make handoff`` from the final database of each level into ``build/handoff/srx_top/`` and ``build/handoff/srx_chan/``, together with the rules, sign-off, timing and power reports and a summary (``summary.txt``) that lists every view with its size and the result of its check. The source folders are set by ``HANDOFF_TOP_BUILD`` and ``HANDOFF_CHAN_BUILD`` and the sign-off reports by ``HANDOFF_SIGNOFF``.
+
+The figures below come from the layouts of runs r08 (partition) and r06 (top). Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - view
+     - files
+     - made by
+     - checked by
+   * - GDS
+     - ``LEVEL.gds``
+     - the flow's GDS stage (``flow/gds.py``). The top's GDS takes the layout of every partition instance from the partition's own GDS.
+     - ``flow/handoff_gds.py``: one top cell, layout in every cell placed in the level or in a partition, and each partition instance equal to the partition's GDS in cells, shapes and extent
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``flow/handoff_abstract.tcl``: the router's abstract with every used layer obstructed, Metal5 cut into strips between the reserved tracks
+     - ``scripts/check_views.py``: size, origin and every pin (direction, use, layer and shape) against the DEF, and no pin or obstruction on or within spacing of a reserved track
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``flow/handoff_model.tcl``, one session for each corner with that corner's libraries and SPEF, from the functional constraints without drivers and derates
+     - every signal pin of the LEF has a pin in each model
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_physical.v``
+     - ``flow/handoff_abstract.tcl``. The first leaves out fill cells and antenna diodes. The second keeps them and has the supply connections.
+     - fill and diode cells counted in each
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the final stage's extraction with the kit's rules, capacitance scaled by 1.12 (slow) and 0.88 (fast)
+     - design name
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``flow/handoff_sdc.tcl``: the project's constraints read by the timer after the clock tree and written out with numbers, clocks propagated
+     - read in a fresh session, which must give the same slack and worst endpoints as the project's constraints. The file must not source anything.
+   * - rules reports
+     - ``rules/``
+     - the manufacturability check on the GDS, the final stage's rules report, the sign-off report
+     - results must be PASS, and the manufacturability report must have read the delivered GDS
+
+The top's timing models include the partitions through their own models at the same corner. A model leaves out path exceptions given with ``-through`` or ``-to``. In the top these are the bounds on the capture FIFO's pointers and words into their synchronizers, which lie inside the top and reach no port. Each model has the slow corner at 1.08 V and 125 C, the typical at 1.20 V and 25 C and the fast at 1.32 V and -40 C (-55 C for the SRAMs).
+
+Outline and partitions
+----------------------
+
+The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r06 it is 3,854.40 x 2,585.10 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,231 in run r06), so this holds in every one of these orientations.
+
+.. list-table:: Instances of ``srx_chan`` in ``srx_top`` (generated)
+   :header-rows: 1
+
+   * - instance
+     - lower left corner (um)
+     - orientation
+   * - ``u_chan0``
+     - 9.60, 1304.10
+     - N (R0)
+   * - ``u_chan1``
+     - 9.60, 14.70
+     - FS (MX)
+   * - ``u_chan2``
+     - 2700.00, 1304.10
+     - FN (MY)
+   * - ``u_chan3``
+     - 2700.00, 14.70
+     - S (R180)
+
+Pins
+----
+
+All signal pins of the top lie on its edges. The ADC stream enters on the west edge and the host streams on the east edge, both at mid-height in the channels between the partitions. The BIST, scan, clock and reset pins are on the south edge of the center column. Every signal pin is a rectangle 0.20 um wide and 0.72 um long, on the layers given. Positions are pin centres along the edge, from the die's lower left corner.
+
+.. list-table:: West edge of ``srx_top`` (generated)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - layers
+     - first (y, um)
+     - last (y, um)
+   * - ``adc_data_i``
+     - 8
+     - Metal3, Metal5
+     - 1281.84
+     - 1283.52
+   * - ``adc_data_q``
+     - 8
+     - Metal3, Metal5
+     - 1283.52
+     - 1285.20
+   * - ``adc_data_valid``
+     - 1
+     - Metal3
+     - 1285.62
+     - 1285.62
+   * - ``adc_rst_n``
+     - 1
+     - Metal5
+     - 1285.62
+     - 1285.62
+   * - ``adc_clk``
+     - 1
+     - Metal5
+     - 1290.66
+     - 1290.66
+
+.. list-table:: East edge of ``srx_top`` (generated)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - layers
+     - first (y, um)
+     - last (y, um)
+   * - ``cfg_tdata``
+     - 32
+     - Metal3, Metal5
+     - 1281.84
+     - 1288.98
+   * - ``cfg_tkeep``
+     - 4
+     - Metal3, Metal5
+     - 1288.98
+     - 1289.82
+   * - ``cfg_tlast``
+     - 1
+     - Metal3
+     - 1290.24
+     - 1290.24
+   * - ``cfg_tready``
+     - 1
+     - Metal5
+     - 1290.24
+     - 1290.24
+   * - ``cfg_tvalid``
+     - 1
+     - Metal3
+     - 1290.66
+     - 1290.66
+   * - ``meas_tdata``
+     - 32
+     - Metal3, Metal5
+     - 1290.66
+     - 1299.90
+   * - ``meas_tkeep``
+     - 4
+     - Metal3, Metal5
+     - 1300.32
+     - 1300.74
+   * - ``meas_tlast``
+     - 1
+     - Metal3
+     - 1301.16
+     - 1301.16
+   * - ``meas_tready``
+     - 1
+     - Metal5
+     - 1301.16
+     - 1301.16
+   * - ``meas_tvalid``
+     - 1
+     - Metal3
+     - 1301.58
+     - 1301.58
+
+.. list-table:: South edge of ``srx_top`` (generated)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - layers
+     - first (x, um)
+     - last (x, um)
+   * - ``bist_bm``
+     - 64
+     - Metal4
+     - 1423.20
+     - 1483.68
+   * - ``bist_en``
+     - 1
+     - Metal2
+     - 1431.84
+     - 1431.84
+   * - ``bist_addr``
+     - 8
+     - Metal2
+     - 1437.60
+     - 1444.32
+   * - ``bist_din``
+     - 64
+     - Metal2
+     - 1445.28
+     - 1505.76
+   * - ``bist_sel``
+     - 4
+     - Metal2
+     - 1506.72
+     - 1509.60
+   * - ``bist_ren``
+     - 1
+     - Metal4
+     - 1507.68
+     - 1507.68
+   * - ``bist_wen``
+     - 1
+     - Metal4
+     - 1508.64
+     - 1508.64
+   * - ``bist_men``
+     - 1
+     - Metal4
+     - 1509.60
+     - 1509.60
+   * - ``core_clk``
+     - 1
+     - Metal4
+     - 1927.20
+     - 1927.20
+   * - ``bist_dout``
+     - 64
+     - Metal2
+     - 2344.80
+     - 2405.28
+   * - ``core_rst_n``
+     - 1
+     - Metal4
+     - 2344.80
+     - 2344.80
+   * - ``scan_mode``
+     - 1
+     - Metal4
+     - 2345.76
+     - 2345.76
+   * - ``scan_en``
+     - 1
+     - Metal4
+     - 2346.72
+     - 2346.72
+   * - ``scan_out``
+     - 48
+     - Metal4
+     - 2395.68
+     - 2440.80
+   * - ``scan_in``
+     - 48
+     - Metal2
+     - 2406.24
+     - 2451.36
+
+The partition has all its pins on its east edge in R0, facing the center column in every orientation.
+
+.. list-table:: East edge of ``srx_chan`` (generated)
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - layers
+     - first (y, um)
+     - last (y, um)
+   * - ``pass_*``
+     - 166
+     - Metal3
+     - 2.10
+     - 168.42
+   * - ``reg_*``
+     - 46
+     - Metal3
+     - 169.26
+     - 216.30
+   * - ``core_rst_n``
+     - 1
+     - Metal3
+     - 214.62
+     - 214.62
+   * - ``rpt_*``
+     - 35
+     - Metal3
+     - 217.14
+     - 251.58
+   * - ``bist_*``
+     - 108
+     - Metal3
+     - 252.42
+     - 360.78
+   * - ``scan_*``
+     - 18
+     - Metal3
+     - 361.62
+     - 379.26
+   * - ``core_clk``
+     - 1
+     - Metal5
+     - 633.36
+     - 633.36
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - clock
+     - functional mode
+     - shift mode
+     - reaches
+   * - ``core_clk``
+     - 7.299 ns (137 MHz)
+     - 40 ns (25 MHz)
+     - every register of the top and the partitions except the ADC side of capture
+   * - ``adc_clk``
+     - 48.875 ns (20.46 MHz), asynchronous
+     - 40 ns (25 MHz)
+     - the ADC input registers and the write side of the capture FIFO
+
+The insertion delay of ``core_clk`` from its pin to the registers is at most 3.538 ns, and the arrivals spread over 0.400 ns (3.138 to 3.538 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
+
+Both resets are active low and asserted asynchronously, and each is released through a synchronizer on its own clock. The rules are those of `Suwannee-RX interface`, section *Resets*. At the block's pins they give this sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - sequence
+   * - ``core_rst_n``
+     - ARESETn of both host streams. While it is low and in the first cycle after its synchronized release, ``cfg_tready`` and ``meas_tvalid`` are 0. The partitions take the synchronized reset.
+   * - ``adc_rst_n``
+     - It must not rise within 1 ns of a rising edge of ``adc_clk``. The first sample taken is the one at the third rising edge of ``adc_clk`` after the pin rises, or at the first in scan capture mode (``scan_mode`` at 1), where the synchronizers are bypassed.
+
+Port budgets
+------------
+
+Delays are outside the block, in nanoseconds. The host and BIST budgets count from the mean arrival of ``core_clk`` at the port registers, and the ADC budget from ``adc_clk`` at its pin. The figures are those of the project's constraints and of the specification's limits in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - ports
+     - mode
+     - input (max, min)
+     - output (max, min)
+     - clock
+   * - ``adc_data_i``, ``adc_data_q``, ``adc_data_valid``
+     - func
+     - 20.0, 0
+     -
+     - ``adc_clk`` at the pin
+   * - ``cfg_*``, ``meas_*``
+     - func
+     - 3.3, 0
+     - 3.3, 0
+     - ``core_clk``, mean arrival
+   * - ``bist_*``
+     - func
+     - 3.6, 0
+     - 3.6, 0
+     - ``core_clk``, mean arrival
+   * - ``scan_in``, ``scan_out`` bits 0 to 46
+     - func
+     - 2.92, 0
+     - 2.92, 0
+     - ``core_clk``, mean arrival
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - func
+     - 19.55, 0
+     - 19.55, 0
+     - ``adc_clk``, mean arrival
+   * - every input and output but the resets
+     - shift
+     - 16.0, 0
+     - 16.0, 0
+     - its clock, mean arrival
+   * - ``core_rst_n``, ``adc_rst_n``
+     - both
+     - at most one core period in func (7.299) and half the shift period (20.0) to the synchronizers, no hold check
+     -
+     - none
+
+In the partition every port keeps half the period less the setup uncertainty (3.43 ns in func, 19.78 ns in shift) for the top's side, which the top's port registers next to the partition pins use.
+
+Supply
+------
+
+Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
+
+.. list-table:: Supply pins of ``srx_top`` (generated)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - stripes
+     - direction
+     - width (um)
+     - pitch (um)
+     - first centre (um)
+   * - ``VDD``
+     - TopMetal2
+     - 25
+     - horizontal
+     - 10.00
+     - 100.80
+     - 86.94
+   * - ``VSS``
+     - TopMetal2
+     - 26
+     - horizontal
+     - 10.00
+     - 100.80
+     - 36.54
+
+.. list-table:: Supply pins of ``srx_chan`` (generated)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - stripes
+     - direction
+     - width (um)
+     - pitch (um)
+     - first centre (um)
+   * - ``VDD``
+     - TopMetal1
+     - 15
+     - vertical
+     - 4.00
+     - 75.84
+     - 62.72
+   * - ``VSS``
+     - TopMetal1
+     - 15
+     - vertical
+     - 4.00
+     - 75.84
+     - 24.80
+
+The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
+
+The specification allows a static drop of 2.5% of the supply on each rail, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. Sign-off measured 0.075% in the partition (run r08) and 0.23% in the top (run r06), each fed along every pin of its highest layer. The chip's grid must therefore feed every TopMetal2 stripe, and any drop that it adds up to the stripes comes on top of these figures.
+
+Reserved Metal5 tracks
+----------------------
+
+Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,232 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,867 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
+
+The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a window of 0.68 um stays open around each track for the chip's router. A chip wire on a reserved track must be 0.20 um wide, because the block's narrow wires may come within 0.31 um of the track's centre. The partitions stand at multiples of 2.10 um in y and their heights are multiples of 2.10 um, so their tracks coincide with the top's in every orientation.
+
+Keep-outs
+---------
+
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, Metal5 apart from the reserved windows, so the chip places no cell and routes no wire over the block except on the reserved tracks. The block's own keep-outs lie inside its outline and need nothing of the chip: a halo of 4.80 um in x and 3.78 um in y around every SRAM, hard placement blockages in the two channels between the partitions, and strips of the center column held to 5% cell density for wiring. The chip's wires reach the pins on the pins' own layers. The block needs no halo outside its outline beyond the kit's spacing rules.
+
+Scan
+----
+
+Scan shifts at 25 MHz on ``core_clk`` and ``adc_clk`` with ``scan_en`` and ``scan_mode`` at 1. Both are 0 in functional operation. Each chain holds one clock domain and rising-edge flops only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 18 34
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - clock
+     - flops per chain
+   * - 8e to 8e+7
+     - partition ``u_chan``\ e
+     - ``core_clk``
+     - 811 to 816
+   * - 32 to 46
+     - top
+     - ``core_clk``
+     - 577 to 585
+   * - 47
+     - top
+     - ``adc_clk``
+     - 165
+
+The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every partition chain passes on the routed netlist (``runs/checks/scan_shift_srx_chan.txt``). The same simulation of the top's chains did not run, because the script found a partition's ``scan_in`` driven by an inner net of the top rather than by a scan port (``runs/checks/scan_shift_srx_top.txt``).
+
+BIST
+----
+
+The BIST port reaches each of the 16 SRAMs through its own BIST pins. Its protocol is in `Suwannee-RX interface`, section *BIST*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - ``bist_sel``
+     - buffer
+     - instance
+   * - 0, 1
+     - raw bank 0, low and high half
+     - ``u_raw.g_macro[0].u_sram.u_macro``, ``u_raw.g_macro[1].u_sram.u_macro``
+   * - 2, 3
+     - raw bank 1, low and high half
+     - ``u_raw.g_macro[2].u_sram.u_macro``, ``u_raw.g_macro[3].u_sram.u_macro``
+   * - 4 + 4b + 2q + h
+     - residual bank b, pair q, half h
+     - ``u_residual.g_macro[4b+2q+h].u_sram.u_macro``
+   * - 12 + e
+     - soft symbols of engine e
+     - ``u_chan``\ e\ ``.u_demodulator.u_symbols.u_macro``
+
+Not checked
+-----------
+
+* DRC, LVS and the static drop come only from the sign-off run of each level. The hand-off fails these items when that run's report is missing or was made on another GDS.
+* The timing models are not compared with flat timing of the level, and the top's models rest on the partition's models.
+* The parasitics are those of the final stage, not extracted again, and no tool reads them back.
+* The abstracts' antenna figures are the router's and are not compared with the GDS.
+* The physical netlist is not compared with the GDS outside sign-off's LVS.
+* The constraints are checked by reading them back at the slow corner without parasitics, which shows that they give the same timing, not that the timing is met.
+
+ECOs
+----
+
+An ECO leaves the frozen RTL, constraints and scripts as they are, so that make still rebuilds the frozen database. The change is a script on the routed database, ``flow/eco.tcl`` for the partition and ``flow/srx_top_eco.tcl`` for the top, which runs after detailed routing and before fill. It repairs, places and reroutes in rounds on extracted wires, then checks the router's markers, the wiring, the antennas and the clock layers, and stops on any fault. An RTL or testbench change is a patch in ``eco/``, and ``make eco-apply`` copies the committed tree (``ECO_BASE``, the last commit by default) to ``build/eco_tree`` and applies every patch there in name order. The copy is then synthesized and checked as a design of its own. An ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table against the start database and its own targets, and the hand-off is written again from its final database.

@@ -178,3 +178,129 @@ The plan changed after the first synthesis (outline, column, raw rows, scan chai
      - serious
      - Each residual and raw macro's BIST data, mask and address pins are driven from registers of its own next to it, so the wide bus reaches each row once; no repair buffers in the east channel.
      - the top's global route, with the overflow in a run record
+
+Read-through of the interface
+-----------------------------
+
+After RTL freeze, the interface and the specification were read on their own for every place where two requests meet on one address or resource, and for contradictions, missing numbers and unclear terms. Each gap was answered from the frozen RTL, and the documents now state what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 42 22
+
+   * - case
+     - finding
+     - outcome, where stated
+     - covered by
+   * - I-1
+     - The advice to clear both flags with the first configuration cannot work.
+     - A clear applied at the first period start comes before any record and has no effect. The host clears the core reset flag after the first period has started. Suwannee-RX interface, *Resets* and *Register map* (STATUS_CLEAR).
+     - every run (first configuration carries a clear, records keep the flag); ``core_reset`` (clear after the first record)
+   * - I-2
+     - Resets and the stream sections disagree on the first cycle after reset.
+     - ``cfg_tready`` and ``meas_tvalid`` are 0 until the edge after the synchronized reset ends, the third rising edge after the pin rises. Suwannee-RX interface, *Resets*.
+     - ``core_reset`` (checks the first cycle after the pin only)
+   * - I-3
+     - "Accesses outside these windows are ignored" against undefined data in overlapping passes.
+     - BIST accesses are taken only after two cycles of ``bist_en``; earlier ones are dropped and a dropped read loads undefined data. Passes that overlap BIST carry undefined data, and a symbol block read that meets BIST stops the engine's records until a core reset. Suwannee-RX interface, *BIST*.
+     - none yet
+   * - I-4
+     - At most one frame seems to wait, but both banks can hold one.
+     - The older frame is processed first; frames that start while no bank is free are lost as overruns. Suwannee-RX interface, *Frames and periods*.
+     - ``overrun``
+   * - I-5
+     - Report buffer of eight words and threshold of five against the plan's three words.
+     - The reason is the second review, case 4. Suwannee-RX interface, *Report credit*.
+     - ``backpressure``
+   * - I-6
+     - Cut-off for a packet to join a period, and the period start's timing, not given.
+     - A packet whose TLAST is accepted in cycle s-1 or earlier joins the period starting in cycle s. Cycle s and the cycles of the writes, ``reg_period`` and ``pass_start`` are tabled. Suwannee-RX interface, *Configuration stream* and *Frames and periods*.
+     - none yet (the generator keeps TLAST 40 slots from a period start)
+   * - I-7
+     - Whether a PASS_COUNT applied at a period start governs that period.
+     - It does. Suwannee-RX interface, *Register map*.
+     - ``config``, ``overrun``
+   * - I-8
+     - Register index past ``0xFFF``.
+     - The index wraps to ``0x000`` within the packet. Suwannee-RX interface, *Configuration stream*.
+     - none yet
+   * - I-9
+     - Other top indices, reset values and reserved bits.
+     - Other top indices have no effect, PASS_COUNT and EPOCH_OFFSET reset to 0 with the core only, unlisted bits are ignored (a PASS_COUNT of 16 gives no passes), EPOCH_OFFSET tests its whole word, host writes to FRAME_START and PERIOD are overwritten. Suwannee-RX interface, *Register map*.
+     - none yet
+   * - I-10
+     - CODE_CHIP of 1023 and CODE_RATE out of range.
+     - 1023 is taken as chip 0; larger rates are not rejected and are not verified. Suwannee-RX interface, *Register map*.
+     - none yet
+   * - I-11
+     - Exact condition for ``cfg_tready``.
+     - At least 16 free entries in the cycle before, outside a packet; 1 inside a packet. Suwannee-RX interface, *Configuration stream*.
+     - ``config`` (back-to-back packets at exactly 16 free entries)
+   * - I-12
+     - Where an engine's records wait while ``rpt_ready`` is low.
+     - One measurement and one block record per slot wait in the engine; passes never wait. Suwannee-RX interface, *Order of records*.
+     - ``backpressure``
+   * - I-13
+     - Whether ``meas_tvalid`` can fall inside a record, and fairness between engines.
+     - It can; records are never interleaved, and engines are served in turn by whole records. Suwannee-RX interface, *Measurement stream* and *Order of records*.
+     - gaps in ``workload``; the turn order none yet
+   * - I-14
+     - Event or STATUS_CLEAR in the cycle of a record's formation or of a reset.
+     - An event in the cycle of formation counts in the next record; an ADC reset in the cycle of a clear keeps its flag. Suwannee-RX interface, *Measurement stream*, *Register map* and *Where requests meet*.
+     - none yet
+   * - I-15
+     - Unlisted bits of record types 2, 3 and 4.
+     - Zero in every record; the tap profile uses bits 23:0. Suwannee-RX interface, *Measurement stream*.
+     - every run (whole words compared)
+   * - I-16
+     - When a raw bank is free with a pass count of 0.
+     - In the cycle after ``reg_period``. Suwannee-RX interface, *Frames and periods*.
+     - ``idle``
+   * - I-17
+     - SLOT_CTRL written over a partly filled block or a held symbol.
+     - The open symbol and the partly filled block are discarded without a record; a held symbol is always stored before a period start. Suwannee-RX interface, *Register map*.
+     - ``adc_reset``, ``bist`` (slots restarted in mid-block)
+   * - I-18
+     - ``bist_en`` rising as a period starts, BIST against a core reset, ``bist_dout`` in reset.
+     - A period started in or before the cycle of the rise runs; a core reset ends BIST at once and leaves an access's word undefined; ``bist_dout`` is not reset. Suwannee-RX interface, *BIST* and *Core reset*.
+     - none yet
+   * - I-19
+     - Read after write, write with read, write without ``bist_men``, ``bist_sel`` changing before data returns.
+     - The written word is read back; write-through returns the written word; without ``bist_men`` nothing happens; every access keeps its own select. Suwannee-RX interface, *BIST*.
+     - ``bist`` (one access per cycle, read after write); write-through and ``bist_men`` at 0 none yet
+   * - I-20
+     - BIST against the host streams.
+     - Packets are received and wait for the next period start; queued records leave; lost frames are counted in the next record and advance the period number. Suwannee-RX interface, *BIST*.
+     - ``bist`` (lost frame flagged); packets during BIST none yet
+   * - I-21
+     - Meaning of resets released together.
+     - The ADC reset flag is set only by an ADC reset after the core side has seen the ADC domain running since the core reset. Suwannee-RX interface, *Core reset*.
+     - every run (power-up shows only the core flag); an ADC reset overlapping a core reset none yet
+   * - I-22
+     - Whether an ADC reset clears EPOCH_OFFSET.
+     - It does not; the first frame after it starts at sample number O. Suwannee-RX interface, *ADC reset*.
+     - none yet
+   * - I-23
+     - A frame completing as the ADC reset's clear arrives.
+     - Kept if ``adc_rst_n`` falls more than four core cycles after the edge that follows the last sample's, lost if less than one. Suwannee-RX interface, *ADC reset*.
+     - none yet
+   * - I-24
+     - Partition port behaviour.
+     - Pass spacing, register writes outside passes, ``reg_period`` spacing, outputs in reset and the partition's BIST guard. Suwannee-RX interface, *Partition port rules*.
+     - RTL assertions on spacing in every run; outputs in reset none yet
+   * - I-25
+     - ``scan_en`` and ``scan_mode`` against functional traffic.
+     - Traffic during ``scan_en`` is lost and both resets must follow; scan capture mode works functionally with the synchronizers bypassed. Suwannee-RX interface, *Scan*.
+     - ``scan`` (capture mode); ``scan_en`` during traffic none yet
+   * - I-26
+     - Sample-number wrap at 2^32.
+     - Frames stay on their grid, but frame starts move by 4 in sample number modulo 2046 at each wrap, about every 210 s. Suwannee-RX interface, *Frames and periods*.
+     - none yet
+   * - I-27
+     - Missing numbers: synchronizer depth and pulse, first BIST access, chain lengths, ``TAPS``, ``meas_tready`` throughput, BIST address map, port budgets.
+     - Suwannee-RX interface, *Resets*, *BIST*, *Scan* and *Top-level ports*; Suwannee-RX specification, *Numbers* and *Measurement stream load*.
+     - ``bist`` (soft symbols); partition shift simulation; sign-off port budgets; first access, raw and residual address map and the throughput limit none yet
+   * - I-28
+     - Unclear terms: sent, formed, synchronized reset end, pass count 0, scan capture mode, end of the last pass, bank halves, epochs field, early TLAST, lost frames and the period number, reset pin near a clock edge.
+     - Each defined once: Suwannee-RX interface, *Measurement stream*, *Resets*, *BIST*, *Scan*, *Configuration stream* and *Frames and periods*.
+     - ``config`` (early TLAST), ``overrun`` and ``bist`` (period numbers), ``drift`` (epochs), ``workload`` (pass cycles)

@@ -31,7 +31,9 @@ Numbers
    * - towers
      - 8 slots in each of 4 engines; slot j of every engine is despread in pass j+1
    * - correlator taps
-     - ``TAPS`` complex taps per engine, 3 to 7 (``srx_pkg``), one sample (half a chip) apart
+     - ``TAPS`` complex taps per engine, 3 to 7 (``srx_pkg``), one sample (half a chip) apart; 3 in this design
+   * - soft symbol
+     - 32 bits: I in bits 31:16, Q in bits 15:0; the symbol of slot j at block position p is word 32j + p of the engine's soft-symbol macro
 
 Data flow
 ---------
@@ -52,6 +54,13 @@ The top's pipeline from a read address registered at a macro (cycle 0) to the wr
 At the partition pins, with ``pass_start`` in cycle T, corrected word k arrives in cycle T+48+k and replica word k must be driven in cycle T+40+k. The top registers the replica words, adds them in a registered two-level tree and subtracts the sum from residual word k, so the replica leads its corrected word by 8 cycles at the pins. The previous pass's last corrected word reaches the partition in cycle T-11, and the engine has until cycle T+40 to finish that pass's prompt correlations and divide them into the amplitudes that the regenerator needs.
 
 The figure ``eight_pass_cycles`` is the pass-cycles field of a status record with eight passes: 8 x 570 = 4,560 cycles.
+
+Measurement stream load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``TAPS`` = 3, 32 enabled towers and eight passes, a period sends 32 measurement records of 9 words, four engine status records of 2 words and a period status record of 4 words, 300 words in all. Each slot completes one symbol per code period, so each slot sends a symbol block record of up to 33 words every 32 periods, 33 words per period on average. The average load is therefore 333 words per period, and a period in which every slot completes a block sends 1,356 words.
+
+A period starts only after the previous period's status record has been sent, and a frame is lost when no raw bank is free at its start. The bank of frame k+1 is freed by pass 1 of period k+1, which must end before frame k+3 starts, two periods after frame k completed. Period k's status record must therefore be sent within about 26,700 cycles of frame k's completion (two periods of 13,700 cycles less the period start and pass 1), and on average within one period, or the delay grows from period to period. The transmitter sends one word in every cycle in which ``meas_tready`` is 1 and a word is waiting, so no frame is lost if ``meas_tready`` is 1 in at least 2.4% of the cycles on average (333 of 13,700), and in at least 5.1% of the cycles over the two periods that follow a period in which every block completes (1,356 of 26,700). These figures are derived from the record sizes, not measured. The ``overrun`` run holds ``meas_tready`` at 0 for longer than this allows.
 
 Engine arithmetic
 -----------------

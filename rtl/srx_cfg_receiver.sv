@@ -226,7 +226,7 @@ module srx_cfg_receiver (
     {apply_target, apply_index, apply_data} <= queue[head_pointer[4:0]];
   end
 
-  queue_never_overflows : assert property (@(posedge clk) store |-> used < 6'd32)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (!rst_n) store |-> used < 6'd32)
     else $error("configuration queue overflow");
 
 endmodule

@@ -37,6 +37,13 @@ module srx_chan
   assign unused_scan = ^{scan_mode, scan_in};
   assign scan_out = '0;
 
+  // Every clock gate is held open while the reset is asserted. The top's reset synchronizer
+  // can power up low, so core_rst_n need not fall, and a gated register then sees the reset
+  // only at a clock edge.
+  logic gates_open;
+
+  assign gates_open = scan_en | ~core_rst_n;
+
   // root clock gate of the engine
   logic engine_clk;
   logic engine_enable;
@@ -45,7 +52,7 @@ module srx_chan
   srx_clock_gate u_engine_gate (
     .clk(core_clk),
     .enable(engine_enable),
-    .test_enable(scan_en),
+    .test_enable(gates_open),
     .gated_clk(engine_clk)
   );
 
@@ -72,7 +79,7 @@ module srx_chan
     .core_clk(core_clk),
     .clk(engine_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .pass_start(pass_start),
     .reg_valid(reg_valid),
     .reg_addr(reg_addr),
@@ -127,7 +134,7 @@ module srx_chan
   srx_pass_control u_pass (
     .clk(engine_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .start_strobe(start_strobe),
     .period_strobe(period_strobe),
     .register_strobe(register_strobe),
@@ -192,7 +199,7 @@ module srx_chan
   srx_tracker u_tracker (
     .clk(engine_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .host_write(slot_write),
     .host_slot(slot_index),
     .host_field(slot_field),
@@ -281,7 +288,7 @@ module srx_chan
 
   srx_wipeoff u_wipeoff (
     .clk(engine_clk),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .corr_valid(corr_valid),
     .pass_corr_data(pass_corr_data),
     .carrier_index(despread_carrier_index),
@@ -363,7 +370,7 @@ module srx_chan
   srx_demodulator u_demodulator (
     .clk(engine_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .restart(slot_write && (slot_field == SLOT_CTRL[2:0])),
     .restart_slot(slot_index),
     .restart_position(slot_data[20:16]),
@@ -402,7 +409,7 @@ module srx_chan
   srx_reporter u_reporter (
     .clk(engine_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(gates_open),
     .ready_strobe(ready_strobe),
     .period_number(period_number),
     .record_ready(record_ready),

@@ -93,7 +93,7 @@ module srx_meas_transmitter (
     assign buffer_ready[engine] = used != 4'd0;
     assign buffer_head[engine] = entries[read_pointer[2:0]];
 
-    buffer_never_overflows : assert property (@(posedge clk) word_valid |-> used < 4'(REPORT_BUFFER_DEPTH))
+    buffer_never_overflows : assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> used < 4'(REPORT_BUFFER_DEPTH))
       else $error("report buffer of engine %0d overflows", engine);
   end
 

@@ -78,3 +78,32 @@ sim-poppy-%: sim-poppy-list
 
 sim-poppy: sim-poppy-list
 	@status=0; for test in $(SIM_TESTS); do $(SIM_MAKE) sim-poppy-$$test || status=1; done; exit $$status
+
+# workload from a power-up state that no reset edge clears, in verilator and poppy;
+# poppy runs the design in two states from zero, because a four-state start gives the
+# partitions' reset an X-to-0 edge that clears them
+SIM_POWERUP_BENCH ?= $(SIM_BENCH) tb/srx_powerup_tb.sv
+SIM_POWERUP_DIR := $(SIM_OUT)/powerup
+SIM_POWERUP_BIN := $(SIM_POWERUP_DIR)/verilator/srx_powerup_tb
+
+.PHONY: sim-powerup
+
+$(SIM_POWERUP_BIN): $(SIM_RTL) $(SIM_POWERUP_BENCH) tools/sim.mk
+	@mkdir -p $(SIM_POWERUP_DIR)/verilator
+	@test -d $(SIM_KIT) || { echo "no PDK at $(SIM_KIT)"; exit 1; }
+	@verilator --binary --timing -Wno-fatal $(SIM_DEFINES) --top-module srx_powerup_tb \
+	  -j $(SIM_THREADS) -Mdir $(SIM_POWERUP_DIR)/verilator -o srx_powerup_tb \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_POWERUP_BENCH) > $(SIM_POWERUP_DIR)/verilator_build.log 2>&1 \
+	  || { tail -30 $(SIM_POWERUP_DIR)/verilator_build.log; exit 1; }
+
+sim-powerup: $(SIM_POWERUP_BIN)
+	@status=0; \
+	start=$$(date +%s%N); \
+	$(SIM_POWERUP_BIN) +test=workload $(SIM_PLUSARGS) > $(SIM_POWERUP_DIR)/verilator.log 2>&1; rc=$$?; \
+	( $(call sim_verdict,$(SIM_POWERUP_DIR)/verilator.log,verilator powerup) ) || status=1; \
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_POWERUP_BENCH) > $(SIM_POWERUP_DIR)/poppy.f; \
+	start=$$(date +%s%N); \
+	poppy sim $(SIM_DEFINES) -f $(SIM_POWERUP_DIR)/poppy.f --top srx_powerup_tb --threads $(SIM_THREADS) \
+	  --two-state=0 --two-state-module srx_top --cache $(SIM_OUT)/poppy_cache +test=workload $(SIM_PLUSARGS) > $(SIM_POWERUP_DIR)/poppy.log 2>&1; rc=$$?; \
+	( $(call sim_verdict,$(SIM_POWERUP_DIR)/poppy.log,poppy powerup) ) || status=1; \
+	exit $$status

@@ -135,7 +135,7 @@ $(T)/5_5_fill.odb: $(call top_sums,$(T)/5_4_eco.odb flow/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill)
 
 $(T)/6_final.odb $(T)/6_final.def $(T)/6_final.v $(T)/6_final_slow.spef $(T)/6_final_typ.spef $(T)/6_final_fast.spef &: \
-		$(call top_sums,$(T)/5_5_fill.odb flow/srx_top_final.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+		$(call top_sums,$(T)/5_5_fill.odb flow/srx_top_final.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_final)
 
 top-route: $(T)/6_final.def

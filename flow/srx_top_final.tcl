@@ -1,6 +1,7 @@
 set input 5_5_fill
 source flow/setup.tcl
 source flow/srx_top_clock_nets.tcl
+source flow/layout_rules.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source flow/srx_top_corners.tcl
@@ -55,3 +56,15 @@ puts $file [format "hold buffers %.1f um2 of %.1f um2 standard-cell area, %.2f%%
     [expr {$hold / $square}] [expr {$cells / $square}] [expr {100.0 * $hold / $cells}]]
 close $file
 report_design_area
+
+# the manufacturability rules on the final layout
+set rules $build/6_final_rules.txt
+close [open $rules w]
+set faults [check_padding $rules]
+incr faults [check_reserved_tracks $rules]
+foreach port [list $clock_port $adc_clock_port] {
+    incr faults [report_clock_layers $port $build/6_final_clock_layers_$port.txt]
+}
+if {$faults} {
+    error "$faults faults of the manufacturability rules, in $rules and $build/6_final_clock_layers_*.txt"
+}

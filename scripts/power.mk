@@ -1,32 +1,59 @@
-# Idle against full-load power: the bench's idle and workload runs in Verilator, traced over their
-# steady-state windows, and their RTL activity put on the flat netlist at the typical corner.
+# Idle against full-load standard-cell power: the bench's idle and workload runs on the final netlists
+# in the simulator, dumped over their windows, and every net of the flat design annotated from the dump.
+include tools/power_sim.mk
+
 POWER_DIR := $(CHECKS_BUILD)/power
-POWER_TRACE := $(POWER_DIR)/verilator/power_trace
-POWER_RUN = $(POWER_TRACE) +test=$* $(SIM_PLUSARGS)
+POWER_LIST := $(POWER_DIR)/files.f
+POWER_CACHE := $(POWER_DIR)/cache
+POWER_SCOPE := power_trace/bench/dut
+POWER_CORNERS := slow typ
+POWER_RUNS := idle workload
 
-$(POWER_TRACE): $(SIM_RTL) $(SIM_BENCH) scripts/power_trace.sv
-	@mkdir -p $(POWER_DIR)/verilator
-	verilator --binary --timing -Wno-fatal $(SIM_DEFINES) --top-module power_trace --timescale 1ps/1ps --trace-saif --trace-underscore \
-		-j 2 -Mdir $(POWER_DIR)/verilator -o power_trace $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) scripts/power_trace.sv \
-		> $(POWER_DIR)/verilator_build.log 2>&1 || { tail -20 $(POWER_DIR)/verilator_build.log; exit 1; }
+# code periods traced at the end of each window, 0 for the whole window
+POWER_PERIODS_idle ?= 0
+POWER_PERIODS_workload ?= 2
 
-$(POWER_DIR)/%.act: $(POWER_TRACE)
-	$(POWER_RUN) > $(POWER_DIR)/$*.log 2>&1 || true
-	@grep -q "^BENCH PASS" $(POWER_DIR)/$*.log || { echo "the $* run did not pass"; tail -5 $(POWER_DIR)/$*.log; exit 1; }
-	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER_DIR)/$*.log); to=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER_DIR)/$*.log); \
-	[ -n "$$from" ] && [ -n "$$to" ] || { echo "the $* run printed no window"; exit 1; }; \
-	echo "$*: tracing $$from ns to $$to ns"; \
-	$(POWER_RUN) +trace_from_ns=$$from +trace_to_ns=$$to +trace_file=$(POWER_DIR)/$*.saif > $(POWER_DIR)/$*_trace.log 2>&1; \
-	python3 scripts/saif_activity.py $(POWER_DIR)/$*.saif --scope power_trace.bench.dut --from-ns $$from --to-ns $$to --out $@
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(run)_$(corner).txt))
 
-checks-power: $(POWER_DIR)/idle.act $(POWER_DIR)/workload.act
-	@rm -f $(POWER_DIR)/idle_power.txt $(POWER_DIR)/workload_power.txt
-	$(call flat_session,typ,func,$(POWER_DIR)/idle_power.txt,,scripts/power_activity.tcl,POWER_ACTIVITY=$(POWER_DIR)/idle.act POWER_GATE_CELLS='sg13g2_slgcp*')
-	$(call flat_session,typ,func,$(POWER_DIR)/workload_power.txt,,scripts/power_activity.tcl,POWER_ACTIVITY=$(POWER_DIR)/workload.act POWER_GATE_CELLS='sg13g2_slgcp*')
-	python3 scripts/power_ratio.py --idle $(POWER_DIR)/idle_power.txt --workload $(POWER_DIR)/workload_power.txt \
-		--bench-log $(POWER_DIR)/idle.log --bench-log $(POWER_DIR)/workload.log --max-percent $(CHECKS_MAX_IDLE_PERCENT) \
-		--min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) --out $(CHECKS_OUT)/power_ratio.txt
+.PHONY: power-list power-trace-% power-report-%
+
+power-list:
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' rtl/srx_pkg.sv $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST) $(SIM_MODELS) $(SIM_BENCH) scripts/power_trace.sv > $(POWER_LIST)
+
+# A plain run gives the verdict and the window, and a second run with the same start dumps the window.
+power-trace-%: power-list
+	@rm -f $(POWER_DIR)/$*.vcd $(POWER_DIR)/$*.span
+	@echo "$*: gate-level run from $(POWER_SIM_START_NAME)"
+	@start=$$(date +%s); $(call power_sim,$*,,$(POWER_LIST),$(POWER_CACHE),$(POWER_DIR)/$*.log) || true; \
+	echo "$*: plain run took $$(( $$(date +%s) - start )) s"
+	@window=$$(python3 scripts/power_window.py window --log $(POWER_DIR)/$*.log --run $* --periods $(POWER_PERIODS_$*)) \
+		|| { tail -5 $(POWER_DIR)/$*.log; exit 1; }; \
+	set -- $$window; echo "$*: dumping $$1 ns to $$2 ns, $$3 of $$4 code periods"; \
+	start=$$(date +%s); \
+	$(call power_sim,$*,+trace_from_ns=$$1 +trace_to_ns=$$2 +trace_file=$(POWER_DIR)/$*.vcd,$(POWER_LIST),$(POWER_CACHE),$(POWER_DIR)/$*_trace.log) || true; \
+	echo "$*: dump run took $$(( $$(date +%s) - start )) s"; \
+	if ! grep -q "^TRACE " $(POWER_DIR)/$*_trace.log || grep -q "BENCH FAIL" $(POWER_DIR)/$*_trace.log; then \
+		echo "$*: the dump run did not reach the end of its window"; tail -5 $(POWER_DIR)/$*_trace.log; exit 1; fi; \
+	python3 scripts/power_window.py span --vcd $(POWER_DIR)/$*.vcd --run $* --from-ns $$1 --to-ns $$2 --periods $$3 --of $$4 \
+		--out $(POWER_DIR)/$*.span
+
+# one timer session a run and corner, named RUN_CORNER
+power-report-%:
+	$(call flat_session,$(lastword $(subst _, ,$*)),func,$(POWER_DIR)/$*.txt,,scripts/power_activity.tcl,POWER_VCD=$(POWER_DIR)/$(firstword $(subst _, ,$*)).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_WINDOW="$$(cat $(POWER_DIR)/$(firstword $(subst _, ,$*)).span)")
+
+# The dumps take about 1.5 GB a code period of the workload, so they go once both corners are read.
+checks-power:
+	@rm -f $(POWER_REPORTS) $(POWER_DIR)/*.span
+	@status=0; for run in $(POWER_RUNS); do $(CHECKS_MAKE) power-trace-$$run || status=1; done; \
+	$(CHECKS_MAKE) -j 2 THREADS=2 $(foreach report,$(POWER_REPORTS),power-report-$(basename $(notdir $(report)))) || status=1; \
+	rm -f $(POWER_DIR)/*.vcd
+	python3 scripts/power_ratio.py $(foreach report,$(POWER_REPORTS),--report $(report)) \
+		$(foreach run,$(POWER_RUNS),--bench-log $(POWER_DIR)/$(run).log --span $(POWER_DIR)/$(run).span) \
+		--start "$(POWER_SIM_START_NAME)" --max-percent $(CHECKS_MAX_IDLE_PERCENT) --min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) \
+		--out $(CHECKS_OUT)/power_ratio.txt
 
 checks-power-fault:
-	$(call expect_failure,python3 scripts/power_ratio.py --idle $(CHECKS_CASES)/power/idle.txt --workload $(CHECKS_CASES)/power/workload.txt \
-		--max-percent $(CHECKS_MAX_IDLE_PERCENT) --min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) --out $(CHECKS_FAULTS)/power_ratio.txt,$(CHECKS_FAULTS)/power_ratio.txt,ratio 20.7%)
+	$(call expect_failure,python3 scripts/power_ratio.py $(foreach report,$(POWER_REPORTS),--report $(CHECKS_CASES)/power/$(notdir $(report))) \
+		--start "$(POWER_SIM_START_NAME)" --max-percent $(CHECKS_MAX_IDLE_PERCENT) --min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) \
+		--out $(CHECKS_FAULTS)/power_ratio.txt,$(CHECKS_FAULTS)/power_ratio.txt,slow corner: .*ratio 20.7%)

@@ -2,7 +2,7 @@
 module power_trace;
   srx_tb bench ();
 
-  // switching activity of the design over one window of a bench run
+  // value changes of the design over one window of a bench run; the run ends with the window
   initial begin
     real from_ns;
     real to_ns;
@@ -13,6 +13,7 @@ module power_trace;
       $dumpfile(file);
       $dumpvars(0, bench.dut);
       #(to_ns - from_ns);
+      $dumpflush;
       $display("TRACE %0.0f ns to %0.0f ns in %s", from_ns, to_ns, file);
       $finish;
     end

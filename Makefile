@@ -234,12 +234,42 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
 # every level from a clean checkout to GDS, the sign-off command on each, the partition first,
-# then the project's own checks; the status of each part is kept, so one miss stops nothing
-.PHONY: signoff
+# then the top's beside the project's own checks; the status of each part is kept, so one miss
+# stops nothing. The partition's run is marked as ended, for runs that must wait for its report.
+CHAN_SIGNOFF_ENDED := build/signoff/$(CHAN).ended
+.PHONY: signoff release
 signoff:
+	@rm -f $(CHAN_SIGNOFF_ENDED)
 	@status=0; \
 	$(MAKE) --no-print-directory chan-signoff || status=1; \
+	touch $(CHAN_SIGNOFF_ENDED); \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks.log; \
+	exit $$status
+
+# The release: make signoff, the sign-off command's release run of each level in a folder of its
+# own once the partition's whole run has ended (the top's runs read its finished report), and
+# then the hand-off views.
+RELEASE_OUT := build/signoff_release
+RELEASE_LOGS := build/release
+release_step = ( $(1) > $(RELEASE_LOGS)/$(2).log 2>&1; echo $$? > $(RELEASE_LOGS)/$(2).exit )
+
+release:
+	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory chan-views top-gds
+	@rm -f $(CHAN_SIGNOFF_ENDED)
+	@$(call release_step,$(MAKE) --no-print-directory signoff,signoff) & \
+	while [ ! -f $(CHAN_SIGNOFF_ENDED) ] && [ ! -f $(RELEASE_LOGS)/signoff.exit ]; do sleep 20; done; \
+	$(call release_step,signoff run signoff/$(CHAN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(CHAN),chan_release) & \
+	$(call release_step,signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP),top_release) & \
+	wait
+	@$(call release_step,$(MAKE) --no-print-directory handoff,handoff)
+	@status=0; for step in signoff chan_release top_release handoff; do \
+		echo "$$step: exit $$(cat $(RELEASE_LOGS)/$$step.exit)"; \
+		[ "$$(cat $(RELEASE_LOGS)/$$step.exit)" = 0 ] || status=1; \
+	done; \
+	grep -h '^SIGNOFF' $(RELEASE_LOGS)/*.log; \
 	exit $$status
 -include flow/handoff.mk

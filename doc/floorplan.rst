@@ -127,17 +127,17 @@ The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side. The 
      - 6, 7
      - R0
      - 1,346.88, 2,119.68
-     - 2,052.54
+     - 2,056.32
    * - raw bank 0, half 0
      - 0
      - R0
      - 1,263.36
-     - 2,302.02
+     - 2,305.80
    * - raw bank 0, half 1
      - 1
      - R0
      - 2,014.56
-     - 2,551.50
+     - 2,555.28
    * - residual bank 1, pair 0
      - 8, 9
      - MX
@@ -147,19 +147,19 @@ The residual rows hold two 256x48 macros (596.48 x 118.78 um) side by side. The 
      - 10, 11
      - MX
      - 1,346.88, 2,119.68
-     - 525.42
+     - 521.64
    * - raw bank 1, half 0
      - 2
      - MX
      - 1,639.20
-     - 275.94
+     - 272.16
    * - raw bank 1, half 1
      - 3
      - MX
      - 1,639.20
-     - 26.46
+     - 22.68
 
-The hub band runs from y = 946.60 to 1,750.14 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,349.25), which covers the partitions' pins with three rows of halo to spare. The two residual rows of a bank lie 80 placement rows (302.40 um) apart and the raw rows 66 (249.48 um). The channel between the residual rows is therefore 183.62 um high and the raw channels 130.70 um, all well over the 40 um minimum. The far residual row's wires turn in its channel toward the passages of the near row, which is why that channel is the widest. The row pitches were 76 and 61 rows with the first partition outline; the taller die leaves room for 4 and 5 more, which go to these channels. The outermost rows end 13.52 um (north) and 15.12 um (south) inside the core. The partitions' clock pins (y = 675.78 in the south and 2,022.72 in the north) lie in the channels between the residual rows.
+The hub band runs from y = 946.60 to 1,750.14 (803.54 um). Its edges lie 402.65 um (south) and 400.89 um (north) from mid-height (1,349.25), which covers the partitions' pins with three rows of halo to spare. The two residual rows of a bank lie 81 placement rows (306.18 um) apart and the raw rows 66 (249.48 um). The channel between the residual rows is therefore 187.40 um high and the raw channels 130.70 um, all well over the 40 um minimum. The far residual row's wires turn in its channel toward the passages of the near row, which is why that channel is the widest. The row pitches were 76 and 61 rows with the first partition outline; the taller die leaves room for 5 more of each, which go to these channels. Each pitch is 3.78 um more than a multiple of 18.90 um, the common period of rows and reserved tracks, so every macro row keeps the phase to the reserved tracks that the SRAMs' Metal5 straps were placed and checked with. A residual pitch of 80 rows moved the far rows by one row against that period, and the top's rules report then found 34 Metal5 strap pieces within the keep-out of a reserved track (run r09). The outermost rows end 9.74 um (north) and 11.34 um (south) inside the core. The partitions' clock pins (y = 675.78 in the south and 2,022.72 in the north) lie in the channels between the residual rows.
 
 Every SRAM's port registers stand along its pin edge in eight placement rows: the read registers under the data outputs, and the BIST address, data and mask registers under the pins that they drive. The top's register of each partition pin that serves that pin alone stands beside it, so the replica, report and partition BIST registers line the partitions' inner edges. The detailed placement stage places them, removes the buffers that placement repair had put between them and their pins, and fixes them there once legalized, so that the hold buffers of later steps cannot push a register away from its pin. An SRAM input whose net reaches a second SRAM (the shared write data and address of a bank) gets a buffer of its own beside its pin, because the SRAMs' input slew limit falls to 0.38 ns at the fast corner.
 
@@ -202,7 +202,7 @@ Pins
      - ``bist_dout``, ``scan_`` (98 pins), ``core_rst_n``
      - x = 2,448.48 to 2,784.16, east of the south raw macros, Metal2 and Metal4
 
-The south pins stand beside the south raw macros, because only 15.12 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
+The south pins stand beside the south raw macros, because only 11.34 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
 
 Crossing budget
 ---------------

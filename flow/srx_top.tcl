@@ -30,7 +30,7 @@ set partitions {
 # pin edge and covers the partitions' pins. The row pitches are counted in placement rows, the
 # residual pair's wider for the far row's wires, which turn in the channel between the pairs.
 set hub_clearance 400.00
-set residual_row_pitch 80
+set residual_row_pitch 81
 set raw_row_pitch 66
 set residual_gap 176.00
 set raw_alignment {0 {west east} 1 {centre centre}}
@@ -98,7 +98,7 @@ set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set clock_partition_delay 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
-set sram_clock_advance 4
+set sram_clock_advance 3
 
 # post-tree repair
 set hold_margin 0.05

@@ -636,7 +636,10 @@ EVENT_BIST = 4
 EVENT_END = 5
 EVENT_SCAN = 6
 EVENT_ADC_PULSE = 7
+EVENT_CORE_PULSE = 8
 ADC_RESETS = (EVENT_ADC_RESET, EVENT_ADC_PULSE)
+CORE_RESETS = (EVENT_CORE_RESET, EVENT_CORE_PULSE)
+PULSES = (EVENT_ADC_PULSE, EVENT_CORE_PULSE)
 
 BIST_WRITE = 1
 BIST_READ = 2
@@ -655,7 +658,7 @@ RACE_MARGIN = 40.0
 # slots from an event's slot to the edge after which its reset is released, none for a
 # pulse, which ends before the next adc_clk edge
 def reset_slots(event, cycle):
-    if event.code == EVENT_ADC_PULSE:
+    if event.code in PULSES:
         return 0
     if event.code == EVENT_ADC_RESET:
         return event.argument
@@ -787,8 +790,8 @@ class Timeline:
 
     def run(self):
         self._push_samples()
-        kinds = {EVENT_CORE_RESET: ("core_reset", 0), EVENT_ADC_RESET: ("adc_reset", 0),
-                 EVENT_ADC_PULSE: ("adc_reset", 0),
+        kinds = {EVENT_CORE_RESET: ("core_reset", 0), EVENT_CORE_PULSE: ("core_reset", 0),
+                 EVENT_ADC_RESET: ("adc_reset", 0), EVENT_ADC_PULSE: ("adc_reset", 0),
                  EVENT_READY: ("ready", 1), EVENT_BIST: ("bist_on", 1), EVENT_END: ("end", 9)}
         for event in self.scenario.events:
             if event.code == EVENT_SCAN:
@@ -817,7 +820,7 @@ class Timeline:
 
     def _push_samples(self):
         adc = self.scenario.adc
-        resets = sorted((e for e in self.scenario.events if e.code in (EVENT_CORE_RESET,) + ADC_RESETS),
+        resets = sorted((e for e in self.scenario.events if e.code in CORE_RESETS + ADC_RESETS),
                         key=lambda e: e.slot)
         first_allowed = first_sample_edge(self.scan_mode) - 1
         epoch = 0
@@ -1170,7 +1173,7 @@ class Timeline:
 
     def _on_core_reset(self, time, event):
         self.moment(time, "core_reset")
-        self.log.append((time, "core reset"))
+        self.log.append((time, "core reset pulse" if event.code == EVENT_CORE_PULSE else "core reset"))
         for entry in self.periods:
             if entry["generation"] == self.generation and entry["snapshot"] is None:
                 entry["status"][:] = period_status_record(entry["period"], entry["passes"], entry["frame_start"],

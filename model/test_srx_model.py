@@ -271,6 +271,21 @@ def test_adc_reset_pulse_and_clear():
     assert [(words[1], words[3]) for words in status] == [(0, 0b0100), (0, 0x1_000C), (0, 0x1_000C)]
 
 
+def test_core_reset_pulse():
+    pulse = model.Event(2300, model.EVENT_CORE_PULSE, 3000)
+    assert model.first_sample_slot(pulse, 0.15) == 2303
+    assert model.first_sample_slot(pulse, 0.15, scan_mode=True) == 2301
+    end = model.Event(5000, model.EVENT_END)
+    for events, first in (([pulse, end], 2303), ([model.Event(0, model.EVENT_SCAN, 1), pulse, end], 2301)):
+        timeline = model.Timeline(quiet_scenario([], events, 6000)).run()
+        timeline.assert_no_races()
+        assert [w for q, w in timeline.expected if q == 0] == [[model.SPLIT_MARKER]]
+        starts = [time for time, kind, _, _ in timeline.moments if kind == "frame_start" and time > pulse.slot]
+        assert starts[0] == first + model.SAMPLE_LATENCY, starts
+        statuses = [w for q, w in timeline.expected if q == model.STATUS_QUEUE and w != [model.SPLIT_MARKER]]
+        assert statuses[-1] == [1 << 28, 0, 0, 0b0100]
+
+
 def test_bist_words():
     write, read, mask = model.BIST_WRITE, model.BIST_READ, model.BIST_MASK
     accesses = [(write, 5, 7, 0xFFFF_0000_1234), (mask, 0, 0, 0xFF00FF), (write, 5, 7, 0xABCDEF),

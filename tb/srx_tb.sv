@@ -22,8 +22,8 @@ module srx_tb;
   localparam real ADC_FIRST_EDGE_PS = 10000.2;
   localparam real ADC_QUARTER_PS = 12218.7;
   localparam real ADC_PERIOD_PS = 2.0 * ADC_HALF_PS;
-  localparam real ADC_PULSE_LEAD_PS = 300.0;
-  localparam real ADC_PULSE_CLEARANCE_PS = 1000.0;
+  localparam real PULSE_LEAD_PS = 300.0;
+  localparam real PULSE_CLEARANCE_PS = 1000.0;
   localparam real END_WAIT_PS = 300.0e6;
   localparam real WATCHDOG_MARGIN_PS = 500.0e6;
 
@@ -207,10 +207,10 @@ module srx_tb;
   endfunction
 
   // a pulse starts 300 ps after a rising core_clk edge and ends before the next falling edge of either clock
-  function automatic bit adc_pulse_fits(logic [31:0] width_ps);
+  function automatic bit pulse_fits(logic [31:0] width_ps);
     return width_ps > 0
-        && real'(width_ps) + 2.0 * ADC_PULSE_LEAD_PS <= core_half_ps
-        && ADC_QUARTER_PS + 2.0 * core_half_ps + ADC_PULSE_LEAD_PS + real'(width_ps) + ADC_PULSE_CLEARANCE_PS
+        && real'(width_ps) + 2.0 * PULSE_LEAD_PS <= core_half_ps
+        && ADC_QUARTER_PS + 2.0 * core_half_ps + PULSE_LEAD_PS + real'(width_ps) + PULSE_CLEARANCE_PS
            <= ADC_HALF_PS;
   endfunction
 
@@ -319,8 +319,15 @@ module srx_tb;
           scan_capture = 1'b1;
         end
         8'd7: begin
-          if (!adc_pulse_fits(argument)) begin
+          if (!pulse_fits(argument)) begin
             fail($sformatf("%s entry %0d: an adc reset pulse of %0d ps does not fit in a high phase of core_clk",
+                           path, i + 1, argument));
+          end
+        end
+        8'd8: begin
+          core_reset_events++;
+          if (!pulse_fits(argument)) begin
+            fail($sformatf("%s entry %0d: a core reset pulse of %0d ps does not fit in a high phase of core_clk",
                            path, i + 1, argument));
           end
         end
@@ -830,10 +837,22 @@ module srx_tb;
   // no core_clk edge samples the pin while it is low
   task automatic adc_reset_pulse(int width_ps);
     @(posedge core_clk);
-    #(ADC_PULSE_LEAD_PS);
+    #(PULSE_LEAD_PS);
     adc_rst_n = 1'b0;
     #(width_ps);
     adc_rst_n = 1'b1;
+  endtask
+
+  // no monitor edge sees this reset, so the checks of the first cycle after it are armed here
+  task automatic core_reset_pulse(int width_ps);
+    @(posedge core_clk);
+    #(PULSE_LEAD_PS);
+    core_rst_n = 1'b0;
+    cfg_tvalid = 1'b0;
+    #(width_ps);
+    core_rst_n = 1'b1;
+    cfg_after_reset = 1'b1;
+    meas_after_reset = 1'b1;
   endtask
 
   task automatic set_ready_mode(logic [31:0] argument);
@@ -990,6 +1009,7 @@ module srx_tb;
         8'd4: bist_session();
         8'd6: ;
         8'd7: adc_reset_pulse(int'(argument));
+        8'd8: core_reset_pulse(int'(argument));
         default: end_of_run();
       endcase
     end

@@ -23,6 +23,7 @@ LOOP_GAINS = model.Loop(code_phase_gain=12, code_rate_gain=10, carr_phase_gain=1
                         closed=True)
 END_AFTER_COMPLETE = 1300
 ADC_PULSE_PS = 3000
+CORE_PULSE_PS = 3000
 ADC_FLAG = 1 << 3
 AFTER_RECORD = 1000
 CODE_RATE_STEP = 4000
@@ -30,6 +31,9 @@ CARR_RATE_STEP = 40000
 COMPACT_SLOT_ENTRIES = 10
 FIRST_WINDOW_ENTRIES = 4 + COMPACT_SLOT_ENTRIES
 WINDOW_AFTER_COMPLETE = 150
+HELD_SLOTS = (4, 5)
+STALL_START = 300
+STALL_END = 640
 
 
 @dataclass
@@ -598,22 +602,41 @@ def run_bist():
     run.start_numbering(2)
     fast = 2**31 + int(round(2**31 * 3e-4))
     run.towers = make_towers(run.rng, 2, code_rates=[None, fast] + [None] * 6)
+    held = [t for t in run.towers if t.engine == 2 and t.slot in HELD_SLOTS]
     for tower in run.towers:
         if tower.slot == 1:
             place_epoch(tower, 2, 0.25 + 0.1 * tower.engine)
+
+    # epochs at the first and the last sample of frame 3
+    for k, tower in enumerate(held):
+        tower.code_rate = fast
+        place_epoch(tower, 2, 0.95 + 0.15 * k)
     positions = [30, 30, 14, 15]
     first_window(run, 8, positions)
     slot = run.window(0)
     run.compact_slot(slot, 1, [31, 31, 14, 15], 2, fraction=True)
 
-    # slot 0 completes symbols in periods 1 and 2; slot 1 opens in period 1 and completes
+    # slots 4 and 5 of engine 2 open in period 2 and hold a symbol behind a block in period 3
+    slot = run.window(model.FRAME_SAMPLES)
+    for tower in held:
+        run.full_slot(slot, tower, 31, 0, run.sample_slot(0))
+
+    # meas_tready held at 0 from pass 4 to pass 8 of period 3, so that the symbol of slot 4
+    # still waits for its block's record when slot 5 holds its own
+    complete = run.complete_slot(model.FRAME_SAMPLES * 3)
+    stall = (complete + STALL_START, complete + STALL_END)
+    run.event(stall[0], model.EVENT_READY, ready_argument(2))
+    run.event(stall[1], model.EVENT_READY, ready_argument(0))
+
+    # slot 0 completes symbols in periods 1 to 3; slot 1 opens in period 1 and completes
     # one symbol at each of the two epochs of period 2, so in engines 0 and 1 it ends a
     # block at the first and holds position 0 of the next until the block's record has left
-    run.top(run.window(model.FRAME_SAMPLES * 2), pass_count=0)
+    run.top(run.window(model.FRAME_SAMPLES * 3), pass_count=0)
     symbols = [(e, (positions[e] + k) % 32) for e in range(model.ENGINES) for k in range(2)]
     symbols += [(e, 32 + 31) for e in (0, 1)] + [(e, 32 + 0) for e in (0, 1)]
     symbols += [(e, 32 + positions[e] + k) for e in (2, 3) for k in range(2)]
-    bist_slot = run.complete_slot(model.FRAME_SAMPLES * 3) + 600
+    symbols += [(2, 32 * t.slot + position) for t in held for position in (31, 0)]
+    bist_slot = run.complete_slot(model.FRAME_SAMPLES * 4) + 600
     run.event(bist_slot, model.EVENT_BIST)
     run.bist = bist_accesses(run.rng, symbols)
     slot = bist_slot + 300
@@ -621,16 +644,37 @@ def run_bist():
     for tower in (t for t in run.towers if t.slot == 0):
         run.slot_ctrl(slot, tower, 30)
 
-    split_blocks = set()
+    split_blocks = {}
+    passes = []
 
     def observe(entry, trace):
-        if entry["frame_start"] == model.FRAME_SAMPLES * 2:
-            split_blocks.update(split_block_engines(trace, 1))
+        for frame, slot_indices in ((2, [1]), (3, HELD_SLOTS)):
+            if entry["frame_start"] == model.FRAME_SAMPLES * frame:
+                for j in slot_indices:
+                    split_blocks[j] = split_block_engines(trace, j)
+        if entry["frame_start"] == model.FRAME_SAMPLES * 3:
+            passes.append(entry)
 
-    run.finish(run.complete_slot(model.FRAME_SAMPLES * 5) + END_AFTER_COMPLETE, observe)
-    if not {0, 1} <= split_blocks:
-        raise ValueError(f"bist: only engines {sorted(split_blocks)} hold a symbol behind a block in period 2")
+    run.finish(run.complete_slot(model.FRAME_SAMPLES * 6) + END_AFTER_COMPLETE, observe)
+    check_bist(run, split_blocks, passes, stall)
     return run
+
+
+# the stall must begin before slot 4's records can leave and end after slot 5 has despread
+def check_bist(run, split_blocks, passes, stall):
+    if not {0, 1} <= split_blocks.get(1, set()):
+        raise ValueError(f"bist: only engines {sorted(split_blocks.get(1, []))} hold a symbol behind a block in "
+                         f"period 2")
+    if any(2 not in split_blocks.get(j, set()) for j in HELD_SLOTS):
+        raise ValueError(f"bist: slots {HELD_SLOTS} of engine 2 do not both hold a symbol in period 3: {split_blocks}")
+    spacing = model.PASS_SPACING * run.timeline.cycle
+    first_pass = passes[0]["passes_end"] - passes[0]["passes"] * spacing
+    slot_4_end = first_pass + (HELD_SLOTS[0] + 1) * spacing
+    slot_5_end = first_pass + (HELD_SLOTS[1] + 1) * spacing + model.TRACKER_CYCLES * run.timeline.cycle
+    if not (stall[0] + model.RACE_MARGIN < slot_4_end and slot_5_end + model.RACE_MARGIN < stall[1]):
+        raise ValueError(f"bist: the stall from slot {stall[0]} to {stall[1]} does not cover the end of pass "
+                         f"{HELD_SLOTS[0] + 1} (slot {slot_4_end:.0f}) to the end of pass {HELD_SLOTS[1] + 1} "
+                         f"(slot {slot_5_end:.0f})")
 
 
 # reads carry no data here, the model fills it in
@@ -742,7 +786,8 @@ def check_drift(run, changes, split_blocks):
 
 
 def run_scan():
-    run = Run("scan", 111, "scan capture mode: an ADC reset and a core reset with passes and reports")
+    run = Run("scan", 111, "scan capture mode: an ADC reset and a core reset with passes and reports, and a "
+                           "core reset pulse shorter than a core cycle")
     run.valid = np.ones(20000, dtype=bool)
     run.event(0, model.EVENT_SCAN, 1)
     run.start_numbering(model.first_sample_edge(True) - 1)
@@ -780,7 +825,18 @@ def run_scan():
     for tower in slot_zero[2:]:
         run.full_slot(window, tower, 30, 1500, run.sample_slot(1500))
     run.top(window, clear=1)
-    return run.finish(run.complete_slot(model.FRAME_SAMPLES) + END_AFTER_COMPLETE)
+
+    # a core reset pulse between two core_clk edges while the adc side keeps writing, so
+    # that no edge clocks the reset values through the write pointer synchronizer
+    pulse = model.Event(run.complete_slot(model.FRAME_SAMPLES) + AFTER_RECORD, model.EVENT_CORE_PULSE,
+                        CORE_PULSE_PS)
+    run.events.append(pulse)
+    run.start_numbering(model.first_sample_slot(pulse, CYCLE_SLOTS, scan_mode=True))
+    run.top(pulse.slot + 1, pass_count=8)
+    run.loop(pulse.slot + 1)
+    for tower in slot_zero[:2]:
+        run.full_slot(pulse.slot + 1, tower, 30, 0, run.numbering[-1])
+    return run.finish(run.complete_slot(0) + END_AFTER_COMPLETE)
 
 
 RUNS = {

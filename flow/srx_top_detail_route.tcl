@@ -26,6 +26,37 @@ foreach port [list $clock_port $adc_clock_port] {
 }
 puts "wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
 
+# A trunk net that the router took below its layers away from a pin is routed once more, alone,
+# with the rest of the layout in place.
+if {$clock_faults} {
+    set stray {}
+    foreach port [list $clock_port $adc_clock_port] {
+        set report [open $build/5_3_clock_layers_$port.txt]
+        foreach line [split [read $report] \n] {
+            if {[regexp {^  (\S+) (Metal\d|TopMetal\d) [\d.]+ um long} $line -> name]} {
+                lappend stray $name
+            }
+        }
+        close $report
+    }
+    set stray [lsort -unique $stray]
+    puts "routed again: $stray"
+    global_route -start_incremental
+    foreach name $stray {
+        odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_3_route_drc_again.rpt -or_seed $route_seed -verbose 1 -first_nets $stray
+    detailed_route -check_only -output_drc $build/5_3_route_check.rpt
+    set faults [check_wiring]
+    set antennas [check_antennas -report_file $build/5_3_antenna.txt]
+    set clock_faults 0
+    foreach port [list $clock_port $adc_clock_port] {
+        incr clock_faults [report_clock_layers $port $build/5_3_clock_layers_$port.txt]
+    }
+    puts "wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
+}
+
 # the database before extraction, which would drop the router's patches
 write_db $build/5_3_detail_route.odb
 if {$clock_faults} {

@@ -89,7 +89,7 @@ set place_density 0.70
 # clock tree
 set clock_port core_clk
 set adc_clock_port adc_clk
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
 set clock_max_skew 0.30
@@ -98,7 +98,7 @@ set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set clock_partition_delay 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
-set sram_clock_advance 3
+set sram_clock_advance 4
 
 # post-tree repair
 set hold_margin 0.05

@@ -637,6 +637,7 @@ EVENT_END = 5
 EVENT_SCAN = 6
 EVENT_ADC_PULSE = 7
 EVENT_CORE_PULSE = 8
+EVENT_BOTH_RESET = 9
 ADC_RESETS = (EVENT_ADC_RESET, EVENT_ADC_PULSE)
 CORE_RESETS = (EVENT_CORE_RESET, EVENT_CORE_PULSE)
 PULSES = (EVENT_ADC_PULSE, EVENT_CORE_PULSE)
@@ -653,6 +654,7 @@ SCAN_SYNC_CYCLES = 2
 TRACKER_CYCLES = 60
 BIST_GUARD_CYCLES = 16
 RACE_MARGIN = 40.0
+OVERLAP_ADC_EDGES = 2
 
 
 # slots from an event's slot to the edge after which its reset is released, none for a
@@ -662,7 +664,14 @@ def reset_slots(event, cycle):
         return 0
     if event.code == EVENT_ADC_RESET:
         return event.argument
+    if event.code == EVENT_BOTH_RESET:
+        return reset_slots(nested_core_reset(event), cycle) + 1 + OVERLAP_ADC_EDGES
     return int(math.floor(0.25 + event.argument * cycle)) + 1
+
+
+# adc_rst_n falls one slot ahead of core_rst_n and rises two adc edges after it
+def nested_core_reset(event):
+    return Event(event.slot + 1, EVENT_CORE_RESET, event.argument)
 
 
 # adc edges from a reset's release to the one that takes the first sample; in scan
@@ -798,6 +807,10 @@ class Timeline:
                 if event.slot != 0 or event.argument != 1:
                     raise ValueError("scan mode is set from slot 0 with argument 1 only")
                 continue
+            if event.code == EVENT_BOTH_RESET:
+                self.push(event.slot + 0.25, "adc_reset", event, 0, generation=-1)
+                self.push(event.slot + 1.25, "core_reset", nested_core_reset(event), 0, generation=-1)
+                continue
             if event.code not in kinds:
                 raise ValueError(f"unknown event {event.code}")
             kind, priority = kinds[event.code]
@@ -820,8 +833,8 @@ class Timeline:
 
     def _push_samples(self):
         adc = self.scenario.adc
-        resets = sorted((e for e in self.scenario.events if e.code in CORE_RESETS + ADC_RESETS),
-                        key=lambda e: e.slot)
+        resets = sorted((e for e in self.scenario.events if e.code in CORE_RESETS + ADC_RESETS
+                         + (EVENT_BOTH_RESET,)), key=lambda e: e.slot)
         first_allowed = first_sample_edge(self.scan_mode) - 1
         epoch = 0
         number = 0
@@ -830,7 +843,7 @@ class Timeline:
             while reset_index < len(resets) and resets[reset_index].slot < slot:
                 event = resets[reset_index]
                 first_allowed = first_sample_slot(event, self.cycle, self.scan_mode)
-                epoch += 1
+                epoch += 2 if event.code == EVENT_BOTH_RESET else 1
                 number = 0
                 reset_index += 1
             word = int(adc[slot])

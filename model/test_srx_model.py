@@ -286,6 +286,19 @@ def test_core_reset_pulse():
         assert statuses[-1] == [1 << 28, 0, 0, 0b0100]
 
 
+def test_overlapping_resets():
+    both = model.Event(2300, model.EVENT_BOTH_RESET, 30)
+    assert model.first_sample_slot(both, 0.15) == 2311
+    end = model.Event(5000, model.EVENT_END)
+    timeline = model.Timeline(quiet_scenario([], [both, end], 6000)).run()
+    timeline.assert_no_races()
+    assert [w for q, w in timeline.expected if q == 0] == [[model.SPLIT_MARKER]]
+    starts = [time for time, kind, _, _ in timeline.moments if kind == "frame_start" and time > both.slot]
+    assert starts[0] == model.first_sample_slot(both, timeline.cycle) + model.SAMPLE_LATENCY, starts
+    statuses = [w for q, w in timeline.expected if q == model.STATUS_QUEUE and w != [model.SPLIT_MARKER]]
+    assert statuses[-1] == [1 << 28, 0, 0, 0b0100]
+
+
 def test_bist_words():
     write, read, mask = model.BIST_WRITE, model.BIST_READ, model.BIST_MASK
     accesses = [(write, 5, 7, 0xFFFF_0000_1234), (mask, 0, 0, 0xFF00FF), (write, 5, 7, 0xABCDEF),

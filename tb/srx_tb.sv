@@ -141,6 +141,7 @@ module srx_tb;
 
   // stream monitors
   bit          cfg_after_reset = 1'b0;
+  int          release_edges = -1;
   bit          meas_after_reset = 1'b0;
   bit          meas_hold = 1'b0;
   logic [36:0] meas_held = '0;
@@ -329,6 +330,12 @@ module srx_tb;
           if (!pulse_fits(argument)) begin
             fail($sformatf("%s entry %0d: a core reset pulse of %0d ps does not fit in a high phase of core_clk",
                            path, i + 1, argument));
+          end
+        end
+        8'd9: begin
+          core_reset_events++;
+          if (argument == 0) begin
+            fail($sformatf("%s entry %0d: core reset of zero cycles", path, i + 1));
           end
         end
         default: begin
@@ -710,6 +717,7 @@ module srx_tb;
       checks_armed = 1'b1;
     end
     if (checks_armed) begin
+      watch_release();
       watch_cfg();
       watch_meas();
       watch_bist();
@@ -718,6 +726,34 @@ module srx_tb;
       fail($sformatf("scan_out is unknown: %h", scan_out));
     end
   end
+
+  always @(posedge core_rst_n) begin
+    if ($realtime > 0) begin
+      release_edges = 0;
+    end
+  end
+
+  // the synchronized reset ends at the second edge after the pin rises, and the streams
+  // wake one edge later, or at the first edge in scan capture mode
+  task automatic watch_release();
+    int closed_edges;
+    if (release_edges < 0 || !core_rst_n) begin
+      return;
+    end
+    release_edges++;
+    closed_edges = scan_capture ? 1 : 3;
+    if (release_edges <= closed_edges) begin
+      if (cfg_tready !== 1'b0 || meas_tvalid !== 1'b0) begin
+        fail($sformatf("cfg_tready %b, meas_tvalid %b at edge %0d after core_rst_n rose", cfg_tready, meas_tvalid,
+                       release_edges));
+      end
+    end else begin
+      if (cfg_tready !== 1'b1) begin
+        fail($sformatf("cfg_tready %b at edge %0d after core_rst_n rose, 1 expected", cfg_tready, release_edges));
+      end
+      release_edges = -1;
+    end
+  endtask
 
   task automatic watch_cfg();
     if ($isunknown(cfg_tready)) begin
@@ -853,6 +889,14 @@ module srx_tb;
     core_rst_n = 1'b1;
     cfg_after_reset = 1'b1;
     meas_after_reset = 1'b1;
+  endtask
+
+  task automatic both_resets(int cycles);
+    adc_rst_n = 1'b0;
+    next_quarter_point();
+    core_reset(cycles);
+    repeat (2) next_quarter_point();
+    adc_rst_n = 1'b1;
   endtask
 
   task automatic set_ready_mode(logic [31:0] argument);
@@ -1010,6 +1054,7 @@ module srx_tb;
         8'd6: ;
         8'd7: adc_reset_pulse(int'(argument));
         8'd8: core_reset_pulse(int'(argument));
+        8'd9: both_resets(int'(argument));
         default: end_of_run();
       endcase
     end

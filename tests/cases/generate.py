@@ -24,7 +24,9 @@ LOOP_GAINS = model.Loop(code_phase_gain=12, code_rate_gain=10, carr_phase_gain=1
 END_AFTER_COMPLETE = 1300
 ADC_PULSE_PS = 3000
 CORE_PULSE_PS = 3000
+CORE_FLAG = 1 << 2
 ADC_FLAG = 1 << 3
+RESERVED_LOOP_BITS = 0x7FE00E00
 AFTER_RECORD = 1000
 CODE_RATE_STEP = 4000
 CARR_RATE_STEP = 40000
@@ -374,7 +376,8 @@ def run_backpressure():
 
 
 def run_core_reset():
-    run = Run("core_reset", 104, "core reset during passes with records and a packet open")
+    run = Run("core_reset", 104, "core reset during passes with records and a packet open, then an ADC "
+                                  "reset across a core reset and a core reset pulse")
     run.valid = np.ones(20000, dtype=bool)
     run.start_numbering(2)
     run.towers = make_towers(run.rng, 2)
@@ -405,7 +408,36 @@ def run_core_reset():
     for tower in slot_zero[2:]:
         run.full_slot(window, tower, 30, 1500, run.sample_slot(1500))
     run.top(window, clear=1)
-    return run.finish(run.complete_slot(model.FRAME_SAMPLES * 2) + END_AFTER_COMPLETE)
+
+    # adc_rst_n falls before core_rst_n and rises after it, so only the core flag is set
+    both = model.Event(run.complete_slot(model.FRAME_SAMPLES) + AFTER_RECORD, model.EVENT_BOTH_RESET, 30)
+    run.events.append(both)
+    first = model.first_sample_slot(both, CYCLE_SLOTS)
+    run.start_numbering(first)
+    offered = both.slot + 2
+    run.top(offered, pass_count=8)
+    run.loop(offered)
+    for tower in slot_zero[:2]:
+        run.full_slot(offered, tower, 30, 0, first)
+
+    # a pulse on core_rst_n between two core_clk edges, which only the synchronizer sees
+    pulse = model.Event(run.complete_slot(0) + AFTER_RECORD, model.EVENT_CORE_PULSE, CORE_PULSE_PS)
+    run.events.append(pulse)
+    first = model.first_sample_slot(pulse, CYCLE_SLOTS)
+    run.start_numbering(first)
+    run.top(pulse.slot + 1, pass_count=8)
+    run.loop(pulse.slot + 1)
+    for tower in slot_zero[:2]:
+        run.full_slot(pulse.slot + 1, tower, 30, 0, first)
+    run.finish(run.complete_slot(0) + END_AFTER_COMPLETE)
+
+    for event, text in ((both, "overlapping resets"), (pulse, "core reset pulse")):
+        after = [p for p in run.timeline.periods if p["start"] > event.slot]
+        if not after or after[0]["status"][3] & (CORE_FLAG | ADC_FLAG) != CORE_FLAG or after[0]["period"] != 0:
+            raise ValueError(f"core_reset: the first record after the {text} shows flags "
+                             f"{[hex(p['status'][3]) for p in after[:1]]}, period 0 with the core reset flag alone "
+                             f"expected")
+    return run
 
 
 def run_adc_reset():
@@ -512,11 +544,14 @@ def run_config():
     beats = run.packet(complete - 100, rated.engine, base, second)
     beats[-1].slot = complete + 100
 
-    # period 2: clamped pass count, ignored offset, loop gains to all engines
+    # period 2: an index that wraps from 0xFFF to the pass count, clamped to 8, then ignored
+    # offsets and indices, and loop gains with every unlisted bit set
     slot = run.window(model.FRAME_SAMPLES)
-    run.top(slot, pass_count=12, epoch_offset=2046)
-    run.loop(slot, model.Loop(code_phase_gain=11, code_rate_gain=12, carr_phase_gain=10, carr_rate_gain=6,
-                              closed=True))
+    run.packet(slot, top, 0xFFF, [6, 12, 2046])
+    run.packet(slot, top, 0x004, [1])
+    run.packet(slot, top, model.TOP_EPOCH_OFFSET, [0x10005])
+    gains = model.Loop(code_phase_gain=11, code_rate_gain=12, carr_phase_gain=10, carr_rate_gain=6, closed=True)
+    run.packet(slot, model.TARGET_ALL, model.REG_LOOP, [gains.register() | RESERVED_LOOP_BITS])
 
     # a burst near full scale in period 2, whose prompt per sample exceeds the amplitude range;
     # its data bits alternate, so the two segments saturate with opposite signs
@@ -532,6 +567,7 @@ def run_config():
     beats = run.packet(complete - 100, top, model.TOP_PASS_COUNT, [5, 0])
     beats[2].slot = complete + 100
     run.slot_ctrl(complete + 300, run.towers[3], 30, enabled=False)
+    run.packet(complete + 300, model.TARGET_ALL, model.REG_FRAME_START, [0x00ABCDEF, 0x000F1234])
 
     # period 4 and 5: three eight-beat packets, the third taken at exactly 16 free entries,
     # and a clear held back by the queue
@@ -541,6 +577,9 @@ def run_config():
     run.full_slot(slot, run.towers[6], 30, reference, run.sample_slot(reference), pad=1)
     run.full_slot(slot, run.towers[5], 30, reference, run.sample_slot(reference), pad=1)
     run.top(slot + 60, clear=1)
+
+    # period 5: a pass count of 16, whose bits 3:0 give no passes
+    run.top(slot + 120, pass_count=0x10)
 
     amplitudes = []
 
@@ -553,7 +592,18 @@ def run_config():
     if not {127, -128} <= levels:
         raise ValueError(f"config: the strong tower's amplitudes {amplitudes} do not reach both limits")
     check_rates(run, rated, {1: first, 2: second})
+    check_top_registers(run)
     return run
+
+
+def check_top_registers(run):
+    passes = [p["passes"] for p in run.timeline.periods]
+    starts = [p["frame_start"] for p in run.timeline.periods]
+    if passes[2] != 8 or passes[3] != 5 or passes[5] != 0:
+        raise ValueError(f"config: passes per period {passes}, 8 in period 2, 5 in period 3 and 0 in period 5 "
+                         f"expected")
+    if starts != [model.FRAME_SAMPLES * k for k in range(len(starts))]:
+        raise ValueError(f"config: frame starts {starts} moved")
 
 
 # CODE_RATE, CARR_PHASE and CARR_RATE of a tower, with both rates moved by a step in one
@@ -583,7 +633,7 @@ def check_rates(run, tower, written):
 
 
 def run_epoch():
-    run = Run("epoch", 107, "epoch offset 0 to 700 to 1000 while capturing")
+    run = Run("epoch", 107, "epoch offset 0 to 700 to 1000 while capturing, then an ADC reset")
     run.valid = np.ones(20000, dtype=bool)
     run.start_numbering(2)
     run.towers = make_towers(run.rng, 2)
@@ -593,7 +643,16 @@ def run_epoch():
     run.top(run.window(model.FRAME_SAMPLES * 2), epoch_offset=1000)
     fifth = 5 * model.FRAME_SAMPLES + 1000
     del third
-    return run.finish(run.complete_slot(fifth) + END_AFTER_COMPLETE)
+
+    # an adc reset in mid-frame keeps the offset, so the next frame starts at sample 1000
+    reset = model.Event(run.sample_slot(fifth + 1000), model.EVENT_ADC_RESET, 3)
+    restart_after_adc_reset(run, reset)
+    run.finish(run.complete_slot(1000) + END_AFTER_COMPLETE)
+    after = [p for p in run.timeline.periods if p["start"] > reset.slot]
+    if not after or after[0]["frame_start"] != 1000 or not after[0]["status"][3] & ADC_FLAG:
+        raise ValueError(f"epoch: the first frame after the adc reset does not start at sample 1000 with the ADC "
+                         f"reset flag ({[(p['frame_start'], p['status'][3]) for p in after]})")
+    return run
 
 
 def run_bist():

@@ -179,6 +179,68 @@ The plan changed after the first synthesis (outline, column, raw rows, scan chai
      - Each residual and raw macro's BIST data, mask and address pins are driven from registers of its own next to it, so the wide bus reaches each row once; no repair buffers in the east channel.
      - the top's global route, with the overflow in a run record
 
+Floorplan of the second outline
+-------------------------------
+
+The partition outline was sized again from the routed layout, and the die, the center column and the macro rows from it. Before the final layout, the changed floorplan was reviewed against the requirements on the trial layouts of run r09: the derivation of the outline, the pin bands against the hub, the crossing budget of every macro row, the channels, the reserved tracks and the grid. Each figure was recomputed from the DEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - finding
+     - checked
+     - result
+     - outcome
+   * - F-1
+     - Routed partition utilization, cells, diodes and the SRAM over the core, fill aside
+     - Holds: 789,116 um2 over 1,630,304 um2, 48.40%.
+     - none needed
+   * - F-2
+     - Derivation of the core width
+     - The text gave 3% over the 50% core, rounded up to a site (2,579 sites), where the core has 2,582 sites, 3.2% over.
+     - ``doc/floorplan.rst`` states 3.2%
+   * - F-3
+     - Rounding to rows and sites at both levels
+     - Holds: 2,602 sites by 70 x 18.90 um; the top's core 707 rows of 8,424 sites; every cut row on the grid.
+     - none needed
+   * - F-4
+     - Die-area goals and aspect
+     - Holds: 1,652,374 and 10,963,250 um2 against 1,680,000 and 11,200,000 um2, aspect 1.506:1. The document gave the top's area as 10,963,367 um2.
+     - area corrected
+   * - F-5
+     - Partition signal pins against the hub band, in every orientation
+     - Holds: 374 pins within 376.74 um of the corner, 10.58 um (south) and 8.82 um (north) inside the hub band's halos.
+     - none needed
+   * - F-6
+     - Partition clock pins in the channels between the residual rows
+     - Hold in the layout, at 661.92 um from the corner (675.78 and 2,022.72 um in the top); the document gave positions on reserved tracks. The north pins lay 0.18 um inside the far residual row's mouth.
+     - figures corrected; the residual pitch became 81 rows for another reason (r09), which moves the far rows 3.78 um away
+   * - F-7
+     - Top-level pins
+     - Holds: channel pins clear of reserved tracks and of the channel's strap pair, south pins beside the south raw macros.
+     - none needed
+   * - F-8
+     - Crossing budget of every macro row
+     - Holds: the worst row takes 54% of its tracks, 61% after straps and the router's margin. The new pitches widen the channels where the far rows' wires turn.
+     - none needed
+   * - F-9
+     - Plain channels between partitions
+     - Holds: 23.10 um, no cell.
+     - none needed
+   * - F-10
+     - Macro channels and halos
+     - Holds: residual channels 183.62 um, raw channels 130.70 um, no cell in a halo, passage or mouth.
+     - none needed
+   * - F-11
+     - Reserved Metal5 tracks and the partitions' grid
+     - Holds: partitions on the site grid and on the 2.10 um period in every orientation; no partition Metal5 segment within a keep-out.
+     - none needed
+   * - F-12
+     - Figures of the first outline left in ``doc/floorplan.rst``
+     - The Placement, Routing capacity and Top layout sections gave figures of earlier runs without saying so.
+     - each now names its run
+
 Read-through of the interface
 -----------------------------
 
@@ -199,7 +261,7 @@ After RTL freeze, the interface and the specification were read on their own for
    * - I-2
      - Resets and the stream sections disagree on the first cycle after reset.
      - ``cfg_tready`` and ``meas_tvalid`` are 0 until the edge after the synchronized reset ends, the third rising edge after the pin rises. Suwannee-RX interface, *Resets*.
-     - ``core_reset`` (checks the first cycle after the pin only)
+     - every run (each rise of ``core_rst_n``: streams closed for three edges, or one in scan capture mode, and ``cfg_tready`` at 1 on the next); ``core_reset`` also after a pulse between two edges
    * - I-3
      - "Accesses outside these windows are ignored" against undefined data in overlapping passes.
      - BIST accesses are taken only after two cycles of ``bist_en``; earlier ones are dropped and a dropped read loads undefined data. Passes that overlap BIST carry undefined data, and a symbol block read that meets BIST stops the engine's records until a core reset. Suwannee-RX interface, *BIST*.
@@ -223,11 +285,11 @@ After RTL freeze, the interface and the specification were read on their own for
    * - I-8
      - Register index past ``0xFFF``.
      - The index wraps to ``0x000`` within the packet. Suwannee-RX interface, *Configuration stream*.
-     - none yet
+     - ``config`` (a top packet from ``0xFFF`` that sets PASS_COUNT)
    * - I-9
      - Other top indices, reset values and reserved bits.
      - Other top indices have no effect, PASS_COUNT and EPOCH_OFFSET reset to 0 with the core only, unlisted bits are ignored (a PASS_COUNT of 16 gives no passes), EPOCH_OFFSET tests its whole word, host writes to FRAME_START and PERIOD are overwritten. Suwannee-RX interface, *Register map*.
-     - none yet
+     - ``config`` (top index ``0x004``, PASS_COUNT of 16, EPOCH_OFFSET of ``0x0001_0005``, host FRAME_START and PERIOD, LOOP with unlisted bits set); ``epoch`` (offset kept through an ADC reset); a nonzero EPOCH_OFFSET cleared by a core reset none yet
    * - I-10
      - CODE_CHIP of 1023 and CODE_RATE out of range.
      - 1023 is taken as chip 0; larger rates are not rejected and are not verified. Suwannee-RX interface, *Register map*.
@@ -275,11 +337,11 @@ After RTL freeze, the interface and the specification were read on their own for
    * - I-21
      - Meaning of resets released together.
      - The ADC reset flag is set only by an ADC reset after the core side has seen the ADC domain running since the core reset. Suwannee-RX interface, *Core reset*.
-     - every run (power-up shows only the core flag); an ADC reset overlapping a core reset none yet
+     - every run (power-up shows only the core flag); ``core_reset`` (an ADC reset that begins before a core reset and ends after it); an ADC reset that begins inside a core reset none yet
    * - I-22
      - Whether an ADC reset clears EPOCH_OFFSET.
      - It does not; the first frame after it starts at sample number O. Suwannee-RX interface, *ADC reset*.
-     - none yet
+     - ``epoch`` (ADC reset in mid-frame with an offset of 1000)
    * - I-23
      - A frame completing as the ADC reset's clear arrives.
      - Kept if ``adc_rst_n`` falls more than four core cycles after the edge that follows the last sample's, lost if less than one. Suwannee-RX interface, *ADC reset*.

@@ -10,7 +10,7 @@ Outline
 
 The partition outline is 1,248.96 x 1,323.00 um, so that the routed partition fills at most 50% of its core. Its width is 2,602 sites of 0.48 um. Its height is 70 times 18.90 um, the length of five placement rows and of nine reserved-track periods.
 
-The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.4% of this core.
+The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.5% of this core.
 
 The die is the sum of the partitions, the channel between the two partitions of a side and the center column, with a margin on each edge.
 
@@ -227,68 +227,68 @@ The table gives the counts of the final placement (``flow/srx_top_crossings.tcl`
      - crossing
      - share
    * - raw bank 0, half 1
-     - 2,551.50
+     - 2,555.28
      - 761.12
      - 3,170
      - 471
      - 0
      - 0%
    * - raw bank 0, half 0
-     - 2,302.02
+     - 2,305.80
      - 761.12
      - 3,170
      - 471
-     - 290
-     - 8%
+     - 339
+     - 9%
    * - residual bank 0, pair 1
-     - 2,052.54
+     - 2,056.32
      - 352.64
      - 1,468
      - 471
-     - 575
-     - 30%
+     - 553
+     - 29%
    * - residual bank 0, pair 0
      - 1,750.14
      - 352.64
      - 1,468
      - 471
-     - 918
-     - 47%
+     - 945
+     - 49%
    * - residual bank 1, pair 0
      - 827.82
      - 352.64
      - 1,468
      - 471
-     - 1,041
-     - 54%
+     - 1,099
+     - 57%
    * - residual bank 1, pair 1
-     - 525.42
+     - 521.64
      - 352.64
      - 1,468
      - 471
-     - 683
-     - 35%
+     - 645
+     - 33%
    * - raw bank 1, half 0
-     - 275.94
+     - 272.16
      - 761.12
      - 3,170
      - 471
-     - 558
+     - 554
      - 15%
    * - raw bank 1, half 1
-     - 26.46
+     - 22.68
      - 761.12
      - 3,170
      - 471
-     - 168
-     - 5%
+     - 262
+     - 7%
 
 A column of 1,400.16 um, the first size of the plan, leaves 207.20 um beside a residual row, 862 Metal2 and Metal4 tracks and 426 TopMetal1 tracks. A trial placement with that column counted 1,379 crossings at the south residual row, 107% of its tracks, and its global route left 11% of the die over capacity. The column was therefore widened to 1,545.60 um.
 
 Routing capacity
 ----------------
 
-The global router's capacity follows the placement (``flow/srx_top_route_layers.tcl``). Every layer keeps its full capacity, less a margin of 10% on Metal2 and Metal4, and of 10% on Metal3 and Metal5 in the column. Metal2 and Metal3 are derated further where logic stands, in proportion to its density: by 0.4 in the hub band (45% cell density after placement) and by 0.2 in the rest of the column (at most 19%). The passages beside the residual rows, their mouths and the channels' mouths hold no logic and are not derated, and the channels keep full Metal3 and Metal5 capacity, since their pins take every free track. TopMetal1 keeps its full capacity on tracks at its rule pitch of 3.28 um. A gcell that two regions share takes the cuts of both, so the regions meet along the direction of the layer that they derate where the layout allows.
+The global router's capacity follows the placement (``flow/srx_top_route_layers.tcl``). Every layer keeps its full capacity, less a margin of 10% on Metal2 and Metal4, and of 10% on Metal3 and Metal5 in the column. Metal2 and Metal3 are derated further where logic stands, in proportion to its density: by 0.4 in the hub band (45% cell density after placement in run r06, 46.2% in run r09) and by 0.2 in the rest of the column (at most 19% in run r06). The passages beside the residual rows, their mouths and the channels' mouths hold no logic and are not derated, and the channels keep full Metal3 and Metal5 capacity, since their pins take every free track. TopMetal1 keeps its full capacity on tracks at its rule pitch of 3.28 um. A gcell that two regions share takes the cuts of both, so the regions meet along the direction of the layer that they derate where the layout allows.
 
 The global route of the final placement ends with 12 gcell edges one track over the derated capacity, each with free tracks left, and the detailed route closes without a violation. The run records give the figures of each stage.
 
@@ -373,7 +373,7 @@ Clock structure
 
 ``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. Each side's branch feeds its two partitions' clock pins, in the channels between the residual rows, and the hub's tree hangs behind the east branch. The tree builder balances the partitions' branches against the hub by the latency of each partition's own tree, which its timing view gives.
 
-Each partition's clock pin has a net of its own, fed through two delay buffers (sg13g2_buf_4) beside the pin. The top's tree comes out about 0.3 ns later on routed wires than the tree builder foresees, while the partitions' branches are short, and the delay buffers put the partitions' registers amid the top's. Each SRAM shares its last clock buffer with the six capture registers nearest its clock pin: that buffer stands at the clock pin and drives the macro's two clock pins and those registers.
+Each partition's clock pin has a net of its own, fed through two delay buffers (sg13g2_buf_4) beside the pin. The top's tree comes out about 0.3 ns later on routed wires than the tree builder foresees, while the partitions' branches are short, and the delay buffers put the partitions' registers amid the top's. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net four levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives 0.4 to 0.9 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The top's tree is built from 8x and 16x buffers only, since weaker buffers at its upper levels, which drive wires across the die, left the routed tree 0.5 to 1 ns later than the tree builder foresaw.
 
 Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5 and has its own tree of 52 buffers at the west end of the hub.
 
@@ -385,7 +385,7 @@ Synthesis, the flow and sign-off read the technology and cell LEFs of the open f
 Placement
 ---------
 
-The partition was built from a clean build folder with ``make ci`` at ``TAPS`` = 3. Slack is at the slow corner with ideal clocks, before the clock tree, and repair covered setup and electrical rules only.
+The figures below are those of run r04, on the first partition outline. The partition was built from a clean build folder with ``make ci`` at ``TAPS`` = 3. Slack is at the slow corner with ideal clocks, before the clock tree, and repair covered setup and electrical rules only.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ The partition was built from a clean build folder with ``make ci`` at ``TAPS`` =
 Top layout
 ----------
 
-The top was built with ``make top-route top-gds`` on the partition's routed views and GDS. Slack is at the slow corner for setup and at the slow and fast corners for hold, with the stage's parasitics: placement estimates up to the clock repair, global routes, then extraction with the slow corner's capacitance 12% over the nominal rules.
+The figures below are those of run r06, on the first partition outline; run r10 gives those of the final layout. The top was built with ``make top-route top-gds`` on the partition's routed views and GDS. Slack is at the slow corner for setup and at the slow and fast corners for hold, with the stage's parasitics: placement estimates up to the clock repair, global routes, then extraction with the slow corner's capacitance 12% over the nominal rules.
 
 .. list-table::
    :header-rows: 1

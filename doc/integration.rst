@@ -443,7 +443,7 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
 
 The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
 
-The specification allows a static drop of 2.5% of the supply on each rail, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. Sign-off measured 0.075% in the partition (run r08) and 0.23% in the top (run r06), each fed along every pin of its highest layer. The chip's grid must therefore feed every TopMetal2 stripe, and any drop that it adds up to the stripes comes on top of these figures.
+The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.075% in the partition (run r08) and 0.23% in the top (run r06), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
 
 Reserved Metal5 tracks
 ----------------------

@@ -89,14 +89,15 @@ set place_density 0.70
 # clock tree
 set clock_port core_clk
 set adc_clock_port adc_clk
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
 set clock_max_skew 0.30
 set clock_repair_skew 0.15
 set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
-set clock_partition_delay 2
+set clock_partition_delay 0
+set clock_partition_stages 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
 set sram_clock_advance 4
 

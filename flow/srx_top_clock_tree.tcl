@@ -40,12 +40,44 @@ puts "SRAM clock buffers: $count"
 detailed_placement
 set_dont_touch [get_cells macro_clock_buffer_*]
 
-# both trees, the core clock's with the partitions' own latency from their views
+# The partitions' clock pins leave the core clock's net while the tree is built. Otherwise the
+# tree builder pads every branch of the hub to the latency of the partitions' own trees, and
+# those padding buffers ran free in idle. The pins are fed from the root afterwards.
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    set pin [$inst findITerm $clock_port]
+    lappend partition_pins [list [$inst getName] $pin]
+    $pin disconnect
+}
+
+# both trees
 set_cts_config -sink_clustering_size $clock_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -no_inverters -apply_ndr none
 unset_dont_touch [get_cells macro_clock_buffer_*]
 detailed_placement
 check_placement -verbose
+
+# Each partition's clock pin is fed from the root buffer's net through buffers spaced along the
+# way, from the root outward.
+set root [[[$block findBTerm $clock_port] getNet] getITerms]
+set root_buffer [lindex [lmap iterm $root { if {[$iterm isInputSignal]} { $iterm getInst } else continue }] 0]
+set root_net [[$root_buffer findITerm X] getNet]
+lassign [[$root_buffer findITerm X] getAvgXY] found root_x root_y
+foreach item $partition_pins {
+    lassign $item name pin
+    $pin connect $root_net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    for {set stage 1} {$stage <= $clock_partition_stages} {incr stage} {
+        set share [expr {double($stage) / ($clock_partition_stages + 1)}]
+        set x [expr {round($root_x + ($pin_x - $root_x) * $share)}]
+        set y [expr {round($root_y + ($pin_y - $root_y) * $share)}]
+        insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $name/$clock_port] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_clock_feed_$stage -net_name ${name}_clock_feed_$stage
+    }
+}
+detailed_placement
 
 # A partition's clock pin must have its own net, which is routed as a trunk. The top's own tree
 # comes out later on routed wires than the tree builder foresees, against the partitions'

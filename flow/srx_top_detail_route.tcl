@@ -26,9 +26,11 @@ foreach port [list $clock_port $adc_clock_port] {
 }
 puts "wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
 
-# A trunk net that the router took below its layers away from a pin is routed once more, alone,
-# with the rest of the layout in place.
-if {$clock_faults} {
+# A trunk net that the router took below its layers away from a pin is routed again, first, with
+# the rest of the layout in place, for at most three rounds.
+set round 0
+while {$clock_faults && $round < 3} {
+    incr round
     set stray {}
     foreach port [list $clock_port $adc_clock_port] {
         set report [open $build/5_3_clock_layers_$port.txt]
@@ -40,7 +42,7 @@ if {$clock_faults} {
         close $report
     }
     set stray [lsort -unique $stray]
-    puts "routed again: $stray"
+    puts "round $round, routed again: $stray"
     global_route -start_incremental
     foreach name $stray {
         odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
@@ -55,6 +57,19 @@ if {$clock_faults} {
         incr clock_faults [report_clock_layers $port $build/5_3_clock_layers_$port.txt]
     }
     puts "wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
+}
+
+# the route again from these wires, which closes what the partial routes left open
+if {$round} {
+    detailed_route -output_drc $build/5_3_route_drc_closed.rpt -or_seed $route_seed -verbose 1
+    detailed_route -check_only -output_drc $build/5_3_route_check.rpt
+    set faults [check_wiring]
+    set antennas [check_antennas -report_file $build/5_3_antenna.txt]
+    set clock_faults 0
+    foreach port [list $clock_port $adc_clock_port] {
+        incr clock_faults [report_clock_layers $port $build/5_3_clock_layers_$port.txt]
+    }
+    puts "after closing: wiring faults $faults, antenna violations $antennas, clock wires off their layers $clock_faults"
 }
 
 # the database before extraction, which would drop the router's patches

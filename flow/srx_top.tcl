@@ -99,7 +99,7 @@ set clock_delay_buffer sg13g2_buf_4
 set clock_partition_delay 0
 set clock_partition_stages 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
-set sram_clock_advance 4
+set sram_clock_advance 2
 
 # post-tree repair
 set hold_margin 0.05

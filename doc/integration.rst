@@ -3,7 +3,7 @@ Suwannee-RX integration notes
 
 Suwannee-RX is delivered as the routed top level ``srx_top``, which holds four instances of the hardened channel partition ``srx_chan``. The chip places ``srx_top`` as one block. The partition's views are delivered as well, for timing and layout checks inside the block, but the chip connects only to the top's pins. The views are written by ``make handoff`` from the final database of each level into ``build/handoff/srx_top/`` and ``build/handoff/srx_chan/``, together with the rules, sign-off, timing and power reports and a summary (``summary.txt``) that lists every view with its size and the result of its check. The source folders are set by ``HANDOFF_TOP_BUILD`` and ``HANDOFF_CHAN_BUILD`` and the sign-off reports by ``HANDOFF_SIGNOFF``.
 
-The figures below come from the layouts of runs r08 (partition) and r06 (top). Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
+The figures below come from the layouts of run r10, the release run. Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
 
 Views
 -----
@@ -50,7 +50,7 @@ The top's timing models include the partitions through their own models at the s
 Outline and partitions
 ----------------------
 
-The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r06 it is 3,854.40 x 2,585.10 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,231 in run r06), so this holds in every one of these orientations.
+The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r10 it is 4,062.72 x 2,698.50 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,285 in run r10), so this holds in every one of these orientations.
 
 .. list-table:: Instances of ``srx_chan`` in ``srx_top`` (generated)
    :header-rows: 1
@@ -59,16 +59,16 @@ The top is a rectangle with its lower left corner at the origin. Its size is giv
      - lower left corner (um)
      - orientation
    * - ``u_chan0``
-     - 9.60, 1304.10
+     - 9.60, 1360.80
      - N (R0)
    * - ``u_chan1``
      - 9.60, 14.70
      - FS (MX)
    * - ``u_chan2``
-     - 2700.00, 1304.10
+     - 2804.16, 1360.80
      - FN (MY)
    * - ``u_chan3``
-     - 2700.00, 14.70
+     - 2804.16, 14.70
      - S (R180)
 
 Pins
@@ -87,28 +87,28 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
    * - ``adc_data_i``
      - 8
      - Metal3, Metal5
-     - 1281.84
-     - 1283.52
+     - 1338.54
+     - 1340.22
    * - ``adc_data_q``
      - 8
      - Metal3, Metal5
-     - 1283.52
-     - 1285.20
+     - 1340.22
+     - 1341.90
    * - ``adc_data_valid``
      - 1
      - Metal3
-     - 1285.62
-     - 1285.62
+     - 1342.32
+     - 1342.32
    * - ``adc_rst_n``
      - 1
      - Metal5
-     - 1285.62
-     - 1285.62
+     - 1342.32
+     - 1342.32
    * - ``adc_clk``
      - 1
      - Metal5
-     - 1290.66
-     - 1290.66
+     - 1347.36
+     - 1347.36
 
 .. list-table:: East edge of ``srx_top`` (generated)
    :header-rows: 1
@@ -121,53 +121,53 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
    * - ``cfg_tdata``
      - 32
      - Metal3, Metal5
-     - 1281.84
-     - 1288.98
+     - 1338.54
+     - 1345.68
    * - ``cfg_tkeep``
      - 4
      - Metal3, Metal5
-     - 1288.98
-     - 1289.82
+     - 1345.68
+     - 1346.52
    * - ``cfg_tlast``
      - 1
      - Metal3
-     - 1290.24
-     - 1290.24
+     - 1346.94
+     - 1346.94
    * - ``cfg_tready``
      - 1
      - Metal5
-     - 1290.24
-     - 1290.24
+     - 1346.94
+     - 1346.94
    * - ``cfg_tvalid``
      - 1
      - Metal3
-     - 1290.66
-     - 1290.66
+     - 1347.36
+     - 1347.36
    * - ``meas_tdata``
      - 32
      - Metal3, Metal5
-     - 1290.66
-     - 1299.90
+     - 1347.36
+     - 1356.60
    * - ``meas_tkeep``
      - 4
      - Metal3, Metal5
-     - 1300.32
-     - 1300.74
+     - 1357.02
+     - 1357.44
    * - ``meas_tlast``
      - 1
      - Metal3
-     - 1301.16
-     - 1301.16
+     - 1357.86
+     - 1357.86
    * - ``meas_tready``
      - 1
      - Metal5
-     - 1301.16
-     - 1301.16
+     - 1357.86
+     - 1357.86
    * - ``meas_tvalid``
      - 1
      - Metal3
-     - 1301.58
-     - 1301.58
+     - 1358.28
+     - 1358.28
 
 .. list-table:: South edge of ``srx_top`` (generated)
    :header-rows: 1
@@ -180,78 +180,78 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
    * - ``bist_bm``
      - 64
      - Metal4
-     - 1423.20
-     - 1483.68
+     - 1526.88
+     - 1587.36
    * - ``bist_en``
      - 1
      - Metal2
-     - 1431.84
-     - 1431.84
+     - 1539.36
+     - 1539.36
    * - ``bist_addr``
      - 8
      - Metal2
-     - 1437.60
-     - 1444.32
+     - 1542.24
+     - 1548.96
    * - ``bist_din``
      - 64
      - Metal2
-     - 1445.28
-     - 1505.76
+     - 1549.92
+     - 1610.40
    * - ``bist_sel``
      - 4
      - Metal2
-     - 1506.72
-     - 1509.60
+     - 1611.36
+     - 1614.24
    * - ``bist_ren``
      - 1
      - Metal4
-     - 1507.68
-     - 1507.68
+     - 1612.32
+     - 1612.32
    * - ``bist_wen``
      - 1
      - Metal4
-     - 1508.64
-     - 1508.64
+     - 1613.28
+     - 1613.28
    * - ``bist_men``
      - 1
      - Metal4
-     - 1509.60
-     - 1509.60
+     - 1614.24
+     - 1614.24
    * - ``core_clk``
      - 1
      - Metal4
-     - 1927.20
-     - 1927.20
+     - 2031.36
+     - 2031.36
    * - ``bist_dout``
      - 64
      - Metal2
-     - 2344.80
-     - 2405.28
+     - 2448.48
+     - 2508.96
    * - ``core_rst_n``
      - 1
      - Metal4
-     - 2344.80
-     - 2344.80
+     - 2448.48
+     - 2448.48
    * - ``scan_mode``
      - 1
      - Metal4
-     - 2345.76
-     - 2345.76
+     - 2449.44
+     - 2449.44
    * - ``scan_en``
      - 1
      - Metal4
-     - 2346.72
-     - 2346.72
+     - 2450.40
+     - 2450.40
    * - ``scan_out``
      - 48
      - Metal4
-     - 2395.68
-     - 2440.80
+     - 2500.32
+     - 2545.44
    * - ``scan_in``
      - 48
      - Metal2
-     - 2406.24
-     - 2451.36
+     - 2509.92
+     - 2555.04
 
 The partition has all its pins on its east edge in R0, facing the center column in every orientation.
 
@@ -263,41 +263,146 @@ The partition has all its pins on its east edge in R0, facing the center column 
      - layers
      - first (y, um)
      - last (y, um)
-   * - ``pass_*``
-     - 166
+   * - ``pass_corr_data``
+     - 96
      - Metal3
      - 2.10
-     - 168.42
-   * - ``reg_*``
-     - 46
+     - 81.90
+   * - ``pass_repl_data``
+     - 64
      - Metal3
-     - 169.26
-     - 216.30
+     - 82.74
+     - 135.66
+   * - ``pass_start``
+     - 1
+     - Metal3
+     - 162.54
+     - 162.54
+   * - ``pass_corr_valid``
+     - 1
+     - Metal3
+     - 163.38
+     - 163.38
+   * - ``pass_index``
+     - 3
+     - Metal3
+     - 164.22
+     - 165.90
+   * - ``pass_repl_valid``
+     - 1
+     - Metal3
+     - 166.74
+     - 166.74
+   * - ``reg_wdata``
+     - 32
+     - Metal3
+     - 167.58
+     - 193.62
+   * - ``reg_addr``
+     - 12
+     - Metal3
+     - 194.46
+     - 203.70
    * - ``core_rst_n``
      - 1
      - Metal3
+     - 212.94
+     - 212.94
+   * - ``reg_period``
+     - 1
+     - Metal3
+     - 213.78
+     - 213.78
+   * - ``reg_valid``
+     - 1
+     - Metal3
      - 214.62
      - 214.62
-   * - ``rpt_*``
-     - 35
+   * - ``rpt_data``
+     - 32
      - Metal3
-     - 217.14
-     - 251.58
-   * - ``bist_*``
-     - 108
+     - 215.46
+     - 241.50
+   * - ``rpt_last``
+     - 1
      - Metal3
-     - 252.42
-     - 360.78
-   * - ``scan_*``
-     - 18
+     - 248.22
+     - 248.22
+   * - ``rpt_ready``
+     - 1
      - Metal3
-     - 361.62
-     - 379.26
+     - 249.06
+     - 249.06
+   * - ``rpt_valid``
+     - 1
+     - Metal3
+     - 249.90
+     - 249.90
+   * - ``bist_din``
+     - 32
+     - Metal3
+     - 250.74
+     - 276.78
+   * - ``bist_bm``
+     - 32
+     - Metal3
+     - 277.62
+     - 303.66
+   * - ``bist_dout``
+     - 32
+     - Metal3
+     - 304.50
+     - 330.54
+   * - ``bist_addr``
+     - 8
+     - Metal3
+     - 331.38
+     - 337.26
+   * - ``bist_wen``
+     - 1
+     - Metal3
+     - 355.74
+     - 355.74
+   * - ``bist_ren``
+     - 1
+     - Metal3
+     - 356.58
+     - 356.58
+   * - ``bist_men``
+     - 1
+     - Metal3
+     - 357.42
+     - 357.42
+   * - ``bist_en``
+     - 1
+     - Metal3
+     - 358.26
+     - 358.26
+   * - ``scan_in``
+     - 8
+     - Metal3
+     - 359.10
+     - 364.98
+   * - ``scan_out``
+     - 8
+     - Metal3
+     - 365.82
+     - 371.70
+   * - ``scan_en``
+     - 1
+     - Metal3
+     - 372.54
+     - 372.54
+   * - ``scan_mode``
+     - 1
+     - Metal3
+     - 373.38
+     - 373.38
    * - ``core_clk``
      - 1
      - Metal5
-     - 633.36
-     - 633.36
+     - 661.92
+     - 661.92
 
 Clocks and resets
 -----------------
@@ -319,7 +424,7 @@ Clocks and resets
      - 40 ns (25 MHz)
      - the ADC input registers and the write side of the capture FIFO
 
-The insertion delay of ``core_clk`` from its pin to the registers is at most 3.538 ns, and the arrivals spread over 0.400 ns (3.138 to 3.538 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
+The insertion delay of ``core_clk`` from its pin to the registers is at most 2.863 ns, and the arrivals spread over 0.372 ns (2.491 to 2.863 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The partitions' clock pins are fed from the root of the top's tree apart from the hub's branches, and each SRAM's clock gate two tree levels above its leaf, so that the SRAMs' clock leads their port registers by about 0.5 ns. The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
 
 Both resets are active low and asserted asynchronously, and each is released through a synchronizer on its own clock. The rules are those of `Suwannee-RX interface`, section *Resets*. At the block's pins they give this sequence:
 
@@ -403,18 +508,19 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
      - first centre (um)
    * - ``VDD``
      - TopMetal2
-     - 25
+     - 26
      - horizontal
      - 10.00
      - 100.80
      - 86.94
    * - ``VSS``
      - TopMetal2
-     - 26
+     - 27
      - horizontal
      - 10.00
      - 100.80
      - 36.54
+
 
 .. list-table:: Supply pins of ``srx_chan`` (generated)
    :header-rows: 1
@@ -428,18 +534,19 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
      - first centre (um)
    * - ``VDD``
      - TopMetal1
-     - 15
+     - 16
      - vertical
      - 4.00
      - 75.84
      - 62.72
    * - ``VSS``
      - TopMetal1
-     - 15
+     - 17
      - vertical
      - 4.00
      - 75.84
      - 24.80
+
 
 The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
 
@@ -448,7 +555,7 @@ The specification allows a static drop of 2.5% of the supply on each rail inside
 Reserved Metal5 tracks
 ----------------------
 
-Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,232 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,867 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
+Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,867 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
 
 The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a window of 0.68 um stays open around each track for the chip's router. A chip wire on a reserved track must be 0.20 um wide, because the block's narrow wires may come within 0.31 um of the track's centre. The partitions stand at multiples of 2.10 um in y and their heights are multiples of 2.10 um, so their tracks coincide with the top's in every orientation.
 
@@ -483,7 +590,7 @@ Scan shifts at 25 MHz on ``core_clk`` and ``adc_clk`` with ``scan_en`` and ``sca
      - ``adc_clk``
      - 165
 
-The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every partition chain passes on the routed netlist (``runs/checks/scan_shift_srx_chan.txt``). The same simulation of the top's chains did not run, because the script found a partition's ``scan_in`` driven by an inner net of the top rather than by a scan port (``runs/checks/scan_shift_srx_top.txt``).
+The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every chain passes on the routed netlists of both levels (``runs/checks/scan_shift_srx_chan.txt``, ``runs/checks/scan_shift_srx_top.txt``): at the top it shifts a pattern through all 48 chains, the 32 partition chains among them, and traces each through the buffers and inverters that repair put on the way, with their polarity.
 
 BIST
 ----

@@ -97,5 +97,25 @@ Each row is one run of the flow that decided something; its record gives the pat
      - 0
      - 0 (KLayout)
      - 740,961 (routed cells)
+   * - r09
+     - both
+     - 96c6eba to 783406b
+     - GDS of both levels, several variants of the top's clock tree
+     - +0.504 (chan), +0.185 to +0.751 (top)
+     - 0
+     - +0.076 (chan), +0.033 to +0.074 (top)
+     - 0
+     - 0 (router)
+     - 740,555 (chan routed cells)
+   * - r10
+     - both
+     - @RELEASE@
+     - release run: make signoff, release runs of both levels, hand-off
+     - @SETUP@
+     - 0
+     - @HOLD@
+     - 0
+     - 0 (KLayout)
+     - @AREA@
 
-Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_.
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_.

@@ -10,7 +10,7 @@ Outline
 
 The partition outline is 1,248.96 x 1,323.00 um, so that the routed partition fills at most 50% of its core. Its width is 2,602 sites of 0.48 um. Its height is 70 times 18.90 um, the length of five placement rows and of nine reserved-track periods.
 
-The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.5% of this core.
+The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.5% of this core and its stitched placement 46.2%. The floorplan check in CI therefore holds the placed partition between 44% and 50%, and the channel check holds the routed one to at most 50%.
 
 The die is the sum of the partitions, the channel between the two partitions of a side and the center column, with a margin on each edge.
 
@@ -371,9 +371,9 @@ The static drop of each rail is at most 2.5% of the supply. Because the drops of
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. Each side's branch feeds its two partitions' clock pins, in the channels between the residual rows, and the hub's tree hangs behind the east branch. The tree builder balances the partitions' branches against the hub by the latency of each partition's own tree, which its timing view gives.
+``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
 
-Each partition's clock pin has a net of its own, fed through two delay buffers (sg13g2_buf_4) beside the pin. The top's tree comes out about 0.3 ns later on routed wires than the tree builder foresees, while the partitions' branches are short, and the delay buffers put the partitions' registers amid the top's. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net four levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives 0.4 to 0.9 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The top's tree is built from 8x and 16x buffers only, since weaker buffers at its upper levels, which drive wires across the die, left the routed tree 0.5 to 1 ns later than the tree builder foresaw.
+Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers and the partitions' arrive together, at 2.49 to 2.86 ns at the slow corner.
 
 Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5 and has its own tree of 52 buffers at the west end of the hub.
 

@@ -9,7 +9,7 @@ set die_height 1323.00
 set core_margin_x 4.80
 set core_margin_y 3.78
 set utilization_target 50
-set utilization_tolerance 3
+set utilization_tolerance 6
 
 # Pins, all on the east edge. Signal pins lie within the given share of the height from the
 # south-east corner, which faces the die's mid-height, in groups from that corner outward.

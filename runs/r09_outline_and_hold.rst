@@ -1,7 +1,7 @@
 r09 Partition outline for 50%, and the top's hold cells
 =======================================================
 
-The partition outline was sized again from the routed layout of r08, and both levels were taken to GDS on it several times while the top's hold cells were broken down by path class and their causes removed. Every figure below comes from ``make chan-views top-route top-gds`` at eight router threads, with the stage reports (``6_final.txt``), ``scripts/hold_classes.py`` on the final DEF and the own checks ``checks-clock-latency`` and ``checks-hold-buffers``. The variants are named r09a to r09m and E1 in the order in which they ran; only the last, at commit 72cffe4, is the layout that the whole runs of r10 take.
+The partition outline was sized again from the routed layout of r08, and both levels were taken to GDS on it several times while the top's hold cells were broken down by path class and their causes removed. Every figure below comes from ``make chan-views top-route top-gds`` at eight router threads, with the stage reports (``6_final.txt``), ``scripts/hold_classes.py`` on the final DEF and the own checks ``checks-clock-latency`` and ``checks-hold-buffers``. The variants are named r09a to r09m, E1, E2 and P1 to P5 in the order in which they ran; P4, at commit 97aebf7, is the layout that the whole runs of r10 take.
 
 Outline
 -------
@@ -103,7 +103,15 @@ Six attempts were made, each judged on the routed layout:
 #. The SRAM gate was moved beside the buffer that feeds it, so that the long wire carries the gated clock (r09f). The SRAM's clock came out later and hold cells rose to 7.17%. Rejected.
 #. After the partition's reset fix and the 81-row pitch, the same four levels left 533 top registers late (latest arrival 4.11 ns, r09g), because the upper tree levels had come out as 4x and 8x buffers driving 0.24 to 0.35 pF of wire across the die. Three levels (r09i) kept the skew at 0.689 ns with 7.71% (7.46% in the cells named by hold repair alone).
 #. A feed buffer beside each tap (r09k, r09l) gave 6.13% but a routed tree 0.5 ns later still.
-#. The top's tree was built from 8x and 16x buffers only, with the SRAM gates four levels up (E1, commit 72cffe4): the routed latest arrivals span 3.36 to 3.72 ns, the flat skew is 0.578 ns, setup +0.473 ns, hold +0.033 ns, and hold cells take 4.51%. Adopted.
+#. The top's tree was built from 8x and 16x buffers only, with the SRAM gates four levels up (E1, commit 72cffe4): the routed latest arrivals span 3.36 to 3.72 ns, the flat skew is 0.578 ns, setup +0.473 ns, hold +0.033 ns, and hold cells take 4.51%. Its idle power, from the gate-level run, was 16.9% of full load at the slow corner, and the top's free-running tree took 3.6 of the 6.3 mW.
+
+Idle power then decided the tree. A breakdown of the idle run of E1 (``report_power`` by instance group) showed 149 buffers of the core clock's tree before any clock gate taking 3.57 mW, of which about 1 ns of padding in every branch of the hub, which the tree builder added to match the partitions' own latency. Three further changes were made:
+
+#. The partitions' clock pins leave the net while the tree is built and are fed from the root afterwards through two 16x buffers (P1 to P3). The hub's registers then arrive at 2.4 to 2.7 ns instead of 3.4 to 3.7 ns, with the partitions' alongside them, and with all four buffer sizes again the idle clock power fell to 4.23 mW. With three feed buffers (P2) the flat hold at the fast corner failed at ``bist_dout`` (-0.025 ns), with two (P3) it passes.
+#. The SRAM gates were fed two levels up instead of four (P4, commit 97aebf7), which halves the free-running wires to them: idle 5.71 mW against 36.63 mW at full load, 15.6% (15.2% at the typical corner); flat skew 0.372 ns, hold cells 5.41%, flat setup +0.396 ns and hold +0.035 ns. Adopted.
+#. A looser skew bound for the tree builder (0.5 ns) with the SRAM gates one level up (P5) gave 5.90 mW idle, so it was not kept.
+
+The idle power stays 0.6 points over the 15% target. The tree reaches 132 clock gates and 425 flops that have no gate, all over the center column, and a cure needs gates for those flops in the RTL (137 of them in the pass sequencer).
 
 The scan class follows the spread of the top's tree, since a chain ordered by place hops between clock gates: it is small whenever the tree is tight. The remaining SRAM-input cells sit at the SRAMs whose gate could go fewer levels up because the nets above already had eight loads.
 
@@ -120,5 +128,5 @@ Not run or not judged
 ---------------------
 
 * No whole sign-off run was made on these variants; r10 has them.
-* The power check of the gate-level netlists ran on r06 and r08 (15.2% at the slow corner) and on E1 (r10 has the figure), not on the other variants.
+* The power check of the gate-level netlists ran on r06 and r08 (15.2% at the slow corner), on E1, P1 (idle only), P2 (idle only), P4 and P5, not on the other variants.
 * Density and the kit's extra DRC rules were not run on the variants.

@@ -226,8 +226,10 @@ def main():
     utilization = 100 * used / core_area
     target = float(settings["utilization_target"])
     tolerance = float(settings.get("utilization_tolerance", 3))
-    result.check(abs(utilization - target) <= tolerance,
-                 f"utilization {utilization:.1f}% within {tolerance:g} points of {target:g}%")
+    # The outline is sized for the routed partition, so a placement stands below the target by
+    # what the clock tree, repair and diodes will add, and never above it.
+    result.check(target - tolerance <= utilization <= target,
+                 f"utilization {utilization:.1f}% within {tolerance:g} points of {target:g}%, at most {target:g}%")
 
     # macros: orientation, pin edge on a channel, rows kept clear around them
     halo = float(settings["macro_halo"])

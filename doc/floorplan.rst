@@ -8,6 +8,11 @@ All coordinates are in micrometers from the die's lower left corner. The top is 
 Outline
 -------
 
+.. image:: layout_chan.png
+   :alt: Routed partition srx_chan with its soft-symbol SRAM at the north edge and its pins on the east edge
+
+The picture is the routed partition drawn from its GDS (``make layout-pictures``, ``flow/picture.py``).
+
 The partition outline is 1,248.96 x 1,323.00 um, so that the routed partition fills at most 50% of its core. Its width is 2,602 sites of 0.48 um. Its height is 70 times 18.90 um, the length of five placement rows and of nine reserved-track periods.
 
 The outline is sized from the routed layout, because the clock tree, setup and hold repair and the antenna diodes add to the synthesized area. The first outline (1,144.80 x 1,266.30 um), sized from 50% of the synthesized area with scan flops, held 790,196 um2 of cells and macro after routing (run r08), 55.3% of its core. At 50% that area needs a core of 1,580,392 um2. The core was made 3.2% larger than that, 1,630,302 um2 (1,239.36 x 1,315.44 um), since a larger outline lengthens wires and adds repair buffers. The height grows by three rows of 18.90 um, which keeps the partition's clock pin in the channel between the residual rows of the top, and the width takes the rest, rounded up to a site. The die of the top then keeps an aspect of about 1.5:1. The routed partition of run r09 fills 48.5% of this core and its stitched placement 46.2%. The floorplan check in CI therefore holds the placed partition between 44% and 50%, and the channel check holds the routed one to at most 50%.

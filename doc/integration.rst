@@ -550,12 +550,12 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
 
 The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
 
-The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.075% in the partition (run r08) and 0.23% in the top (run r06), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
+The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.054% in the partition and 0.192% in the top (run r10), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
 
 Reserved Metal5 tracks
 ----------------------
 
-Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,867 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
+Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,820 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
 
 The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a window of 0.68 um stays open around each track for the chip's router. A chip wire on a reserved track must be 0.20 um wide, because the block's narrow wires may come within 0.31 um of the track's centre. The partitions stand at multiples of 2.10 um in y and their heights are multiples of 2.10 um, so their tracks coincide with the top's in every orientation.
 

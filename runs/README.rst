@@ -109,13 +109,13 @@ Each row is one run of the flow that decided something; its record gives the pat
      - 740,555 (chan routed cells)
    * - r10
      - both
-     - @RELEASE@
-     - release run: make signoff, release runs of both levels, hand-off
-     - @SETUP@
+     - 317f168
+     - release run: make signoff, release runs of both levels, hand-off; SIGNOFF PASS at both levels
+     - +0.725 (chan), +0.619 (top)
      - 0
-     - @HOLD@
+     - +0.103 (chan), +0.049 (top)
      - 0
      - 0 (KLayout)
-     - @AREA@
+     - 740,555 (chan), 811,833 (top) routed cells
 
 Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_.

@@ -174,12 +174,12 @@ Tracking and demodulation
 Tracker
 ~~~~~~~
 
-After a slot's despread pass, with M(s) = |P_I(s)| + |P_Q(s)| and sums over the frame's segments:
+After a slot's despread pass, with M(s) = abs(P_I(s)) + abs(P_Q(s)) and sums over the frame's segments:
 
-- e_code = sum over s of (|E_I(s)| + |E_Q(s)|) - (|L_I(s)| + |L_Q(s)|);
+- e_code = sum over s of (abs(E_I(s)) + abs(E_Q(s))) - (abs(L_I(s)) + abs(L_Q(s)));
 - e_carr = sum over s of (P_Q(s) if P_I(s) >= 0, else -P_Q(s));
 - M = sum over s of M(s);
-- M_t = sum over s of |C_I(t, s)| + |C_Q(t, s)| for every tap t, the tap profile that shows the correlation peak's shape (for multipath).
+- M_t = sum over s of abs(C_I(t, s)) + abs(C_Q(t, s)) for every tap t, the tap profile that shows the correlation peak's shape (for multipath).
 
 If LOOP bit 31 is 1:
 

@@ -13,7 +13,7 @@ Release 1.0 is commit 317f168. From a clean checkout of that commit, `make relea
     SIGNOFF PASS srx_chan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS srx_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-Both levels are signed off, in the whole runs of `make signoff` and in the release runs. `lock` is not applicable in a clone outside the project's folder; `signoff lock` passes on this commit. Of the project's own checks, ten pass and one fails: idle power is 15.6% of full load at the slow corner against the specification's 15%. It stands in `signoff/pending` with its cause and the attempts made. The hand-off views were written and their checks passed; `doc/integration.rst` is the chip team's reference.
+The sign-off command passes both levels, in the whole runs of `make signoff` and in the release runs (`lock` is not applicable in a clone outside the project's folder; `signoff lock` passes on this commit). **The design is not signed off all the same, because one target of the specification is missed: idle power is 15.6% of full load at the slow corner against 15%.** Ten of the project's own checks pass and that one fails; it stands in `signoff/pending` with its best figure, its cause and the three attempts made (run r09). The hand-off views were written and their checks passed; `doc/integration.rst` is the chip team's reference.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Figures are those of run r10 at commit 317f168: the sign-off command's reports o
 
 Closed in this release: both levels sign off; the partition outline was sized again from the routed area (run r09); the top's gate simulation from random power-up states passes after the partition's clock gates were held open during reset (`make sim-powerup` is the directed run); the off-grid pin shapes came from the kit's SRAM layout and are moved onto the grid in the GDS step; flat timing and the top's scan shift check run and pass; the top's hold cells were cut from 7.55% to 5.41% by clocking each SRAM through a gate of its own fed ahead of its port registers; every surviving mutant of the top's draw has a test or a written reason; and the interface states where requests meet, with port-level tests for the outcomes that can be seen.
 
-Open: the idle power ratio (15.6% against 15%). The top's clock tree, which reaches 132 clock gates and 425 flops that have none, takes over half of the idle power; three changes of the tree brought it from 16.9% to 15.6%, and the remaining cure is clock gates for the top's free-running flops in the RTL. The partition's nine surviving mutants meet the bars but have no test of their own. The RTL freeze holds; the changes made after it name their reason in their commit and in `runs/`.
+Open, and the reason the design is not signed off: the idle power ratio (15.6% against 15%). The top's clock tree, which reaches 132 clock gates and 425 flops that have none, takes over half of the idle power; three changes of the tree brought it from 16.9% to 15.6%, and the remaining cure is clock gates for the top's free-running flops in the RTL. The partition's nine surviving mutants meet the bars but have no test of their own. The RTL freeze holds; the changes made after it name their reason in their commit and in `runs/`.
 
 ## Use
 

@@ -31,13 +31,13 @@ CHAN_LIMITS := signoff/$(CHAN).limits.toml
 FLOW_COMMON := flow/setup.tcl flow/$(CHAN).tcl $(B)/rules.tcl
 
 # A stage reruns only when the content of one of its inputs changes: each input has a checksum
-# file that is rewritten only when the sum differs, and the stages depend on those files.
+# file that is rewritten only when the sum differs, and the stages depend on those files. The sum
+# is written under a name of its own first, since two runs of make can sum one file together.
 SUMS := $(B)/sums
 sums = $(patsubst %,$(SUMS)/%.sha,$(1))
 $(SUMS)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum < $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 FORCE:
 
@@ -233,17 +233,20 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
-# every level from a clean checkout to GDS, the sign-off command on each, the partition first,
-# then the top's beside the project's own checks; the status of each part is kept, so one miss
-# stops nothing. The partition's run is marked as ended, for runs that must wait for its report.
+# Every level from a clean checkout to GDS and the sign-off command on each. The partition's
+# whole run goes first while the top is built, and is marked as ended, since the top's run reads
+# its report. The top's run and the project's own checks then go side by side. The status of each
+# part is kept, so one miss stops nothing.
 CHAN_SIGNOFF_ENDED := build/signoff/$(CHAN).ended
 .PHONY: signoff release
 signoff:
 	@rm -f $(CHAN_SIGNOFF_ENDED)
 	@status=0; \
-	$(MAKE) --no-print-directory chan-signoff || status=1; \
-	touch $(CHAN_SIGNOFF_ENDED); \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory chan-views || status=1; \
+	( $(MAKE) --no-print-directory chan-signoff; status=$$?; touch $(CHAN_SIGNOFF_ENDED); exit $$status ) & chan=$$!; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	wait $$chan || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks.log; \

@@ -17,8 +17,7 @@ TOP_SUMS := $(T)/sums
 top_sums = $(patsubst %,$(TOP_SUMS)/%.sha,$(1))
 $(TOP_SUMS)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum < $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 # One stage script in its own session of the router, with its log and run time.
 define top_stage

@@ -65,7 +65,14 @@ CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
 
 .PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
 
-checks:
+# The checks read both levels' final layouts, netlists, parasitics and the partition's views, so
+# they build them first. A caller that has just built them passes CHECKS_INPUTS empty.
+CHECKS_INPUTS ?= checks-inputs
+
+.PHONY: checks-inputs
+checks-inputs: chan-views top-gds
+
+checks: $(CHECKS_INPUTS)
 	@status=0; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 checks-faults:

@@ -1,5 +1,6 @@
 # Idle against full-load standard-cell power: the bench's idle and workload runs on the final netlists
 # in the simulator, dumped over their windows, and every net of the flat design annotated from the dump.
+# The same reports give each cell's share, which the breakdown sorts by part of the clock structure.
 include tools/power_sim.mk
 
 POWER_DIR := $(CHECKS_BUILD)/power
@@ -40,7 +41,7 @@ power-trace-%: power-list
 
 # one timer session a run and corner, named RUN_CORNER
 power-report-%:
-	$(call flat_session,$(lastword $(subst _, ,$*)),func,$(POWER_DIR)/$*.txt,,scripts/power_activity.tcl,POWER_VCD=$(POWER_DIR)/$(firstword $(subst _, ,$*)).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_WINDOW="$$(cat $(POWER_DIR)/$(firstword $(subst _, ,$*)).span)")
+	$(call flat_session,$(lastword $(subst _, ,$*)),func,$(POWER_DIR)/$*.txt,,scripts/power_activity.tcl,POWER_VCD=$(POWER_DIR)/$(firstword $(subst _, ,$*)).vcd POWER_SCOPE=$(POWER_SCOPE) POWER_WINDOW="$$(cat $(POWER_DIR)/$(firstword $(subst _, ,$*)).span)" POWER_INSTANCES=$(POWER_DIR)/$*.cells)
 
 # The dumps take about 1.5 GB a code period of the workload, so they go once both corners are read.
 checks-power:
@@ -52,6 +53,11 @@ checks-power:
 		$(foreach run,$(POWER_RUNS),--bench-log $(POWER_DIR)/$(run).log --span $(POWER_DIR)/$(run).span) \
 		--start "$(POWER_SIM_START_NAME)" --max-percent $(CHECKS_MAX_IDLE_PERCENT) --min-annotated $(CHECKS_MIN_ANNOTATED_PERCENT) \
 		--out $(CHECKS_OUT)/power_ratio.txt
+	@status=0; for corner in $(POWER_CORNERS); do \
+		python3 scripts/power_breakdown.py --top $(CHECKS_TOP_NETLIST) --block $(CHECKS_CHAN_NETLIST) $(foreach lib,$(CHECKS_LIBS),--liberty $(lib)) \
+			--idle $(POWER_DIR)/idle_$$corner.cells --workload $(POWER_DIR)/workload_$$corner.cells --corner $$corner \
+			--out $(CHECKS_OUT)/power_breakdown_$$corner.txt > /dev/null || status=1; \
+	done; exit $$status
 
 checks-power-fault:
 	$(call expect_failure,python3 scripts/power_ratio.py $(foreach report,$(POWER_REPORTS),--report $(CHECKS_CASES)/power/$(notdir $(report))) \

@@ -40,3 +40,19 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
     puts $report "[string tolower $group]_w $total"
 }
 close $report
+
+# each cell's share, for the breakdown by clock structure
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set shares [open $::env(POWER_INSTANCES) w]
+    set active [sta::cmd_corner]
+    set count 0
+    foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+        lassign [sta::instance_power $instance $active] internal switching leakage
+        puts $shares "[get_full_name $instance] [get_property $instance ref_name] $internal $switching $leakage"
+        incr count
+    }
+    close $shares
+    if {$count == 0} {
+        error "no cells for the breakdown"
+    }
+}

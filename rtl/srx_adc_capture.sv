@@ -190,8 +190,20 @@ module srx_adc_capture (
     end
   end
 
+  // Frame, bank and event registers run for a sample, an ADC clear, a bank hand-over, during
+  // bist, for the cycle after each pulse, and in reset.
+  logic state_clk;
+
+  srx_clock_gate u_state_gate (
+    .clk(core_clk),
+    .enable(sample_valid | adc_clear | clear_seen | bank_take | bank_release | bist_active | write_valid |
+            event_overrun | event_bist_loss | event_frame_lost | event_adc_reset | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
   // frame and bank state
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge state_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_open <= 1'b0;
       frame_keep <= 1'b0;
@@ -252,7 +264,7 @@ module srx_adc_capture (
   assign frame_period = first_period[frame_bank];
 
   // status events
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge state_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_seen <= 1'b1;
       event_overrun <= 1'b0;

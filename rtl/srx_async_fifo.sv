@@ -97,7 +97,17 @@ module srx_async_fifo #(
   assign pop = ~read_clear & (read_gray != write_gray_seen);
   assign read_binary_next = read_binary + 1'b1;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  // the read pointer runs only for a word, a clear or the cycle after a word
+  logic read_pointer_clk;
+
+  srx_clock_gate u_read_pointer_gate (
+    .clk(read_clk),
+    .enable(pop | read_clear | read_valid | ~read_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;

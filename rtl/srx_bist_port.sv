@@ -44,18 +44,36 @@ module srx_bist_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
-      enable_seen <= 1'b0;
-      bist_mode <= 1'b0;
       memory_enable <= 1'b0;
       request_write <= 1'b0;
       request_read <= 1'b0;
     end else begin
       enable_q <= bist_en;
-      enable_seen <= enable_q;
-      bist_mode <= enable_seen;
       memory_enable <= bist_men;
       request_write <= bist_wen;
       request_read <= bist_ren;
+    end
+  end
+
+  // The mode, partition strobe and read stage registers run while bist is on or a read is
+  // still on its way, and in reset.
+  logic control_clk;
+  logic reads_pending;
+
+  srx_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(bist_active | reads_pending | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_seen <= 1'b0;
+      bist_mode <= 1'b0;
+    end else begin
+      enable_seen <= enable_q;
+      bist_mode <= enable_seen;
     end
   end
 
@@ -94,7 +112,7 @@ module srx_bist_port
 
     assign selected = request && request_select == 4'(12 + engine);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         part_bist_en[engine] <= 1'b0;
         part_bist_men[engine] <= 1'b0;
@@ -132,7 +150,9 @@ module srx_bist_port
   logic [3:0][31:0]           part_word;
   logic [63:0]                merged_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign reads_pending = |read_stage;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
     end else begin

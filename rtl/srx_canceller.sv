@@ -110,8 +110,16 @@ module srx_canceller
   logic valid_out;
   logic pad_out;
   logic out_clk;
+  logic strobe_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  srx_clock_gate u_strobe_gate (
+    .clk(clk),
+    .enable(corrected_valid | valid_out | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= '0;
       valid_out <= 1'b0;

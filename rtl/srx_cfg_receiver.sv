@@ -95,7 +95,21 @@ module srx_cfg_receiver (
   assign rollback = store && (beat_last || final_beat) && !commit;
   assign used = write_pointer - head_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The parser and the queue pointers run for a beat, a transfer, an apply, the cycle after a
+  // malformed packet, a ready register that has yet to follow the queue, and in reset.
+  logic ready_change;
+  logic control_clk;
+
+  assign ready_change = cfg_tready != (packet_open || fits);
+
+  srx_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(beat_valid || accept || event_malformed || ready_change || apply_start || apply_busy || apply_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HEADER;
       packet_bad <= 1'b0;
@@ -195,7 +209,7 @@ module srx_cfg_receiver (
 
   assign pop = apply_busy && head_pointer != apply_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_busy <= 1'b0;
       apply_valid <= 1'b0;

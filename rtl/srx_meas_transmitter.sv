@@ -24,6 +24,19 @@ module srx_meas_transmitter (
   logic [3:0]       buffer_ready;
   logic [3:0][32:0] buffer_head;
   logic [3:0]       buffer_pop;
+  logic [3:0]       word_arrived;
+  logic [3:0]       ready_change;
+
+  // The buffer pointers and ready registers run only when a word arrives or leaves, when a
+  // ready register has yet to follow its pointers, or in reset.
+  logic pointer_clk;
+
+  srx_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable((|word_arrived) | (|buffer_pop) | (|ready_change) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     logic            word_valid;
@@ -72,9 +85,11 @@ module srx_meas_transmitter (
     end
 
     assign used = write_pointer - read_pointer;
+    assign word_arrived[engine] = word_valid;
+    assign ready_change[engine] = rpt_ready[engine] != (used <= 4'(REPORT_BUFFER_DEPTH - REPORT_CREDIT_FREE));
 
     // ready in cycle c only if five entries were free in cycle c-1
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -148,7 +163,19 @@ module srx_meas_transmitter (
   assign upstream_accept = upstream_valid & ~skid_valid;
   assign buffer_pop = {3'd0, upstream_accept && owner == ENGINE} << engine;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The record selection and the output registers run while a record is chosen or sent, while
+  // a word waits at the port, for the cycle after each strobe, and in reset.
+  logic record_clk;
+
+  srx_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(owner != IDLE || status_valid || any_ready || status_taken || engine_status_clear ||
+            meas_tvalid || skid_valid || status_sent || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       owner <= IDLE;
       engine <= 2'd3;
@@ -213,7 +240,7 @@ module srx_meas_transmitter (
   assign transfer = meas_tvalid & meas_tready;
   assign out_load = ~meas_tvalid | meas_tready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_tvalid <= 1'b0;
       meas_tlast <= 1'b0;

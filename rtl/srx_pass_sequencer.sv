@@ -103,8 +103,25 @@ module srx_pass_sequencer (
   assign begin_pass = (state == SETTLE && settle_count == FIRST_PASS_COUNT) || (pass_end && !last_pass);
   assign period_done = state == DRAIN && (period_passes == 4'd0 || engine_status_seen == 4'hf);
 
+  // Control registers run only while a period is under way, a staged write is applied, an
+  // event or a record hand-over arrives, or reset is asserted. Outside those cycles none of
+  // them can change, so the clock stops between periods while capture runs.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = state != IDLE || start_period || apply_valid || (|reg_valid) ||
+                          event_overrun || event_bist_loss || event_frame_lost || event_adc_reset ||
+                          event_malformed || status_taken || status_sent || !rst_n;
+
+  srx_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // period sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       settle_count <= '0;
@@ -191,7 +208,7 @@ module srx_pass_sequencer (
   end
 
   // pass timer and pipeline windows
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       hub_active <= 1'b0;
       pass_timer <= '0;
@@ -250,7 +267,7 @@ module srx_pass_sequencer (
   assign source_raw = pass_number == 3'd0;
 
   // pass cycles of the period
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_cycles <= '0;
     end else if (start_period) begin
@@ -266,7 +283,7 @@ module srx_pass_sequencer (
   logic [31:0] own_data;
   logic        own_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       own_valid <= 1'b0;
     end else begin
@@ -314,7 +331,7 @@ module srx_pass_sequencer (
   logic [11:0] delayed_index;
   logic [31:0] delayed_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_valid <= '0;
       reg_period <= '0;
@@ -369,7 +386,7 @@ module srx_pass_sequencer (
   assign top_write = apply_valid && apply_target == CFG_TARGET_TOP;
   assign clear_write = top_write && apply_index == TOP_STATUS_CLEAR;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_count <= '0;
       epoch_offset <= '0;
@@ -385,7 +402,7 @@ module srx_pass_sequencer (
 
   // A clear acts only on a flag that a status record has carried. A reset since the last
   // record was formed stays new until the next record, so the host cannot lose it unseen.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset_flag <= 1'b1;
       core_reset_new <= 1'b1;
@@ -419,7 +436,7 @@ module srx_pass_sequencer (
   logic [7:0] malformed_count;
   logic [7:0] lost_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_flag <= 1'b0;
       bist_flag <= 1'b0;
@@ -459,7 +476,7 @@ module srx_pass_sequencer (
     status_words[3] <= {8'd0, lost_count, malformed_count, 4'd0, adc_reset_flag, core_reset_flag, bist_flag, overrun_flag};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_valid <= 1'b0;
       record_outstanding <= 1'b0;

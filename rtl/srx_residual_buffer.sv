@@ -74,6 +74,31 @@ module srx_residual_buffer (
 
   assign bist_macro_select = 3'(bist_select - 4'd4);
 
+  // The port registers of a bank's macros run while the bank is accessed and until its last
+  // access has passed through them, and the BIST ones while a request or its read is under way.
+  logic [1:0] control_clk;
+  logic       bist_control_clk;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_control
+    logic [3:0] macros_busy;
+
+    assign macros_busy = enable[4*bank+3:4*bank] | read_follow[4*bank+3:4*bank] | read_ready[4*bank+3:4*bank];
+
+    srx_clock_gate u_gate (
+      .clk(clk),
+      .enable(bank_access[bank] | (|macros_busy) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(control_clk[bank])
+    );
+  end
+
+  srx_clock_gate u_bist_control_gate (
+    .clk(clk),
+    .enable(bist_here | (|bist_enable) | (|bist_read_follow) | (|bist_read_ready) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(bist_control_clk)
+  );
+
   for (genvar macro = 0; macro < 8; macro++) begin : g_macro
     localparam int BANK = macro / 4;
     localparam int PAIR = (macro / 2) % 2;
@@ -87,24 +112,30 @@ module srx_residual_buffer (
     assign selected = bank_access[BANK] & (bank_word[BANK][8] == PAIR[0]) & ~bist_guard;
     assign bist_selected = bist_here & (bist_macro_select == macro[2:0]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk[BANK] or negedge rst_n) begin
       if (!rst_n) begin
         enable[macro] <= 1'b0;
         write_enable[macro] <= 1'b0;
         read_enable[macro] <= 1'b0;
         read_follow[macro] <= 1'b0;
         read_ready[macro] <= 1'b0;
-        bist_enable[macro] <= 1'b0;
-        bist_write_enable[macro] <= 1'b0;
-        bist_read_enable[macro] <= 1'b0;
-        bist_read_follow[macro] <= 1'b0;
-        bist_read_ready[macro] <= 1'b0;
       end else begin
         enable[macro] <= selected;
         write_enable[macro] <= selected & bank_write[BANK];
         read_enable[macro] <= selected & ~bank_write[BANK];
         read_follow[macro] <= enable[macro] & read_enable[macro];
         read_ready[macro] <= read_follow[macro];
+      end
+    end
+
+    always_ff @(posedge bist_control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_enable[macro] <= 1'b0;
+        bist_write_enable[macro] <= 1'b0;
+        bist_read_enable[macro] <= 1'b0;
+        bist_read_follow[macro] <= 1'b0;
+        bist_read_ready[macro] <= 1'b0;
+      end else begin
         bist_enable[macro] <= bist_selected;
         bist_write_enable[macro] <= bist_selected & bist_write;
         bist_read_enable[macro] <= bist_selected & bist_read;

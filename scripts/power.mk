@@ -55,7 +55,7 @@ checks-power:
 		--out $(CHECKS_OUT)/power_ratio.txt
 	@status=0; for corner in $(POWER_CORNERS); do \
 		python3 scripts/power_breakdown.py --top $(CHECKS_TOP_NETLIST) --block $(CHECKS_CHAN_NETLIST) $(foreach lib,$(CHECKS_LIBS),--liberty $(lib)) \
-			--idle $(POWER_DIR)/idle_$$corner.cells --workload $(POWER_DIR)/workload_$$corner.cells --corner $$corner \
+			$(foreach macro,$(CHECKS_MACROS),--macro $(macro)) --idle $(POWER_DIR)/idle_$$corner.cells --workload $(POWER_DIR)/workload_$$corner.cells --corner $$corner \
 			--out $(CHECKS_OUT)/power_breakdown_$$corner.txt > /dev/null || status=1; \
 	done; exit $$status
 

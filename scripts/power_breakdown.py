@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--idle", required=True, help="cell shares of the idle run")
     parser.add_argument("--workload", required=True, help="cell shares of the workload run")
+    parser.add_argument("--macro", action="append", default=[], help="a macro cell, left out as the power check leaves it")
     parser.add_argument("--instance", default="u_chan0", help="the partition instance to break down")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
@@ -163,8 +164,10 @@ def main():
         top_classes = classify(top, cells, [("core_clk", "core"), ("adc_clk", "adc")], {block_name})
         for classes, module in ((block_classes, block), (top_classes, top)):
             classes["__all__"] = set(module["instances"])
-        macros = {instance["cell"] for module in (top, block) for instance in module["instances"].values()
-                  if instance["cell"] not in cells} | {block_name}
+        macros = set(args.macro) | {block_name}
+        unknown = {instance["cell"] for module in (top, block) for instance in module["instances"].values()} - set(cells) - macros
+        if unknown:
+            raise CannotRun(f"no Liberty cell for {', '.join(sorted(unknown))}")
         results = {}
         for run, path in (("idle", args.idle), ("workload", args.workload)):
             top_power, block_power, partitions, unknown = totals(read_shares(path), top_classes, block_classes, args.instance, macros)

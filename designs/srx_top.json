@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=overrun",
       "+test=drift",
-      "+test=scan"
+      "+test=scan",
+      "+test=scan_bist"
     ]
   },
   "spec": "doc/spec.rst",

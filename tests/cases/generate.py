@@ -281,7 +281,7 @@ class Run:
 
     # build
 
-    def finish(self, end_slot, observer=None):
+    def finish(self, end_slot, observer=None, cleared=()):
         slots = [beat.slot for beat in self.beats]
         if slots != sorted(slots):
             raise ValueError(f"{self.name}: configuration beats are not in slot order")
@@ -292,7 +292,16 @@ class Run:
         self.adc, self.clipped = synthesize(self.towers, slots, self.rng, valid)
         scenario = model.Scenario(self.adc, self.beats, self.events, self.bist)
         self.timeline = model.Timeline(scenario, observer=observer).run()
-        self.timeline.assert_no_races()
+        if not cleared:
+            self.timeline.assert_no_races()
+            return self
+
+        # races of moments whose state a later core reset clears change no outcome
+        found = [race for race in self.timeline.check_races() if not race[2].startswith(cleared)]
+        if found:
+            lines = [f"  slot {a:.1f} and {b:.1f}: {text}" for a, b, text in found]
+            raise model.RaceError(f"{self.name}: outcome depends on timing within {model.RACE_MARGIN:.0f} "
+                                  f"slots:\n" + "\n".join(lines))
         return self
 
 
@@ -898,6 +907,93 @@ def run_scan():
     return run.finish(run.complete_slot(0) + END_AFTER_COMPLETE)
 
 
+# testbench time base in ps: both clocks start 1 ps into the run, the resets are released
+# at the quarter point after the first adc_clk edge that follows 24 core_clk edges, and
+# slot 0 is the next adc_clk edge
+BENCH_START_PS = 1.0
+BENCH_CORE_PERIOD_PS = 7299.0
+BENCH_ADC_FIRST_EDGE_PS = 10000.2
+BENCH_ADC_PERIOD_PS = 48875.0
+BENCH_QUARTER_PS = 12218.7
+BENCH_RESET_EDGES = 24
+BENCH_BIST_GUARD_CYCLES = 16
+
+# core_clk edges from the adc_clk edge that writes a sample into the capture FIFO to the
+# edge at which the capture logic takes it: two synchronizer stages, the pointer register
+# behind them, the read register and the capture edge. Neither this count nor the time base
+# is checked against the RTL or the testbench, and one edge off lets the run pass without
+# the pulse meeting the frame start.
+CAPTURE_READ_EDGES = 5
+
+
+def core_rise(k):
+    return BENCH_START_PS + BENCH_CORE_PERIOD_PS * (k + 0.5)
+
+
+def core_fall(k):
+    return BENCH_START_PS + BENCH_CORE_PERIOD_PS * k
+
+
+def adc_rise(m):
+    return BENCH_START_PS + BENCH_ADC_FIRST_EDGE_PS + BENCH_ADC_PERIOD_PS * m
+
+
+def first_after(edge, time):
+    k = 0
+    while edge(k) <= time:
+        k += 1
+    return k
+
+
+def slot_edge(slot):
+    release = adc_rise(first_after(adc_rise, core_rise(BENCH_RESET_EDGES - 1))) + BENCH_QUARTER_PS
+    return adc_rise(first_after(adc_rise, release) + slot)
+
+
+# BIST accesses that make bist_en fall half a core cycle before the edge at which the
+# capture logic takes the sample of line, for a BIST event at bist_slot
+def accesses_to_sample(bist_slot, line):
+    first = first_after(core_fall, slot_edge(bist_slot) + BENCH_QUARTER_PS)
+    taken = first_after(core_rise, slot_edge(line + 1)) + CAPTURE_READ_EDGES - 1
+    return taken - first - 2 * BENCH_BIST_GUARD_CYCLES + 1
+
+
+def run_scan_bist():
+    run = Run("scan_bist", 112, "scan capture mode: a frame starts in the core cycle in which BIST ends, and a "
+                                "core reset pulse follows")
+    first = 40
+    run.valid = np.ones(first + model.FRAME_SAMPLES + 400, dtype=bool)
+    run.valid[:first] = False
+    run.event(0, model.EVENT_SCAN, 1)
+    run.start_numbering(first)
+    run.towers = []
+
+    # raw bank writes fill the BIST session so that bist_en falls just before the capture
+    # logic takes sample 0, which begins a frame, and the pulse follows that edge
+    bist_slot = first - 3
+    accesses = accesses_to_sample(bist_slot, first)
+    while accesses < 1:
+        bist_slot -= 1
+        accesses = accesses_to_sample(bist_slot, first)
+    run.event(bist_slot, model.EVENT_BIST)
+    run.bist = [(model.BIST_WRITE, 0, address, 0x5A5A_0000_0000_A5A5 ^ address) for address in range(accesses)]
+
+    # the pulse event waits for no slot, so it must lie between the edges of its own slot
+    pulse = model.Event(first + 1, model.EVENT_CORE_PULSE, CORE_PULSE_PS)
+    taken = core_rise(first_after(core_rise, slot_edge(pulse.slot)) + CAPTURE_READ_EDGES - 1)
+    if not slot_edge(pulse.slot) < taken < slot_edge(pulse.slot + 1) - CORE_PULSE_PS - 1300.0:
+        raise ValueError(f"scan_bist: the pulse at {taken:.1f} ps is outside slot {pulse.slot}")
+    run.events.append(pulse)
+    run.start_numbering(model.first_sample_slot(pulse, CYCLE_SLOTS, scan_mode=True))
+    run.finish(run.complete_slot(0) + 100, cleared=("bist_on", "bist_off"))
+
+    status = [words for queue, words in run.timeline.expected if queue == model.STATUS_QUEUE]
+    if status[0] != [model.SPLIT_MARKER] or len(status) != 2 or status[1][3] & 0xFF != CORE_FLAG:
+        raise ValueError(f"scan_bist: expected one status record after the pulse with the core reset flag alone, "
+                         f"got {status}")
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -910,6 +1006,7 @@ RUNS = {
     "overrun": run_overrun,
     "drift": run_drift,
     "scan": run_scan,
+    "scan_bist": run_scan_bist,
 }
 
 

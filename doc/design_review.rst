@@ -366,3 +366,65 @@ After RTL freeze, the interface and the specification were read on their own for
      - Unclear terms: sent, formed, synchronized reset end, pass count 0, scan capture mode, end of the last pass, bank halves, epochs field, early TLAST, lost frames and the period number, reset pin near a clock edge.
      - Each defined once: Suwannee-RX interface, *Measurement stream*, *Resets*, *BIST*, *Scan*, *Configuration stream* and *Frames and periods*.
      - ``config`` (early TLAST), ``overrun`` and ``bist`` (period numbers), ``drift`` (epochs), ``workload`` (pass cycles)
+
+Clock gates of the top's control registers
+------------------------------------------
+
+The idle power target was missed with release 1.0 because 446 control registers of the top ran on the free core clock. They were put behind 14 clock gates whose enables are every condition under which one of their registers can change, with reset and scan shift added (run r11). The changed clock structure was reviewed on the first layout with it, before its final routing, against the requirements and the plan. Each case was worked through cycle by cycle on the RTL, and the timing cases were read from flat timing of both levels on that layout, at the slow and fast corners with OCV. No fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - C-1
+     - A frame completes while the sequencer is idle and its gate is closed.
+     - Holds. ``start_period`` is a term of the sequencer's enable, so the edge that ends that cycle loads ``bank_take``, ``apply_start`` and APPLY and clears ``pass_cycles``. The state then stays away from IDLE up to the end of DRAIN, and ``begin_pass`` occurs only in SETTLE and PASSES, so the pass timer and every window register always find the gate open.
+     - none needed
+   * - C-2
+     - First access of a pass in the raw and residual banks, and the canceller's first corrected word.
+     - Holds. A bank's access is a term of its gate's enable in the cycle it is registered, and ``enable``, ``read_follow`` and ``read_ready`` keep the gate open until the last word has left them. ``corrected_valid`` opens the canceller's strobe gate for the edge that sets ``corr_valid``, and ``valid_out`` for the edge that clears it.
+     - none needed
+   * - C-3
+     - An event or strobe in the cycle in which a gate closes.
+     - Holds. An event in the DRAIN cycle with ``period_done`` is loaded into the next record's flags, as specified. In every later cycle each event, ``status_taken``, ``status_sent``, ``apply_valid`` and ``reg_valid`` open the sequencer's gate for their own edge. Every one-cycle pulse register is a term of its own gate's enable, so it always clears.
+     - none needed
+   * - C-4
+     - Scan shift, then capture.
+     - Holds. Each new gate's test enable traces to ``scan_en`` in the routed netlist through buffers and an even number of inverters. Shift-mode hold at the fast corner is +0.063 ns, flat. From any reachable state a closed gate's registers would have reloaded their own value. From a shifted-in state that the logic cannot reach they now hold where the free clock loaded them, which test patterns made on the netlist expect.
+     - none needed
+   * - C-5
+     - Core reset in mid-pass, its release, and ``cfg_tready`` and ``rpt_ready`` after it.
+     - Holds. Every new gated register has an asynchronous reset, and the gates open in reset only so that a reset that is asserted from power-up reaches them at a clock edge in simulation (``make sim-powerup`` passes in both simulators). ``cfg_tready`` and ``rpt_ready`` stay 0 in reset, and at the first edge after the synchronized release their ready terms open the gates, so they rise at the third edge after the pin, as specified.
+     - none needed
+   * - C-6
+     - ADC reset in mid-frame.
+     - Holds. ``adc_clear`` opens capture's state gate, its sample gate and the FIFO's read pointer gate, ``clear_seen`` keeps the state gate open for the cycle after the clear, and the event opens the sequencer's gate for its flag.
+     - none needed
+   * - C-7
+     - BIST entry and exit, and a BIST read in flight when ``bist_en`` falls.
+     - Holds. ``bist_active`` includes the free-running ``enable_q``, so ``enable_seen`` and ``bist_mode`` keep their timing and the guard cycles of A_BIST_EN are unchanged. ``read_stage`` is a term of the BIST gate's enable, so it drains as before.
+     - none needed
+   * - C-8
+     - Hold between the top and the partitions at the fast corner, flat.
+     - Holds. The worst path from the top into a partition has +0.208 ns and the worst from a partition into the top +0.235 ns, with the partitions' registers at 0.91 to 1.07 ns and the hub's at 0.88 to 1.05 ns. The partitions' arrival is set by the two feed buffers and their own tree. The hub's follows the depth that the tree builder gives it, which the new gates did not move apart from the partitions'.
+     - none needed
+   * - C-9
+     - Setup of the enables, whose gates stand above their registers in the tree.
+     - Holds. The worst enable path is ``cfg_tvalid`` into the configuration receiver's gate, +1.522 ns at the slow corner with the gate's clock 0.82 ns ahead of the port registers'. The sequencer's enable has +2.182 ns, the banks' +2.69 ns and more. Every gate enable has at least +0.329 ns of hold at the fast corner.
+     - none needed
+   * - C-10
+     - Each gated block's next-state logic against its gate's enable, and reads of gated registers while the gate is closed.
+     - Holds for all 14 gates. Registers read while their gate is closed (``pass_count``, ``epoch_offset``, the bank states, ``rpt_ready``, ``cfg_tready``, ``read_ready``) hold what the free clock would have reloaded.
+     - none needed
+   * - C-11
+     - A later change to a gated block.
+     - Weakness. Nothing checks that an enable covers every change of its registers. A register added to a gated block, or a term dropped from an enable, is caught only where a run needs that edge. An assertion that the registers are stable after a closed enable would be vacuous, since the gate itself holds them.
+     - listed in `Suwannee-RX verification`, *Known gaps*; a formal comparison with the free-running RTL was not made
+   * - C-12
+     - The fall of ``scan_en`` from shift to capture.
+     - Unchecked. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, at either level and for every gate, not only the new ones.
+     - none; listed in `Suwannee-RX verification`, *Known gaps*

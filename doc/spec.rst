@@ -205,4 +205,4 @@ Capture, clocks and resets
 
 The core clock ``core_clk`` (7.299 ns) runs everything except the ADC input registers and the FIFO's write side, which run on ``adc_clk`` (48.875 ns), asynchronous. The only crossings are the FIFO's Gray pointers and the reset-state signals, each through ``srx_sync``. Resets follow `Suwannee-RX interface`, section *Resets*. In scan shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1, ``scan_mode`` bypasses the reset synchronizers with the reset pins, and ``scan_en`` opens every clock gate.
 
-Each partition has a clock gate at its root for the engine, closed when it has no pass, tracker, demodulator, register or report work. The strobe input registers (``pass_start``, ``reg_valid``, ``reg_period``, ``rpt_ready``, ``bist_en``) and the gate's enable logic stay on the ungated clock. The top gates the hub, the buffers and the host logic by activity in the same way.
+Each partition has a clock gate at its root for the engine, closed when it has no pass, tracker, demodulator, register or report work. The strobe input registers (``pass_start``, ``reg_valid``, ``reg_period``, ``rpt_ready``, ``bist_en``) and the gate's enable logic stay on the ungated clock. The top gates the hub, the buffers and the host logic by activity in the same way. Its control registers (the sequencer's state, pass pipeline and flags, the banks' port and BIST control, the stream pointers and port registers, capture's frame state and events, the FIFO's read pointer and the canceller's engine strobes) run behind gates of their own, whose enables are every condition under which one of them can change. Between periods, with capture running, only capture's path and the partitions' strobe registers are clocked. Only the port strobe registers (``beat_valid``, the report word strobes, the BIST port registers), the synchronizers and the ADC domain run on the free clock. These gates, and the partition's, open while reset is asserted, so that a reset asserted from power-up reaches their registers at a clock edge.

@@ -238,13 +238,16 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 # its report. The top's run and the project's own checks then go side by side. The status of each
 # part is kept, so one miss stops nothing.
 CHAN_SIGNOFF_ENDED := build/signoff/$(CHAN).ended
+TOP_BUILT := build/signoff/$(TOP).built
 .PHONY: signoff release
 signoff:
-	@rm -f $(CHAN_SIGNOFF_ENDED)
+	@rm -f $(CHAN_SIGNOFF_ENDED) $(TOP_BUILT)
+	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory chan-views || status=1; \
 	( $(MAKE) --no-print-directory chan-signoff; status=$$?; touch $(CHAN_SIGNOFF_ENDED); exit $$status ) & chan=$$!; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
+	touch $(TOP_BUILT); \
 	wait $$chan || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_INPUTS= > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
@@ -252,19 +255,18 @@ signoff:
 	cat build/checks.log; \
 	exit $$status
 
-# The release: make signoff, the sign-off command's release run of each level in a folder of its
-# own once the partition's whole run has ended (the top's runs read its finished report), and
-# then the hand-off views.
+# The release: make signoff from a clean build, the sign-off command's release run of each level
+# in a folder of its own once the top is built and the partition's whole run has ended (the top's
+# runs read its finished report), and then the hand-off views.
 RELEASE_OUT := build/signoff_release
 RELEASE_LOGS := build/release
 release_step = ( $(1) > $(RELEASE_LOGS)/$(2).log 2>&1; echo $$? > $(RELEASE_LOGS)/$(2).exit )
 
 release:
 	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
-	@$(MAKE) --no-print-directory chan-views top-gds
-	@rm -f $(CHAN_SIGNOFF_ENDED)
+	@rm -f $(CHAN_SIGNOFF_ENDED) $(TOP_BUILT)
 	@$(call release_step,$(MAKE) --no-print-directory signoff,signoff) & \
-	while [ ! -f $(CHAN_SIGNOFF_ENDED) ] && [ ! -f $(RELEASE_LOGS)/signoff.exit ]; do sleep 20; done; \
+	while { [ ! -f $(CHAN_SIGNOFF_ENDED) ] || [ ! -f $(TOP_BUILT) ]; } && [ ! -f $(RELEASE_LOGS)/signoff.exit ]; do sleep 20; done; \
 	$(call release_step,signoff run signoff/$(CHAN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(CHAN),chan_release) & \
 	$(call release_step,signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP),top_release) & \
 	wait

@@ -84,10 +84,12 @@ set_false_path -hold -from $resets
 
 # Capture FIFO. The read pointer can step every core cycle, so each pointer bit into its srx_sync
 # first stage is bounded at one core period, which keeps the code a Gray code where it is sampled.
+# The bounds end at the registers' data pins, because the source patterns also match the
+# core-side write_gray_seen, and a scan path from it into a first stage keeps its hold check.
 set write_pointer [get_cells {*u_fifo.write_gray*}]
-set write_pointer_sync [get_cells {*u_fifo.u_write_pointer_sync.stage1*}]
+set write_pointer_sync [get_pins {*u_fifo.u_write_pointer_sync.stage1*/D}]
 set read_pointer [get_cells {*u_fifo.read_gray*}]
-set read_pointer_sync [get_cells {*u_fifo.u_read_pointer_sync.stage1*}]
+set read_pointer_sync [get_pins {*u_fifo.u_read_pointer_sync.stage1*/D}]
 # write pointer into the core, one core period
 set_max_delay $core_period -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 # the synchronizer resolves the write pointer, so there is no hold relation across it
@@ -98,7 +100,7 @@ set_max_delay $core_period -ignore_clock_latency -from $read_pointer -to $read_p
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 set fifo_words [get_cells {*u_fifo.g_entry*word*}]
-set fifo_read_data [get_cells {*u_fifo.read_data*}]
+set fifo_read_data [get_pins {*u_fifo.read_data*/D}]
 # A FIFO word is read at least three core cycles after it was written, once its write pointer has
 # passed the synchronizer and the extra stage behind it. One core period keeps the word's wires
 # well inside that window.
@@ -107,7 +109,7 @@ set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to $fifo_rea
 set_false_path -hold -from $fifo_words -to $fifo_read_data
 
 set adc_state [get_cells {*u_adc_reset.u_sync.q*}]
-set adc_state_sync [get_cells {*u_adc_state_sync.stage1*}]
+set adc_state_sync [get_pins {*u_adc_state_sync.stage1*/D}]
 # The ADC reset state enters the core through its own synchronizer, as the clear of the FIFO's
 # read side, and is bounded at one core period like the pointers.
 set_max_delay $core_period -ignore_clock_latency -from $adc_state -to $adc_state_sync

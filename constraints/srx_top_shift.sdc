@@ -64,7 +64,8 @@ set_input_delay -clock adc_clk 0.0 [get_ports adc_rst_n]
 
 set resets [get_ports {core_rst_n adc_rst_n}]
 # The tester holds both resets inactive while it shifts. Through the bypass they reach the reset
-# pin of every flop, and that tree is bounded at half the shift period.
+# pin of every flop and the enable of every gate that opens in reset, and that tree is bounded at
+# half the shift period.
 set_max_delay [expr {$period / 2}] -ignore_clock_latency -from $resets
 # no hold relation between a raw reset pin and the clocks
 set_false_path -hold -from $resets
@@ -73,12 +74,14 @@ set_false_path -hold -from $resets
 # shift period, because the two shift clocks come from separate pins. The ADC reset state needs
 # no bound of its own, since scan_mode takes adc_rst_n past its synchronizer and the reset
 # bound above covers that wire.
+# The bounds end at the registers' data pins, because the source patterns also match the
+# core-side write_gray_seen, and a scan path from it into a first stage keeps its hold check.
 set write_pointer [get_cells {*u_fifo.write_gray*}]
-set write_pointer_sync [get_cells {*u_fifo.u_write_pointer_sync.stage1*}]
+set write_pointer_sync [get_pins {*u_fifo.u_write_pointer_sync.stage1*/D}]
 set read_pointer [get_cells {*u_fifo.read_gray*}]
-set read_pointer_sync [get_cells {*u_fifo.u_read_pointer_sync.stage1*}]
+set read_pointer_sync [get_pins {*u_fifo.u_read_pointer_sync.stage1*/D}]
 set fifo_words [get_cells {*u_fifo.g_entry*word*}]
-set fifo_read_data [get_cells {*u_fifo.read_data*}]
+set fifo_read_data [get_pins {*u_fifo.read_data*/D}]
 # write pointer into the core, one shift period
 set_max_delay $period -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 # the synchronizer resolves the write pointer, so there is no hold relation across it

@@ -23,16 +23,16 @@ srx_top,bench_idle_end_ns,401033
 srx_top,bench_idle_start_ns,201106
 srx_top,bench_workload_end_ns,1.1348e+06
 srx_top,bench_workload_start_ns,134590
-srx_top,cell_area_um2,811833
+srx_top,cell_area_um2,802667
 srx_top,core_area_um2,1.08061e+07
 srx_top,die_area_um2,1.09632e+07
-srx_top,excepted_endpoints,1156
+srx_top,excepted_endpoints,1184
 srx_top,exceptions,22
-srx_top,hold_slack_ns,0.048698
+srx_top,hold_slack_ns,0.052318
 srx_top,max_delays_ns,67.299
 srx_top,period_ns,7.299
-srx_top,power_mw,53.740
-srx_top,setup_slack_ns,0.618798
-srx_top,synth_cells,18135
-srx_top,timed_endpoints,43455
-srx_top,wire_length_um,5.70393e+06
+srx_top,power_mw,51.072
+srx_top,setup_slack_ns,0.740898
+srx_top,synth_cells,18217
+srx_top,timed_endpoints,43483
+srx_top,wire_length_um,5.66219e+06

@@ -378,7 +378,7 @@ Clock structure
 
 ``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
 
-Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers and the partitions' arrive together, at 2.47 to 2.90 ns at the slow corner (run r11a). The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
+Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers arrive at 2.19 to 2.59 ns at the slow corner and the partitions' registers up to 2.80 ns, with the partitions' clock pins at 0.88 to 0.97 ns (run r12). The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
 
 Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5 and has its own tree of 52 buffers at the west end of the hub.
 
@@ -418,7 +418,7 @@ The figures below are those of run r04, on the first partition outline. The part
 Top layout
 ----------
 
-The figures below are those of run r06, on the first partition outline; run r10 gives those of the final layout. The top was built with ``make top-route top-gds`` on the partition's routed views and GDS. Slack is at the slow corner for setup and at the slow and fast corners for hold, with the stage's parasitics: placement estimates up to the clock repair, global routes, then extraction with the slow corner's capacitance 12% over the nominal rules.
+The figures below are those of run r06, on the first partition outline; run r12 gives those of the final layout. The top was built with ``make top-route top-gds`` on the partition's routed views and GDS. Slack is at the slow corner for setup and at the slow and fast corners for hold, with the stage's parasitics: placement estimates up to the clock repair, global routes, then extraction with the slow corner's capacitance 12% over the nominal rules.
 
 .. list-table::
    :header-rows: 1

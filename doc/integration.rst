@@ -3,7 +3,7 @@ Suwannee-RX integration notes
 
 Suwannee-RX is delivered as the routed top level ``srx_top``, which holds four instances of the hardened channel partition ``srx_chan``. The chip places ``srx_top`` as one block. The partition's views are delivered as well, for timing and layout checks inside the block, but the chip connects only to the top's pins. The views are written by ``make handoff`` from the final database of each level into ``build/handoff/srx_top/`` and ``build/handoff/srx_chan/``, together with the rules, sign-off, timing and power reports and a summary (``summary.txt``) that lists every view with its size and the result of its check. The source folders are set by ``HANDOFF_TOP_BUILD`` and ``HANDOFF_CHAN_BUILD`` and the sign-off reports by ``HANDOFF_SIGNOFF``.
 
-The figures below come from the layouts of run r10, the release run. Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
+The figures below come from the layouts of run r12, the release run of release 1.1. Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
 
 Views
 -----
@@ -50,7 +50,7 @@ The top's timing models include the partitions through their own models at the s
 Outline and partitions
 ----------------------
 
-The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r10 it is 4,062.72 x 2,698.50 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,285 in run r10), so this holds in every one of these orientations.
+The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r12 it is 4,062.72 x 2,698.50 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,285 in run r12), so this holds in every one of these orientations.
 
 .. list-table:: Instances of ``srx_chan`` in ``srx_top`` (generated)
    :header-rows: 1
@@ -180,8 +180,8 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
    * - ``bist_bm``
      - 64
      - Metal4
-     - 1526.88
-     - 1587.36
+     - 1527.84
+     - 1588.32
    * - ``bist_en``
      - 1
      - Metal2
@@ -202,7 +202,7 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
      - Metal2
      - 1611.36
      - 1614.24
-   * - ``bist_ren``
+   * - ``bist_men``
      - 1
      - Metal4
      - 1612.32
@@ -212,7 +212,7 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
      - Metal4
      - 1613.28
      - 1613.28
-   * - ``bist_men``
+   * - ``bist_ren``
      - 1
      - Metal4
      - 1614.24
@@ -245,8 +245,8 @@ All signal pins of the top lie on its edges. The ADC stream enters on the west e
    * - ``scan_out``
      - 48
      - Metal4
-     - 2500.32
-     - 2545.44
+     - 2499.36
+     - 2544.48
    * - ``scan_in``
      - 48
      - Metal2
@@ -424,7 +424,7 @@ Clocks and resets
      - 40 ns (25 MHz)
      - the ADC input registers and the write side of the capture FIFO
 
-The insertion delay of ``core_clk`` from its pin to the registers is at most 2.863 ns, and the arrivals spread over 0.372 ns (2.491 to 2.863 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The partitions' clock pins are fed from the root of the top's tree apart from the hub's branches, and each SRAM's clock gate two tree levels above its leaf, so that the SRAMs' clock leads their port registers by about 0.5 ns. The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
+The insertion delay of ``core_clk`` from its pin to the registers is at most 2.797 ns, and the arrivals spread over 0.606 ns (2.191 to 2.797 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The earliest arrivals are those of the reset synchronizers and other registers on the free clock. The partitions' clock pins are fed from the root of the top's tree apart from the hub's branches, and each SRAM's clock gate two tree levels above its leaf, so that the SRAMs' clock leads their port registers by about 0.5 ns. The tree reaches 146 clock gates, each placed beside its registers, and 46 registers of the top run on the free clock. The sign-off command's own figures for the top alone are 2.255 ns and 0.360 ns. The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
 
 Both resets are active low and asserted asynchronously, and each is released through a synchronizer on its own clock. The rules are those of `Suwannee-RX interface`, section *Resets*. At the block's pins they give this sequence:
 
@@ -550,12 +550,14 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
 
 The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
 
-The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.054% in the partition and 0.192% in the top (run r10), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
+The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.054% in the partition and 0.169% in the top (run r12), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
+
+The block's standard cells draw 35.12 mW at full load (the bench's workload run, eight passes a period) and 3.94 mW in idle (towers configured, capture running, no pass) at the slow corner, and 42.59 mW and 4.60 mW at the typical corner. These figures come from the gate-level activity of the final netlists and leave the SRAMs out (``runs/checks/power_ratio.txt``, run r12). In idle, the core clock's tree before its gates and the partitions' clock feed take about half, and only capture's gated registers run (``runs/checks/power_breakdown_slow.txt``). The sign-off command gives 51.07 mW for the whole block with its SRAMs, at the typical corner and with the activity of its own bench run.
 
 Reserved Metal5 tracks
 ----------------------
 
-Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 227,820 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
+Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 225,125 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
 
 The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a window of 0.68 um stays open around each track for the chip's router. A chip wire on a reserved track must be 0.20 um wide, because the block's narrow wires may come within 0.31 um of the track's centre. The partitions stand at multiples of 2.10 um in y and their heights are multiples of 2.10 um, so their tracks coincide with the top's in every orientation.
 

@@ -428,3 +428,73 @@ The idle power target was missed with release 1.0 because 446 control registers 
      - The fall of ``scan_en`` from shift to capture.
      - Unchecked. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, at either level and for every gate, not only the new ones.
      - none; listed in `Suwannee-RX verification`, *Known gaps*
+
+Spectrum inversion of release 1.2
+---------------------------------
+
+Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as they leave the capture FIFO, as an ECO on the routed top of release 1.1. Before any layout work, the change and its RTL patch were reviewed against the requirements, the plan and the release 1.1 interface. The cases were worked through cycle by cycle on the patched RTL, with the locked bench and a unit bench of the capture logic in the simulator. The review found three faults. Two changed the patch or the interface before the layout work, and the third, a conflict with a locked test case, stands as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - S-1
+     - The locked ``config`` case writes 1 to target 4, index ``0x003``, to show that writes to unlisted indices have no effect.
+     - Fault, serious for sign-off. On the patched RTL that write sets CAPTURE_CTRL at period 1, frames 3 to 5 of the run are captured inverted, and the run fails at the first measurement record of period 3 (queue 0, record 8, word 1, expected ``03a50bd7``, got ``03a50bbe``). The same RTL with the register at ``0x005`` passes, so the index alone is the cause. The change request places the register at ``0x003``, and the locked case cannot be changed by the project.
+     - not changed; the ``config`` run is a listed miss of release 1.2 (`Suwannee-RX verification`, *Known gaps*). Regenerated with the release 1.2 model, only its expected records change, and that copy passes in both simulators (run r13)
+   * - S-2
+     - A write applied at a period start that waited for its frame, the next frame starting right after.
+     - Holds. The period's frame loads its setting at its last sample, before cycle s, so the next frame keeps the old value and the frame after it takes the new one.
+     - none needed; ``spectrum`` run, period 0
+   * - S-3
+     - A write applied at a period start that began with a waiting frame while another is captured, that frame ending within the apply cycles, and a write that lands between two discarded samples just before a frame start.
+     - Fault in the proposed text. Its rule by periods named a frame one too early in both cases, where the RTL follows the rule by cycles.
+     - `Suwannee-RX interface` gives the rule in cycles only, with the periods as its consequence; the model refuses scenarios within 40 slots of such a moment
+   * - S-4
+     - Two packets write 1 and then 0 to CAPTURE_CTRL, applied at one period start.
+     - Fault. The register held 1 between the two apply cycles, and a frame whose last sample was read then would have been captured wholly inverted, although the later write wins.
+     - CAPTURE_CTRL is now staged and reaches the capture once, in cycle s+5+W, after the last write of the period start; no run places a frame end in that window, which the generator's race margin excludes
+   * - S-5
+     - Two writes to CAPTURE_CTRL in one packet.
+     - Cannot occur. The register index advances with every data beat.
+     - none needed
+   * - S-6
+     - A malformed packet carrying CAPTURE_CTRL (early TLAST, TKEEP, bad header, missing TLAST).
+     - Holds. The receiver drops the packet whole, and only complete packets are applied.
+     - none needed; ``config`` run's malformed packets exercise the receiver, which is unchanged
+   * - S-7
+     - A core reset in mid-frame with the setting at 1.
+     - Holds. The three new registers reset asynchronously to 0, the frame is lost, and frames use 0 until a write is applied. The frames of periods 0 and 1 after a core reset are therefore never inverted, which the interface states.
+     - four-state reset check; no bench run resets the core with the setting at 1 (*Known gaps*)
+   * - S-8
+     - An ADC reset in mid-frame, also with a write just applied.
+     - Holds. The setting is kept, the capture's copy reloads in every cycle of the ADC clear and at every discarded sample, and a staged write waits in the queue as before.
+     - none needed; ``spectrum`` run, period 3, whose frame is cut by an ADC reset
+   * - S-9
+     - ``bist_en`` rising and falling around a write and a frame start.
+     - Holds. No period starts during BIST, so no write lands then, and lost frames reload the setting at their ends like kept ones. Raw banks read through BIST hold the samples after inversion, which the interface now says.
+     - none needed; ``bist`` run with the setting at 0
+   * - S-10
+     - Scan capture and scan shift.
+     - Holds. In capture the gates follow their functional enables. In shift the three registers shift in two top chains, each right after a register of its own clock leaf, and the chain list and the interface's chain table follow.
+     - scan shift check on the release 1.2 top; ``scan`` and ``scan_bist`` runs
+   * - S-11
+     - The gates of the new registers.
+     - Holds. The sequencer's registers change only while a staged write is applied or in FRAME_WRITE, and both open the sequencer's gate. The capture's copy loads only at a sample read or an ADC clear, and both open the capture's sample gate.
+     - clock gate enable check on the release 1.2 RTL
+   * - S-12
+     - The negation of -128, -127, -1, 0 and +127, I unchanged, and the half-filled last word of a frame.
+     - Holds. -128 and -127 both become +127, -1 becomes +1, 0 stays 0 and +127 becomes -127, and the last word carries the negated Q of both its samples. A unit bench checked 8,192 samples with 80 full-scale values.
+     - ``spectrum`` run, whose frames hold -128, -127, +127 and an I of -128
+   * - S-13
+     - What the host can observe of the first inverted frame.
+     - Weakness. No record carries the setting. When the measurement stream stalls, the first frame with a new value depends on cycles that the host sees only through its own stream. A copy of the setting per bank, reported in the period status record, would show it, at the cost of a changed record format.
+     - none in release 1.2; stated in `Suwannee-RX interface`, *Frames and periods*
+   * - S-14
+     - EPOCH_OFFSET and CAPTURE_CTRL applied at one period start, and EPOCH_OFFSET written twice there.
+     - Weakness. The offset takes effect in the cycle after its entry and the inversion in cycle s+5+W, so a frame whose preceding sample is read between the two has the new offset and the old inversion. The second case is release 1.1's own window, in which the first of two offsets can set one frame's start.
+     - stated in `Suwannee-RX interface`, *Where requests meet*; EPOCH_OFFSET is frozen RTL

@@ -294,8 +294,13 @@ Writes to other indices are ignored. The phases of a slot always refer to its RE
    * - ``0x002``
      - STATUS_CLEAR
      - write 1 to clear: [0] core reset flag, [1] ADC reset flag. The clear acts when its packet is applied at a period start, and only on a flag that the period status record before that start has carried. A reset after that record was formed keeps its flag set, and so does an ADC reset in the cycle in which the clear is applied.
+   * - ``0x003``
+     - CAPTURE_CTRL
+     - [0] spectrum inversion: every Q sample of a frame captured with this bit at 1 is negated (section *Frames and periods*). From release 1.2; release 1.1 ignores writes to this index.
 
-PASS_COUNT and EPOCH_OFFSET are reset to zero by the core reset only. Writes to other indices of target 4 have no effect.
+PASS_COUNT, EPOCH_OFFSET and CAPTURE_CTRL are reset to zero by the core reset only. Writes to other indices of target 4 have no effect.
+
+A front end that mixes with its local oscillator above the carrier delivers the spectrum inverted, with I as transmitted and Q negated. With spectrum inversion at 1, the core side negates the Q byte of every sample as it leaves the capture FIFO, before the sample is numbered and packed into a raw bank, so the banks, the passes and every record see the spectrum upright. A sample q becomes -q, except -128, which becomes +127. I is unchanged. The setting acts on the core side only, so it needs no crossing, and an ADC reset leaves it as it is.
 
 Measurement stream
 ------------------
@@ -456,6 +461,8 @@ Samples are numbered as they are read from the capture FIFO, from 0 after a rese
 
 A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. A frame that starts with the sample after a complete frame counts as being captured from the end of that frame, so an offset written at a period start always waits for the end of the frame after the period's frame. The period number counts frame starts since the core reset, modulo 2^16, from 0. Frames that are lost count as well, so a gap in the period numbers of the status records shows lost frames.
 
+Every frame is captured with one value of spectrum inversion. The writes of a period start take effect together in cycle s+5+W, after the last staged write has been applied (W queue entries, cycle s as below), so a later write to CAPTURE_CTRL wins for every frame. A frame is captured with the value in effect in the cycle in which the sample before its first sample is read from the FIFO, or in the last cycle of the ADC clear if its first sample is the first after an ADC reset. A frame that starts with the sample after a complete frame therefore keeps the value of that frame's end. When the period waited for its frame, the next frame has already started at cycle s, so a value applied at period p holds from the frame of period p+2 on. When the period started with a frame that was waiting in a bank, the first frame with the new value is the first whose preceding sample is read after cycle s+5+W, which the host can tell only from the timing of its own stream. After a core reset the value is 0 until the first period start applies another, so the frames of periods 0 and 1 are never inverted.
+
 A frame is captured into a free raw bank. A bank is free again at the end of pass 1 of the period that processes its frame, or in the cycle after ``reg_period`` if that period has no passes. When the measurement stream stalls, both banks can hold complete frames. The older frame is then processed first and the newer one next. A frame that starts while no bank is free (both hold complete frames, or one holds a complete frame and the other is read by pass 1) is lost and counted as an overrun. A lost frame still runs to its last sample, so the next frame starts on the same grid.
 
 A processed period starts in cycle s, the cycle in which the top takes a complete frame. This needs the previous processed period's status record to have been sent and ``bist_en`` to be 0. If a frame was already waiting, s is two cycles after the cycle in which the last beat of the previous period status record is transferred. If the period waited for its frame, s begins with the fifth rising edge of ``core_clk`` after the ``adc_clk`` edge that follows the one at which the frame's last sample is presented, or one edge later through the synchronizers, which is 78 to 93 ns after the last sample's edge. With W queue entries to apply, the period runs as follows at the partition pins:
@@ -499,7 +506,7 @@ BIST
      - soft-symbol macro of engine e
      - 32
 
-A raw bank holds frame word w at address w mod 256, in its low half for w below 256 and in its high half otherwise. Sample m of the word is in bits 16m+15 to 16m. A residual bank holds word w in pair w / 256 at address w mod 256. Half 0 holds samples 0 and 1 of the word and half 1 samples 2 and 3, the lower-numbered sample in bits 23:0. The soft symbol of slot j at block position p is at address 32j + p of its engine's macro, I in bits 31:16 and Q in bits 15:0.
+A raw bank holds frame word w at address w mod 256, in its low half for w below 256 and in its high half otherwise. Sample m of the word is in bits 16m+15 to 16m, Q in the upper byte, after spectrum inversion where the frame was captured with it. A residual bank holds word w in pair w / 256 at address w mod 256. Half 0 holds samples 0 and 1 of the word and half 1 samples 2 and 3, the lower-numbered sample in bits 23:0. The soft symbol of slot j at block position p is at address 32j + p of its engine's macro, I in bits 31:16 and Q in bits 15:0.
 
 An access is taken when ``bist_men`` is 1 at the port in a cycle in which ``bist_en`` is 1 and was 1 in the two cycles before, so the first access can come two cycles after ``bist_en`` rises. A write stores ``bist_din`` at ``bist_addr`` in the bits where ``bist_bm`` is 1. A read returns the word on ``bist_dout`` 8 cycles after the cycle of the access, and ``bist_dout`` holds it until the next read's data. With both ``bist_wen`` and ``bist_ren`` at 1, the word is written and the written word is returned, as the macro does in write-through. ``bist_men`` with neither does nothing, and ``bist_wen`` or ``bist_ren`` without ``bist_men`` is ignored. One access can be made in every cycle. Each access keeps the ``bist_sel`` and ``bist_addr`` of its own cycle, so a read returns the word it addressed even when ``bist_sel`` changes before the data returns, and a read in the cycle after a write to the same word returns the written word.
 
@@ -544,7 +551,7 @@ Scan
 
 In scan shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. ``scan_en`` opens every clock gate and shifts every scan flop, so functional traffic while it is 1 is lost and the state afterwards is what was shifted in. Both resets must be applied before functional use. Scan capture mode is ``scan_mode`` at 1 with ``scan_en`` at 0. It bypasses the reset synchronizers with the reset pins, and the design otherwise works as in the functional mode, so the timing of a reset release against the clocks is then up to the tester.
 
-Each chain holds flops of one clock domain. The lengths below are those of the stitched netlists of both levels. They change whenever the stitching is redone, so a shift test reads them from the chain list that the stitching writes.
+Each chain holds flops of one clock domain. The lengths below are those of the stitched netlists of both levels. They change whenever the stitching is redone, so a shift test reads them from the chain list that the stitching writes. The release 1.2 ECO puts its three new registers into two top chains, each right after a register of its own clock leaf, and writes the chain list again.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +568,7 @@ Each chain holds flops of one clock domain. The lengths below are those of the s
      - 811
    * - 32 to 45
      - top, ``core_clk``
-     - 585 each
+     - 585 each, in release 1.2 587 on bit 40 and 586 on bit 41
    * - 46
      - top, ``core_clk``
      - 577
@@ -584,6 +591,12 @@ Where requests meet
      - applied at that period if accepted in cycle s-1 or earlier, else at the next
    * - two complete packets write one register
      - the later one wins; both take effect in the same period
+   * - CAPTURE_CTRL applied while a frame is captured
+     - that frame keeps its value; the first frame whose preceding sample is read after cycle s+5+W takes the new one
+   * - CAPTURE_CTRL written twice at one period start
+     - only the later value reaches the capture, in cycle s+5+W
+   * - EPOCH_OFFSET and CAPTURE_CTRL applied at one period start
+     - each takes effect by its own rule, the offset in the cycle after its entry is applied and the inversion in cycle s+5+W, so a frame whose preceding sample is read between the two has the new offset and the old inversion
    * - packet completes while a period's writes are applied
      - applied at the next processed period
    * - STATUS_CLEAR applied in the cycle of an ADC reset

@@ -38,7 +38,7 @@ Numbers
 Data flow
 ---------
 
-Capture registers the ADC samples on ``adc_clk`` and writes them into the capture FIFO (Gray pointers through ``srx_sync``). The core side reads one sample per cycle whenever the FIFO holds one, numbers it, and writes frames into the raw slot buffer (two banks of two 256x64 macros, one frame per bank). Frame boundaries and sample numbers follow `Suwannee-RX interface`, section *Frames and periods*. Samples 2,046 and 2,047 of a frame are pads, written as zero.
+Capture registers the ADC samples on ``adc_clk`` and writes them into the capture FIFO (Gray pointers through ``srx_sync``). The core side reads one sample per cycle whenever the FIFO holds one, numbers it, and writes frames into the raw slot buffer (two banks of two 256x64 macros, one frame per bank). Frame boundaries and sample numbers follow `Suwannee-RX interface`, section *Frames and periods*. Samples 2,046 and 2,047 of a frame are pads, written as zero. From release 1.2 the core side can negate the Q byte of every sample as it is read, before it is numbered and packed, to undo a front end that delivers the spectrum inverted. The setting is the top register CAPTURE_CTRL, and a frame keeps the value that held when the sample before its first was read, so no frame is captured with both values (`Suwannee-RX interface`, sections *Register map* and *Frames and periods*). The negation saturates, so -128 becomes +127, and I passes unchanged.
 
 When a frame is complete and the previous period's status record has been sent, a processed period starts: the top applies the staged configuration, writes FRAME_START and PERIOD to every engine, pulses ``reg_period`` and runs the configured number of passes. Pass 1 reads the raw bank. Pass p > 1 reads the residual bank that pass p-1 wrote. Pass p writes residual bank (p-1) mod 2. Each pass reads one word (four samples) per cycle, subtracts the sum of the four engines' replica words, saturates each component to 12 bits, forces the two pad samples to zero, writes the result to the other residual bank and sends it to the engines. Raw samples are sign-extended to 12 bits for pass 1.
 

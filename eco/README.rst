@@ -1,6 +1,19 @@
 ECO patches
 ===========
 
-This folder holds the RTL and testbench changes of an ECO, one patch per change, in the form that ``git diff`` writes from the project's root (paths with ``a/`` and ``b/``). The frozen tree stays as it is. ``make eco-apply`` copies the tree of the last commit (``ECO_BASE``) to ``build/eco_tree`` (``ECO_TREE``) and applies every ``eco/*.patch`` there in name order, and it stops on a patch that does not apply. Names start with a four-digit number, which sets that order.
+This folder holds the RTL and testbench changes of an ECO, one patch per change, in the form that ``git diff`` writes from the project's root (paths with ``a/`` and ``b/``). The frozen tree stays as it is. ``make eco-apply`` copies the tree of the last commit (``ECO_BASE``) to ``build/eco_tree`` (``ECO_TREE``) and applies every ``eco/*.patch`` there in name order, and it stops on a patch that does not apply. Names start with a four-digit number, which sets that order. ``make eco-tree`` does the same whenever a patch has changed.
 
-The layout side of an ECO is a script on the routed database, ``flow/eco.tcl`` for the partition and ``flow/srx_top_eco.tcl`` for the top, as described in `Suwannee-RX integration notes`, section *ECOs*. No patch exists yet.
+The layout side of an ECO is a script on the routed database of the frozen level, which starts from that level's final database in a folder of its own and leaves the frozen build as it is (`Suwannee-RX integration notes`, section *ECOs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - patch
+     - change
+   * - ``0001-spectrum-inversion-rtl.patch``
+     - release 1.2: the top register CAPTURE_CTRL and the negation of Q in the capture path
+   * - ``0002-spectrum-inversion-test.patch``
+     - release 1.2: the reference model and the generator learn CAPTURE_CTRL, and the ``spectrum`` case
+
+The layout script of release 1.2 is ``flow/srx_top_spectrum_eco.tcl`` on the top, run by ``flow/eco.mk`` into ``build/srx_top_eco``.

@@ -210,7 +210,7 @@ include scripts/checks.mk
 # the test command of the README, which CI runs
 .PHONY: test test-model test-cases test-signoff
 
-test: test-model test-cases test-signoff ci check-floorplan-fault
+test: test-model test-cases test-signoff test-eco ci check-floorplan-fault
 
 test-model:
 	python3 model/test_srx_model.py
@@ -278,3 +278,4 @@ release:
 	grep -h '^SIGNOFF' $(RELEASE_LOGS)/*.log; \
 	exit $$status
 -include flow/handoff.mk
+include flow/eco.mk

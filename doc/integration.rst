@@ -632,4 +632,13 @@ Not checked
 ECOs
 ----
 
-An ECO leaves the frozen RTL, constraints and scripts as they are, so that make still rebuilds the frozen database. The change is a script on the routed database, ``flow/eco.tcl`` for the partition and ``flow/srx_top_eco.tcl`` for the top, which runs after detailed routing and before fill. It repairs, places and reroutes in rounds on extracted wires, then checks the router's markers, the wiring, the antennas and the clock layers, and stops on any fault. An RTL or testbench change is a patch in ``eco/``, and ``make eco-apply`` copies the committed tree (``ECO_BASE``, the last commit by default) to ``build/eco_tree`` and applies every patch there in name order. The copy is then synthesized and checked as a design of its own. An ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table against the start database and its own targets, and the hand-off is written again from its final database.
+An ECO leaves the frozen RTL, constraints and scripts as they are, so that make still rebuilds the frozen database. An RTL or testbench change is a patch in ``eco/``, and ``make eco-apply`` copies the committed tree (``ECO_BASE``, the last commit by default) to ``build/eco_tree`` and applies every patch there in name order. The copy is synthesized as the frozen level was, and that netlist is the reference of the ECO's equivalence check.
+
+The layout side is a script that starts from a copy of the frozen level's final database in a folder of its own. It removes the fill, makes the new cells and nets and connects them into the start netlist, and puts every new register into a scan chain right after a register on the same clock leaf, with that register's reset and scan enable. Each new cell starts at the mean of the cells that it connects to, and legalization runs with every start cell locked, so the new cells take free sites and nothing of the start layout moves. Every start cell and every net that the patch left alone is marked so that repair cannot resize or buffer it. Only the nets whose pins changed lose their wires, and the incremental global route and the router wire them again. Setup, hold, slew and load are then repaired on extracted wires in a round of their own, and the frozen fill and final stages run on the result. The scan chain list is written again from the chains of the start layout, and ``flow/eco_record.py`` lists the cells added, removed, resized and moved and the nets routed again, from the two DEF files.
+
+An ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table against the start layout and its own targets, and the hand-off is written again from its final database. The frozen flow's stage ``flow/srx_top_eco.tcl`` (and ``flow/eco.tcl`` in the partition) is the last timing repair of the normal flow on extracted wires and is not an ECO in this sense.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the top register CAPTURE_CTRL (`Suwannee-RX interface`, section *Register map*) by the ECO ``flow/srx_top_spectrum_eco.tcl`` on the routed top of release 1.1, run by ``flow/eco.mk`` into ``build/srx_top_eco``. The partition is release 1.1's, and its views are unchanged. The top's pins, outline, pin order, cell placement and clock tree are those of release 1.1. The new cells and what changed for the chip team are given below from the ECO's release run.

@@ -1,0 +1,106 @@
+# Release 1.2: the spectrum inversion ECO on the routed top of release 1.1. The frozen flow builds
+# $(T) as before; the ECO starts from its final database, in a folder of its own.
+E := build/$(TOP)_eco
+ECO_TREE ?= build/eco_tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := designs/$(TOP)_eco.json
+ECO_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_SIGNOFF := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-tree eco-synth eco-route eco-gds eco-record eco-signoff checks-eco
+
+# The patched tree is made again whenever a patch changes.
+$(ECO_TREE)/.applied: $(call top_sums,$(ECO_PATCHES))
+	$(MAKE) --no-print-directory eco-apply
+	@touch $@
+
+eco-tree: $(ECO_TREE)/.applied
+
+$(ECO_RTL): $(ECO_TREE)/.applied
+
+# the patched RTL synthesized as the frozen top was, the reference of equivalence
+$(E)/1_synth.v: $(ECO_TREE)/.applied $(call top_sums,$(ECO_RTL) tools/synth_top.tcl $(TOP_SDC) $(VIEWS)/srx_chan_slow.lib)
+	@mkdir -p $(E)/logs
+	@echo "$(TOP) ECO: synthesis of the patched RTL"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_MACROS="$(TOP_MACROS)" \
+	SYNTH_BLOCK_LIBS=$(VIEWS)/srx_chan_slow.lib SYNTH_BLACKBOX=$(CHAN) SYNTH_RESETS="core_rst_n adc_rst_n" \
+	SYNTH_OUT=$(E) THREADS=$(THREADS) $(TOP_SYNTH) > $(E)/logs/synthesis.log 2>&1 || { tail -25 $(E)/logs/synthesis.log; exit 1; }; \
+	echo "$(TOP) ECO: synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
+
+eco-synth: $(E)/1_synth.v
+
+# One stage script on the ECO's folder, which holds a copy of the start database, the partition's
+# views and the rules of the frozen top.
+define eco_stage
+@mkdir -p $(E)/logs
+@echo "$(TOP) ECO: $(1)"
+@start=$$(date +%s); \
+LEVEL=$(TOP) BUILD_DIR=$(E) START_DIR=$(T) $(PNR) flow/$(1).tcl > $(E)/logs/$(1).log 2>&1 || { tail -25 $(E)/logs/$(1).log; exit 1; }; \
+echo "$(TOP) ECO: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
+endef
+
+$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
+	@mkdir -p $(E)
+	rm -rf $(E)/views
+	cp -r $(VIEWS) $(E)/views
+	cp $(T)/rules.tcl $(T)/reserved.tcl $(E)/
+	cp $(T)/6_final.odb $@
+
+$(E)/5_4_eco.odb $(E)/scan_insertions.txt &: $(call top_sums,$(E)/0_start.odb flow/srx_top_spectrum_eco.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call eco_stage,srx_top_spectrum_eco)
+
+$(E)/scan_chains.txt: $(call top_sums,$(E)/scan_insertions.txt $(T)/scan_chains.txt $(T)/3_2_scan_stitch.v flow/eco_scan_chains.py)
+	python3 flow/eco_scan_chains.py --chains $(T)/scan_chains.txt --stitched $(T)/3_2_scan_stitch.v \
+		--insertions $(E)/scan_insertions.txt --out $@
+
+$(E)/5_5_fill.odb: $(call top_sums,$(E)/5_4_eco.odb flow/fill.tcl $(TOP_COMMON))
+	$(call eco_stage,fill)
+
+$(E)/6_final.odb $(E)/6_final.def $(E)/6_final.v $(E)/6_final_slow.spef $(E)/6_final_typ.spef $(E)/6_final_fast.spef &: \
+		$(call top_sums,$(E)/5_5_fill.odb flow/srx_top_final.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call eco_stage,srx_top_final)
+
+eco-route: $(E)/6_final.def $(E)/scan_chains.txt
+
+$(E)/6_final.gds: $(call top_sums,$(E)/6_final.def flow/gds.py $(CHAN_GDS_FINAL))
+	python3 flow/gds.py --def $(E)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach macro,$(TOP_MACROS),--lef $(call macro_lef,$(macro))) \
+		--lef $(VIEWS)/srx_chan.lef --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(foreach gds,$(TOP_GDS_INPUTS) $(CHAN_GDS_FINAL),--gds $(gds)) --top $(TOP) --out $@
+
+eco-gds: $(E)/6_final.gds $(E)/scan_chains.txt $(E)/1_synth.v
+
+# cells added, removed, resized and moved, and the nets routed again, against the start layout
+$(E)/eco_record.txt: $(call top_sums,$(T)/6_final.def $(E)/6_final.def flow/eco_record.py)
+	python3 flow/eco_record.py --start $(T)/6_final.def --final $(E)/6_final.def --out $@
+
+eco-record: $(E)/eco_record.txt
+
+# the whole sign-off run of the changed top
+eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
+
+# the project's own checks on the changed top, beside the unchanged partition
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= T=$(E) TOP_RTL="$(ECO_RTL)" GATE_ENABLE_RTL="$(ECO_RTL)" \
+		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco
+
+# every bench run on the patched RTL in both simulators, the new spectrum run included
+sim-eco: $(ECO_TREE)/.applied
+	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_TREE)/tests/cases SIM_TESTS="$(SIM_TESTS) spectrum" \
+		SIM_OUT=build/sim_eco
+
+# The patched model's self-test, the patched cases against the patched generator, and the ECO
+# configuration's bench. The locked config case keeps the expected records of release 1.1, which
+# the patched model no longer writes (it sets CAPTURE_CTRL), so its expect.hex is left out of the
+# comparison and its run stands in the pending list.
+test-eco: $(ECO_TREE)/.applied
+	cd $(ECO_TREE) && python3 model/test_srx_model.py
+	@rm -rf build/cases_check_eco && mkdir -p build/cases_check_eco/runs
+	cd $(ECO_TREE) && python3 tests/cases/generate.py --out $(CURDIR)/build/cases_check_eco/runs > $(CURDIR)/build/cases_check_eco/log.txt
+	@left=$$(diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks $(ECO_TREE)/tests/cases build/cases_check_eco/runs 2>&1 \
+		| grep -v -x "Files $(ECO_TREE)/tests/cases/config/expect.hex and build/cases_check_eco/runs/config/expect.hex differ" || true); \
+	if [ -n "$$left" ]; then echo "$$left"; exit 1; fi
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
+
+.PHONY: sim-eco test-eco

@@ -60,7 +60,7 @@ endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
-	checks-manufacturing checks-scan checks-reset
+	checks-manufacturing checks-scan checks-reset checks-scan-enable
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
 
 .PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
@@ -118,6 +118,7 @@ checks-clock-latency-fault:
 		--max-skew $(CHECKS_MAX_SKEW_NS) --out $(CHECKS_FAULTS)/clock_latency.txt,$(CHECKS_FAULTS)/clock_latency.txt,from ([6-9]|[1-9][0-9]+)\.[0-9]+ ns at)
 
 include scripts/power.mk
+include scripts/scan_enable.mk
 
 # flops behind clock gates
 checks-clock-gates:

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""scan_en timed as a shift mode input across both levels, from one report per corner."""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_result import CannotRun, cannot_run, need, write
+
+KINDS = ("flop", "gate")
+CHECKS = ("setup", "hold")
+EDGES = ("fall", "rise")
+NAMES = {"flop": "scan flops", "gate": "clock gates"}
+NUMBER = r"-?\d+\.\d+"
+
+LINES = {
+    "mode": r"mode (\S+)",
+    "corner": r"corner (\S+)",
+    "netlists": r"netlists (.+)",
+    "sdc": r"sdc (.+)",
+    "parasitics": r"parasitics (.+)",
+    "unannotated_drivers": r"unannotated_drivers (\d+)",
+    "partially_unannotated_drivers": r"partially_unannotated_drivers (\d+)",
+    "cells": r"cells (flop|gate) (\S+) (\d+)",
+    "timed": r"timed (setup|hold) (fall|rise) (flop|gate) (\S+) (\d+)",
+    "untimed": r"untimed (setup|hold) (fall|rise) (flop|gate) (\S+) (\S+)",
+    "worst": rf"worst (setup|hold) (fall|rise) (flop|gate) (\S+) ({NUMBER}) (\S+) (\S+) (\d+) ({NUMBER})",
+    "other": r"other (setup|hold) (fall|rise) (\d+)",
+    "other_end": rf"other_end (setup|hold) (fall|rise) (\S+) ({NUMBER})",
+    "cross_clock": r"cross_clock (setup|hold) (fall|rise) (\d+)",
+    "clock": r"clock (setup|hold) (fall|rise) (\S+) (\d+)",
+    "wns": rf"wns (setup|hold) (fall|rise) ({NUMBER})",
+    "tree_logic": r"tree_logic (\S+) (\S+)",
+    "tree_unannotated": r"tree_unannotated (\S+) (\S+)",
+    "tree_drivers": r"tree_drivers (\d+)",
+    "tree_master": r"tree_master (\S+) (\d+)",
+}
+SINGLE = ("mode", "corner", "netlists", "sdc", "parasitics", "unannotated_drivers", "partially_unannotated_drivers", "tree_drivers")
+
+
+def kind_of(master):
+    if master.startswith("sg13g2_sdf"):
+        return "flop"
+    if master.startswith("sg13g2_slgcp"):
+        return "gate"
+    if master.startswith("sg13g2_lgcp"):
+        return "gate_without_test_enable"
+    if re.match(r"sg13g2_(dfrbp|dlh|dll)", master):
+        return "register_without_scan"
+    return None
+
+
+def module_masters(path, module):
+    text = open(need(path)).read()
+    body = re.search(rf"^module\s+{re.escape(module)}\b(.*?)^endmodule", text, re.S | re.M)
+    if not body:
+        raise CannotRun(f"no module {module} in {path}")
+    return re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body.group(1), re.M)
+
+
+def netlist_counts(top_netlist, top, block_netlist, block):
+    """Expected SCE pins by scope (the top, then each partition instance), counted in the netlists"""
+    top_cells = module_masters(top_netlist, top)
+    block_cells = module_masters(block_netlist, block)
+    partitions = [name.lstrip("\\") for master, name in top_cells if master == block]
+    if not partitions:
+        raise CannotRun(f"no instance of {block} in {top_netlist}")
+    top_kinds = Counter(kind_of(master) for master, _ in top_cells)
+    block_kinds = Counter(kind_of(master) for master, _ in block_cells)
+    counts = {"top": top_kinds}
+    counts.update({partition: block_kinds for partition in partitions})
+    return counts
+
+
+def read_report(path):
+    report = {"cells": {}, "timed": {}, "untimed": defaultdict(list), "worst": {}, "other": {}, "other_end": [],
+              "cross_clock": {}, "clock": defaultdict(dict), "wns": {}, "tree_logic": [], "tree_unannotated": [],
+              "tree_master": {}}
+    for number, line in enumerate(open(need(path)).read().splitlines(), 1):
+        key = line.split(" ", 1)[0]
+        found = re.fullmatch(LINES[key], line) if key in LINES else None
+        if not found:
+            raise CannotRun(f"unread line {number} in {path}: {line}")
+        values = found.groups()
+        if key in SINGLE:
+            if key in report:
+                raise CannotRun(f"{path} repeats {key}")
+            report[key] = values[0]
+        elif key == "cells":
+            report["cells"][values[:2]] = int(values[2])
+        elif key == "timed":
+            report["timed"][values[:4]] = int(values[4])
+        elif key == "untimed":
+            report["untimed"][values[:4]].append(values[4])
+        elif key == "worst":
+            check, edge, kind, scope, slack, pin, clock, stages, slew = values
+            report["worst"][(check, edge, kind, scope)] = (float(slack), pin, clock, int(stages), float(slew))
+        elif key in ("other", "cross_clock"):
+            report[key][values[:2]] = int(values[2])
+        elif key == "other_end":
+            report["other_end"].append((values[0], values[1], values[2], float(values[3])))
+        elif key == "clock":
+            report["clock"][values[:2]][values[2]] = int(values[3])
+        elif key == "wns":
+            report["wns"][values[:2]] = float(values[2])
+        elif key == "tree_master":
+            report["tree_master"][values[0]] = int(values[1])
+        else:
+            report[key].append(values)
+
+    missing = [key for key in SINGLE if key not in report]
+    scopes = sorted({scope for _, scope in report["cells"]})
+    for check in CHECKS:
+        for edge in EDGES:
+            missing += [f"{key} {check} {edge}" for key in ("other", "cross_clock", "clock") if (check, edge) not in report[key]]
+            missing += [f"timed {check} {edge} {kind} {scope}" for kind in KINDS for scope in scopes
+                        if (check, edge, kind, scope) not in report["timed"]]
+    if not scopes:
+        missing.append("cells")
+    if missing:
+        raise CannotRun(f"{path} lacks {', '.join(missing)}")
+    for group, count in report["timed"].items():
+        cells = report["cells"].get(group[2:])
+        if cells is None or len(report["untimed"][group]) != cells - count:
+            raise CannotRun(f"{path}: {' '.join(group)} counts {count} timed of {cells} cells "
+                            f"but lists {len(report['untimed'][group])} untimed")
+    if sum(report["tree_master"].values()) != int(report["tree_drivers"]):
+        raise CannotRun(f"{path}: the tree's cells by master do not add up to tree_drivers")
+    return report
+
+
+def scope_name(scope):
+    return "the top" if scope == "top" else "the partitions"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="one report of scripts/scan_enable.tcl per corner")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--top", default="srx_top")
+    parser.add_argument("--block", default="srx_chan")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    title = f"scan_en timed from shift to capture, flat over {args.top} with every {args.block} instance"
+
+    inputs = list(args.reports) + [args.block_netlist, args.top_netlist]
+    try:
+        expected = netlist_counts(args.top_netlist, args.top, args.block_netlist, args.block)
+        reports = [read_report(path) for path in args.reports]
+    except CannotRun as reason:
+        return cannot_run(args.out, title, reason, inputs)
+    absent = [corner for corner in args.corners if corner not in [report["corner"] for report in reports]]
+    if absent:
+        return cannot_run(args.out, title, f"no report of the {', '.join(absent)} corner", inputs)
+    other_modes = [f"{report['mode']} at {report['corner']}" for report in reports if report["mode"] != "shift"]
+    if other_modes:
+        return cannot_run(args.out, title, f"reports of another mode than shift: {', '.join(other_modes)}", inputs)
+
+    figures = []
+    notes = []
+    passed = True
+    partitions = sorted(scope for scope in expected if scope != "top")
+    for kind in ("gate_without_test_enable", "register_without_scan"):
+        for scope, counts in expected.items():
+            if counts[kind]:
+                notes.append(f"{counts[kind]} {kind.replace('_', ' ')}s in {scope}, so without a scan enable to time")
+                passed &= kind != "gate_without_test_enable"
+
+    for report in reports:
+        corner = report["corner"]
+        scopes = sorted({scope for _, scope in report["cells"]})
+        if scopes != sorted(expected):
+            notes.append(f"{corner}: the timer's scopes {', '.join(scopes)} differ from the netlists' {', '.join(sorted(expected))}")
+            passed = False
+            continue
+
+        # slack on each edge of scan_en
+        wns = {}
+        for check in CHECKS:
+            edges = {edge: report["wns"].get((check, edge)) for edge in EDGES}
+            for edge, slack in edges.items():
+                if slack is None:
+                    notes.append(f"{corner}: no {check} path from the {edge} of scan_en")
+                    passed = False
+                else:
+                    passed &= slack >= 0
+            known = [slack for slack in edges.values() if slack is not None]
+            wns[check] = (f"{min(known):.3f} ns" if known else "none") + " (scan_en " + ", ".join(
+                f"{edge} {'none' if slack is None else f'{slack:.3f}'}" for edge, slack in edges.items()) + ")"
+        figures.append(f"{corner}: setup WNS {wns['setup']}, hold WNS {wns['hold']}")
+
+        # worst path at each level to a scan flop and to a clock gate
+        for check in CHECKS:
+            parts = []
+            for kind in KINDS:
+                for level in ("top", "partitions"):
+                    worst = [(values, edge, scope) for (c, edge, k, scope), values in report["worst"].items()
+                             if c == check and k == kind and (scope == "top") == (level == "top")]
+                    if not worst:
+                        parts.append(f"{NAMES[kind]} of {scope_name(level)} none")
+                        continue
+                    (slack, pin, clock, stages, slew), edge, _ = min(worst, key=lambda item: item[0][0])
+                    parts.append(f"{NAMES[kind]} of {scope_name(level)} {slack:.3f} ns at {pin} "
+                                 f"({clock}, scan_en {edge}, {stages} stage{'s' if stages != 1 else ''}, end slew {slew:.3f} ns)")
+            figures.append(f"{corner}, worst {check}: " + "; ".join(parts))
+        unbuffered = sorted({values[1] for values in report["worst"].values() if values[3] == 0 or values[4] <= 0})
+        if unbuffered:
+            notes.append(f"{corner}: worst paths without a cell or slew on the scan_en net, so not through its tree: {', '.join(unbuffered)}")
+            passed = False
+
+        # endpoints against the netlists' counts
+        mismatch = [f"{count} {NAMES[kind]} in {scope} where the netlist has {expected[scope][kind]}"
+                    for (kind, scope), count in report["cells"].items() if count != expected[scope][kind]]
+        if mismatch:
+            notes.append(f"{corner}: the timer found {', '.join(mismatch)}")
+            passed = False
+        least = {}
+        for kind in KINDS:
+            for scope in scopes:
+                least[(kind, scope)] = min(report["timed"][(check, edge, kind, scope)] for check in CHECKS for edge in EDGES)
+        parts = []
+        for kind in KINDS:
+            top_count, top_total = least[(kind, "top")], expected["top"][kind]
+            block_count = sum(least[(kind, scope)] for scope in partitions)
+            block_each = expected[partitions[0]][kind]
+            parts.append(f"{top_count + block_count} of {top_total + len(partitions) * block_each} {NAMES[kind]} "
+                         f"(top {top_count} of {top_total}, partitions {block_count} of {len(partitions)} x {block_each})")
+        clocks = ", ".join(f"{count} on {clock}" for clock, count in sorted(report["clock"][("setup", "fall")].items()))
+        figures.append(f"{corner}: SCE pins timed for setup and hold on both edges, against the netlists: {' and '.join(parts)}; "
+                       f"{clocks}")
+        untimed = sorted({pin for pins in report["untimed"].values() for pin in pins})
+        if untimed:
+            listed = ", ".join(untimed[:8]) + (f" and {len(untimed) - 8} more" if len(untimed) > 8 else "")
+            notes.append(f"{corner}: {len(untimed)} of the SCE pins untimed from scan_en: {listed}")
+            passed = False
+
+        others = sum(report["other"].values())
+        if others:
+            listed = ", ".join(f"{pin} ({check}, {edge}, {slack:.3f} ns)" for check, edge, pin, slack in report["other_end"][:8])
+            notes.append(f"{corner}: scan_en also reaches endpoints other than SCE pins: {listed}")
+        crossing = sum(report["cross_clock"].values())
+        if crossing:
+            notes.append(f"{corner}: {crossing} scan_en paths launched on one shift clock and captured on the other, "
+                         "so the exception between the clocks matched nothing")
+            passed = False
+
+        # the tree itself
+        masters = ", ".join(f"{count} {master}" for master, count in sorted(report["tree_master"].items()))
+        figures.append(f"{corner}: scan_en tree of {report['tree_drivers']} cells on the timed paths ({masters})")
+        if int(report["tree_drivers"]) == 0:
+            notes.append(f"{corner}: no cell between scan_en and its endpoints")
+            passed = False
+        if report["tree_unannotated"]:
+            listed = ", ".join(name for _, name in report["tree_unannotated"][:8])
+            notes.append(f"{corner}: {len(report['tree_unannotated'])} drivers of the scan_en tree without SPEF values: {listed}")
+            passed = False
+        if report["tree_logic"]:
+            listed = ", ".join(f"{name} ({master})" for name, master in report["tree_logic"])
+            notes.append(f"{corner}: {len(report['tree_logic'])} cells other than buffers and inverters on the scan_en paths: {listed}")
+        elsewhere = int(report["unannotated_drivers"]) + int(report["partially_unannotated_drivers"]) - len(report["tree_unannotated"])
+        if elsewhere:
+            notes.append(f"{corner}: {elsewhere} drivers outside the scan_en tree without full SPEF values, which the flat timing check judges")
+        if report["parasitics"].startswith("none"):
+            notes.append(f"{corner}: parasitics {report['parasitics']}, so the figures are not sign-off figures")
+            passed = False
+        for item in ("netlists", "sdc", "parasitics"):
+            inputs.extend(word.rstrip(",") for word in report[item].split() if "/" in word)
+
+    inputs = list(dict.fromkeys(inputs))
+    limit = ("scan_en at 40% of the shift period from the mean clock arrival, setup and hold WNS at least 0 ns on both of its edges "
+             "at every corner, every scan flop's and clock gate's SCE timed from it through its extracted tree")
+    return write(args.out, title, figures, limit, passed, inputs, notes)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -40,11 +40,11 @@ LEVEL=$(TOP) BUILD_DIR=$(E) START_DIR=$(T) $(PNR) flow/$(1).tcl > $(E)/logs/$(1)
 echo "$(TOP) ECO: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
 endef
 
-$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
+$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
 	@mkdir -p $(E)
 	rm -rf $(E)/views
 	cp -r $(VIEWS) $(E)/views
-	cp $(T)/rules.tcl $(T)/reserved.tcl $(E)/
+	cp $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(E)/
 	cp $(T)/6_final.odb $@
 
 $(E)/5_4_eco.odb $(E)/scan_insertions.txt &: $(call top_sums,$(E)/0_start.odb flow/srx_top_spectrum_eco.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
@@ -82,8 +82,9 @@ eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
 
 # the project's own checks on the changed top, beside the unchanged partition
 checks-eco:
-	$(MAKE) --no-print-directory checks CHECKS_INPUTS= T=$(E) TOP_RTL="$(ECO_RTL)" GATE_ENABLE_RTL="$(ECO_RTL)" \
-		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLE_RTL="$(ECO_RTL)" \
+		CHECKS_TOP_NETLIST=$(E)/6_final.v CHECKS_TOP_DEF=$(E)/6_final.def CHECKS_TOP_GDS=$(E)/6_final.gds \
+		CHECKS_SPEF_DIR_TOP=$(E) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco
 
 # every bench run on the patched RTL in both simulators, the new spectrum run included
 sim-eco: $(ECO_TREE)/.applied

@@ -30,23 +30,84 @@ proc pin_net {name pin} {
     return $net
 }
 
+# A leaf of the gated clock that drives the reference register and has a sink to spare under
+# the tree's fanout: the reference's own leaf if it has, else the nearest leaf of the same gate.
+proc sinks {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc clock_leaf {reference} {
+    global clock_fanout
+    set leaf [pin_net $reference CLK]
+    if {[sinks $leaf] < $clock_fanout} {
+        return $leaf
+    }
+    set root $leaf
+    while {[set driver [driver_of $root]] ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set root [[$driver findITerm A] getNet]
+    }
+    lassign [[instance $reference] getLocation] x y
+    set best ""
+    set todo [list $root]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        set leaf_sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend todo [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr leaf_sinks
+            }
+        }
+        if {!$leaf_sinks || [sinks $net] >= $clock_fanout} continue
+        lassign [[driver_of $net] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of the clock of $reference has a sink to spare"
+    }
+    lindex $best 1
+}
+
 remove_fillers
 set start_insts [$block getInsts]
 source flow/srx_top_route_layers.tcl
 global_route -start_incremental
 
 # New cells and nets. A cell is given as master, name and pin-net pairs, and each net that a
-# new cell drives is made here.
+# new cell drives is made here. The netlist shares one name space between cells and nets, so a
+# net of the patch ends in _net, apart from the registers' outputs, which take the RTL's names.
 set new_insts {}
 set touched {}
 proc new_net {name} {
     global block touched
+    if {[string match eco_* $name]} {
+        append name _net
+    }
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "the name $name is taken"
+    }
     set net [odb::dbNet_create $block $name]
     lappend touched $net
     return $net
 }
 proc new_cell {master name args} {
     global block db new_insts touched
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "the name $name is taken"
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "could not make $name of $master"
@@ -86,15 +147,14 @@ new_cell sg13g2_nand4_1 eco_capture_ctrl_ones A $valid B $apply_target(2) C $app
 new_cell sg13g2_nor2_1 eco_capture_ctrl_low A $apply_index(2) B $ones_n Y $low
 new_cell sg13g2_and4_1 eco_capture_ctrl_write A $zero_a B $zero_b C $zero_c D $low X $write
 
-# capture_ctrl and spectrum_invert beside epoch_offset, on its clock leaf, reset and scan
-# enable; the capture takes the register when the sequencer writes FRAME_START (state 3)
+# capture_ctrl and spectrum_invert on the clock, reset and scan enable of epoch_offset; the
+# capture takes the register when the sequencer writes FRAME_START (state 3)
 set anchor {u_sequencer.epoch_offset[0]$_DFFE_PP0P_}
 set control [new_net {u_sequencer.capture_ctrl}]
 set control_next [new_net eco_capture_ctrl_next]
 new_cell sg13g2_mux2_1 eco_capture_ctrl_mux A0 $control A1 $data0 S $write X $control_next
 set control_flop [new_cell sg13g2_sdfrbpq_1 {u_sequencer.capture_ctrl$_DFFE_PP0P_} D $control_next Q $control \
-    CLK [pin_net $anchor CLK] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
-set flop_anchor($control_flop) $anchor
+    CLK [clock_leaf $anchor] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
 
 foreach bit {0 1 2} {
     set state($bit) [pin_net "u_sequencer.state\[$bit\]\$_DFFE_PP0P_" Q]
@@ -105,8 +165,7 @@ set spectrum [new_net {u_sequencer.spectrum_invert}]
 set spectrum_next [new_net eco_spectrum_invert_next]
 new_cell sg13g2_mux2_1 eco_spectrum_invert_mux A0 $control A1 $spectrum S $frame_write_n X $spectrum_next
 set spectrum_flop [new_cell sg13g2_sdfrbpq_1 {u_sequencer.spectrum_invert$_DFFE_PP0P_} D $spectrum_next Q $spectrum \
-    CLK [pin_net $anchor CLK] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
-set flop_anchor($spectrum_flop) $control_flop
+    CLK [clock_leaf $anchor] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
 
 # frame_invert in the capture: loaded at an ADC clear, at a frame's last sample, and at a
 # sample outside a frame that begins none, on the clock leaf of the sample numbering
@@ -134,8 +193,7 @@ set invert [new_net {u_capture.frame_invert}]
 set invert_next [new_net eco_frame_invert_next]
 new_cell sg13g2_mux2_1 eco_frame_invert_mux A0 $invert A1 $spectrum S $invert_load X $invert_next
 set invert_flop [new_cell sg13g2_sdfrbpq_1 {u_capture.frame_invert$_DFFE_PP0P_} D $invert_next Q $invert \
-    CLK [pin_net $anchor CLK] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
-set flop_anchor($invert_flop) $anchor
+    CLK [clock_leaf $anchor] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
 
 # Saturating negation of the Q byte of the FIFO's read data. Bit i flips when a lower bit is set,
 # and every bit flips for -128, so -128 becomes +127.
@@ -186,26 +244,34 @@ for {set bit 0} {$bit < 8} {incr bit} {
     puts "read data bit [expr {$bit + 8}]: [llength $loads] loads moved to the corrected byte"
 }
 
-# Each new register joins the scan chain of its anchor, right after it.
+# Each new register joins a scan chain right after a register of its own clock leaf whose
+# output goes straight to the next scan input, so the shift hop sees no skew.
 foreach flop [list $control_flop $spectrum_flop $invert_flop] {
-    set anchor_inst $flop_anchor($flop)
-    if {[lsearch -exact $new_insts $anchor_inst] < 0} {
-        set anchor_inst [instance $anchor_inst]
+    set leaf [[$flop findITerm CLK] getNet]
+    set anchor_inst ""
+    foreach sink [$leaf getITerms] {
+        set candidate [$sink getInst]
+        if {$candidate eq $flop || [$candidate findITerm SCD] eq "NULL"} continue
+        set anchor_q [[$candidate findITerm Q] getNet]
+        set next [lmap iterm [$anchor_q getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $flop} { set iterm } else continue
+        }]
+        if {[llength $next] == 1} {
+            set anchor_inst $candidate
+            break
+        }
     }
-    set anchor_q [[$anchor_inst findITerm Q] getNet]
-    set next [lmap iterm [$anchor_q getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $flop} { set iterm } else continue
-    }]
-    if {[llength $next] != 1} {
-        error "[$anchor_inst getName] drives [llength $next] scan inputs"
+    if {$anchor_inst eq ""} {
+        error "no register on the clock leaf of [$flop getName] drives a scan input directly"
     }
     set next [lindex $next 0]
     [$flop findITerm SCD] connect $anchor_q
     $next disconnect
     $next connect [[$flop findITerm Q] getNet]
-    lappend touched $anchor_q
+    lappend touched $anchor_q $leaf
+    set flop_anchor($flop) $anchor_inst
     set chain_anchor([$flop getName]) [string map {\\ {}} [$anchor_inst getName]]
-    puts "scan: [$flop getName] after [$anchor_inst getName], before [[$next getInst] getName]"
+    puts "scan: [$flop getName] on [$leaf getName], after [$anchor_inst getName], before [[$next getInst] getName]"
 }
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
@@ -228,12 +294,16 @@ foreach net [$block getNets] {
     }
 }
 
-# Legalization moves only the new cells: every start cell is locked while it runs.
-proc place_new_cells {} {
-    global start_insts
+# Legalization moves only the cells given: every other cell is locked while it runs, so cells
+# that are already routed keep their places.
+proc place_cells {movable} {
+    set moving {}
+    foreach inst $movable {
+        dict set moving $inst 1
+    }
     set locked {}
-    foreach inst $start_insts {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -243,6 +313,16 @@ proc place_new_cells {} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+}
+proc cells_since {before} {
+    lmap inst [[ord::get_db_block] getInsts] { if {[dict exists $before $inst]} continue; set inst }
+}
+proc cell_set {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells $inst 1
+    }
+    return $cells
 }
 
 # A new cell starts at the mean of the placed cells that it connects to, a register at its
@@ -273,11 +353,7 @@ proc mean_place {inst} {
 }
 foreach inst $new_insts {
     if {[info exists flop_anchor($inst)]} {
-        set anchor_name {u_sequencer.epoch_offset[0]$_DFFE_PP0P_}
-        if {$inst eq $invert_flop} {
-            set anchor_name $flop_anchor($inst)
-        }
-        $inst setLocation {*}[[instance $anchor_name] getLocation]
+        $inst setLocation {*}[$flop_anchor($inst) getLocation]
         $inst setPlacementStatus PLACED
         lappend placed $inst
     }
@@ -295,7 +371,7 @@ for {set pass 0} {$pass < 4 && [llength $placed] < [llength $new_insts]} {incr p
 if {[llength $placed] < [llength $new_insts]} {
     error "[expr {[llength $new_insts] - [llength $placed]}] new cells connect to no placed cell"
 }
-place_new_cells
+place_cells $new_insts
 foreach inst $new_insts {
     puts "placed [$inst getName] at [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]"
 }
@@ -314,8 +390,9 @@ detailed_route -output_drc $build/eco_route_drc.rpt -or_seed $route_seed -verbos
 set antennas [check_antennas -report_file $build/eco_antenna_route.txt]
 if {$antennas} {
     global_route -start_incremental
+    set before [cell_set]
     repair_antennas $diode_master -ratio_margin $antenna_margin
-    place_new_cells
+    place_cells [cells_since $before]
     global_route -end_incremental
     detailed_route -output_drc $build/eco_route_drc_antenna.rpt -or_seed $route_seed -verbose 1
 }
@@ -340,15 +417,16 @@ proc read_extracted {name} {
 read_extracted eco_round_1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set before [llength [$block getInsts]]
+set before [cell_set]
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-set repaired [expr {[llength [$block getInsts]] - $before}]
+set repair_cells [cells_since $before]
+set repaired [llength $repair_cells]
 puts "timing repair added $repaired cells"
 if {$repaired} {
-    place_new_cells
+    place_cells $repair_cells
     global_route -end_incremental
     detailed_route -output_drc $build/eco_route_drc_repair.rpt -or_seed $route_seed -verbose 1
 } else {

@@ -1,10 +1,12 @@
-# Hand-off views of both levels, from their final databases. The source folders are settable so
-# that the views can be written from a copy of the layouts.
+# Hand-off views of both levels, from their final databases: the partition of release 1.1 and the
+# top as the ECO of release 1.2 changed it. The source folders are settable so that the views can
+# be written from a copy of the layouts, or from the frozen top.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHAN_BUILD ?= $(B)
-HANDOFF_TOP_BUILD ?= $(T)
+HANDOFF_TOP_BUILD ?= build/$(TOP)_eco
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_CHECKS ?= runs/checks
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)_eco/report.json
+HANDOFF_CHECKS ?= runs/checks_eco
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HC := $(HANDOFF_DIR)/$(CHAN)
 HT := $(HANDOFF_DIR)/$(TOP)
@@ -78,7 +80,7 @@ handoff-summary-$(CHAN):
 
 handoff-summary-$(TOP):
 	python3 flow/handoff_report.py --level $(TOP) --handoff $(HT) --build $(HANDOFF_TOP_BUILD) \
-		--manufacturing $(HANDOFF_CHECKS)/manufacturing_$(TOP).txt --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json \
+		--manufacturing $(HANDOFF_CHECKS)/manufacturing_$(TOP).txt --signoff $(HANDOFF_TOP_SIGNOFF) \
 		--limits $(TOP_LIMITS) $(foreach report,clock_latency flat_timing power_ratio clock_gated_share hold_buffer_area \
 		channel_width scan_shift_$(TOP),--extra $(HANDOFF_CHECKS)/$(report).txt)
 

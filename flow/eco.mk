@@ -80,11 +80,18 @@ eco-record: $(E)/eco_record.txt
 eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
 
-# the project's own checks on the changed top, beside the unchanged partition
+# The project's own checks on the changed top, beside the unchanged partition, and the clock
+# gate enable check on the patched RTL with every run and on the RTL of release 1.1.
 checks-eco:
-	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLE_RTL="$(ECO_RTL)" \
+	@status=0; \
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLES_RTL=$(ECO_TREE)/rtl \
+		GATE_ENABLES_CASES=$(ECO_TREE)/tests/cases GATE_ENABLES_RUNS="$(SIM_TESTS) spectrum" \
 		CHECKS_TOP_NETLIST=$(E)/6_final.v CHECKS_TOP_DEF=$(E)/6_final.def CHECKS_TOP_GDS=$(E)/6_final.gds \
-		CHECKS_SPEF_DIR_TOP=$(E) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco
+		CHECKS_SPEF_DIR_TOP=$(E) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco \
+		|| status=1; \
+	$(MAKE) --no-print-directory checks-gate-enables GATE_ENABLES_NAME=gate_enables_release_1_1 \
+		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
+	exit $$status
 
 # every bench run on the patched RTL in both simulators, the new spectrum run included
 sim-eco: $(ECO_TREE)/.applied

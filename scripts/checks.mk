@@ -60,7 +60,7 @@ endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
-	checks-manufacturing checks-scan checks-reset checks-scan-enable
+	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
 
 .PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
@@ -119,6 +119,7 @@ checks-clock-latency-fault:
 
 include scripts/power.mk
 include scripts/scan_enable.mk
+include scripts/gate_enables.mk
 
 # flops behind clock gates
 checks-clock-gates:

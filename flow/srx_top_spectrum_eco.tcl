@@ -30,6 +30,21 @@ proc pin_net {name pin} {
     return $net
 }
 
+# A register that resets to 1 is a flip-flop that resets to 0 and holds the complement, since the
+# kit has no set flip-flop. Synthesis names it with a reset value of 1.
+proc register_output {name} {
+    if {[regexp {\$_[A-Z]+_P[PN]1P?_$} $name]} {
+        error "$name holds the complement of its register"
+    }
+    pin_net $name Q
+}
+proc complement_output {name} {
+    if {![regexp {\$_[A-Z]+_P[PN]1P?_$} $name]} {
+        error "$name holds its register as it is"
+    }
+    pin_net $name Q
+}
+
 # A leaf of the gated clock that drives the reference register and has a sink to spare under
 # the tree's fanout: the reference's own leaf if it has, else the nearest leaf of the same gate.
 proc sinks {net} {
@@ -125,14 +140,14 @@ proc new_cell {master name args} {
 }
 
 # register write decode in the sequencer: a staged write for target 4, index 3
-set valid [pin_net {u_cfg.apply_valid$_DFF_PP0_} Q]
+set valid [register_output {u_cfg.apply_valid$_DFF_PP0_}]
 foreach bit {0 1 2 3} {
-    set apply_target($bit) [pin_net "u_cfg.apply_target\[$bit\]\$_DFF_P_" Q]
+    set apply_target($bit) [register_output "u_cfg.apply_target\[$bit\]\$_DFF_P_"]
 }
 for {set bit 0} {$bit < 12} {incr bit} {
-    set apply_index($bit) [pin_net "u_cfg.apply_index\[$bit\]\$_DFF_P_" Q]
+    set apply_index($bit) [register_output "u_cfg.apply_index\[$bit\]\$_DFF_P_"]
 }
-set data0 [pin_net {u_cfg.apply_data[0]$_DFF_P_} Q]
+set data0 [register_output {u_cfg.apply_data[0]$_DFF_P_}]
 
 set zero_a [new_net eco_capture_ctrl_zero_a]
 set zero_b [new_net eco_capture_ctrl_zero_b]
@@ -157,7 +172,7 @@ set control_flop [new_cell sg13g2_sdfrbpq_1 {u_sequencer.capture_ctrl$_DFFE_PP0P
     CLK [clock_leaf $anchor] RESET_B [pin_net $anchor RESET_B] SCE [pin_net $anchor SCE]]
 
 foreach bit {0 1 2} {
-    set state($bit) [pin_net "u_sequencer.state\[$bit\]\$_DFFE_PP0P_" Q]
+    set state($bit) [register_output "u_sequencer.state\[$bit\]\$_DFFE_PP0P_"]
 }
 set frame_write_n [new_net eco_spectrum_invert_hold]
 new_cell sg13g2_nand3b_1 eco_spectrum_invert_hold A_N $state(2) B $state(1) C $state(0) Y $frame_write_n
@@ -169,11 +184,11 @@ set spectrum_flop [new_cell sg13g2_sdfrbpq_1 {u_sequencer.spectrum_invert$_DFFE_
 
 # frame_invert in the capture: loaded at an ADC clear, at a frame's last sample, and at a
 # sample outside a frame that begins none, on the clock leaf of the sample numbering
-set adc_running [pin_net {u_adc_state_sync.q$_DFF_PP0_} Q]
-set frame_open [pin_net {u_capture.frame_open$_DFFE_PP0P_} Q]
-set phase_match [pin_net {u_capture.phase_match$_DFF_PP1_} Q]
+set adc_running [register_output {u_adc_state_sync.q$_DFF_PP0_}]
+set frame_open [register_output {u_capture.frame_open$_DFFE_PP0P_}]
+set phase_match_n [complement_output {u_capture.phase_match$_DFF_PP1_}]
 for {set bit 0} {$bit < 11} {incr bit} {
-    set capture_index($bit) [pin_net "u_capture.frame_index\[$bit\]\$_DFFE_PP_" Q]
+    set capture_index($bit) [register_output "u_capture.frame_index\[$bit\]\$_DFFE_PP_"]
 }
 set last_a [new_net eco_frame_invert_last_a]
 set last_b [new_net eco_frame_invert_last_b]
@@ -185,7 +200,7 @@ new_cell sg13g2_nand4_1 eco_frame_invert_last_a A $capture_index(10) B $capture_
 new_cell sg13g2_nand4_1 eco_frame_invert_last_b A $capture_index(6) B $capture_index(5) C $capture_index(4) D $capture_index(3) Y $last_b
 new_cell sg13g2_nand3_1 eco_frame_invert_last_c A $capture_index(2) B $capture_index(0) C $frame_open Y $last_c
 new_cell sg13g2_or4_1 eco_frame_invert_not_last A $last_a B $last_b C $last_c D $capture_index(1) X $not_last
-new_cell sg13g2_or2_1 eco_frame_invert_inside A $frame_open B $phase_match X $inside
+new_cell sg13g2_nand2b_1 eco_frame_invert_inside A_N $frame_open B $phase_match_n Y $inside
 new_cell sg13g2_nand3_1 eco_frame_invert_load A $adc_running B $not_last C $inside Y $invert_load
 
 set anchor {u_capture.phase_match$_DFF_PP1_}
@@ -198,7 +213,7 @@ set invert_flop [new_cell sg13g2_sdfrbpq_1 {u_capture.frame_invert$_DFFE_PP0P_} 
 # Saturating negation of the Q byte of the FIFO's read data. Bit i flips when a lower bit is set,
 # and every bit flips for -128, so -128 becomes +127.
 for {set bit 0} {$bit < 8} {incr bit} {
-    set read_q($bit) [pin_net "u_capture.u_fifo.read_data\[[expr {$bit + 8}]\]\$_DFF_P_" Q]
+    set read_q($bit) [register_output "u_capture.u_fifo.read_data\[[expr {$bit + 8}]\]\$_DFF_P_"]
 }
 set negate_lower(1) $read_q(0)
 set negate_lower(2) [new_net eco_negate_lower_2]

@@ -118,7 +118,9 @@ layout-pictures:
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout_chan.png
 
 # An ECO's RTL and test changes: the frozen tree copied into the build folder, with every patch
-# of eco/ applied to the copy in name order.
+# of eco/ applied to the copy in name order. The copy lies inside the project's checkout when the
+# build folder is a plain folder, where git would apply a patch to the checkout instead, so the
+# patches go in by patch, which must apply them exactly.
 ECO_BASE ?= HEAD
 ECO_TREE ?= build/eco_tree
 
@@ -129,5 +131,5 @@ eco-apply:
 	if [ -z "$$patches" ]; then echo "eco: no patch in eco/, $(ECO_TREE) equals $(ECO_BASE)"; fi; \
 	for patch in $$patches; do \
 		echo "eco: $$patch"; \
-		(cd $(ECO_TREE) && git apply --verbose $(CURDIR)/$$patch) || exit 1; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
 	done

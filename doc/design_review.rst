@@ -423,11 +423,11 @@ The idle power target was missed with release 1.0 because 446 control registers 
    * - C-11
      - A later change to a gated block.
      - Weakness. Nothing checks that an enable covers every change of its registers. A register added to a gated block, or a term dropped from an enable, is caught only where a run needs that edge. An assertion that the registers are stable after a closed enable would be vacuous, since the gate itself holds them.
-     - listed in `Suwannee-RX verification`, *Known gaps*; a formal comparison with the free-running RTL was not made
+     - closed in release 1.2 by the clock gate enable check (`Suwannee-RX verification`, *Own checks of release 1.2*), which compares every top register with a copy whose power gates are open over every run
    * - C-12
      - The fall of ``scan_en`` from shift to capture.
      - Unchecked. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, at either level and for every gate, not only the new ones.
-     - none; listed in `Suwannee-RX verification`, *Known gaps*
+     - timed from release 1.2 by the scan enable check (`Suwannee-RX verification`, *Own checks of release 1.2*); the shift simulation still shifts without a capture
 
 Spectrum inversion of release 1.2
 ---------------------------------

@@ -36,6 +36,8 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``. The cloc
      - towers whose epochs cross the frame boundary in both directions, with zero and two epochs in a frame, a block completed at the first of two epochs in every engine, a tower at a carrier rate of 1/1280 cycle per sample, and code phases that wrap below chip 0 and above chip 1022 after a loop correction
    * - ``scan``
      - scan capture mode (``scan_mode`` 1, ``scan_en`` 0) from the start, with an ADC reset and a core reset in mid-traffic, and a 3 ns pulse on ``core_rst_n`` within one high phase of ``core_clk`` while samples arrive, followed by a new configuration and a period of passes
+   * - ``spectrum``
+     - release 1.2 only: four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change, and set again by a write that waits behind a frame cut by an ADC reset (section *Release 1.2*)
    * - ``scan_bist``
      - scan capture mode from the start, no configuration and no valid sample before slot 40, and a BIST session of raw bank writes whose length makes ``bist_en`` fall half a core cycle before the edge at which the capture logic takes sample 0, which begins a frame. A 3 ns pulse on ``core_rst_n`` follows that edge, and the status record of the next frame must carry the core reset flag alone
 
@@ -241,8 +243,11 @@ No run reaches these behaviours of the RTL or shows these faults:
 - The record hand-off of an engine when its flag of a finished tap profile (``profile_seen``) fails to remember an early finish. The three steps after a pass start together and take fixed times, independent of the data: the symbols finish 5 cycles after the start, the tracker update 5 or 11 (disabled or enabled slot) and the tap profile 2 x 3 x ``TAPS`` + 2 = 20 cycles with ``TAPS`` = 3, as seen in the ``workload``, ``drift`` and ``backpressure`` runs. The profile therefore always finishes last, in the cycle in which the records are released, and the flag never decides the release.
 - A residual macro's clock gate held open. Every access of the original design finds the gate open, because its enable contains the macro's A_MEN and, in BIST mode, the whole BIST window. The extra edges therefore all find A_MEN or A_BIST_MEN low, so the macro neither reads nor writes, and A_DOUT holds.
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
-- A clock gate's enable that misses a condition under which one of its registers changes. The runs find such a fault only where they need that edge. The enables of the top's control registers were compared with their registers' next-state logic by review (`Suwannee-RX design review`, C-10), and no formal comparison with the free-running RTL was made.
-- The fall of ``scan_en`` from shift to capture. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, and the scan shift check shifts without a capture.
+- A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
+- The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
+- A core reset while CAPTURE_CTRL is 1 (release 1.2). No run applies one, so a lost reset of the staged register, of the copy that the capture takes or of the frame's copy is caught only where the simulator starts the register unknown, and not by the two-state runs of the mutant check. The ``spectrum`` run would need one more frame, about 14,000 core cycles, to cover it.
+- Two writes to CAPTURE_CTRL at one period start with a frame ending between their apply cycles (release 1.2). The staged register keeps the first from reaching the capture (`Suwannee-RX design review`, S-4), but the generator keeps frame ends 40 slots away from every period start, so no run places one there.
+- The locked ``config`` run on the release 1.2 RTL (see *Release 1.2*).
 
 Surviving mutants of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,3 +344,23 @@ The sign-off command's mutant check of ``srx_chan`` (default seed) leaves nine s
 The property runs were made with SymbiYosys (k-induction, depth 10) on a copy of the module in which the mutated register stands beside the original one and assertions require the two to agree wherever the original is read. The copy leaves the slot registers free, and models the soft-symbol macro by its read rule (its read data changes only at an edge that reads). Every assertion was seen to fail on a wrong copy of the register. The runs, the lockstep bench and their copies of the RTL are not part of the repository.
 
 Mutant 93 depends on the timing of ``TAPS`` = 3. With 5 taps or more the tap profile finishes after the division, and the measurement record of every pass but the last would then wait for the next engine clock edge, which is the next ``pass_start``. The records would leave later, in the same order and with the same contents.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, and the ``spectrum`` case. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares the patched cases with the patched generator and runs the configuration's bench.
+
+The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Period 3 applies a 1 and an offset of 0 while frame 4 is captured, and an ADC reset cuts frame 4, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The generator checks the setting of every processed frame (0, 0, 1, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 72,348 core cycles, 6.4% of the other twelve.
+
+On the release 1.1 RTL, which ignores the register, the run fails at the first measurement record of period 2 (queue 0, record 4, word 5), in both simulators. On the patched RTL it passes in both, and so do the other runs except ``config`` (run r13). The locked ``config`` case writes 1 to index ``0x003`` of target 4, an index that release 1.1 ignores, and keeps release 1.1's expected records, so on the patched RTL it fails at queue 0, record 8, word 1 (`Suwannee-RX design review`, S-1). Generated again with the patched model, only its ``expect.hex`` changes, and that copy passes in both simulators. It is not committed, because the locked case belongs to the specification, so the ``config`` run of release 1.2 stands as a listed miss in ``signoff/pending``, and ``make test`` leaves that one file out of its comparison of the patched cases.
+
+Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. The core reset with the setting at 1 and two writes to CAPTURE_CTRL at one period start are not in any run (see the known gaps below).
+
+Own checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks of the project's own close gaps of release 1.1 (`Suwannee-RX design review`, C-11 and C-12). Neither changes the frozen flow. Each is seen to fail on a bad input by ``make checks-faults``.
+
+The clock gate enable check (``scripts/gate_enables.mk``) runs every bench run on the design as built beside a second ``srx_top`` that takes the same inputs and whose power gates are held open, and compares every register of the top outside the partitions at every falling edge of its clock. A power gate is one whose registers carry their own conditions in the RTL, so the open copy must match exactly where the enables cover every change. The 14 gates of the top's control registers are of that kind. The other 141 gates are their registers' load condition, so holding them open changes the function by design, and they stay as built; the script keeps each class with its reason and fails on a gate without one. Registers without reset are unknown in both copies until their first write. The copy's gate wrapper picks its open gates by a parameter, and its default is the RTL wrapper's cell. The bad input is the sequencer's enable without ``status_taken``, which shows ``status_valid`` differing in every run. ``make checks-eco`` runs it on the patched RTL with all thirteen runs and on the RTL of release 1.1 with its twelve.
+
+The scan enable check (``scripts/scan_enable.mk``) times ``scan_en`` as an input in the shift mode, flat over the top and its four partitions with the extracted parasitics of both levels, at the slow and the fast corner. Its own constraints read the shift mode, lift the case analysis on ``scan_en`` and give it the shift mode's 40% budget from each shift clock's mean arrival, so both edges of ``scan_en`` are timed through its buffer tree to every scan flop's and clock gate's scan enable. It counts the scan flops and gates in the netlists and fails on any whose scan enable is not timed. The budget is counted against each clock's own registers, and a false path between the two shift clocks keeps one tree's latency from being set against the other's. The bad inputs are a turn at 97.5% of the shift period and one gate's scan enable taken off the paths.

@@ -74,14 +74,21 @@ eco-gds: $(E)/6_final.gds $(E)/scan_chains.txt $(E)/1_synth.v
 $(E)/eco_record.txt: $(call top_sums,$(T)/6_final.def $(E)/6_final.def flow/eco_record.py)
 	python3 flow/eco_record.py --start $(T)/6_final.def --final $(E)/6_final.def --out $@
 
-eco-record: $(E)/eco_record.txt
+# the worst setup and hold paths through the added cells, in the final stage's timing
+$(E)/eco_paths.txt: $(call top_sums,$(E)/eco_record.txt $(E)/6_final.odb $(E)/6_final_slow.spef $(E)/6_final_fast.spef flow/eco_paths.tcl $(TOP_COMMON) $(TOP_SDC))
+	@echo "$(TOP) ECO: worst paths through the added cells"
+	@LEVEL=$(TOP) BUILD_DIR=$(E) ECO_RECORD=$(E)/eco_record.txt ECO_PATHS=$@ $(PNR) flow/eco_paths.tcl > $(E)/logs/eco_paths.log 2>&1 \
+		|| { tail -25 $(E)/logs/eco_paths.log; exit 1; }
+
+eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
 
 # the whole sign-off run of the changed top
 eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
 
 # The project's own checks on the changed top, beside the unchanged partition, and the clock
-# gate enable check on the patched RTL with every run and on the RTL of release 1.1.
+# gate enable check on the patched RTL with every run and on the RTL of release 1.1, and the
+# power-up run on the patched RTL.
 checks-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLES_RTL=$(ECO_TREE)/rtl \
@@ -91,7 +98,17 @@ checks-eco:
 		|| status=1; \
 	$(MAKE) --no-print-directory checks-gate-enables GATE_ENABLES_NAME=gate_enables_release_1_1 \
 		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
+	mkdir -p build/checks_eco; \
+	$(MAKE) --no-print-directory sim-powerup-eco > build/checks_eco/powerup.log 2>&1; result=$$?; \
+	grep -E '^(PASS|FAIL) ' build/checks_eco/powerup.log > runs/checks_eco/powerup.txt; \
+	echo "exit $$result" >> runs/checks_eco/powerup.txt; \
+	cat runs/checks_eco/powerup.txt; \
+	[ $$result -eq 0 ] || status=1; \
 	exit $$status
+
+# the directed power-up run on the patched RTL in both simulators
+sim-powerup-eco: $(ECO_TREE)/.applied
+	$(MAKE) --no-print-directory sim-powerup SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_TREE)/tests/cases SIM_OUT=build/sim_eco
 
 # every bench run on the patched RTL in both simulators, the new spectrum run included
 sim-eco: $(ECO_TREE)/.applied
@@ -111,4 +128,4 @@ test-eco: $(ECO_TREE)/.applied
 	if [ -n "$$left" ]; then echo "$$left"; exit 1; fi
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
 
-.PHONY: sim-eco test-eco
+.PHONY: sim-eco sim-powerup-eco test-eco

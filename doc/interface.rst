@@ -568,7 +568,7 @@ Each chain holds flops of one clock domain. The lengths below are those of the s
      - 811
    * - 32 to 45
      - top, ``core_clk``
-     - 585 each, in release 1.2 587 on bit 40 and 586 on bit 41
+     - 585 each, in release 1.2 586 on bit 41 and 587 on bit 42
    * - 46
      - top, ``core_clk``
      - 577

@@ -453,11 +453,11 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
    * - S-3
      - A write applied at a period start that began with a waiting frame while another is captured, that frame ending within the apply cycles, and a write that lands between two discarded samples just before a frame start.
      - Fault in the proposed text. Its rule by periods named a frame one too early in both cases, where the RTL follows the rule by cycles.
-     - `Suwannee-RX interface` gives the rule in cycles only, with the periods as its consequence; the model refuses scenarios within 40 slots of such a moment
+     - `Suwannee-RX interface` gives the rule in cycles only, with the periods as its consequence; the model refuses scenarios within 40 slots of such a moment, unless the writes of the period start leave the setting as it was
    * - S-4
      - Two packets write 1 and then 0 to CAPTURE_CTRL, applied at one period start.
      - Fault. The register held 1 between the two apply cycles, and a frame whose last sample was read then would have been captured wholly inverted, although the later write wins.
-     - CAPTURE_CTRL is now staged and reaches the capture once, in cycle s+5+W, after the last write of the period start; no run places a frame end in that window, which the generator's race margin excludes
+     - CAPTURE_CTRL is now staged and reaches the capture once, in cycle s+5+W, after the last write of the period start; ``spectrum`` run, period 4, whose writes of 1 and 0 enclose the read of the sample before frame 5
    * - S-5
      - Two writes to CAPTURE_CTRL in one packet.
      - Cannot occur. The register index advances with every data beat.
@@ -473,7 +473,7 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
    * - S-8
      - An ADC reset in mid-frame, also with a write just applied.
      - Holds. The setting is kept, the capture's copy reloads in every cycle of the ADC clear and at every discarded sample, and a staged write waits in the queue as before.
-     - none needed; ``spectrum`` run, period 3, whose frame is cut by an ADC reset
+     - none needed; ``spectrum`` run, period 5, whose writes wait behind frame 6, which an ADC reset cuts
    * - S-9
      - ``bist_en`` rising and falling around a write and a frame start.
      - Holds. No period starts during BIST, so no write lands then, and lost frames reload the setting at their ends like kept ones. Raw banks read through BIST hold the samples after inversion, which the interface now says.

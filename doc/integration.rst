@@ -586,13 +586,13 @@ Scan shifts at 25 MHz on ``core_clk`` and ``adc_clk`` with ``scan_en`` and ``sca
    * - 32 to 46
      - top
      - ``core_clk``
-     - 577 to 585
+     - 577 to 585, in release 1.2 577 to 587
    * - 47
      - top
      - ``adc_clk``
      - 165
 
-The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every chain passes on the routed netlists of both levels (``runs/checks/scan_shift_srx_chan.txt``, ``runs/checks/scan_shift_srx_top.txt``): at the top it shifts a pattern through all 48 chains, the 32 partition chains among them, and traces each through the buffers and inverters that repair put on the way, with their polarity.
+The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every chain passes on the routed netlists of both levels (``runs/checks/scan_shift_srx_chan.txt``, ``runs/checks/scan_shift_srx_top.txt``, and for the changed top of release 1.2 ``runs/checks_eco/scan_shift_srx_top.txt``): at the top it shifts a pattern through all 48 chains, the 32 partition chains among them, and traces each through the buffers and inverters that repair put on the way, with their polarity.
 
 BIST
 ----
@@ -642,3 +642,26 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 adds the top register CAPTURE_CTRL (`Suwannee-RX interface`, section *Register map*) by the ECO ``flow/srx_top_spectrum_eco.tcl`` on the routed top of release 1.1, run by ``flow/eco.mk`` into ``build/srx_top_eco``. The partition is release 1.1's, and its views are unchanged. The top's pins, outline, pin order, cell placement and clock tree are those of release 1.1. The new cells and what changed for the chip team are given below from the ECO's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change in release 1.2
+   * - register
+     - CAPTURE_CTRL at target 4, index ``0x003``, bit 0 negates every Q sample of the frames captured with it at 1. Host software that wrote index ``0x003`` of target 4 for release 1.1, where the write was ignored, must write 0 there or nothing.
+   * - pins, outline, abstract
+     - unchanged. The LEF abstract written from the changed top equals release 1.1's byte for byte, and the generated pin tables differ only in the name of the DEF that they were read from.
+   * - cells
+     - 50 standard cells added in free sites near the capture logic and the sequencer: 42 of the patch (the three registers ``u_sequencer.capture_ctrl``, ``u_sequencer.spectrum_invert`` and ``u_capture.frame_invert``, the index decode, the load conditions and the saturating negation) and 8 of its repair round (five fanout buffers, three hold buffers). No cell of release 1.1 was removed, resized or moved, and the clock tree's cells are unchanged.
+   * - wiring
+     - 124 nets routed again: 50 new nets, 50 whose pins changed and 24 whose pins did not change but whose wires the router moved around the new ones, three clock leaves among them
+   * - timing
+     - sign-off slack unchanged to the picosecond: setup +0.741 ns (``u_chan1/scan_out[2]`` to ``scan_out[10]``) and hold +0.052 ns at the top; flat +0.504 and +0.029 ns. The worst new path is the negated Q byte into the raw bank's write word, with +1.275 ns of setup.
+   * - timing models
+     - rewritten from the changed top. In the slow model the tables of 348 of the 407 pins changed, all but seven of them by less than 10 ps. The largest change is +43 ps on ``scan_out[37]`` at the slow corner, whose chain ends on ``u_cfg.apply_index[6]``, which now also drives the decode of CAPTURE_CTRL, and -33 ps on the setup constraint of ``scan_in[7]``.
+   * - scan
+     - the three registers are in top chains 41 (586 flops) and 42 (587 flops), each right after a register of its own clock leaf. Test patterns of release 1.1 must be generated again from the new chain list.
+   * - views
+     - GDS, netlists, DEF, parasitics, Liberty and constraints are written from the ECO's final database (``HANDOFF_TOP_BUILD`` is ``build/srx_top_eco``). The partition's views are release 1.1's.

@@ -37,7 +37,7 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``. The cloc
    * - ``scan``
      - scan capture mode (``scan_mode`` 1, ``scan_en`` 0) from the start, with an ADC reset and a core reset in mid-traffic, and a 3 ns pulse on ``core_rst_n`` within one high phase of ``core_clk`` while samples arrive, followed by a new configuration and a period of passes
    * - ``spectrum``
-     - release 1.2 only: four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change, and set again by a write that waits behind a frame cut by an ADC reset (section *Release 1.2*)
+     - release 1.2 only: four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change while writes of 1 to index ``0x003`` of the engines are ignored, written 1 and then 0 at a period start two samples before a frame, and set again by a write that waits behind a frame cut by an ADC reset (section *Release 1.2*)
    * - ``scan_bist``
      - scan capture mode from the start, no configuration and no valid sample before slot 40, and a BIST session of raw bank writes whose length makes ``bist_en`` fall half a core cycle before the edge at which the capture logic takes sample 0, which begins a frame. A 3 ns pulse on ``core_rst_n`` follows that edge, and the status record of the next frame must carry the core reset flag alone
 
@@ -245,8 +245,7 @@ No run reaches these behaviours of the RTL or shows these faults:
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
 - A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
-- A core reset while CAPTURE_CTRL is 1 (release 1.2). No run applies one, so a lost reset of the staged register, of the copy that the capture takes or of the frame's copy is caught only where the simulator starts the register unknown, and not by the two-state runs of the mutant check. The ``spectrum`` run would need one more frame, about 14,000 core cycles, to cover it.
-- Two writes to CAPTURE_CTRL at one period start with a frame ending between their apply cycles (release 1.2). The staged register keeps the first from reaching the capture (`Suwannee-RX design review`, S-4), but the generator keeps frame ends 40 slots away from every period start, so no run places one there.
+- A core reset while CAPTURE_CTRL is 1 (release 1.2). No run applies one. A lost reset of the staged register or of the capture's copy shows only in runs that start such a register at 1, as the runs of the mutant check do, because the first frames are then inverted. A lost reset of the frame's copy changes nothing, because the ADC clear that follows every core reset reloads it before the first sample. The ``spectrum`` run would need one more frame, about 14,000 core cycles, to cover the reset itself.
 - The locked ``config`` run on the release 1.2 RTL (see *Release 1.2*).
 
 Surviving mutants of the top
@@ -350,11 +349,32 @@ Release 1.2
 
 Release 1.2 is release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, and the ``spectrum`` case. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares the patched cases with the patched generator and runs the configuration's bench.
 
-The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Period 3 applies a 1 and an offset of 0 while frame 4 is captured, and an ADC reset cuts frame 4, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The generator checks the setting of every processed frame (0, 0, 1, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 72,348 core cycles, 6.4% of the other twelve.
+The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 99,762 core cycles, 8.8% of the other twelve.
 
 On the release 1.1 RTL, which ignores the register, the run fails at the first measurement record of period 2 (queue 0, record 4, word 5), in both simulators. On the patched RTL it passes in both, and so do the other runs except ``config`` (run r13). The locked ``config`` case writes 1 to index ``0x003`` of target 4, an index that release 1.1 ignores, and keeps release 1.1's expected records, so on the patched RTL it fails at queue 0, record 8, word 1 (`Suwannee-RX design review`, S-1). Generated again with the patched model, only its ``expect.hex`` changes, and that copy passes in both simulators. It is not committed, because the locked case belongs to the specification, so the ``config`` run of release 1.2 stands as a listed miss in ``signoff/pending``, and ``make test`` leaves that one file out of its comparison of the patched cases.
 
-Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. The core reset with the setting at 1 and two writes to CAPTURE_CTRL at one period start are not in any run (see the known gaps below).
+Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. So do two copies of the patched sequencer, one that takes index ``0x003`` of any target as CAPTURE_CTRL and one that passes the staged register to the capture in every cycle. The core reset with the setting at 1 is not in any run (see the known gaps above).
+
+Mutants of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutant checks of the changed top stop before their first run, because the locked ``config`` run fails with no mutant on, and both stand in ``signoff/pending``. They were run once as a diagnostic, which is not a sign-off, in a scratch tree whose ``config`` case held expected records regenerated by the release 1.2 model, with the ``spectrum`` case of the first test patch (run r13). Lines were 99.886% and branches 99.593% covered, every new line among them. The mutant check caught 28 of 30 mutants and 15 of 20 in its control draw. Its survivors were 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,202,504 core cycles of the thirteen runs, so mutant 0 changes no register and no output in any run.
+
+The check draws its 50 mutants over the whole design, and none of them fell in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs from a start of all ones, as the check's runs start, with ``config``'s regenerated records. The copies are not part of the repository. The ``spectrum`` run fails on 66 of them, and the other runs catch two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They now fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Two survive with written reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 55 14
+
+   * - change
+     - reason
+     - judged by
+   * - ``srx_adc_capture.sv``, ``frame_invert`` without reset
+     - The core reset also clears the ADC running state, so the ADC clear is asserted for at least two core cycles after it. The clear opens the capture's sample gate and loads ``frame_invert`` from ``spectrum_invert``, which is reset, and no sample is packed while the clear is asserted. A value held through the reset is therefore never used.
+     - argument
+   * - ``srx_adc_capture.sv``, ``~phase_match`` stuck at 1 in the load condition between frames
+     - The mutant also loads the frame's setting at the frame's first sample, so only a FRAME_WRITE that changes the setting in the one sample time (about seven core cycles) between the last discarded sample's read and the first sample's read gives a different frame. Placing a period start there needs a cycle-exact directed case, which the model cannot follow because it does not model the FIFO cycle by cycle.
+     - argument
 
 Own checks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

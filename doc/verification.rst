@@ -349,7 +349,7 @@ Release 1.2
 
 Release 1.2 is release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, and the ``spectrum`` case. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares the patched cases with the patched generator and runs the configuration's bench.
 
-The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 99,762 core cycles, 8.8% of the other twelve.
+The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 99,762 core cycles, 8.8% of the other twelve. The changed top's bench took 61 s in the whole run of run r14 and 62 s in its release run, both beside other sign-off runs, against 44.6 s and 39.1 s for the release 1.1 top in run r12. The run adds 8.8% of the cycles, and the rest of the difference was not measured apart from the machine's load.
 
 On the release 1.1 RTL, which ignores the register, the run fails at the first measurement record of period 2 (queue 0, record 4, word 5), in both simulators. On the patched RTL it passes in both, and so do the other runs except ``config`` (run r13). The locked ``config`` case writes 1 to index ``0x003`` of target 4, an index that release 1.1 ignores, and keeps release 1.1's expected records, so on the patched RTL it fails at queue 0, record 8, word 1 (`Suwannee-RX design review`, S-1). Generated again with the patched model, only its ``expect.hex`` changes, and that copy passes in both simulators. It is not committed, because the locked case belongs to the specification, so the ``config`` run of release 1.2 stands as a listed miss in ``signoff/pending``, and ``make test`` leaves that one file out of its comparison of the patched cases.
 
@@ -358,7 +358,7 @@ Four copies of the patched capture logic with a planted fault each fail the ``sp
 Mutants of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks of the changed top stop before their first run, because the locked ``config`` run fails with no mutant on, and both stand in ``signoff/pending``. They were run once as a diagnostic, which is not a sign-off, in a scratch tree whose ``config`` case held expected records regenerated by the release 1.2 model, with the ``spectrum`` case of the first test patch (run r13). Lines were 99.886% and branches 99.593% covered, every new line among them. The mutant check caught 28 of 30 mutants and 15 of 20 in its control draw. Its survivors were 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,202,504 core cycles of the thirteen runs, so mutant 0 changes no register and no output in any run.
+The sign-off command's coverage and mutant checks of the changed top stop before their first run, because the locked ``config`` run fails with no mutant on, and both stand in ``signoff/pending``. They were run once as a diagnostic, which is not a sign-off, in a scratch tree whose ``config`` case held expected records regenerated by the release 1.2 model, with the ``spectrum`` case of the first test patch (run r13). Lines were 99.886% and branches 99.593% covered, every new line among them. The mutant check caught 28 of 30 mutants and 15 of 20 in its control draw. Its survivors were 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,229,918 core cycles of the thirteen runs in run r14, in which the gate was closed in 1,181,659, so mutant 0 changes no register and no output in any run.
 
 The check draws its 50 mutants over the whole design, and none of them fell in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs from a start of all ones, as the check's runs start, with ``config``'s regenerated records. The copies are not part of the repository. The ``spectrum`` run fails on 66 of them, and the other runs catch two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They now fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Two survive with written reasons:
 

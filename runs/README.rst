@@ -147,5 +147,15 @@ Each row is one run of the flow that decided something; its record gives the pat
      - not run (incremental route of the touched nets)
      - 0 (KLayout)
      - 803,382 (routed cells)
+   * - r14
+     - both
+     - c4de715
+     - release run: make signoff from a clean build, release runs of the partition and the changed top, hand-off; SIGNOFF PASS for srx_chan, SIGNOFF OPEN for the changed top (locked config case), every own check passes
+     - +0.725 (chan), +0.741 (top)
+     - 0
+     - +0.103 (chan), +0.052 (top)
+     - not run (ECO)
+     - 0 (KLayout)
+     - 740,555 (chan), 803,382 (top) routed cells
 
-Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_.
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_, `r14 release 1.2 <r14_release.rst>`_.

@@ -4,47 +4,66 @@ Suwannee-RX is the beacon receiver baseband of an indoor-positioning chip, on IH
 
 ![Routed top level from its merged GDS: four partitions around the center column of SRAM rows](doc/layout.png)
 
-The picture is the routed top level of release 1.1, drawn from its merged GDS (`make layout-pictures`, `flow/picture.py`), so the partitions' cells and SRAMs show inside their outlines. `doc/floorplan.rst` has the routed partition alone.
+The picture is the routed top level of release 1.2, drawn from its merged GDS (`make layout-pictures`, `flow/picture.py`), so the partitions' cells and SRAMs show inside their outlines. `doc/floorplan.rst` has the routed partition alone.
 
 ## Releases
 
-Release 1.1 is commit 9856564, and the design is signed off at that commit. From a clean checkout of it, `make release` ran `make signoff`, the sign-off command's release run of each level (`signoff run signoff/NAME.toml --release`) and `make handoff` (run r12, `runs/r12_release.rst`):
+Release 1.2 is commit c4de715 (run r14). It adds the top register CAPTURE_CTRL, which negates the Q samples of a front end that delivers the spectrum inverted, by an ECO on the routed top of release 1.1 (run r13). **Release 1.2 is not signed off.** From a clean checkout of it, `make release` ran `make signoff`, which rebuilt release 1.1's partition and top, applied the ECO and judged the partition and the changed top, then the sign-off command's release run of both, and `make handoff`:
 
     SIGNOFF PASS srx_chan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS srx_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF OPEN srx_top_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, faults
+    signoff run signoff/srx_top_eco.toml --release:
+    SIGNOFF FAIL srx_top_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, faults
 
-Both levels pass the sign-off command in the whole runs of `make signoff` and in the release runs (`lock` is not applicable in a clone outside the project's folder; `signoff lock` passes on this commit). All eleven of the project's own checks pass, and `signoff/pending` is empty. The hand-off views were written and their checks passed; `doc/integration.rst` is the chip team's reference.
+The partition passes. The changed top passes every check of the sign-off command but those that the locked `config` case stops: that case writes 1 to target 4, index `0x003`, which release 1.1 ignored and where the change request places CAPTURE_CTRL, and it keeps release 1.1's expected records. It therefore fails in the bench and in both gate-level runs, and stops the coverage and mutant checks. These five items stand in `signoff/pending`, so the whole run ends SIGNOFF OPEN and the release run, which allows nothing open, fails. Regenerated with the release 1.2 model, only the case's expected records change, and that copy passes in both simulators; the locked case must be given new expected records before release 1.2 can be signed off. Every own check of the project passes on the changed top, and the hand-off views were written and their checks passed.
 
-Release 1.0 is commit 317f168 (run r10). It passed the sign-off command at both levels but missed the idle power target (15.6% of full load at the slow corner against 15%), so it was not signed off. Release 1.1 puts the top's control registers behind clock gates with enables from the RTL (run r11), which brought idle power to 11.2%.
+Release 1.1 is commit 9856564 (run r12), and the design is signed off at that commit: SIGNOFF PASS at both levels in the whole runs and the release runs, every own check passing and `signoff/pending` empty. Release 1.0 is commit 317f168 (run r10). It passed the sign-off command at both levels but missed the idle power target (15.6% of full load at the slow corner against 15%), so it was not signed off.
 
 ## Targets and results
 
-Figures are those of run r12 at commit 9856564: the sign-off command's reports of both levels, the project's own checks (`runs/checks/`) and the hand-off summary. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty.
+Figures are those of run r14 at commit c4de715: the sign-off command's reports of the partition and the changed top, the project's own checks (`runs/checks_eco/`) and the hand-off summary. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup +0.725 ns, hold +0.103 ns (`srx_chan`); setup +0.741 ns, hold +0.052 ns (`srx_top`); flat +0.504 / +0.029 ns | met |
+| core clock | 137 MHz (7.299 ns) | setup +0.725 ns, hold +0.103 ns (`srx_chan`); setup +0.741 ns, hold +0.052 ns (changed top); flat +0.504 / +0.029 ns | met |
 | ADC clock | 20.46 MHz, asynchronous | crossings check passes at both levels | met |
 | scan shift | 25 MHz | mode `shift` timed at both levels; shift simulation through all 48 top chains and every partition chain | met |
+| `scan_en` from shift to capture | timed from the shift mode's 40% budget | flat, setup +8.740 ns, hold +0.311 ns slow and +0.083 ns fast, at all 35,027 scan flops and 551 clock gates | met |
 | port budgets | 20 ns ADC, 3.3 ns host, 3.6 ns BIST | sign-off `sdc` and `slack` pass; port skew 0.123 ns | met |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.797 ns, 0.606 ns flat | met |
-| idle power | at most 15% of full load (standard cells) | 11.2% at the slow corner (3.94 of 35.12 mW), 10.8% typical (4.60 of 42.59 mW), from gate-level activity of the final netlists; release 1.0 had 5.71 of 36.63 mW | met |
+| idle power | at most 15% of full load at the slow and the typical corner (standard cells) | 11.2% slow (3.94 of 35.12 mW), 10.8% typical (4.60 of 42.59 mW), from gate-level activity of the final netlists | met |
 | flops behind clock gates | at least 90% | 99.9% partition, 99.5% top, 99.8% flat | met |
+| clock gate enables | every change of a gated register reaches it | lockstep against open power gates: no register differs over 13 runs (patched RTL) and 12 runs (release 1.1 RTL) | met |
 | hold buffers | under 10% of cell area | 0.62% partition, 4.72% top | met |
 | partition utilization | 50% | 48.5% routed | met |
 | channels between partitions | at most 25 um | 23.10 um | met |
 | static IR drop | 1.25% per level | 0.054% partition, 0.169% top | met |
-| manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels | met |
+| manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels; antennas clean | met |
 | eight passes | at most 4,566 cycles | 4,560 | met |
 | DRC, LVS | clean | clean at both levels (the kit's KLayout deck and Magic extraction, through sign-off) | met |
-| cells | 18,000 and 14,000 (estimates) | 34,708 partition (`TAPS` = 3), 18,217 top | over the estimates |
-| outline | about 1.5:1, frozen; die goals 1,680,000 and 11,200,000 um2 | partition 1,248.96 x 1,323.00 um (1,652,374 um2); top 4,062.72 x 2,698.50 um (10,963,250 um2, 1.51:1) | met |
+| power-up and reset | the directed power-up run; no unknown control output after reset | power-up run passes in both simulators on the patched RTL; 0 control outputs unknown | met |
+| testbench | every locked run passes | all but the locked `config` run, which expects release 1.1's records (`signoff/pending`) | open |
+| cells | 18,000 and 14,000 (estimates) | 34,708 partition (`TAPS` = 3), 18,241 top (patched RTL) | over the estimates |
+| outline | about 1.5:1, frozen; die goals 1,680,000 and 11,200,000 um2 | partition 1,248.96 x 1,323.00 um (1,652,374 um2); top 4,062.72 x 2,698.50 um (10,963,250 um2, 1.51:1), both unchanged | met |
+
+The ECO's own targets, as goals of the changed top's configuration (`signoff/srx_top_eco.toml`) and its `[frozen]` table against the routed top of release 1.1:
+
+| ECO target | goal | measured | state |
+|---|---|---|---|
+| cells added | at most 200 (about 1% of the top's) | 50: 42 of the patch, 5 fanout and 3 hold buffers | met |
+| start cells moved | 0 | 0 | met |
+| start cells removed | 0 | 0 (none resized either) | met |
+| nets rerouted | recorded | 124 in the sign-off command's count, the 50 new nets among them; 74 nets of the start layout, 50 of them with changed pins | recorded |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes; the clock tree's three new sinks are named under `except` | met |
+| equivalence | changed top equal to the resynthesized patched RTL | 8,947 of 8,947 registers, 103 of 103 outputs proved | met |
 
 ## State
 
-Closed in release 1.1: the idle power target. A breakdown of release 1.0's idle power by part of the clock structure (run r11) put 2.3 of its 5.7 mW in the top's free-running control registers and their clock buffers. Those registers now run behind 14 clock gates whose enables are every condition under which they change, and a review of the change (`doc/design_review.rst`, C-1 to C-12) found no fault. Placing the gates together at the hub's center was tried and raised the idle power, so the gates stay beside their registers. The crossing bounds of the capture FIFO now end at the registers' data pins, after the exception audit showed a scan hop losing its hold check. `make signoff` builds both levels itself. Every surviving mutant of both levels has a test or a written reason, and the top's draw on the new RTL gave one new test (`scan_bist`).
+Release 1.2 changes the top by an ECO alone. The RTL, constraints and flow scripts of release 1.1 stand as they were, so make still rebuilds its databases, and the RTL and test changes are patches in `eco/` (`ECO patches`). The ECO script starts from the routed top of release 1.1, adds its cells in free sites, moves, resizes and removes none of the start layout, and routes only the nets it touches; the partition is unchanged. `Suwannee-RX integration notes`, section *Release 1.2*, give what changed for the chip team.
 
-Open: the bench's CPU time, which the sign-off command wants under 40 s, was 37 to 45 s at each level on this machine, whose speed varies between passes more than the design changed it (`doc/verification.rst`, *Bench time*). Nothing checks that a clock gate's enable covers every change of its registers beyond the testbench and the review, and the turn of `scan_en` from shift to capture is not timed; both stand under *Known gaps*. The RTL freeze holds; the changes made after it name their reason in their commit and in `runs/`.
+Closed in release 1.2: the two known gaps of release 1.1, by own checks that change nothing in the frozen flow. The clock gate enable check runs the top in lockstep with a copy whose 14 power gates are held open and compares every top register at every clock edge over every bench run, on the release 1.1 RTL and on the patched RTL. The scan enable check times `scan_en` from shift to capture, flat over the top and its partitions, to every scan flop and clock gate. Both pass and were seen to fail on a bad input.
+
+Open: the locked `config` case against CAPTURE_CTRL (above). The sign-off command's mutant draw of the changed top put no mutant in the new logic; 70 mutants of that logic made by hand were run instead as a diagnostic, and the bench catches 68 of them, the other two having written reasons (`Suwannee-RX verification`, section *Release 1.2*). The bench's CPU time, which the sign-off command wants under 40 s, was 61 s in the changed top's whole run and 55 s in the partition's release run of run r14, beside other runs on this machine (`Suwannee-RX verification`, section *Bench time*). A core reset while CAPTURE_CTRL is 1 is not in any run (`Suwannee-RX verification`, section *Known gaps*).
 
 ## Use
 
@@ -54,9 +73,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (15 minutes from a clean clone in a rehearsal of CI beside the release run).
+It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, applies the ECO patches to a copy of the tree and runs the patched model's self-test, the patched generator's comparison and `signoff run --only lock,design,bench` of the changed top, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (22 minutes from a clean clone in a rehearsal of CI beside the release run).
 
-`make signoff` builds the partition to GDS and its timing views, runs the partition's whole sign-off run while it builds the top to GDS, and then runs the top's whole sign-off run beside the project's own checks (32 minutes to the partition's verdict and 59 in all in run r12, on 15 cores). `make release` runs `make signoff`, starts the release run of each level once the top is built and the partition's whole run has ended, and then runs `make handoff` (59 minutes in run r12). Other targets: `make sim` (all testbench runs in both simulators), `make sim-powerup` (the directed power-up run), `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top), `make checks` and `make checks-faults` (the project's own checks, and each on its bad input), `make handoff` and `make handoff-fault` (the hand-off views and their check), `make layout-pictures` and `make eco-apply`.
+`make signoff` builds the partition to GDS and its timing views, runs the partition's whole sign-off run while it rebuilds the release 1.1 top, applies the ECO to a copy of it and writes its GDS, and then runs the changed top's whole sign-off run beside the project's own checks on it (50 minutes to the partition's verdict and 82 in all in run r14, on 15 cores). `make release` runs `make signoff`, starts the release run of the partition and of the changed top once the top is built and the partition's whole run has ended, and then runs `make handoff`, which writes the changed top's views (88 minutes in run r14). Other targets: `make sim` (all testbench runs in both simulators), `make sim-powerup` (the directed power-up run), `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the release 1.1 top), `make eco-apply`, `make eco-gds`, `make eco-record` and `make eco-signoff` (the ECO's patched tree, layout, record and sign-off run), `make sim-eco` and `make sim-powerup-eco` (the runs on the patched RTL), `make checks`, `make checks-eco` and `make checks-faults` (the project's own checks, on the changed top, and each on its bad input), `make handoff` and `make handoff-fault` (the hand-off views and their check) and `make layout-pictures`.
 
 ## Documents
 
@@ -66,5 +85,6 @@ It runs the model's self-test, checks that the committed test cases equal what t
 - `doc/integration.rst`: the chip team's reference for the hand-off views
 - `doc/verification.rst`: testbench runs and test files
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `eco/README.rst`: the ECO patches
 - `runs/`: run table and records
 - `tools/README.rst`: the tools, their versions and the step each runs

@@ -641,7 +641,7 @@ An ECO has its own sign-off configuration with the same limits, a ``[frozen]`` t
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 adds the top register CAPTURE_CTRL (`Suwannee-RX interface`, section *Register map*) by the ECO ``flow/srx_top_spectrum_eco.tcl`` on the routed top of release 1.1, run by ``flow/eco.mk`` into ``build/srx_top_eco``. The partition is release 1.1's, and its views are unchanged. The top's pins, outline, pin order, cell placement and clock tree are those of release 1.1. The new cells and what changed for the chip team are given below from the ECO's release run.
+Release 1.2 adds the top register CAPTURE_CTRL (`Suwannee-RX interface`, section *Register map*) by the ECO ``flow/srx_top_spectrum_eco.tcl`` on the routed top of release 1.1, run by ``flow/eco.mk`` into ``build/srx_top_eco``. The partition is release 1.1's, and its views are unchanged. The top's pins, outline, pin order, cell placement and clock tree are those of release 1.1. The new cells and what changed for the chip team are given below from runs r13 and r14, whose layouts of the changed top are the same.
 
 .. list-table::
    :header-rows: 1

@@ -100,10 +100,13 @@ checks-eco:
 		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
 	mkdir -p build/checks_eco; \
 	$(MAKE) --no-print-directory sim-powerup-eco > build/checks_eco/powerup.log 2>&1; result=$$?; \
-	grep -E '^(PASS|FAIL) ' build/checks_eco/powerup.log > runs/checks_eco/powerup.txt; \
-	echo "exit $$result" >> runs/checks_eco/powerup.txt; \
+	passed=$$(grep -c '^PASS ' build/checks_eco/powerup.log); failed=$$(grep -c '^FAIL ' build/checks_eco/powerup.log); \
+	{ echo "directed power-up run on the patched RTL"; \
+	  echo "figure  $$passed of 2 simulators pass, $$failed fail, exit $$result"; \
+	  if [ $$result -eq 0 ] && [ $$passed -eq 2 ]; then echo "result  PASS"; else echo "result  FAIL"; fi; \
+	  echo "read    build/checks_eco/powerup.log"; } > runs/checks_eco/powerup.txt; \
 	cat runs/checks_eco/powerup.txt; \
-	[ $$result -eq 0 ] || status=1; \
+	grep -q '^result  PASS' runs/checks_eco/powerup.txt || status=1; \
 	exit $$status
 
 # the directed power-up run on the patched RTL in both simulators

@@ -107,7 +107,7 @@ Every result in ``runs/checks_eco/`` passes (``make checks-eco``):
      - 0 control outputs unknown in 544 core cycles
      - pass
    * - power-up run, patched RTL
-     - passes in Verilator and in Poppy
+     - passes in both simulators
      - pass
    * - clock gate enables, patched RTL
      - 510 registers, 14 gates held open, 13 runs, 1,229,918 core cycles, no difference

@@ -461,7 +461,7 @@ Samples are numbered as they are read from the capture FIFO, from 0 after a rese
 
 A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. A frame that starts with the sample after a complete frame counts as being captured from the end of that frame, so an offset written at a period start always waits for the end of the frame after the period's frame. The period number counts frame starts since the core reset, modulo 2^16, from 0. Frames that are lost count as well, so a gap in the period numbers of the status records shows lost frames.
 
-Every frame is captured with one value of spectrum inversion. The writes of a period start take effect together in cycle s+5+W, after the last staged write has been applied (W queue entries, cycle s as below), so a later write to CAPTURE_CTRL wins for every frame. A frame is captured with the value in effect in the cycle in which the sample before its first sample is read from the FIFO, or in the last cycle of the ADC clear if its first sample is the first after an ADC reset. A frame that starts with the sample after a complete frame therefore keeps the value of that frame's end. When the period waited for its frame, the next frame has already started at cycle s, so a value applied at period p holds from the frame of period p+2 on. When the period started with a frame that was waiting in a bank, the first frame with the new value is the first whose preceding sample is read after cycle s+5+W, which the host can tell only from the timing of its own stream. After a core reset the value is 0 until the first period start applies another, so the frames of periods 0 and 1 are never inverted.
+Every frame is captured with one value of spectrum inversion. The writes of a period start take effect together in cycle s+5+W, after the last staged write has been applied (W queue entries, cycle s as below), so a later write to CAPTURE_CTRL wins for every frame. A frame is captured with the value in effect in the cycle in which the sample before its first sample is read from the FIFO, or in the last cycle of the ADC clear if its first sample is the first after an ADC reset. A frame that starts with the sample after a complete frame therefore keeps the value of that frame's end. When the period waited for its frame, the next frame has already started at cycle s, so a value applied at period p holds from the frame of period p+2 on. When the period waited for its frame and discarded samples follow that frame, the frame's last sample was read in cycle s-1, and the k-th sample after it is read kR cycles later, rounded down or up, or one cycle later through the synchronizers, where R is the ratio of the ``adc_clk`` period to the ``core_clk`` period. At 7.299 ns and 48.875 ns the sample before a frame that follows two discarded samples is therefore read in cycle s+12, s+13 or s+14, so W of 10 or more leaves that frame with the old value and W of 7 or less gives it the new one. When the period started with a frame that was waiting in a bank, the first frame with the new value is the first whose preceding sample is read after cycle s+5+W, which the host can tell only from the timing of its own stream. After a core reset the value is 0 until the first period start applies another, so the frames of periods 0 and 1 are never inverted.
 
 A frame is captured into a free raw bank. A bank is free again at the end of pass 1 of the period that processes its frame, or in the cycle after ``reg_period`` if that period has no passes. When the measurement stream stalls, both banks can hold complete frames. The older frame is then processed first and the newer one next. A frame that starts while no bank is free (both hold complete frames, or one holds a complete frame and the other is read by pass 1) is lost and counted as an overrun. A lost frame still runs to its last sample, so the next frame starts on the same grid.
 
@@ -593,6 +593,8 @@ Where requests meet
      - the later one wins; both take effect in the same period
    * - CAPTURE_CTRL applied while a frame is captured
      - that frame keeps its value; the first frame whose preceding sample is read after cycle s+5+W takes the new one
+   * - CAPTURE_CTRL applied between frames by a period that waited for its frame
+     - the next frame takes the new value only if its preceding sample is read in cycle s+5+W or later, which the read cycles above decide; the frame after it takes the new value in any case
    * - CAPTURE_CTRL written twice at one period start
      - only the later value reaches the capture, in cycle s+5+W
    * - EPOCH_OFFSET and CAPTURE_CTRL applied at one period start

@@ -15,5 +15,7 @@ The layout side of an ECO is a script on the routed database of the frozen level
      - release 1.2: the top register CAPTURE_CTRL and the negation of Q in the capture path
    * - ``0002-spectrum-inversion-test.patch``
      - release 1.2: the reference model and the generator learn CAPTURE_CTRL, and the ``spectrum`` case
+   * - ``0003-spectrum-inversion-reset-test.patch``
+     - release 1.2.1: the ``config`` case's records of release 1.2, and the ``spectrum`` case with a core reset while the setting is 1 and a period start timed to the cycle between two sample reads, which the model now places by cycles
 
 The layout script of release 1.2 is ``flow/srx_top_spectrum_eco.tcl`` on the top, run by ``flow/eco.mk`` into ``build/srx_top_eco``.

@@ -118,17 +118,14 @@ sim-eco: $(ECO_TREE)/.applied
 	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_TREE)/tests/cases SIM_TESTS="$(SIM_TESTS) spectrum" \
 		SIM_OUT=build/sim_eco
 
-# The patched model's self-test, the patched cases against the patched generator, and the ECO
-# configuration's bench. The locked config case keeps the expected records of release 1.1, which
-# the patched model no longer writes (it sets CAPTURE_CTRL), so its expect.hex is left out of the
-# comparison and its run stands in the pending list.
+# the patched model's self-test, the patched cases against the patched generator, and the ECO
+# configuration's bench
 test-eco: $(ECO_TREE)/.applied
 	cd $(ECO_TREE) && python3 model/test_srx_model.py
 	@rm -rf build/cases_check_eco && mkdir -p build/cases_check_eco/runs
 	cd $(ECO_TREE) && python3 tests/cases/generate.py --out $(CURDIR)/build/cases_check_eco/runs > $(CURDIR)/build/cases_check_eco/log.txt
-	@left=$$(diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks $(ECO_TREE)/tests/cases build/cases_check_eco/runs 2>&1 \
-		| grep -v -x "Files $(ECO_TREE)/tests/cases/config/expect.hex and build/cases_check_eco/runs/config/expect.hex differ" || true); \
-	if [ -n "$$left" ]; then echo "$$left"; exit 1; fi
+	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks $(ECO_TREE)/tests/cases build/cases_check_eco/runs
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
 
 .PHONY: sim-eco sim-powerup-eco test-eco
+

@@ -129,3 +129,12 @@ test-eco: $(ECO_TREE)/.applied
 
 .PHONY: sim-eco sim-powerup-eco test-eco
 
+# the changed top without its power grid, with the capture logic and the ECO's cells marked
+eco-picture: $(E)/6_final.def $(E)/eco_record.txt
+	@mkdir -p $(E)/logs
+	LEVEL=$(TOP) BUILD_DIR=$(E) STAGE=6_final ECO_RECORD=$(E)/eco_record.txt \
+		PICTURE=$(PICTURE_DIR)/layout_eco.png PICTURE_CENTER=$(PICTURE_DIR)/layout_eco_center.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -exit flow/picture_eco.tcl > $(E)/logs/picture_eco.log 2>&1 \
+		|| { tail -5 $(E)/logs/picture_eco.log; exit 1; }
+
+.PHONY: eco-picture

@@ -138,3 +138,32 @@ eco-picture: $(E)/6_final.def $(E)/eco_record.txt
 		|| { tail -5 $(E)/logs/picture_eco.log; exit 1; }
 
 .PHONY: eco-picture
+
+# Crosstalk study of release 1.2.1: the router's estimate from one trial repair on each final
+# database, and the coupling shares and the reset routes from the DEF and the slow parasitics.
+CROSSTALK ?= build/crosstalk
+CROSSTALK_TOP_LIBS = $(CELL_LIB) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(E)/views/srx_chan_slow.lib
+
+$(CROSSTALK)/srx_chan_estimates.txt: $(B)/6_final.odb $(B)/6_final_slow.spef $(B)/6_final_fast.spef tools/crosstalk.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC)
+	@mkdir -p $(CROSSTALK)
+	LEVEL=$(CHAN) BUILD_DIR=$(B) CROSSTALK_ESTIMATES=$@ $(PNR) tools/crosstalk.tcl > $(CROSSTALK)/srx_chan.log 2>&1 \
+		|| { tail -25 $(CROSSTALK)/srx_chan.log; exit 1; }
+
+$(CROSSTALK)/srx_top_eco_estimates.txt: $(E)/6_final.odb $(E)/6_final_slow.spef $(E)/6_final_fast.spef tools/crosstalk.tcl \
+		flow/setup.tcl flow/$(TOP).tcl flow/$(TOP)_corners.tcl $(E)/rules.tcl constraints/$(TOP)_func.sdc
+	@mkdir -p $(CROSSTALK)
+	LEVEL=$(TOP) BUILD_DIR=$(E) CROSSTALK_ESTIMATES=$@ $(PNR) tools/crosstalk.tcl > $(CROSSTALK)/srx_top_eco.log 2>&1 \
+		|| { tail -25 $(CROSSTALK)/srx_top_eco.log; exit 1; }
+
+$(CROSSTALK)/srx_chan.txt: $(CROSSTALK)/srx_chan_estimates.txt $(B)/6_final.def scripts/crosstalk.py
+	python3 scripts/crosstalk.py --level $(CHAN) --def $(B)/6_final.def --spef $(B)/6_final_slow.spef --lef $(TECH_LEF) \
+		$(foreach lib,$(CHAN_LIBS),--liberty $(lib)) --sdc $(CHAN_SDC_FUNC) --estimates $< --route core_rst_n --out $@
+
+$(CROSSTALK)/srx_top_eco.txt: $(CROSSTALK)/srx_top_eco_estimates.txt $(E)/6_final.def scripts/crosstalk.py
+	python3 scripts/crosstalk.py --level $(TOP)_eco --def $(E)/6_final.def --spef $(E)/6_final_slow.spef --lef $(TECH_LEF) \
+		$(foreach lib,$(CROSSTALK_TOP_LIBS),--liberty $(lib)) --sdc constraints/$(TOP)_func.sdc --estimates $< \
+		--route adc_rst_n --route core_rst_n --out $@
+
+crosstalk: $(CROSSTALK)/srx_chan.txt $(CROSSTALK)/srx_top_eco.txt
+
+.PHONY: crosstalk

@@ -432,7 +432,7 @@ The idle power target was missed with release 1.0 because 446 control registers 
 Spectrum inversion of release 1.2
 ---------------------------------
 
-Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as they leave the capture FIFO, as an ECO on the routed top of release 1.1. Before any layout work, the change and its RTL patch were reviewed against the requirements, the plan and the release 1.1 interface. The cases were worked through cycle by cycle on the patched RTL, with the locked bench and a unit bench of the capture logic in the simulator. The review found three faults. Two changed the patch or the interface before the layout work, and the third, a conflict with a locked test case, stands as a listed miss.
+Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as they leave the capture FIFO, as an ECO on the routed top of release 1.1. Before any layout work, the change and its RTL patch were reviewed against the requirements, the plan and the release 1.1 interface. The cases were worked through cycle by cycle on the patched RTL, with the locked bench and a unit bench of the capture logic in the simulator. The review found three faults. Two changed the patch or the interface before the layout work, and the third, a conflict with a locked test case, stood as a listed miss of release 1.2 and is resolved in release 1.2.1 by the records of the ECO's test patch.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
    * - S-1
      - The locked ``config`` case writes 1 to target 4, index ``0x003``, to show that writes to unlisted indices have no effect.
      - Fault, serious for sign-off. On the patched RTL that write sets CAPTURE_CTRL at period 1, frames 3 to 5 of the run are captured inverted, and the run fails at the first measurement record of period 3 (queue 0, record 8, word 1, expected ``03a50bd7``, got ``03a50bbe``). The same RTL with the register at ``0x005`` passes, so the index alone is the cause. The change request places the register at ``0x003``, and the locked case cannot be changed by the project.
-     - not changed; the ``config`` run is a listed miss of release 1.2 (`Suwannee-RX verification`, *Known gaps*). Regenerated with the release 1.2 model, only its expected records change, and that copy passes in both simulators (run r13)
+     - Release 1.2 kept the case and listed its run as a miss. From release 1.2.1 the ECO's test patch carries the records that the patched generator writes, so the patched tree's ``config`` run expects frames 3 to 5 inverted, and the frozen tree keeps release 1.1's case. The probe of an ignored top index rests on ``0x004`` and on the index that wraps from ``0xFFF`` (`Suwannee-RX verification`, *Directed cases*); ``config`` run on the release 1.2 RTL (run r16)
    * - S-2
      - A write applied at a period start that waited for its frame, the next frame starting right after.
      - Holds. The period's frame loads its setting at its last sample, before cycle s, so the next frame keeps the old value and the frame after it takes the new one.
@@ -453,7 +453,7 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
    * - S-3
      - A write applied at a period start that began with a waiting frame while another is captured, that frame ending within the apply cycles, and a write that lands between two discarded samples just before a frame start.
      - Fault in the proposed text. Its rule by periods named a frame one too early in both cases, where the RTL follows the rule by cycles.
-     - `Suwannee-RX interface` gives the rule in cycles only, with the periods as its consequence; the model refuses scenarios within 40 slots of such a moment, unless the writes of the period start leave the setting as it was
+     - `Suwannee-RX interface` gives the rule in cycles only, with the periods as its consequence; the model refuses scenarios within 40 slots of such a moment, unless the writes of the period start leave the setting as it was or, from release 1.2.1, the period waited for its frame, where the model places the setting against the sample reads by cycles; ``spectrum`` run, period 1 after the core reset, whose setting takes effect between the reads of the last discarded sample and of frame 2's first sample
    * - S-4
      - Two packets write 1 and then 0 to CAPTURE_CTRL, applied at one period start.
      - Fault. The register held 1 between the two apply cycles, and a frame whose last sample was read then would have been captured wholly inverted, although the later write wins.
@@ -469,7 +469,7 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
    * - S-7
      - A core reset in mid-frame with the setting at 1.
      - Holds. The three new registers reset asynchronously to 0, the frame is lost, and frames use 0 until a write is applied. The frames of periods 0 and 1 after a core reset are therefore never inverted, which the interface states.
-     - four-state reset check; no bench run resets the core with the setting at 1 (*Known gaps*)
+     - four-state reset check; from release 1.2.1 the ``spectrum`` run resets the core in an inverted frame, and copies whose CAPTURE_CTRL or staged setting keeps its value through the reset fail it
    * - S-8
      - An ADC reset in mid-frame, also with a write just applied.
      - Holds. The setting is kept, the capture's copy reloads in every cycle of the ADC clear and at every discarded sample, and a staged write waits in the queue as before.

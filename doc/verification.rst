@@ -124,6 +124,8 @@ Some cases hold towers set up for one behaviour, and the generator checks from t
 
 The ``config`` run also writes the registers in ways that must change nothing or wrap. For period 2 a packet to target 4 starts at index ``0xFFF`` with three data beats (6, 12 and 2,046), so its second beat writes a PASS_COUNT of 12, read as 8, after the wrap to ``0x000``, and its third writes an offset that is ignored. It is followed by a write of 1 to index ``0x004`` of target 4, which would set the pass count if only the low index bits were decoded, an EPOCH_OFFSET of ``0x0001_0005``, which is ignored because the whole word is compared, and a LOOP write to every engine with bits 11:9 and 30:21 set. For period 3 the host writes FRAME_START and PERIOD of every engine, which the top overwrites, so the engine records still carry period 3. For period 5 a PASS_COUNT of 16 gives no passes.
 
+The write of 1 to index ``0x003`` of target 4, applied at period 1, changes nothing in release 1.1. From release 1.2 that index is CAPTURE_CTRL, so frames 3 to 5 are captured inverted. The records of release 1.2 are those that the patched generator writes: 15 engine records differ from release 1.1's, the measurement records of periods 3 and 4 in all four engine queues and one symbol block record each in queues 0 and 2. The period status records and all records of periods 0 to 2 are the same. In release 1.2 the run's probe of an ignored top index therefore rests on the write to ``0x004`` and on the first beat of the packet that wraps from ``0xFFF``.
+
 The carrier-rate tower uses a rate of 2^32 / 1280. Twenty words then advance the phase by almost exactly 1/16 cycle, so the second sample of every twentieth word stays within 1,024 units above a table boundary for many words. A random rate puts about one second sample in 2^19 there. The wrap towers are configured 0.3 chip away from their signal, at 2^-12 chip from the chip 0 boundary, and the first loop correction moves them across it.
 
 Bench checks
@@ -245,8 +247,8 @@ No run reaches these behaviours of the RTL or shows these faults:
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
 - A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
-- A core reset while CAPTURE_CTRL is 1 (release 1.2). No run applies one. A lost reset of the staged register or of the capture's copy shows only in runs that start such a register at 1, as the runs of the mutant check do, because the first frames are then inverted. A lost reset of the frame's copy changes nothing, because the ADC clear that follows every core reset reloads it before the first sample. The ``spectrum`` run would need one more frame, about 14,000 core cycles, to cover the reset itself.
-- The locked ``config`` run on the release 1.2 RTL (see *Release 1.2*).
+- A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
+- A change of the cycles from a frame's last read to the setting's effect. After the ``spectrum`` run's core reset, period 1's setting takes effect four cycles after the read of the sample before frame 2 and three cycles before the read of its first sample, on the patched RTL. An effect four or more cycles earlier makes the design invert frame 2, which the run shows as a failure. One four or more cycles later leaves frame 2 upright in the design and in a capture that loads the setting again at a frame's first sample, so the run would pass on that fault. As for ``scan_bist``, the generator places the period start from the interface's cycle rule and the bench's clock periods and cannot see the RTL's own latency.
 
 Surviving mutants of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,20 +349,22 @@ Mutant 93 depends on the timing of ``TAPS`` = 3. With 5 taps or more the tap pro
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, and the ``spectrum`` case. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares the patched cases with the patched generator and runs the configuration's bench.
+Releases 1.2 and 1.2.1 are release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, the ``spectrum`` case and, from release 1.2.1, the ``config`` case's records of release 1.2. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares every file of the patched cases with what the patched generator writes and runs the configuration's bench. The frozen tree keeps release 1.1's cases, on which the release 1.1 top's bench passes.
 
-The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. The run takes 99,762 core cycles, 8.8% of the other twelve. The changed top's bench took 61 s in the whole run of run r14 and 62 s in its release run, both beside other sign-off runs, against 44.6 s and 39.1 s for the release 1.1 top in run r12. The run adds 8.8% of the cycles, and the rest of the difference was not measured apart from the machine's load.
+The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. In release 1.2 the run took 99,762 core cycles, 8.8% of the other twelve, and the changed top's bench took 61 s in the whole run of run r14 and 62 s in its release run, both beside other sign-off runs, against 44.6 s and 39.1 s for the release 1.1 top in run r12.
 
-On the release 1.1 RTL, which ignores the register, the run fails at the first measurement record of period 2 (queue 0, record 4, word 5), in both simulators. On the patched RTL it passes in both, and so do the other runs except ``config`` (run r13). The locked ``config`` case writes 1 to index ``0x003`` of target 4, an index that release 1.1 ignores, and keeps release 1.1's expected records, so on the patched RTL it fails at queue 0, record 8, word 1 (`Suwannee-RX design review`, S-1). Generated again with the patched model, only its ``expect.hex`` changes, and that copy passes in both simulators. It is not committed, because the locked case belongs to the specification, so the ``config`` run of release 1.2 stands as a listed miss in ``signoff/pending``, and ``make test`` leaves that one file out of its comparison of the patched cases.
+From release 1.2.1 the run goes on for four more frames. A core reset comes 250 slots after the end of the frame that the ADC reset's period processed, while the next frame is captured inverted and CAPTURE_CTRL, the staged setting and the frame's copy all hold 1. The host then configures the towers again, with an EPOCH_OFFSET of 2 and no write to CAPTURE_CTRL, so the frames of periods 0 to 2 after the reset must be upright. The offset leaves two discarded samples before frame 2, in which period 1 starts and applies a 1 with ten writes to unused top indices. W is then 11 and the setting takes effect in cycle s+16. The sample before frame 2 is read in cycle s+12 on the patched RTL (s+14 at the latest by the interface's rule) and its first sample in cycle s+19, so frame 2 keeps 0 and frame 3 is the first inverted frame after the reset. A capture that loads the setting again at a frame's first sample inverts frame 2 from its second sample on. The model places a setting by cycles in this way whenever the period waited for its frame and discarded samples follow it (`Suwannee-RX interface`, section *Frames and periods*), and calls a race where the read could fall on either side. The generator checks the settings 0, 0, 0 and 1 of the four frames after the reset. The run now takes 156,311 core cycles, 13.8% of the other twelve. The changed top's bench check then gave a CPU time of 65.3 s once alone on the machine, and 54.7 s and 58.6 s in two checks beside other runs, so on this machine the load is not what decides the figure. The release run's figures are in run r16.
 
-Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. So do two copies of the patched sequencer, one that takes index ``0x003`` of any target as CAPTURE_CTRL and one that passes the staged register to the capture in every cycle. The core reset with the setting at 1 is not in any run (see the known gaps above).
+On the release 1.1 RTL, which ignores the register, the run fails at the first measurement record of period 2 (queue 0, record 4, word 5), in both simulators. On the patched RTL it passes in both, and so do the other twelve runs with the ``config`` case's release 1.2 records (run r16). Release 1.2 kept release 1.1's records of that case, which fail on the patched RTL at queue 0, record 8, word 1 (`Suwannee-RX design review`, S-1), and listed the run as a miss. Regenerated by the patched generator, only the case's ``expect.hex`` changes, and release 1.2.1 carries that file in the test patch.
+
+Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. So do two copies of the patched sequencer, one that takes index ``0x003`` of any target as CAPTURE_CTRL and one that passes the staged register to the capture in every cycle. From release 1.2.1 the run also fails in both simulators on copies whose CAPTURE_CTRL keeps its value through the core reset (queue 0, record 19, word 5, the measurement record of period 2 after the reset) and whose load condition between frames has ``~phase_match`` stuck at 1 (the same record). A copy whose staged setting keeps its value fails at queue 0, record 15, word 5 in Verilator, the first record after the reset, and at record 0 in the four-state simulator, where that register is unknown from power-up. The copy whose frame copy ``frame_invert`` keeps its value passes both, as argued below.
 
 Mutants of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks of the changed top stop before their first run, because the locked ``config`` run fails with no mutant on, and both stand in ``signoff/pending``. They were run once as a diagnostic, which is not a sign-off, in a scratch tree whose ``config`` case held expected records regenerated by the release 1.2 model, with the ``spectrum`` case of the first test patch (run r13). Lines were 99.886% and branches 99.593% covered, every new line among them. The mutant check caught 28 of 30 mutants and 15 of 20 in its control draw. Its survivors were 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,229,918 core cycles of the thirteen runs in run r14, in which the gate was closed in 1,181,659, so mutant 0 changes no register and no output in any run.
+In release 1.2 the sign-off command's coverage and mutant checks of the changed top stopped before their first run, because the locked ``config`` run failed with no mutant on, and both stood in ``signoff/pending``. With the ``config`` case's release 1.2 records they run in the sign-off itself from release 1.2.1. Lines are 99.9% and branches 99.6% covered, every new line among them. The mutant check catches 27 of 30 mutants with the bench alone and 28 with ``scan_bist`` beside it, and 15 of 20 in its control draw (run r16). Its survivors are 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,229,918 core cycles of the thirteen runs in run r14, in which the gate was closed in 1,181,659, so mutant 0 changes no register and no output in any run. The draw is the same as in release 1.2's diagnostic run (run r13), because the RTL is the same.
 
-The check draws its 50 mutants over the whole design, and none of them fell in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs from a start of all ones, as the check's runs start, with ``config``'s regenerated records. The copies are not part of the repository. The ``spectrum`` run fails on 66 of them, and the other runs catch two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They now fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Two survive with written reasons:
+The check draws its 50 mutants over the whole design, and none of them falls in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs of release 1.2 from a start of all ones, as the check's runs start. The copies are not part of the repository. The ``spectrum`` run failed on 66 of them, and the other runs caught two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Of the two survivors of release 1.2, ``~phase_match`` stuck at 1 in the load condition between frames is caught from release 1.2.1 by the ``spectrum`` run's period start after the core reset (section *Release 1.2*). Run again in the same way on the cases of release 1.2.1, 69 of the 70 copies fail, every one of them in the ``spectrum`` run, which now also catches the two that only other runs caught before. One survives with a written reason:
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +374,8 @@ The check draws its 50 mutants over the whole design, and none of them fell in t
      - reason
      - judged by
    * - ``srx_adc_capture.sv``, ``frame_invert`` without reset
-     - The core reset also clears the ADC running state, so the ADC clear is asserted for at least two core cycles after it. The clear opens the capture's sample gate and loads ``frame_invert`` from ``spectrum_invert``, which is reset, and no sample is packed while the clear is asserted. A value held through the reset is therefore never used.
-     - argument
-   * - ``srx_adc_capture.sv``, ``~phase_match`` stuck at 1 in the load condition between frames
-     - The mutant also loads the frame's setting at the frame's first sample, so only a FRAME_WRITE that changes the setting in the one sample time (about seven core cycles) between the last discarded sample's read and the first sample's read gives a different frame. Placing a period start there needs a cycle-exact directed case, which the model cannot follow because it does not model the FIFO cycle by cycle.
-     - argument
+     - The core reset also clears the ADC running state, so the ADC clear is asserted for at least two core cycles after it. The clear opens the capture's sample gate and loads ``frame_invert`` from ``spectrum_invert``, which is reset, and no sample is packed while the clear is asserted. A value held through the reset is therefore never used, and the ``spectrum`` run's core reset of release 1.2.1, made while the register holds 1, passes on such a copy in both simulators.
+     - argument, and a run of release 1.2.1
 
 Own checks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -665,3 +665,10 @@ Release 1.2 adds the top register CAPTURE_CTRL (`Suwannee-RX interface`, section
      - the three registers are in top chains 41 (586 flops) and 42 (587 flops), each right after a register of its own clock leaf. Test patterns of release 1.1 must be generated again from the new chain list.
    * - views
      - GDS, netlists, DEF, parasitics, Liberty and constraints are written from the ECO's final database (``HANDOFF_TOP_BUILD`` is ``build/srx_top_eco``). The partition's views are release 1.1's.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 changes no view. Its changes are in the ECO's test patches and the documents, and its release run (run r16) rebuilt every view of release 1.2 byte for byte, the GDS files apart from the date fields of their headers. Host software sees no change from release 1.2.
+
+Run r15 reads the crosstalk on the routed top and gives the chip team one net to watch. The pin of ``adc_rst_n`` drives 1.3 mm of unbuffered Metal5 through the west channel, two tracks from ``adc_clk``, and 42% of that wire's capacitance couples to the clock. The placer-and-router estimates that switching neighbours can pull it by 0.72 of the supply with the stated sg13g2_buf_4 driver outside the pin, and names no net with a driver of sg13g2_buf_16 strength. Until a later change puts an input buffer at the pin, the chip should drive ``adc_rst_n`` from a strong driver placed next to the pin, and should keep switching wires outside the block away from its route to that pin.

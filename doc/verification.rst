@@ -362,7 +362,7 @@ Four copies of the patched capture logic with a planted fault each fail the ``sp
 Mutants of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 the sign-off command's coverage and mutant checks of the changed top stopped before their first run, because the locked ``config`` run failed with no mutant on, and both stood in ``signoff/pending``. With the ``config`` case's release 1.2 records they run in the sign-off itself from release 1.2.1. Lines are 99.9% and branches 99.6% covered, every new line among them. The mutant check catches 27 of 30 mutants with the bench alone and 28 with ``scan_bist`` beside it, and 15 of 20 in its control draw (run r16). Its survivors are 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,229,918 core cycles of the thirteen runs in run r14, in which the gate was closed in 1,181,659, so mutant 0 changes no register and no output in any run. The draw is the same as in release 1.2's diagnostic run (run r13), because the RTL is the same.
+In release 1.2 the sign-off command's coverage and mutant checks of the changed top stopped before their first run, because the locked ``config`` run failed with no mutant on, and both stood in ``signoff/pending``. With the ``config`` case's release 1.2 records they run in the sign-off itself from release 1.2.1. Lines are 99.9% and branches 99.6% covered, every new line among them. The mutant check catches 27 of 30 mutants with the bench alone and 28 with ``scan_bist`` beside it, and 15 of 20 in its control draw (run r16). Its survivors are 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,286,467 core cycles of the thirteen runs in run r16, in which the gate was closed in 1,237,889, so mutant 0 changes no register and no output in any run. The draw is the same as in release 1.2's diagnostic run (run r13), because the RTL is the same.
 
 The check draws its 50 mutants over the whole design, and none of them falls in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs of release 1.2 from a start of all ones, as the check's runs start. The copies are not part of the repository. The ``spectrum`` run failed on 66 of them, and the other runs caught two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Of the two survivors of release 1.2, ``~phase_match`` stuck at 1 in the load condition between frames is caught from release 1.2.1 by the ``spectrum`` run's period start after the core reset (section *Release 1.2*). Run again in the same way on the cases of release 1.2.1, 69 of the 70 copies fail, every one of them in the ``spectrum`` run, which now also catches the two that only other runs caught before. One survives with a written reason:
 

@@ -68,7 +68,60 @@ $(E)/6_final.gds: $(call top_sums,$(E)/6_final.def flow/gds.py $(CHAN_GDS_FINAL)
 		--lef $(VIEWS)/srx_chan.lef --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(foreach gds,$(TOP_GDS_INPUTS) $(CHAN_GDS_FINAL),--gds $(gds)) --top $(TOP) --out $@
 
-eco-gds: $(E)/6_final.gds $(E)/scan_chains.txt $(E)/1_synth.v
+eco-gds: $(E)/6_final.gds $(E)/scan_chains.txt $(E)/1_synth.v $(R)/6_final.gds
+
+# Release 1.3: an input buffer for adc_rst_n at its pin and the reset's wire routed again under
+# a wider spacing, an ECO on the changed top of release 1.2.1 in a folder of its own. The scan
+# chains and the reference netlist stay the spectrum ECO's.
+R := build/$(TOP)_reset_eco
+
+define reset_eco_stage
+@mkdir -p $(R)/logs
+@echo "$(TOP) reset ECO: $(1)"
+@start=$$(date +%s); \
+LEVEL=$(TOP) BUILD_DIR=$(R) START_DIR=$(E) $(PNR) flow/$(1).tcl > $(R)/logs/$(1).log 2>&1 || { tail -25 $(R)/logs/$(1).log; exit 1; }; \
+echo "$(TOP) reset ECO: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(R)/logs/times.txt
+endef
+
+$(R)/0_start.odb: $(call top_sums,$(E)/6_final.odb $(E)/6_final_slow.spef $(E)/6_final_fast.spef $(E)/rules.tcl $(E)/rules.json)
+	@mkdir -p $(R)
+	rm -rf $(R)/views
+	cp -r $(E)/views $(R)/views
+	cp $(E)/rules.tcl $(E)/reserved.tcl $(E)/rules.json $(R)/
+	cp $(E)/6_final.odb $@
+
+$(R)/5_4_eco.odb: $(call top_sums,$(R)/0_start.odb flow/srx_top_reset_eco.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call reset_eco_stage,srx_top_reset_eco)
+
+$(R)/5_5_fill.odb: $(call top_sums,$(R)/5_4_eco.odb flow/fill.tcl $(TOP_COMMON))
+	$(call reset_eco_stage,fill)
+
+$(R)/6_final.odb $(R)/6_final.def $(R)/6_final.v $(R)/6_final_slow.spef $(R)/6_final_typ.spef $(R)/6_final_fast.spef &: \
+		$(call top_sums,$(R)/5_5_fill.odb flow/srx_top_final.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call reset_eco_stage,srx_top_final)
+
+$(R)/6_final.gds: $(call top_sums,$(R)/6_final.def flow/gds.py $(CHAN_GDS_FINAL))
+	python3 flow/gds.py --def $(R)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach macro,$(TOP_MACROS),--lef $(call macro_lef,$(macro))) \
+		--lef $(VIEWS)/srx_chan.lef --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(foreach gds,$(TOP_GDS_INPUTS) $(CHAN_GDS_FINAL),--gds $(gds)) --top $(TOP) --out $@
+
+# cells and nets that the reset ECO changed against release 1.2.1, and both ECOs against release 1.1
+$(R)/eco_record.txt: $(call top_sums,$(E)/6_final.def $(R)/6_final.def flow/eco_record.py)
+	python3 flow/eco_record.py --start $(E)/6_final.def --final $(R)/6_final.def --out $@
+
+$(R)/eco_record_release_1_1.txt: $(call top_sums,$(T)/6_final.def $(R)/6_final.def flow/eco_record.py)
+	python3 flow/eco_record.py --start $(T)/6_final.def --final $(R)/6_final.def --out $@
+
+reset-eco-route: $(R)/6_final.def
+
+$(R)/eco_paths.txt: $(call top_sums,$(R)/eco_record.txt $(R)/6_final.odb $(R)/6_final_slow.spef $(R)/6_final_fast.spef flow/eco_paths.tcl $(TOP_COMMON) $(TOP_SDC))
+	@echo "$(TOP) reset ECO: worst paths through the added cells"
+	@LEVEL=$(TOP) BUILD_DIR=$(R) ECO_RECORD=$(R)/eco_record.txt ECO_PATHS=$@ $(PNR) flow/eco_paths.tcl > $(R)/logs/eco_paths.log 2>&1 \
+		|| { tail -25 $(R)/logs/eco_paths.log; exit 1; }
+
+reset-eco-record: $(R)/eco_record.txt $(R)/eco_record_release_1_1.txt $(R)/eco_paths.txt
+
+.PHONY: reset-eco-route reset-eco-record
 
 # cells added, removed, resized and moved, and the nets routed again, against the start layout
 $(E)/eco_record.txt: $(call top_sums,$(T)/6_final.def $(E)/6_final.def flow/eco_record.py)
@@ -83,7 +136,7 @@ $(E)/eco_paths.txt: $(call top_sums,$(E)/eco_record.txt $(E)/6_final.odb $(E)/6_
 eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
 
 # the whole sign-off run of the changed top
-eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
+eco-signoff: $(R)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
 
 # The project's own checks on the changed top, beside the unchanged partition, and the clock
@@ -93,8 +146,8 @@ checks-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLES_RTL=$(ECO_TREE)/rtl \
 		GATE_ENABLES_CASES=$(ECO_TREE)/tests/cases GATE_ENABLES_RUNS="$(SIM_TESTS) spectrum" \
-		CHECKS_TOP_NETLIST=$(E)/6_final.v CHECKS_TOP_DEF=$(E)/6_final.def CHECKS_TOP_GDS=$(E)/6_final.gds \
-		CHECKS_SPEF_DIR_TOP=$(E) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco \
+		CHECKS_TOP_NETLIST=$(R)/6_final.v CHECKS_TOP_DEF=$(R)/6_final.def CHECKS_TOP_GDS=$(R)/6_final.gds \
+		CHECKS_SPEF_DIR_TOP=$(R) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco \
 		|| status=1; \
 	$(MAKE) --no-print-directory checks-gate-enables GATE_ENABLES_NAME=gate_enables_release_1_1 \
 		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
@@ -139,28 +192,31 @@ eco-picture: $(E)/6_final.def $(E)/eco_record.txt
 
 .PHONY: eco-picture
 
-# Crosstalk study of release 1.2.1: the router's estimate from one trial repair on each final
-# database, and the coupling shares and the reset routes from the DEF and the slow parasitics.
+# Crosstalk study: the router's estimate from one trial repair on each final database, and the
+# coupling shares and the reset routes from the DEF and the slow parasitics. The changed top is
+# release 1.3's, or release 1.2.1's with CROSSTALK_TOP_BUILD=$(E).
 CROSSTALK ?= build/crosstalk
-CROSSTALK_TOP_LIBS = $(CELL_LIB) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(E)/views/srx_chan_slow.lib
+CROSSTALK_TOP_BUILD ?= $(R)
+CX := $(CROSSTALK_TOP_BUILD)
+CROSSTALK_TOP_LIBS = $(CELL_LIB) $(foreach macro,$(TOP_MACROS),$(call macro_lib,$(macro))) $(CX)/views/srx_chan_slow.lib
 
 $(CROSSTALK)/srx_chan_estimates.txt: $(B)/6_final.odb $(B)/6_final_slow.spef $(B)/6_final_fast.spef tools/crosstalk.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC)
 	@mkdir -p $(CROSSTALK)
 	LEVEL=$(CHAN) BUILD_DIR=$(B) CROSSTALK_ESTIMATES=$@ $(PNR) tools/crosstalk.tcl > $(CROSSTALK)/srx_chan.log 2>&1 \
 		|| { tail -25 $(CROSSTALK)/srx_chan.log; exit 1; }
 
-$(CROSSTALK)/srx_top_eco_estimates.txt: $(E)/6_final.odb $(E)/6_final_slow.spef $(E)/6_final_fast.spef tools/crosstalk.tcl \
-		flow/setup.tcl flow/$(TOP).tcl flow/$(TOP)_corners.tcl $(E)/rules.tcl constraints/$(TOP)_func.sdc
+$(CROSSTALK)/srx_top_eco_estimates.txt: $(CX)/6_final.odb $(CX)/6_final_slow.spef $(CX)/6_final_fast.spef tools/crosstalk.tcl \
+		flow/setup.tcl flow/$(TOP).tcl flow/$(TOP)_corners.tcl $(CX)/rules.tcl constraints/$(TOP)_func.sdc
 	@mkdir -p $(CROSSTALK)
-	LEVEL=$(TOP) BUILD_DIR=$(E) CROSSTALK_ESTIMATES=$@ $(PNR) tools/crosstalk.tcl > $(CROSSTALK)/srx_top_eco.log 2>&1 \
+	LEVEL=$(TOP) BUILD_DIR=$(CX) CROSSTALK_ESTIMATES=$@ $(PNR) tools/crosstalk.tcl > $(CROSSTALK)/srx_top_eco.log 2>&1 \
 		|| { tail -25 $(CROSSTALK)/srx_top_eco.log; exit 1; }
 
 $(CROSSTALK)/srx_chan.txt: $(CROSSTALK)/srx_chan_estimates.txt $(B)/6_final.def scripts/crosstalk.py
 	python3 scripts/crosstalk.py --level $(CHAN) --def $(B)/6_final.def --spef $(B)/6_final_slow.spef --lef $(TECH_LEF) \
 		$(foreach lib,$(CHAN_LIBS),--liberty $(lib)) --sdc $(CHAN_SDC_FUNC) --estimates $< --route core_rst_n --out $@
 
-$(CROSSTALK)/srx_top_eco.txt: $(CROSSTALK)/srx_top_eco_estimates.txt $(E)/6_final.def scripts/crosstalk.py
-	python3 scripts/crosstalk.py --level $(TOP)_eco --def $(E)/6_final.def --spef $(E)/6_final_slow.spef --lef $(TECH_LEF) \
+$(CROSSTALK)/srx_top_eco.txt: $(CROSSTALK)/srx_top_eco_estimates.txt $(CX)/6_final.def scripts/crosstalk.py
+	python3 scripts/crosstalk.py --level $(TOP)_eco --def $(CX)/6_final.def --spef $(CX)/6_final_slow.spef --lef $(TECH_LEF) \
 		$(foreach lib,$(CROSSTALK_TOP_LIBS),--liberty $(lib)) --sdc constraints/$(TOP)_func.sdc --estimates $< \
 		--route adc_rst_n --route core_rst_n --out $@
 

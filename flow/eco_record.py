@@ -75,7 +75,7 @@ def main():
         out.write(f"fill cells {fill_change[0]} before, {fill_change[1]} after\n")
         for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
                              ("rerouted, pins unchanged", [n for n in rerouted if n not in repinned]),
-                             ("rerouted, pins changed", repinned)):
+                             ("rerouted, pins changed", repinned), ("nets added", new_nets), ("nets removed", gone_nets)):
             out.write(f"\n{title}:\n")
             for name in names:
                 detail = final_logic[name][0] if title == "added" else ""

@@ -3,7 +3,7 @@
 # be written from a copy of the layouts, or from the frozen top.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHAN_BUILD ?= $(B)
-HANDOFF_TOP_BUILD ?= build/$(TOP)_eco
+HANDOFF_TOP_BUILD ?= build/$(TOP)_reset_eco
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)_eco/report.json
 HANDOFF_CHECKS ?= runs/checks_eco

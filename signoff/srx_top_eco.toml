@@ -4,12 +4,14 @@ design = "designs/srx_top_eco.json"
 # The die is 10 mm2 and holds four routed partitions, so every tool gets three times its time.
 patience = 3
 
+# The layout is release 1.3's, the input buffer of adc_rst_n on the changed top of release 1.2.1.
+# The buffer changes no logic, so the reference netlist stays the patched RTL's synthesis.
 [files]
 synth = "build/srx_top_eco/1_synth.v"
-def = "build/srx_top_eco/6_final.def"
-gds = "build/srx_top_eco/6_final.gds"
+def = "build/srx_top_reset_eco/6_final.def"
+gds = "build/srx_top_reset_eco/6_final.gds"
 
-# The routed top of release 1.1 as make rebuilds it. The ECO adds cells in free sites and leaves
+# The routed top of release 1.1 as make rebuilds it. Both ECOs add cells in free sites and leave
 # the start cells, pins, outline and clock tree as they are.
 [frozen]
 start = "build/srx_top/6_final.def"
@@ -113,10 +115,11 @@ top = "srx_tb"
 files = ["tb/srx_tb.sv"]
 plusargs = ["+test=scan_bist +cases=build/eco_tree/tests/cases"]
 
-# the ECO's own targets
+# Targets of both ECOs against release 1.1: the spectrum inversion's 50 cells and at most five
+# for the ADC reset's input buffer.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 55
 
 [[goal]]
 figure = "cells_moved"

@@ -34,6 +34,7 @@ set named 0
 set found 0
 foreach line [split $repair \n] {
     if {[string match {*RSZ-9970*} $line]} {
+        puts $line
         if {![regexp {Found (\d+) net\(s\)} $line -> count]} {
             error "unread count: $line"
         }
@@ -41,6 +42,7 @@ foreach line [split $repair \n] {
         continue
     }
     if {![string match {*RSZ-9971*} $line]} continue
+    puts $line
     if {![regexp {could flip (\d+) net\(s\)[^:]*: (.*?)\. Stronger} $line -> count list]} {
         error "unread estimate: $line"
     }

@@ -60,7 +60,7 @@ endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
-	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables
+	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables checks-crosstalk
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
 
 .PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
@@ -258,3 +258,74 @@ checks-reset-fault:
 	@$(call reset_sim,$(CHECKS_FAULTS)/reset/files.f,reset_unknown_tb,$(CHECKS_FAULTS)/reset/sim.log) || true
 	$(call expect_failure,python3 scripts/reset_unknown.py --log $(CHECKS_FAULTS)/reset/sim.log --sources $(CHECKS_FAULTS)/reset/files.f \
 		--out $(CHECKS_FAULTS)/reset_unknown.txt,$(CHECKS_FAULTS)/reset_unknown.txt,cfg_tready unknown)
+
+# Crosstalk on the asynchronous reset and clock nets of a level: the router's trial repair on its
+# final database, then the held-node estimate from its slow and fast parasitics.
+CROSSTALK_CHAN_DIR ?= $(B)
+CROSSTALK_TOP_DIR ?= build/$(TOP)_reset_eco
+CROSSTALK_OUT = $(CHECKS_BUILD)/crosstalk
+CROSSTALK_CELLS_slow = $(CELL_LIB)
+CROSSTALK_CELLS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CROSSTALK_MACRO_slow = slow_1p08V_125C
+CROSSTALK_MACRO_fast = fast_1p32V_m55C
+
+# Liberty of both corners: macros $(1), the folder of the partition's views $(2) at the top
+crosstalk_liberty = $(foreach corner,slow fast,--liberty $(corner) $(CROSSTALK_CELLS_$(corner)) \
+	$(foreach macro,$(1),--liberty $(corner) $(KIT)/sg13g2_sram/lib/$(macro)_$(CROSSTALK_MACRO_$(corner)).lib) \
+	$(if $(2),--liberty $(corner) $(2)/srx_chan_$(corner).lib))
+
+# trial repair of level $(1) on the database in folder $(2), its estimate written to $(3)
+define crosstalk_trial
+@mkdir -p $(dir $(3))
+@rm -f $(3)
+@echo "crosstalk: trial repair of $(1) in $(2)"
+@LEVEL=$(1) BUILD_DIR=$(2) CROSSTALK_ESTIMATES=$(3) $(PNR) tools/crosstalk.tcl > $(basename $(3)).log 2>&1 \
+	|| { tail -5 $(basename $(3)).log; true; }
+endef
+
+# the check of level $(1) in folder $(2): SDC $(3), Liberty arguments $(4), estimate $(5), result $(6), parasitics folder $(7)
+crosstalk_check = python3 scripts/crosstalk_check.py --level $(1) --def $(2)/6_final.def \
+	--spef slow $(or $(7),$(2))/6_final_slow.spef --spef fast $(or $(7),$(2))/6_final_fast.spef $(4) --sdc $(3) \
+	--estimates $(5) --out $(6)
+
+CROSSTALK_CHAN_LIBERTY = $(call crosstalk_liberty,$(CHAN_MACROS))
+CROSSTALK_TOP_LIBERTY = $(call crosstalk_liberty,$(TOP_MACROS),$(CROSSTALK_TOP_DIR)/views)
+CROSSTALK_TOP_SHOW = $(foreach net,adc_rst_n eco_adc_reset_input_net adc_clk core_rst_n core_clk,--show $(net))
+
+.PHONY: checks-crosstalk checks-crosstalk-top
+
+checks-crosstalk:
+	$(call crosstalk_trial,$(CHAN),$(CROSSTALK_CHAN_DIR),$(CROSSTALK_OUT)/$(CHAN)_estimates.txt)
+	$(call crosstalk_check,$(CHAN),$(CROSSTALK_CHAN_DIR),$(CHAN_SDC_FUNC),$(CROSSTALK_CHAN_LIBERTY) --show core_rst_n --show core_clk,\
+		$(CROSSTALK_OUT)/$(CHAN)_estimates.txt,$(CHECKS_OUT)/crosstalk_$(CHAN).txt)
+
+checks-crosstalk-top:
+	$(call crosstalk_trial,$(TOP),$(CROSSTALK_TOP_DIR),$(CROSSTALK_OUT)/$(TOP)_estimates.txt)
+	$(call crosstalk_check,$(TOP),$(CROSSTALK_TOP_DIR),constraints/$(TOP)_func.sdc,$(CROSSTALK_TOP_LIBERTY) $(CROSSTALK_TOP_SHOW),\
+		$(CROSSTALK_OUT)/$(TOP)_estimates.txt,$(CHECKS_OUT)/crosstalk_$(TOP).txt)
+
+# Two bad inputs: the changed top of release 1.2.1, on which the router names adc_rst_n, and the
+# parasitics of release 1.3 with one reset net coupled hard to a switching neighbour, judged with
+# the trial repair of release 1.3.
+CROSSTALK_FAULT_TOP_DIR ?= build/$(TOP)_eco
+CROSSTALK_FAULTS = $(CHECKS_FAULTS)/crosstalk
+CROSSTALK_FAULT_VICTIM = net1256
+CROSSTALK_FAULT_NEIGHBOUR = u_residual.data[126]
+CROSSTALK_FAULT_COUPLING = 0.2
+
+CROSSTALK_RELEASE_1_2_1 = $(call crosstalk_check,$(TOP),$(CROSSTALK_FAULT_TOP_DIR),constraints/$(TOP)_func.sdc,\
+	$(call crosstalk_liberty,$(TOP_MACROS),$(CROSSTALK_FAULT_TOP_DIR)/views) $(CROSSTALK_TOP_SHOW),$(CROSSTALK_FAULTS)/release_1_2_1_estimates.txt,\
+	$(CROSSTALK_FAULTS)/crosstalk_release_1_2_1.txt)
+CROSSTALK_COUPLED = $(call crosstalk_check,$(TOP),$(CROSSTALK_TOP_DIR),constraints/$(TOP)_func.sdc,$(CROSSTALK_TOP_LIBERTY),\
+	$(CROSSTALK_FAULTS)/coupled_estimates.txt,$(CROSSTALK_FAULTS)/crosstalk_coupled.txt,$(CROSSTALK_FAULTS)/coupled)
+
+checks-crosstalk-fault:
+	$(call crosstalk_trial,$(TOP),$(CROSSTALK_FAULT_TOP_DIR),$(CROSSTALK_FAULTS)/release_1_2_1_estimates.txt)
+	$(call expect_failure,$(CROSSTALK_RELEASE_1_2_1),$(CROSSTALK_FAULTS)/crosstalk_release_1_2_1.txt,router names adc_rst_n)
+	$(call crosstalk_trial,$(TOP),$(CROSSTALK_TOP_DIR),$(CROSSTALK_FAULTS)/coupled_estimates.txt)
+	python3 scripts/crosstalk_fault.py --victim $(CROSSTALK_FAULT_VICTIM) --neighbour '$(CROSSTALK_FAULT_NEIGHBOUR)' \
+		--coupling $(CROSSTALK_FAULT_COUPLING) $(foreach corner,slow fast,--spef $(CROSSTALK_TOP_DIR)/6_final_$(corner).spef \
+		$(CROSSTALK_FAULTS)/coupled/6_final_$(corner).spef)
+	$(call expect_failure,$(CROSSTALK_COUPLED),$(CROSSTALK_FAULTS)/crosstalk_coupled.txt,over its bound: $(CROSSTALK_FAULT_VICTIM) .reset)
+	@grep -q "names 0$$" $(CROSSTALK_FAULTS)/crosstalk_coupled.txt || { echo "crosstalk: the router named a net in the coupled case"; exit 1; }
+	@rm -f $(CROSSTALK_FAULTS)/coupled/6_final_slow.spef $(CROSSTALK_FAULTS)/coupled/6_final_fast.spef

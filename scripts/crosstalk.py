@@ -89,9 +89,11 @@ def read_cells(paths):
 
 
 def read_spef(path):
-    """Nets with their connections, ground and coupling capacitance in fF, by neighbour."""
+    """Nets with their connections, ground and coupling capacitance in fF, by neighbour, and the sum of their resistors in Ohm."""
     units = {"PF": 1000.0, "FF": 1.0}
+    ohms = {"OHM": 1.0, "KOHM": 1000.0}
     scale = None
+    resistance = None
     names = {}
     nets = {}
     section = None
@@ -104,6 +106,8 @@ def read_spef(path):
             key = words[0]
             if key == "*C_UNIT":
                 scale = float(words[1]) * units[words[2].upper()]
+            elif key == "*R_UNIT":
+                resistance = float(words[1]) * ohms[words[2].upper()]
             elif key in ("*NAME_MAP", "*PORTS", "*CONN", "*CAP", "*RES"):
                 if key in ("*CONN", "*CAP", "*RES") and net is None:
                     raise Unreadable(f"{path}: {key} outside a net")
@@ -112,7 +116,8 @@ def read_spef(path):
                 if net is not None:
                     raise Unreadable(f"{path}: {net} has no *END")
                 net = clean(names.get(words[1], words[1]))
-                nets[net] = {"total": float(words[2]) * scale, "ground": 0.0, "coupled": collections.Counter(), "pins": []}
+                nets[net] = {"total": float(words[2]) * scale, "ground": 0.0, "coupled": collections.Counter(), "pins": [],
+                             "resistance": 0.0}
                 section = None
             elif key == "*END":
                 net = None
@@ -131,6 +136,10 @@ def read_spef(path):
                 nets[net]["ground"] += float(words[2]) * scale
             elif section == "*CAP" and len(words) == 4:
                 nets[net]["coupled"][words[2]] += float(words[3]) * scale
+            elif section == "*RES" and len(words) == 4:
+                if resistance is None:
+                    raise Unreadable(f"{path}: resistors without *R_UNIT")
+                nets[net]["resistance"] += float(words[3]) * resistance
             elif section in ("*CONN", "*CAP") or (net is not None and section is None):
                 raise Unreadable(f"{path}: unread line in {net}: {line.strip()}")
     if scale is None or not nets:

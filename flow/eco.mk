@@ -139,9 +139,9 @@ eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
 eco-signoff: $(R)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
 
-# The project's own checks on the changed top, beside the unchanged partition, and the clock
-# gate enable check on the patched RTL with every run and on the RTL of release 1.1, and the
-# power-up run on the patched RTL.
+# The project's own checks on the changed top, beside the unchanged partition, the clock gate
+# enable check on the patched RTL with every run and on the RTL of release 1.1, the crosstalk
+# check on the changed top, and the power-up run on the patched RTL.
 checks-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_INPUTS= TOP_RTL="$(ECO_RTL)" GATE_ENABLES_RTL=$(ECO_TREE)/rtl \
@@ -150,6 +150,8 @@ checks-eco:
 		CHECKS_SPEF_DIR_TOP=$(R) CHECKS_TOP_CHAINS=$(E)/scan_chains.txt CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco \
 		|| status=1; \
 	$(MAKE) --no-print-directory checks-gate-enables GATE_ENABLES_NAME=gate_enables_release_1_1 \
+		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
+	$(MAKE) --no-print-directory checks-crosstalk-top CROSSTALK_TOP_DIR=$(R) \
 		CHECKS_OUT=runs/checks_eco CHECKS_BUILD=build/checks_eco || status=1; \
 	mkdir -p build/checks_eco; \
 	$(MAKE) --no-print-directory sim-powerup-eco > build/checks_eco/powerup.log 2>&1; result=$$?; \
@@ -182,13 +184,15 @@ test-eco: $(ECO_TREE)/.applied
 
 .PHONY: sim-eco sim-powerup-eco test-eco
 
-# the changed top without its power grid, with the capture logic and the ECO's cells marked
-eco-picture: $(E)/6_final.def $(E)/eco_record.txt
-	@mkdir -p $(E)/logs
-	LEVEL=$(TOP) BUILD_DIR=$(E) STAGE=6_final ECO_RECORD=$(E)/eco_record.txt \
-		PICTURE=$(PICTURE_DIR)/layout_eco.png PICTURE_CENTER=$(PICTURE_DIR)/layout_eco_center.png QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_init -exit flow/picture_eco.tcl > $(E)/logs/picture_eco.log 2>&1 \
-		|| { tail -5 $(E)/logs/picture_eco.log; exit 1; }
+# the changed top without its power grid, with the capture logic and both ECOs' cells marked, the
+# hub band, and the west channel's pin end with the reset's buffer and wires and adc_clk
+eco-picture: $(R)/6_final.def $(E)/eco_record.txt $(R)/eco_record.txt
+	@mkdir -p $(R)/logs
+	LEVEL=$(TOP) BUILD_DIR=$(R) STAGE=6_final ECO_RECORD=$(E)/eco_record.txt ECO_RECORD_RESET=$(R)/eco_record.txt \
+		PICTURE=$(PICTURE_DIR)/layout_eco.png PICTURE_CENTER=$(PICTURE_DIR)/layout_eco_center.png \
+		PICTURE_WEST=$(PICTURE_DIR)/layout_eco_west.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_settings -threads $(THREADS) -exit flow/picture_eco.tcl > $(R)/logs/picture_eco.log 2>&1 \
+		|| { tail -5 $(R)/logs/picture_eco.log; exit 1; }
 
 .PHONY: eco-picture
 

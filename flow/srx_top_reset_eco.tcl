@@ -85,14 +85,16 @@ foreach {x_low y_low x_high y_high} $pieces {
 check_placement -verbose
 puts "placed [$buffer getName] ($buffer_master) at $buffer_x $buffer_y"
 
-# Both nets of the reset are routed again under a rule of six times the spacing, which moves
-# the long wire off adc_clk's neighbouring tracks.
+# Both nets of the reset are routed again. The buffer's long wire takes a rule of six times the
+# spacing, which moves it off adc_clk's neighbouring tracks. The stub from the pin keeps the
+# default rule, because the wide spacing there pushed the pin-access jogs of the ADC inputs
+# beside it, which changes their antenna figures in the abstract.
 set rule adc_reset_spacing
 create_ndr -name $rule -spacing {Metal2:TopMetal1 *6} -width {Metal1:TopMetal2 *1}
 source flow/srx_top_route_layers.tcl
 global_route -start_incremental
+assign_ndr -ndr $rule -net [$buffered getName]
 foreach net [list $port_net $buffered] {
-    assign_ndr -ndr $rule -net [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

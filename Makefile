@@ -233,7 +233,7 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
-# Every level from a clean checkout to GDS, the ECO of release 1.2 included, and the sign-off
+# Every level from a clean checkout to GDS, the ECOs of releases 1.2 and 1.3 included, and the sign-off
 # command on the partition and on the changed top. The partition's whole run goes first while the
 # top is built and changed, and is marked as ended, since the top's run reads its report. The
 # changed top's run and the project's own checks on it then go side by side. The status of each

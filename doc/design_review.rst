@@ -428,6 +428,10 @@ The idle power target was missed with release 1.0 because 446 control registers 
      - The fall of ``scan_en`` from shift to capture.
      - Unchecked. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, at either level and for every gate, not only the new ones.
      - timed from release 1.2 by the scan enable check (`Suwannee-RX verification`, *Own checks of release 1.2*); the shift simulation still shifts without a capture
+   * - C-13
+     - Crosstalk on the asynchronous resets and clocks of both levels.
+     - Fault, found by run r15 on release 1.2.1. The port wire of ``adc_rst_n`` ran 1.3 mm unbuffered two tracks from ``adc_clk``, with 42% of its capacitance coupled to that clock, and the router's repair gave it 0.72 of the supply. A spurious ADC reset clears both sides of the capture FIFO. No limit of the specification and no check of the project judged crosstalk.
+     - Release 1.3 buffers the reset at its pin and routes its wire away from the clock (run r17). The crosstalk check (`Suwannee-RX verification`, *Crosstalk check of release 1.3*) fails a level on any net that the router's trial repair names and on any reset or clock net whose held-node estimate exceeds the input threshold of its loads. It fails on release 1.2.1's changed top and passes at both levels of release 1.3
 
 Spectrum inversion of release 1.2
 ---------------------------------

@@ -175,6 +175,7 @@ Keep-outs
 
 * Every macro has a halo of 4.80 um in x and 3.78 um in y, where the rows are cut.
 * The two channels between the partitions carry hard blockages. Their wires are buffered in the column.
+* One cell stands in a channel. Release 1.3 places the input buffer of ``adc_rst_n`` (``eco_adc_reset_input``, a sg13g2_buf_16) in the first site of the west channel's row next to the pin, at x = 9.60 to 21.60 um and y = 1,341.90 to 1,345.68 um, and the channel's blockage is cut to that site alone. The reset's pin lies at the west end of a 1.3 mm channel, and unbuffered, its wire ran two tracks from ``adc_clk`` for 1,246 um with 42% of its capacitance coupled to that clock (run r15). The buffer holds the wire at the pin end. It sits on the row's VSS and VDD rails, which run the length of the channel and reach the grid through the Metal4 straps of each net every 151.68 um, the first at x = 47.52 um (VSS) and 123.36 um (VDD).
 * The passages beside the residual rows, 30 um of each passage's mouth into the logic above and below, and the 30 um of the hub beyond each channel's mouth carry blockages that cap the cell density at 5%. The placer does not keep logic out of a soft blockage.
 * The core strips north and south of the partitions carry hard blockages.
 

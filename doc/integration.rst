@@ -564,7 +564,7 @@ The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a wind
 Keep-outs
 ---------
 
-The top's abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, Metal5 apart from the reserved windows, so the chip places no cell and routes no wire over the block except on the reserved tracks. The block's own keep-outs lie inside its outline and need nothing of the chip: a halo of 4.80 um in x and 3.78 um in y around every SRAM, hard placement blockages in the two channels between the partitions, and strips of the center column held to 5% cell density for wiring. The chip's wires reach the pins on the pins' own layers. The block needs no halo outside its outline beyond the kit's spacing rules.
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, Metal5 apart from the reserved windows, so the chip places no cell and routes no wire over the block except on the reserved tracks. The block's own keep-outs lie inside its outline and need nothing of the chip: a halo of 4.80 um in x and 3.78 um in y around every SRAM, hard placement blockages in the two channels between the partitions, and strips of the center column held to 5% cell density for wiring. From release 1.3 one cell stands in a channel: the input buffer of ``adc_rst_n`` (``eco_adc_reset_input``, sg13g2_buf_16) in the west channel's first site next to the pin, with the channel's blockage cut to that site (`Suwannee-RX floorplan`, section *Keep-outs*). The chip's wires reach the pins on the pins' own layers. The block needs no halo outside its outline beyond the kit's spacing rules.
 
 Scan
 ----

@@ -249,6 +249,7 @@ No run reaches these behaviours of the RTL or shows these faults:
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
 - A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
 - A change of the cycles from a frame's last read to the setting's effect. After the ``spectrum`` run's core reset, period 1's setting takes effect four cycles after the read of the sample before frame 2 and three cycles before the read of its first sample, on the patched RTL. An effect four or more cycles earlier makes the design invert frame 2, which the run shows as a failure. One four or more cycles later leaves frame 2 upright in the design and in a capture that loads the setting again at a frame's first sample, so the run would pass on that fault. As for ``scan_bist``, the generator places the period start from the interface's cycle rule and the bench's clock periods and cannot see the RTL's own latency.
+- Crosstalk beyond the crosstalk check's model. The held-node estimate takes each reset and clock net as one node, ignores the timing windows of its neighbours and the supply noise, and rests on the stated port drivers and on nominal extraction rules scaled by 12%, so it is an estimate and no noise analysis. Data nets are judged only through the router's repair, which checks nets ahead of set or reset pins or into blocks, and the ``scan_mode`` port wire at the top (1,080 um before its first buffer) is judged by neither.
 
 Surviving mutants of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,3 +386,39 @@ Two checks of the project's own close gaps of release 1.1 (`Suwannee-RX design r
 The clock gate enable check (``scripts/gate_enables.mk``) runs every bench run on the design as built beside a second ``srx_top`` that takes the same inputs and whose power gates are held open, and compares every register of the top outside the partitions at every falling edge of its clock. A power gate is one whose registers carry their own conditions in the RTL, so the open copy must match exactly where the enables cover every change. The 14 gates of the top's control registers are of that kind. The other 141 gates are their registers' load condition, so holding them open changes the function by design, and they stay as built; the script keeps each class with its reason and fails on a gate without one. Registers without reset are unknown in both copies until their first write. The copy's gate wrapper picks its open gates by a parameter, and its default is the RTL wrapper's cell. The bad input is the sequencer's enable without ``status_taken``, which shows ``status_valid`` differing in every run. ``make checks-eco`` runs it on the patched RTL with all thirteen runs and on the RTL of release 1.1 with its twelve.
 
 The scan enable check (``scripts/scan_enable.mk``) times ``scan_en`` as an input in the shift mode, flat over the top and its four partitions with the extracted parasitics of both levels, at the slow and the fast corner. Its own constraints read the shift mode, lift the case analysis on ``scan_en`` and give it the shift mode's 40% budget from each shift clock's mean arrival, so both edges of ``scan_en`` are timed through its buffer tree to every scan flop's and clock gate's scan enable. It counts the scan flops and gates in the netlists and fails on any whose scan enable is not timed. The budget is counted against each clock's own registers, and a false path between the two shift clocks keeps one tree's latency from being set against the other's. The bad inputs are a turn at 97.5% of the shift period and one gate's scan enable taken off the paths.
+
+Crosstalk check of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crosstalk check (`Suwannee-RX design review`, C-13; ``scripts/crosstalk_check.py``) judges every asynchronous reset net and every clock net of a routed level. ``make checks`` runs it on the partition and ``make checks-eco`` on the changed top (``checks-crosstalk-top``). It fails a level on either of two findings.
+
+* The router's trial repair names a net. The placer-and-router runs its design repair once on the final database and takes it back, with the ECO's marks lifted, and names the nets ahead of set or reset pins or into blocks that it cannot cure against switching neighbours. The check reads the trial's record and fails on any named net. A missing record, one without the repair's result or one made on another database or level is a failure too.
+* A reset or clock net has a held-node estimate above its bound.
+
+The held-node estimate takes the net as one node held by its driver through R, the driver's resistance plus the sum of the net's extracted resistors, with C, the net's wire and load pin capacitance. The driver's resistance is the slope of its delay table against load at the table's smallest input slew, over the segment that holds the net's load, divided by ln 2, the worst of its arcs and edges. An input port takes the stated driving cell (sg13g2_buf_4), a block or macro output its own Liberty arcs. Every neighbour with coupling Cc counts as switching, except reset, ``scan_en``, ``scan_mode`` and tie nets, which are constant in functional operation. Each switching neighbour moves as a ramp over its full swing, whose time t is its driver's fastest output transition at its load divided by the Liberty's slew threshold span (0.6 for the cells). One neighbour alone then moves the node by R Cc / t (1 - exp(-t / (R C))) of the supply, and the estimate is the sum of these over all switching neighbours, an upper bound of all of them moving at once. It is evaluated at the slow and at the fast corner, each with its own parasitics and Liberty, and the worse figure counts. Nets driven by a tie cell have no delay table, and they are judged as undriven, by their coupling to switching neighbours over their total capacitance, which bounds any driver.
+
+The bound is the input threshold of the cells that the net drives. A load takes a held-high net as low once it falls below input_threshold_pct_fall of the supply, and a held-low net as high once it rises above input_threshold_pct_rise, so a net's bound is min(rise, 100 - fall) / 100 over all its loads, from each load's library or its pin's own thresholds. Every Liberty of the design (the standard cells, both SRAM types and the partition's views, slow and fast) gives 50 for both, and no pin overrides them, so every bound is 0.50 of the supply. A load without thresholds, or a net whose driver cannot be resolved, fails the check. The bound has no margin of its own. The estimate's margin lies in its model, which adds every neighbour's own peak, takes the fastest edge of each and the whole resistance of the net.
+
+.. list-table:: Crosstalk check, release 1.3 (bound 0.50 of the supply)
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - level
+     - router's trial
+     - nets judged
+     - worst reset
+     - worst clock
+   * - partition
+     - finds 0, names 0
+     - 1,230 reset, 1,253 clock
+     - ``net279`` 0.320, slow (sg13g2_inv_1, R 6.42 kOhm, C 87 fF)
+     - ``clknet_4_4_0__00036_`` 0.168, fast
+   * - changed top
+     - finds 1, names 0
+     - 1,788 reset, 1,849 clock
+     - ``net1256`` 0.366, slow (sg13g2_buf_1, R 6.67 kOhm, C 136 fF)
+     - ``clknet_0__01220_`` 0.303, fast (sg13g2_buf_8)
+
+No net of either level comes within 20% of its bound. The highest are repair buffers of one or two units driving long reset wires at the top, at up to 73% of the bound. The net that the router finds at the top without naming it is the reset's buffered wire ``eco_adc_reset_input_net``, which sessions with single nets held out of the repair showed. The router does not say why it finds that net, whose coupling is 0.38 fF and whose held-node estimate is 0.001.
+
+``make checks-faults`` shows the check failing on two bad inputs. On the changed top of release 1.2.1 the router names ``adc_rst_n`` at 0.72 of the supply. The held-node estimate of that net is 0.324 at the fast corner, under the bound, so there only the router's finding fails it. A copy of release 1.3's parasitics with 0.2 pF added between the reset net ``net1256`` and the switching net ``u_residual.data[126]`` (``scripts/crosstalk_fault.py``), judged with release 1.3's trial, fails on the held-node estimate alone (0.577 at the fast corner).

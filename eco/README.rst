@@ -18,4 +18,4 @@ The layout side of an ECO is a script on the routed database of the frozen level
    * - ``0003-spectrum-inversion-reset-test.patch``
      - release 1.2.1: the ``config`` case's records of release 1.2, and the ``spectrum`` case with a core reset while the setting is 1 and a period start timed to the cycle between two sample reads, which the model now places by cycles
 
-The layout script of release 1.2 is ``flow/srx_top_spectrum_eco.tcl`` on the top, run by ``flow/eco.mk`` into ``build/srx_top_eco``.
+The layout script of release 1.2 is ``flow/srx_top_spectrum_eco.tcl`` on the top, run by ``flow/eco.mk`` into ``build/srx_top_eco``. Release 1.3 has no patch. Its change is physical only, the input buffer of ``adc_rst_n`` and that reset's wire routed again, by ``flow/srx_top_reset_eco.tcl`` on the final database of release 1.2.1's ECO, run by ``flow/eco.mk`` into ``build/srx_top_reset_eco``.

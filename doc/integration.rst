@@ -671,4 +671,55 @@ Release 1.2.1
 
 Release 1.2.1 changes no view. Its changes are in the ECO's test patches and the documents, and its release run (run r16) rebuilt every view of release 1.2 byte for byte, the GDS files apart from the date fields of their headers. Host software sees no change from release 1.2.
 
-Run r15 reads the crosstalk on the routed top and gives the chip team one net to watch. The pin of ``adc_rst_n`` drives 1.3 mm of unbuffered Metal5 through the west channel, two tracks from ``adc_clk``, and 42% of that wire's capacitance couples to the clock. The placer-and-router estimates that switching neighbours can pull it by 0.72 of the supply with the stated sg13g2_buf_4 driver outside the pin, and names no net with a driver of sg13g2_buf_16 strength. Until a later change puts an input buffer at the pin, the chip should drive ``adc_rst_n`` from a strong driver placed next to the pin, and should keep switching wires outside the block away from its route to that pin.
+Run r15 reads the crosstalk on the routed top and gives the chip team one net to watch. The pin of ``adc_rst_n`` drives 1.3 mm of unbuffered Metal5 through the west channel, two tracks from ``adc_clk``, and 42% of that wire's capacitance couples to the clock. The placer-and-router estimates that switching neighbours can pull it by 0.72 of the supply with the stated sg13g2_buf_4 driver outside the pin, and names no net with a driver of sg13g2_buf_16 strength. Until a later change puts an input buffer at the pin, the chip should drive ``adc_rst_n`` from a strong driver placed next to the pin, and should keep switching wires outside the block away from its route to that pin. Release 1.3 puts that buffer at the pin.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 answers the crosstalk risk of release 1.2.1 by the ECO ``flow/srx_top_reset_eco.tcl`` on the changed top's final database, run by ``flow/eco.mk`` into ``build/srx_top_reset_eco`` (run r17). The RTL, the constraints, the tests and the partition are release 1.2.1's, and the hand-off views are written from the new database (``HANDOFF_TOP_BUILD`` is ``build/srx_top_reset_eco``). Host software sees no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change in release 1.3
+   * - cells
+     - one input buffer, ``eco_adc_reset_input`` (sg13g2_buf_16), in the west channel's first site at (9.60, 1,341.90) next to the pin of ``adc_rst_n``, on the row's supply rails. It is the only cell in a channel, and the channel's hard blockage is cut to its site (`Suwannee-RX floorplan`, section *Keep-outs*). No cell of release 1.2.1 was removed, resized or moved, and the clock tree is unchanged. With release 1.2's 50 cells the changed top has 51 cells more than release 1.1.
+   * - wiring
+     - the pin reaches the buffer through 20.9 um of wire. The buffer drives the 1,320 um wire to the first buffer at the channel's mouth, on Metal3 under six times the minimum spacing, and nothing couples to it above 0.24 fF. 21 hub wires around the mouth were routed again with their pins unchanged.
+   * - crosstalk
+     - the router's repair names no net at either level, and the crosstalk check passes at both (`Suwannee-RX verification`, *Crosstalk check of release 1.3*). The held-node estimate of ``adc_clk``'s port wire falls from 0.270 to 0.032 of the supply with the reset's edges counted. The chip no longer needs a strong driver next to the pin of ``adc_rst_n``.
+   * - pins, outline, abstract
+     - pins, outline, obstructions and pin order unchanged. The LEF abstract differs from release 1.2.1's only in the antenna attributes of ``adc_rst_n``, which now reaches one gate of 1.4508 um2 and no wire on Metal5 (ANTENNAGATEAREA 0.1807 before, ANTENNAPARTIALMETALAREA 249.282 um2 on Metal5 before, and none now). Every other line is the same byte for byte.
+   * - timing
+     - sign-off slack at the top unchanged: setup +0.741 ns, hold +0.052 ns. The raw reset's recovery slack within its one-period bound rises from 6.180 to 6.284 ns at the slow corner, because the stated driver sees 21.7 fF in place of 170.5 fF. The synchronized ADC reset keeps 45.884 ns of recovery and 1.927 ns (slow) and 0.700 ns (fast) of removal.
+   * - timing models
+     - rewritten from the new database, with the changes below. The models' areas grow by the buffer's 45.36 um2, and the slew limits of some pins and the slew indexes of some tables move by up to 0.07 ns, since the indexes follow the design's own slew limits. 56 pin tables changed in the slow model, all by at most 22 ps apart from those given here.
+
+.. list-table:: Timing models of the changed top, release 1.2.1 against release 1.3
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - item
+     - slow
+     - typical
+     - fast
+   * - ``adc_rst_n`` pin capacitance (fF)
+     - 170.5 to 21.7
+     - 152.7 to 22.5
+     - 135.1 to 23.6
+   * - ``adc_rst_n`` constraint against rising ``adc_clk`` (ns, over the table)
+     - +0.121 to +0.243
+     - +0.069 to +0.176
+     - +0.044 to +0.128
+   * - ``adc_clk`` pin capacitance (fF)
+     - 196.2 to 159.7
+     - 178.3 to 145.8
+     - 160.8 to 132.2
+   * - arcs from ``adc_clk`` to outputs (ns)
+     - -0.015 to -0.007
+     - -0.012 to -0.006
+     - -0.010 to -0.005
+
+The model of ``adc_rst_n`` has one constraint arc, against the rising edge of ``adc_clk`` for the reset's rising edge, which carries the synchronizer's recovery check inside the one-period bound. The constraints give the raw reset no hold relation to the clocks, so the model has no hold or removal arc for it, in this release as before. Its constraint rose because the buffer now stands between the pin and the old buffer chain. At the table's smallest slews it is -0.160 ns at the slow corner in place of -0.289 ns, far inside the bound of one core period. ``adc_clk``'s pin capacitance fell by the coupling that the reset's wire took from it.

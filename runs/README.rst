@@ -177,5 +177,15 @@ Each row is one run of the flow that decided something; its record gives the pat
      - not run (ECO)
      - 0 (KLayout)
      - 740,555 (chan), 803,382 (top) routed cells
+   * - r17
+     - top
+     - 839bc31
+     - reset ECO on the changed top of release 1.2.1: one sg13g2_buf_16 at the pin of ``adc_rst_n``, its wire routed again under six times the spacing; the router names no net, crosstalk check passes at both levels, SIGNOFF PASS on the first version
+     - +0.741 (sign-off), +0.513 (final stage)
+     - 0
+     - +0.052
+     - not run (ECO)
+     - 0 route faults
+     - 803,427 (top) routed cells
 
-Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_, `r14 release 1.2 <r14_release.rst>`_, `r15 crosstalk on the resets <r15_crosstalk.rst>`_, `r16 release 1.2.1 <r16_release.rst>`_.
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_, `r14 release 1.2 <r14_release.rst>`_, `r15 crosstalk on the resets <r15_crosstalk.rst>`_, `r16 release 1.2.1 <r16_release.rst>`_, `r17 input buffer of adc_rst_n <r17_reset_eco.rst>`_.

@@ -1,6 +1,7 @@
 # Release 1.2: the spectrum inversion ECO on the routed top of release 1.1. The frozen flow builds
 # $(T) as before; the ECO starts from its final database, in a folder of its own.
 E := build/$(TOP)_eco
+R := build/$(TOP)_reset_eco
 ECO_TREE ?= build/eco_tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := designs/$(TOP)_eco.json
@@ -71,9 +72,8 @@ $(E)/6_final.gds: $(call top_sums,$(E)/6_final.def flow/gds.py $(CHAN_GDS_FINAL)
 eco-gds: $(E)/6_final.gds $(E)/scan_chains.txt $(E)/1_synth.v $(R)/6_final.gds
 
 # Release 1.3: an input buffer for adc_rst_n at its pin and the reset's wire routed again under
-# a wider spacing, an ECO on the changed top of release 1.2.1 in a folder of its own. The scan
-# chains and the reference netlist stay the spectrum ECO's.
-R := build/$(TOP)_reset_eco
+# a wider spacing, an ECO on the changed top of release 1.2.1 in the folder R. The scan chains
+# and the reference netlist stay the spectrum ECO's.
 
 define reset_eco_stage
 @mkdir -p $(R)/logs

@@ -210,7 +210,7 @@ include scripts/checks.mk
 # the test command of the README, which CI runs
 .PHONY: test test-model test-cases test-signoff
 
-test: test-model test-cases test-signoff test-eco ci check-floorplan-fault
+test: test-model test-cases test-signoff ci check-floorplan-fault
 
 test-model:
 	python3 model/test_srx_model.py
@@ -233,10 +233,9 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
-# Every level from a clean checkout to GDS, the ECOs of releases 1.2 and 1.3 included, and the sign-off
-# command on the partition and on the changed top. The partition's whole run goes first while the
-# top is built and changed, and is marked as ended, since the top's run reads its report. The
-# changed top's run and the project's own checks on it then go side by side. The status of each
+# Every level from a clean checkout to GDS and the sign-off command on each. The partition's whole
+# run goes first while the top is built, and is marked as ended, since the top's run reads its
+# report. The top's run and the project's own checks then go side by side. The status of each
 # part is kept, so one miss stops nothing.
 CHAN_SIGNOFF_ENDED := build/signoff/$(CHAN).ended
 TOP_BUILT := build/signoff/$(TOP).built
@@ -247,18 +246,18 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory chan-views || status=1; \
 	( $(MAKE) --no-print-directory chan-signoff; status=$$?; touch $(CHAN_SIGNOFF_ENDED); exit $$status ) & chan=$$!; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
 	touch $(TOP_BUILT); \
 	wait $$chan || status=1; \
-	$(MAKE) --no-print-directory checks-eco > build/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks.log; \
 	exit $$status
 
-# The release: make signoff from a clean build, the sign-off command's release run of the partition
-# and of the changed top in a folder of its own once the top is changed and the partition's whole
-# run has ended (the top's runs read its finished report), and then the hand-off views.
+# The release: make signoff from a clean build, the sign-off command's release run of each level
+# in a folder of its own once the top is built and the partition's whole run has ended (the top's
+# runs read its finished report), and then the hand-off views.
 RELEASE_OUT := build/signoff_release
 RELEASE_LOGS := build/release
 release_step = ( $(1) > $(RELEASE_LOGS)/$(2).log 2>&1; echo $$? > $(RELEASE_LOGS)/$(2).exit )
@@ -269,7 +268,7 @@ release:
 	@$(call release_step,$(MAKE) --no-print-directory signoff,signoff) & \
 	while { [ ! -f $(CHAN_SIGNOFF_ENDED) ] || [ ! -f $(TOP_BUILT) ]; } && [ ! -f $(RELEASE_LOGS)/signoff.exit ]; do sleep 20; done; \
 	$(call release_step,signoff run signoff/$(CHAN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(CHAN),chan_release) & \
-	$(call release_step,signoff run $(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP)_eco,top_release) & \
+	$(call release_step,signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP),top_release) & \
 	wait
 	@$(call release_step,$(MAKE) --no-print-directory handoff,handoff)
 	@status=0; for step in signoff chan_release top_release handoff; do \
@@ -278,5 +277,5 @@ release:
 	done; \
 	grep -h '^SIGNOFF' $(RELEASE_LOGS)/*.log; \
 	exit $$status
+
 -include flow/handoff.mk
-include flow/eco.mk

@@ -78,7 +78,7 @@
       "+test=overrun",
       "+test=drift",
       "+test=scan",
-      "+test=scan_bist"
+      "+test=spectrum"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,12 +1,11 @@
-# Hand-off views of both levels, from their final databases: the partition of release 1.1 and the
-# top as the ECO of release 1.2 changed it. The source folders are settable so that the views can
-# be written from a copy of the layouts, or from the frozen top.
+# Hand-off views of both levels, from their final databases. The source folders are settable so
+# that the views can be written from a copy of the layouts.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHAN_BUILD ?= $(B)
-HANDOFF_TOP_BUILD ?= build/$(TOP)_reset_eco
+HANDOFF_TOP_BUILD ?= $(T)
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)_eco/report.json
-HANDOFF_CHECKS ?= runs/checks_eco
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)/report.json
+HANDOFF_CHECKS ?= runs/checks
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HC := $(HANDOFF_DIR)/$(CHAN)
 HT := $(HANDOFF_DIR)/$(TOP)
@@ -27,7 +26,7 @@ $(call handoff_session,$(1),$(2),handoff_sdc,sdc_$(3)_handoff,MODE=$(3) SDC=$(HA
 endef
 
 .PHONY: handoff handoff-views-$(CHAN) handoff-views-$(TOP) handoff-summary-$(CHAN) handoff-summary-$(TOP) handoff-fault \
-	layout-pictures eco-apply
+	layout-pictures
 
 # every level's views, then its summary, which fails on any view or report that is missing or failed
 handoff:
@@ -116,20 +115,3 @@ layout-pictures:
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout.png
 	$(HANDOFF_PYTHON) flow/picture.py --gds $(HANDOFF_CHAN_BUILD)/6_final.gds --top $(CHAN) --layers $(PICTURE_LAYERS) \
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout_chan.png
-
-# An ECO's RTL and test changes: the frozen tree copied into the build folder, with every patch
-# of eco/ applied to the copy in name order. The copy lies inside the project's checkout when the
-# build folder is a plain folder, where git would apply a patch to the checkout instead, so the
-# patches go in by patch, which must apply them exactly.
-ECO_BASE ?= HEAD
-ECO_TREE ?= build/eco_tree
-
-eco-apply:
-	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	git archive $(ECO_BASE) | tar -x -C $(ECO_TREE)
-	@patches="$(sort $(wildcard eco/*.patch))"; \
-	if [ -z "$$patches" ]; then echo "eco: no patch in eco/, $(ECO_TREE) equals $(ECO_BASE)"; fi; \
-	for patch in $$patches; do \
-		echo "eco: $$patch"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
-	done

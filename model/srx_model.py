@@ -67,6 +67,7 @@ SLOT_CARR_RATE = 6
 TOP_PASS_COUNT = 0x000
 TOP_EPOCH_OFFSET = 0x001
 TOP_STATUS_CLEAR = 0x002
+TOP_CAPTURE_CTRL = 0x003
 TARGET_TOP = 4
 TARGET_ALL = 15
 PACKET_TYPE = 0xC1
@@ -88,6 +89,13 @@ def saturate(value, bits):
     if isinstance(value, np.ndarray):
         return np.clip(value, low, high)
     return max(low, min(high, value))
+
+
+# Q as a frame captured with spectrum inversion holds it, with -128 taken to +127
+def invert_q(sample_q):
+    if isinstance(sample_q, np.ndarray):
+        return np.where(sample_q == -128, 127, -sample_q)
+    return 127 if sample_q == -128 else -sample_q
 
 
 def wrap_signed(value, bits):
@@ -649,6 +657,7 @@ BIST_MASK = 3
 # model latencies, in slots, for placing decisions in time
 SAMPLE_LATENCY = 3.0
 COMPLETE_LATENCY = 1.0
+INVERT_EFFECT_CYCLES = 5
 RESET_SYNC_CYCLES = 4
 SCAN_SYNC_CYCLES = 2
 TRACKER_CYCLES = 60
@@ -700,6 +709,7 @@ class Frame:
     period: int
     start_time: float
     contiguous: bool
+    invert: bool = False
     bank: int = None
     lost: str = None
     index: int = 0
@@ -761,6 +771,9 @@ class Timeline:
         self.pass_count = 0
         self.offset = 0
         self.offset_pending = None
+        self.invert = False
+        self.invert_pending = None
+        self.capture_ctrl = None
         self.core_flag = True
         self.adc_flag = False
         self.core_flag_new = True
@@ -863,7 +876,7 @@ class Timeline:
             self.contiguous_next = False
             if number % FRAME_SAMPLES != self.offset:
                 return
-            frame = Frame(number, self.frame_count, time, contiguous)
+            frame = Frame(number, self.frame_count, time, contiguous, self.invert)
             self.frame_count += 1
             self.moment(time, "frame_start", f"period {frame.period}, sample {number}")
             if contiguous:
@@ -882,15 +895,13 @@ class Timeline:
             self.capturing = frame
         if frame.lost is None:
             frame.sample_i[frame.index] = sample_i
-            frame.sample_q[frame.index] = sample_q
+            frame.sample_q[frame.index] = invert_q(sample_q) if frame.invert else sample_q
         frame.index += 1
         if frame.index == FRAME_SAMPLES:
             self.capturing = None
             if frame.lost is None:
                 self.push(time + COMPLETE_LATENCY, "complete", frame, priority=3)
-            if self.offset_pending is not None:
-                self.offset = self.offset_pending
-                self.offset_pending = None
+            self._take_pending()
             self.contiguous_next = (number + 1) % FRAME_SAMPLES == self.offset
 
     def _bank_race(self, time, free):
@@ -936,8 +947,11 @@ class Timeline:
         self.moment(time, "period_start", f"period {frame.period} ({cause})")
         writes = [w for _, packet_writes in self.complete for w in packet_writes]
         self.complete = []
+        self.capture_ctrl = None
         for target, index, data in writes:
             self._apply(time, target, index, data)
+        if self.capture_ctrl is not None:
+            self._set_invert(time, self.capture_ctrl, frame if cause == "complete" else None, len(writes))
         if writes:
             self.push(time + len(writes) * self.cycle, "cfg_free", (len(writes), time), priority=2)
 
@@ -945,7 +959,8 @@ class Timeline:
         period = frame.period & 0xFFFF
         trace = [] if self.observer is not None else None
         records = process_period(self.engines, frame.sample_i, frame.sample_q, frame.start, period, passes, trace)
-        entry = {"period": period, "frame_start": frame.start, "passes": passes, "start": time, "cause": cause,
+        entry = {"period": period, "frame_start": frame.start, "invert": frame.invert, "passes": passes,
+                 "start": time, "cause": cause,
                  "writes": len(writes), "frame_complete": frame.complete_time, "generation": self.generation,
                  "status": [0, 0, 0, 0], "snapshot": None, "sent": None,
                  "records": [len(r) for r in records]}
@@ -1163,6 +1178,8 @@ class Timeline:
                 self.pass_count = data & 0xF
             elif index == TOP_EPOCH_OFFSET and data < FRAME_SAMPLES:
                 self._set_offset(time, data & 0x7FF)
+            elif index == TOP_CAPTURE_CTRL:
+                self.capture_ctrl = bool(data & 1)
             elif index == TOP_STATUS_CLEAR:
                 # a clear covers only resets that a status record has reported
                 if data & 1 and not self.core_flag_new:
@@ -1181,6 +1198,55 @@ class Timeline:
             self.offset = value
             self.offset_pending = None
             self.moment(time, "offset", f"{value}, at once")
+
+    # CAPTURE_CTRL is staged, so only the last write of a period start reaches the capture. Like the
+    # offset, a frame keeps the setting that held when the sample before its first one was read.
+    def _set_invert(self, time, value, waited=None, writes=0):
+        if value == (self.invert if self.invert_pending is None else self.invert_pending):
+            return
+        if self.capturing is not None or self.contiguous_next:
+            self.invert_pending = value
+            self.moment(time, "inversion", f"{int(value)}, pending")
+            return
+        if waited is not None:
+            self._set_invert_timed(time, value, waited, writes)
+            return
+        self.invert = value
+        self.invert_pending = None
+        self.moment(time, "inversion", f"{int(value)}, at once")
+
+    # When the period waited for its frame, that frame's last sample was read in cycle s - 1 and
+    # sample k after it is read k ADC periods later, rounded to a core cycle and one cycle later
+    # through the synchronizers. The setting takes effect in cycle s + 5 + W, so the model places
+    # it against the read of the sample before the next frame, and calls a tie a race.
+    def _set_invert_timed(self, time, value, frame, writes):
+        last = frame.start + FRAME_SAMPLES - 1
+        before = last + (self.offset - last - 1) % FRAME_SAMPLES
+        distance = (before - last) / self.cycle
+        earliest = math.floor(distance) - 1
+        latest = math.ceil(distance)
+        effect = INVERT_EFFECT_CYCLES + writes
+        if latest < effect:
+            self.invert_pending = value
+            self.log.append((time, f"spectrum inversion {int(value)} from cycle s+{effect}, after the read "
+                                   f"of sample {before} (by cycle s+{latest}), so from the frame after next"))
+        elif earliest >= effect:
+            self.invert = value
+            self.invert_pending = None
+            self.log.append((time, f"spectrum inversion {int(value)} from cycle s+{effect}, before the read "
+                                   f"of sample {before} (from cycle s+{earliest}), so from the next frame"))
+        else:
+            self.races.append((time, time, f"spectrum inversion {int(value)} from cycle s+{effect} and the "
+                                           f"read of sample {before} in cycles s+{earliest} to s+{latest}"))
+
+    # at the end of a frame and at an ADC reset
+    def _take_pending(self):
+        if self.offset_pending is not None:
+            self.offset = self.offset_pending
+            self.offset_pending = None
+        if self.invert_pending is not None:
+            self.invert = self.invert_pending
+            self.invert_pending = None
 
     # resets, bist and the end
 
@@ -1209,9 +1275,7 @@ class Timeline:
             self._lose(frame, "adc", time)
         self.capturing = None
         self.contiguous_next = False
-        if self.offset_pending is not None:
-            self.offset = self.offset_pending
-            self.offset_pending = None
+        self._take_pending()
         self.adc_flag = True
         self.adc_flag_new = True
         self.sample_epoch += 1
@@ -1335,13 +1399,14 @@ class Timeline:
                     found.append((entry["sent"], other, f"status of period {entry['period']} sent and frame "
                                                         f"complete ({detail})"))
 
-        for time, detail in by_kind.get("offset", []):
-            for other, other_detail in by_kind.get("frame_start", []):
-                if close(time, other) and other not in self.contiguous_starts:
-                    found.append((time, other, f"epoch offset {detail} and frame start ({other_detail})"))
-            for other, other_detail in by_kind.get("frame_complete", []):
-                if close(time, other) and time < other:
-                    found.append((time, other, f"epoch offset {detail} and frame complete ({other_detail})"))
+        for kind, name in (("offset", "epoch offset"), ("inversion", "spectrum inversion")):
+            for time, detail in by_kind.get(kind, []):
+                for other, other_detail in by_kind.get("frame_start", []):
+                    if close(time, other) and other not in self.contiguous_starts:
+                        found.append((time, other, f"{name} {detail} and frame start ({other_detail})"))
+                for other, other_detail in by_kind.get("frame_complete", []):
+                    if close(time, other) and time < other:
+                        found.append((time, other, f"{name} {detail} and frame complete ({other_detail})"))
         return found
 
     def assert_no_races(self, margin=RACE_MARGIN):

@@ -299,6 +299,118 @@ def test_overlapping_resets():
     assert statuses[-1] == [1 << 28, 0, 0, 0b0100]
 
 
+def test_inversion_values():
+    values = [-128, -127, -1, 0, 127]
+    assert [model.invert_q(q) for q in values] == [127, 127, 1, 0, -127]
+    assert model.invert_q(np.array(values)).tolist() == [127, 127, 1, 0, -127]
+
+
+# Q of sample slot n runs through every 8-bit value, and I is -1 - Q, which does too
+def ramp_scenario(beats, events, slots=11000):
+    q = np.arange(slots, dtype=np.int64) % 256 - 128
+    adc = 1 << 16 | (q & 0xFF) << 8 | (-1 - q & 0xFF)
+    return model.Scenario(adc, beats, events)
+
+
+def inversion_frames(beats, events, idle=()):
+    frames = {}
+
+    def observe(entry, trace):
+        frames[entry["period"]] = trace[0]["corrected"]
+
+    scenario = ramp_scenario(beats, events)
+    scenario.adc[list(idle)] &= ~(1 << 16)
+    timeline = model.Timeline(scenario, observer=observe).run()
+    timeline.assert_no_races()
+    for entry in timeline.periods:
+        sample_i, sample_q = (values[:model.FRAME_SAMPLES] for values in frames[entry["period"]])
+        adc_q = -1 - sample_i
+        assert np.array_equal(sample_q, model.invert_q(adc_q) if entry["invert"] else adc_q)
+    return [(p["period"], p["frame_start"], p["invert"]) for p in timeline.periods]
+
+
+def test_inversion_frames():
+    end = model.Event(10500, model.EVENT_END)
+    one_pass = top_packet(100, model.TOP_PASS_COUNT, 1)
+
+    # applied at period 0 while frame 1 is captured, so it waits for the end of frame 1
+    beats = one_pass + top_packet(1000, model.TOP_CAPTURE_CTRL, 3) + top_packet(3000, model.TOP_CAPTURE_CTRL, 0)
+    assert inversion_frames(beats, [end]) == [(0, 0, False), (1, 2046, False), (2, 4092, True),
+                                              (3, 6138, False), (4, 8184, False)]
+
+    # the frame after a complete frame counts as captured from that frame's end, also while no
+    # sample arrives in between
+    beats = one_pass + top_packet(1000, model.TOP_CAPTURE_CTRL, 1)
+    assert inversion_frames(beats, [end], range(2048, 2148))[:3] == [(0, 0, False), (1, 2046, False),
+                                                                   (2, 4092, True)]
+
+    # with the next frame 100 samples away, a value applied after a frame's end counts at once,
+    # and one pending at an ADC reset counts from the reset
+    beats = (one_pass + top_packet(1000, model.TOP_EPOCH_OFFSET, 100)
+             + top_packet(3000, model.TOP_CAPTURE_CTRL, 1) + top_packet(5000, model.TOP_CAPTURE_CTRL, 0))
+    reset = model.Event(6800, model.EVENT_ADC_RESET, 3)
+    assert inversion_frames(beats, [reset, end]) == [(0, 0, False), (1, 2046, False), (2, 4192, True),
+                                                     (4, 100, False)]
+    assert inversion_frames(beats[:-2], [reset, end])[-1] == (4, 100, True)
+
+    # a value applied by a period that waited for its frame is placed by cycles, here 20 samples
+    # before the next frame
+    beats = one_pass + top_packet(1000, model.TOP_EPOCH_OFFSET, 20) + top_packet(3000, model.TOP_CAPTURE_CTRL, 1)
+    assert inversion_frames(beats, [end])[1:3] == [(1, 2046, False), (2, 4112, True)]
+
+    # a period that took a frame waiting in a bank places the value by time, and next to a frame
+    # start that is a race
+    timeline = model.Timeline(ramp_scenario(one_pass, [end]))
+    timeline._set_invert(4100.0, True)
+    timeline.moment(4110.0, "frame_start", "period 2, sample 4112")
+    try:
+        timeline.assert_no_races()
+    except model.RaceError as error:
+        assert "spectrum inversion 1, at once and frame start" in str(error), error
+    else:
+        raise AssertionError("an inversion applied next to a frame start was accepted")
+
+    # a core reset clears the setting
+    beats = one_pass + top_packet(1000, model.TOP_CAPTURE_CTRL, 1)
+    timeline = model.Timeline(ramp_scenario(beats, [model.Event(5000, model.EVENT_CORE_RESET, 30), end])).run()
+    assert not timeline.invert and timeline.invert_pending is None
+
+
+def test_inversion_staged():
+    end = model.Event(10500, model.EVENT_END)
+    first = (top_packet(100, model.TOP_PASS_COUNT, 1) + top_packet(100, model.TOP_EPOCH_OFFSET, 2)
+             + top_packet(100, model.TOP_CAPTURE_CTRL, 1))
+    # period 1 starts in the two samples before frame 2 and writes 0 and then 1, the value in effect
+    staged = top_packet(3000, model.TOP_CAPTURE_CTRL, 0) + top_packet(3000, model.TOP_CAPTURE_CTRL, 1)
+    assert inversion_frames(first + staged, [end]) == [(0, 0, False), (1, 2046, False), (2, 4094, True),
+                                                       (3, 6140, True), (4, 8186, True)]
+    # The other order changes the setting in cycle s+7, and the sample before frame 2 is read in
+    # cycles s+12 to s+14, so frame 2 is upright. Ten entries put the change after that read, so
+    # frame 2 keeps the old setting, and eight or nine are a race.
+    assert inversion_frames(first + staged[2:] + staged[:2], [end])[2] == (2, 4094, False)
+    offset = top_packet(100, model.TOP_PASS_COUNT, 1) + top_packet(100, model.TOP_EPOCH_OFFSET, 2)
+    for entries, frames in ((7, (True, True)), (10, (False, True))):
+        timed = offset + top_packet(3000, model.TOP_CAPTURE_CTRL, 1)
+        timed += [beat for index in range(entries - 1) for beat in top_packet(3000, 4 + index, 0)]
+        assert [invert for _, _, invert in inversion_frames(timed, [end])[2:4]] == list(frames), entries
+    for entries in (8, 9):
+        timed = offset + top_packet(3000, model.TOP_CAPTURE_CTRL, 1)
+        timed += [beat for index in range(entries - 1) for beat in top_packet(3000, 4 + index, 0)]
+        try:
+            model.Timeline(ramp_scenario(timed, [end])).run().assert_no_races()
+        except model.RaceError as error:
+            assert "read of sample 4093 in cycles s+12 to s+14" in str(error), error
+        else:
+            raise AssertionError(f"{entries} entries next to the read before a frame were accepted")
+    # the engines ignore their own index 0x003
+    engines = []
+    for target in (0, model.TARGET_ALL):
+        header = model.PACKET_TYPE << 24 | target << 20 | model.TOP_CAPTURE_CTRL
+        engines += [model.Beat(1000, header), model.Beat(1000, 1, last=True)]
+    frames = inversion_frames(top_packet(100, model.TOP_PASS_COUNT, 1) + engines, [end])
+    assert len(frames) == 5 and not any(invert for _, _, invert in frames)
+
+
 def test_bist_words():
     write, read, mask = model.BIST_WRITE, model.BIST_READ, model.BIST_MASK
     accesses = [(write, 5, 7, 0xFFFF_0000_1234), (mask, 0, 0, 0xFF00FF), (write, 5, 7, 0xABCDEF),

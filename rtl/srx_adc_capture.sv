@@ -10,6 +10,7 @@ module srx_adc_capture (
   input  logic        scan_en,
   input  logic        bist_active,
   input  logic [10:0] epoch_offset,
+  input  logic        spectrum_invert,
   input  logic        bank_take,
   input  logic        take_bank,
   input  logic        bank_release,
@@ -165,21 +166,55 @@ module srx_adc_capture (
     end
   end
 
+  // spectrum inversion
+  // A frame keeps the setting that held when the sample before its first one was read, or
+  // at an ADC clear, so no frame is captured with both settings.
+  logic        frame_invert;
+  logic        invert_load;
+  logic [7:0]  sample_q;
+  logic [7:0]  capture_q;
+  logic [15:0] capture_sample;
+
+  assign invert_load = adc_clear | frame_complete | (~frame_open & ~phase_match);
+
+  always_ff @(posedge capture_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_invert <= 1'b0;
+    end else if (invert_load) begin
+      frame_invert <= spectrum_invert;
+    end
+  end
+
+  // -128 has no positive twin and becomes +127
+  assign sample_q = sample[15:8];
+
+  always_comb begin
+    if (!frame_invert) begin
+      capture_q = sample_q;
+    end else if (sample_q == 8'h80) begin
+      capture_q = 8'h7f;
+    end else begin
+      capture_q = -sample_q;
+    end
+  end
+
+  assign capture_sample = {capture_q, sample[7:0]};
+
   // packing registers load on every sample to keep their enables shallow, and
   // write_valid alone decides what reaches the raw bank
   always_ff @(posedge capture_clk) begin
     if (sample_seen) begin
       frame_index <= sample_index + 1'b1;
       case (sample_index[1:0])
-        2'd0: word_low[15:0] <= sample;
-        2'd1: word_low[31:16] <= sample;
-        2'd2: word_low[47:32] <= sample;
+        2'd0: word_low[15:0] <= capture_sample;
+        2'd1: word_low[31:16] <= capture_sample;
+        2'd2: word_low[47:32] <= capture_sample;
         default: word_low <= word_low;
       endcase
       if (word_complete) begin
-        write_data <= {sample, word_low};
+        write_data <= {capture_sample, word_low};
       end else if (frame_complete) begin
-        write_data <= {32'd0, sample, word_low[15:0]};
+        write_data <= {32'd0, capture_sample, word_low[15:0]};
       end
       write_word <= sample_index[10:2];
       write_bank <= frame_open ? capture_bank : new_bank;

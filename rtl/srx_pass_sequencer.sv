@@ -22,6 +22,7 @@ module srx_pass_sequencer (
   input  logic [11:0]       apply_index,
   input  logic [31:0]       apply_data,
   output logic [10:0]       epoch_offset,
+  output logic              spectrum_invert,
   output logic [3:0]        reg_valid,
   output logic [3:0][11:0]  reg_addr,
   output logic [3:0][31:0]  reg_wdata,
@@ -383,6 +384,10 @@ module srx_pass_sequencer (
   logic core_reset_new;
   logic adc_reset_new;
 
+  // The capture takes CAPTURE_CTRL once every write of the period start has been applied, so a
+  // later write to it wins for every frame.
+  logic capture_ctrl;
+
   assign top_write = apply_valid && apply_target == CFG_TARGET_TOP;
   assign clear_write = top_write && apply_index == TOP_STATUS_CLEAR;
 
@@ -390,12 +395,20 @@ module srx_pass_sequencer (
     if (!rst_n) begin
       pass_count <= '0;
       epoch_offset <= '0;
+      capture_ctrl <= 1'b0;
+      spectrum_invert <= 1'b0;
     end else begin
       if (top_write && apply_index == TOP_PASS_COUNT) begin
         pass_count <= apply_data[3:0];
       end
       if (top_write && apply_index == TOP_EPOCH_OFFSET && apply_data < 32'(FRAME_SAMPLES)) begin
         epoch_offset <= apply_data[10:0];
+      end
+      if (top_write && apply_index == TOP_CAPTURE_CTRL) begin
+        capture_ctrl <= apply_data[0];
+      end
+      if (state == FRAME_WRITE) begin
+        spectrum_invert <= capture_ctrl;
       end
     end
   end

@@ -45,6 +45,7 @@ package srx_pkg;
   localparam logic [11:0] TOP_PASS_COUNT = 12'h000;
   localparam logic [11:0] TOP_EPOCH_OFFSET = 12'h001;
   localparam logic [11:0] TOP_STATUS_CLEAR = 12'h002;
+  localparam logic [11:0] TOP_CAPTURE_CTRL = 12'h003;
 
   // configuration packets
   localparam logic [7:0] CFG_PACKET_TYPE = 8'hC1;

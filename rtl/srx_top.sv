@@ -79,6 +79,7 @@ module srx_top (
   // capture
   logic        bist_active;
   logic [10:0] epoch_offset;
+  logic        spectrum_invert;
   logic        bank_take;
   logic        take_bank;
   logic        bank_release;
@@ -107,6 +108,7 @@ module srx_top (
     .scan_en(scan_en),
     .bist_active(bist_active),
     .epoch_offset(epoch_offset),
+    .spectrum_invert(spectrum_invert),
     .bank_take(bank_take),
     .take_bank(take_bank),
     .bank_release(bank_release),
@@ -258,6 +260,7 @@ module srx_top (
     .apply_index(apply_index),
     .apply_data(apply_data),
     .epoch_offset(epoch_offset),
+    .spectrum_invert(spectrum_invert),
     .reg_valid(reg_valid),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),

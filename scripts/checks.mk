@@ -262,7 +262,7 @@ checks-reset-fault:
 # Crosstalk on the asynchronous reset and clock nets of a level: the router's trial repair on its
 # final database, then the held-node estimate from its slow and fast parasitics.
 CROSSTALK_CHAN_DIR ?= $(B)
-CROSSTALK_TOP_DIR ?= build/$(TOP)_reset_eco
+CROSSTALK_TOP_DIR ?= $(T)
 CROSSTALK_OUT = $(CHECKS_BUILD)/crosstalk
 CROSSTALK_CELLS_slow = $(CELL_LIB)
 CROSSTALK_CELLS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -290,7 +290,7 @@ crosstalk_check = python3 scripts/crosstalk_check.py --level $(1) --def $(2)/6_f
 
 CROSSTALK_CHAN_LIBERTY = $(call crosstalk_liberty,$(CHAN_MACROS))
 CROSSTALK_TOP_LIBERTY = $(call crosstalk_liberty,$(TOP_MACROS),$(CROSSTALK_TOP_DIR)/views)
-CROSSTALK_TOP_SHOW = $(foreach net,adc_rst_n eco_adc_reset_input_net adc_clk core_rst_n core_clk,--show $(net))
+CROSSTALK_TOP_SHOW = $(foreach net,adc_rst_n adc_clk core_rst_n core_clk,--show $(net))
 
 .PHONY: checks-crosstalk checks-crosstalk-top
 
@@ -304,24 +304,18 @@ checks-crosstalk-top:
 	$(call crosstalk_check,$(TOP),$(CROSSTALK_TOP_DIR),constraints/$(TOP)_func.sdc,$(CROSSTALK_TOP_LIBERTY) $(CROSSTALK_TOP_SHOW),\
 		$(CROSSTALK_OUT)/$(TOP)_estimates.txt,$(CHECKS_OUT)/crosstalk_$(TOP).txt)
 
-# Two bad inputs: the changed top of release 1.2.1, on which the router names adc_rst_n, and the
-# parasitics of release 1.3 with one reset net coupled hard to a switching neighbour, judged with
-# the trial repair of release 1.3.
-CROSSTALK_FAULT_TOP_DIR ?= build/$(TOP)_eco
+# Bad input: the top's parasitics with one reset net coupled hard to a switching neighbour, judged
+# with the trial repair of the same layout. The router criterion was seen to fail on the changed
+# top of release 1.2.1, which the default build no longer makes (run r18).
 CROSSTALK_FAULTS = $(CHECKS_FAULTS)/crosstalk
-CROSSTALK_FAULT_VICTIM = net1256
-CROSSTALK_FAULT_NEIGHBOUR = u_residual.data[126]
+CROSSTALK_FAULT_VICTIM ?= net1256
+CROSSTALK_FAULT_NEIGHBOUR ?= u_residual.data[126]
 CROSSTALK_FAULT_COUPLING = 0.2
 
-CROSSTALK_RELEASE_1_2_1 = $(call crosstalk_check,$(TOP),$(CROSSTALK_FAULT_TOP_DIR),constraints/$(TOP)_func.sdc,\
-	$(call crosstalk_liberty,$(TOP_MACROS),$(CROSSTALK_FAULT_TOP_DIR)/views) $(CROSSTALK_TOP_SHOW),$(CROSSTALK_FAULTS)/release_1_2_1_estimates.txt,\
-	$(CROSSTALK_FAULTS)/crosstalk_release_1_2_1.txt)
 CROSSTALK_COUPLED = $(call crosstalk_check,$(TOP),$(CROSSTALK_TOP_DIR),constraints/$(TOP)_func.sdc,$(CROSSTALK_TOP_LIBERTY),\
 	$(CROSSTALK_FAULTS)/coupled_estimates.txt,$(CROSSTALK_FAULTS)/crosstalk_coupled.txt,$(CROSSTALK_FAULTS)/coupled)
 
 checks-crosstalk-fault:
-	$(call crosstalk_trial,$(TOP),$(CROSSTALK_FAULT_TOP_DIR),$(CROSSTALK_FAULTS)/release_1_2_1_estimates.txt)
-	$(call expect_failure,$(CROSSTALK_RELEASE_1_2_1),$(CROSSTALK_FAULTS)/crosstalk_release_1_2_1.txt,router names adc_rst_n)
 	$(call crosstalk_trial,$(TOP),$(CROSSTALK_TOP_DIR),$(CROSSTALK_FAULTS)/coupled_estimates.txt)
 	python3 scripts/crosstalk_fault.py --victim $(CROSSTALK_FAULT_VICTIM) --neighbour '$(CROSSTALK_FAULT_NEIGHBOUR)' \
 		--coupling $(CROSSTALK_FAULT_COUPLING) $(foreach corner,slow fast,--spef $(CROSSTALK_TOP_DIR)/6_final_$(corner).spef \

@@ -17,7 +17,7 @@ GATE_ENABLES_FAULT_PATCH ?= $(CHECKS_CASES)/gate_enables/sequencer_status_taken.
 GATE_ENABLES_FAULT_PATTERN ?= first u_sequencer\.status_valid at core_clk cycle [0-9]+
 YOSYS ?= yosys
 
-GATE_ENABLES_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(word.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"] for word in arg.split() if word.startswith("+test=")))' $(GATE_ENABLES_DESIGN))
+GATE_ENABLES_RUNS ?= $(SIM_TESTS)
 
 # RTL folder $(1), build folder $(2): elaborate, list the registers and gates, and run every bench run
 define gate_enables_runs

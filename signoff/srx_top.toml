@@ -97,3 +97,10 @@ reason = "released ADC reset into the core clock domain, where it clears the FIF
 scheme = "reset"
 from = ["core_rst_n", "adc_rst_n"]
 reason = "asynchronous reset pins, released through srx_reset_sync in each clock domain"
+
+# The bench holds twelve runs, so the top's scan capture run runs as a second bench, which
+# coverage and mutants count.
+[[extra_bench]]
+top = "srx_tb"
+files = ["tb/srx_tb.sv"]
+plusargs = ["+test=scan_bist"]

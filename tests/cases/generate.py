@@ -36,6 +36,15 @@ WINDOW_AFTER_COMPLETE = 150
 HELD_SLOTS = (4, 5)
 STALL_START = 300
 STALL_END = 640
+FRONT_END_OFFSET_HZ = 40e3
+INVERSION_GAP = 100
+STAGED_GAP = 2
+STAGED_FILLERS = 15
+TIMED_FILLERS = 10
+FULL_SCALE_SPACING = 97
+FULL_SCALE_SAMPLES = ((53, -128), (-128, -128), (17, 127), (-34, -127), (-128, 5))
+INVERSION_END = 250
+MAGNITUDE_RATIO = 4
 
 
 @dataclass
@@ -167,7 +176,7 @@ def measurements(run, engine, slot):
             if queue == engine and words[0] >> 28 == model.REC_MEASUREMENT and words[0] >> 23 & 7 == slot]
 
 
-def synthesize(towers, slots, rng, valid):
+def synthesize(towers, slots, rng, valid, negate_q=False):
     t = np.arange(slots, dtype=np.int64)
     total = np.zeros(slots, dtype=np.complex128)
     for tower in towers:
@@ -181,6 +190,8 @@ def synthesize(towers, slots, rng, valid):
             signal[tower.active[1]:] = 0
         total += signal
     total += rng.normal(0.0, NOISE_SIGMA, slots) + 1j * rng.normal(0.0, NOISE_SIGMA, slots)
+    if negate_q:
+        total = np.conj(total)
     sample_i = np.clip(np.round(total.real), -128, 127).astype(np.int64)
     sample_q = np.clip(np.round(total.imag), -128, 127).astype(np.int64)
     words = valid.astype(np.int64) << 16 | (sample_q & 0xFF) << 8 | (sample_i & 0xFF)
@@ -197,6 +208,9 @@ class Run:
         self.bist = []
         self.valid = None
         self.towers = None
+        self.negate_q = False
+        self.directed = []           # (slot, I, Q) put in place of the synthesized sample
+        self.notes = []
         self.numbering = []          # (first slot of sample 0, reset slot)
 
     # sample numbering, for placing packets and events
@@ -237,8 +251,8 @@ class Run:
         self.beats += beats
         return beats
 
-    def top(self, slot, pass_count=None, epoch_offset=None, clear=None):
-        values = [pass_count, epoch_offset, clear]
+    def top(self, slot, pass_count=None, epoch_offset=None, clear=None, capture_ctrl=None):
+        values = [pass_count, epoch_offset, clear, capture_ctrl]
         first = next(i for i, v in enumerate(values) if v is not None)
         last = max(i for i, v in enumerate(values) if v is not None)
         if any(v is None for v in values[first:last + 1]):
@@ -289,7 +303,9 @@ class Run:
         self.events.sort(key=lambda e: e.slot)
         slots = end_slot + 16
         valid = self.valid[:slots]
-        self.adc, self.clipped = synthesize(self.towers, slots, self.rng, valid)
+        self.adc, self.clipped = synthesize(self.towers, slots, self.rng, valid, self.negate_q)
+        for slot, sample_i, sample_q in self.directed:
+            self.adc[slot] = self.adc[slot] & 1 << 16 | (sample_q & 0xFF) << 8 | sample_i & 0xFF
         scenario = model.Scenario(self.adc, self.beats, self.events, self.bist)
         self.timeline = model.Timeline(scenario, observer=observer).run()
         if not cleared:
@@ -907,6 +923,128 @@ def run_scan():
     return run.finish(run.complete_slot(0) + END_AFTER_COMPLETE)
 
 
+# the front end mixes from above the carrier with a 40 kHz offset, so it delivers every tower
+# conjugated. Without the inversion a tower's carrier turns about eight times against the
+# wipe-off in a frame, and only inverted frames show the towers at full magnitude.
+def run_spectrum():
+    run = Run("spectrum", 113, "towers through a front end that negates Q, spectrum inversion on at a period "
+                               "start, off at once between frames beside writes to index 0x003 of the engines, "
+                               "kept off by a 1 and a 0 at one period start, on again across an ADC reset, "
+                               "off after a core reset in an inverted frame until a 1 applies")
+    run.valid = np.ones(24000, dtype=bool)
+    run.start_numbering(2)
+    run.towers = [t for t in make_towers(run.rng, 2) if t.slot == 0]
+    offset_rate = round(FRONT_END_OFFSET_HZ / SAMPLE_RATE_HZ * 2**32)
+    for tower in run.towers:
+        phase = tower.carr_phase_at(2)
+        tower.carr_rate = (tower.carr_rate + offset_rate) % model.PHASE_MODULUS
+        tower.carr_phase = (phase - 2 * tower.carr_rate) % model.PHASE_MODULUS
+    run.negate_q = True
+
+    # applied at period 0 while frame 1 is captured, so frame 2 is the first inverted frame
+    run.top(5, pass_count=1, epoch_offset=0, clear=3, capture_ctrl=1)
+    run.compact_slot(5, 0, [30] * 4, 2)
+
+    # A new offset after frame 2 leaves a gap of samples, in which period 2 applies a 0 at once.
+    # Writes of 1 to index 0x003 of engine 3 and of all engines follow it and must set nothing.
+    run.top(run.window(0), epoch_offset=INVERSION_GAP)
+    slot = run.window(model.FRAME_SAMPLES)
+    run.top(slot, capture_ctrl=0)
+    for target in (3, model.TARGET_ALL):
+        run.packet(slot, target, model.TOP_CAPTURE_CTRL, [1])
+    third = 3 * model.FRAME_SAMPLES + INVERSION_GAP
+
+    # An offset applied at period 3 leaves STAGED_GAP samples between frames 4 and 5, in which
+    # period 4 starts. It writes a 1 and then a 0, with writes to unused top indices between them,
+    # so the sample before frame 5 is read while the staged register holds the 1, and only the 0
+    # may reach the capture. There are 15 fillers because the last packet needs 16 free entries.
+    run.top(run.window(2 * model.FRAME_SAMPLES), epoch_offset=INVERSION_GAP + STAGED_GAP)
+    slot = run.window(third)
+    run.top(slot, capture_ctrl=1)
+    run.packet(slot, model.TARGET_TOP, model.TOP_CAPTURE_CTRL + 1, [0] * STAGED_FILLERS)
+    run.top(slot, capture_ctrl=0)
+    fifth = third + 2 * model.FRAME_SAMPLES + STAGED_GAP
+
+    # a 1 and offset 0 wait behind frame 6, which an ADC reset cuts, so both apply at the clear
+    run.top(run.window(third + model.FRAME_SAMPLES), epoch_offset=0, capture_ctrl=1)
+    reset = model.Event(run.complete_slot(fifth) + 200, model.EVENT_ADC_RESET, 3)
+    run.events.append(reset)
+    first = model.first_sample_slot(reset, CYCLE_SLOTS)
+    run.start_numbering(first)
+    for tower in run.towers:
+        phase = tower.code_phase_at(first) % model.CODE_MODULUS
+        run.packet(reset.slot + 60, tower.engine, model.REG_SLOT_BASE + model.SLOT_REF_SAMPLE,
+                   [0, phase >> 32, phase & 0xFFFFFFFF, tower.code_rate, tower.carr_phase_at(first)])
+
+    # A core reset in frame 1, which is captured inverted, must leave the setting at 0. The
+    # first frames after it are upright, so a setting kept through the reset shows in frame 0
+    # (the capture's) or frame 2 (the staged one).
+    core_reset = model.Event(run.complete_slot(0) + INVERSION_END, model.EVENT_CORE_RESET, 30)
+    run.events.append(core_reset)
+    first = model.first_sample_slot(core_reset, CYCLE_SLOTS)
+    run.start_numbering(first)
+    run.top(core_reset.slot + 1, pass_count=1, epoch_offset=STAGED_GAP, clear=3)
+    run.compact_slot(core_reset.slot + 1, 0, [30] * 4, first)
+
+    # The offset leaves two samples before frame 2, in which period 1 starts and applies a 1 with
+    # ten fillers. It takes effect in cycle s+16, after the read of the sample before frame 2 (by
+    # cycle s+14) and before the read of its first (from cycle s+19), so frame 2 stays upright
+    # and frame 3 is inverted. A capture that loads the setting again at the first sample would
+    # invert frame 2 from its second sample on.
+    slot = run.window(0)
+    run.top(slot, capture_ctrl=1)
+    run.packet(slot, model.TARGET_TOP, model.TOP_CAPTURE_CTRL + 1, [0] * TIMED_FILLERS)
+
+    end = run.complete_slot(3 * model.FRAME_SAMPLES) + INVERSION_END
+    run.directed = [(slot,) + FULL_SCALE_SAMPLES[k % len(FULL_SCALE_SAMPLES)]
+                    for k, slot in enumerate(range(2, end, FULL_SCALE_SPACING))]
+    frames = []
+
+    def observe(entry, trace):
+        if trace:
+            frames.append(trace[0]["corrected"])
+
+    run.finish(end, observe)
+    check_spectrum(run, (reset.slot, core_reset.slot), frames)
+    return run
+
+
+def check_spectrum(run, resets, frames):
+    periods = run.timeline.periods
+    settings = [(p["period"], p["frame_start"], int(p["invert"])) for p in periods]
+    if settings != [(0, 0, 0), (1, 2046, 0), (2, 4092, 1), (3, 6238, 0), (4, 8284, 0), (5, 10332, 0),
+                    (7, 0, 1), (0, 0, 0), (1, 2046, 0), (2, 4094, 0), (3, 6140, 1)]:
+        raise ValueError(f"spectrum: periods, frame starts and settings {settings}")
+    if len(frames) != len(periods):
+        raise ValueError(f"spectrum: {len(frames)} frames traced for {len(periods)} periods")
+
+    # every processed frame holds each full-scale value, and an inverted one holds its Q negated
+    for entry, frame in zip(periods, frames):
+        numbering = run.numbering[sum(entry["start"] > slot for slot in resets)]
+        slots = numbering + entry["frame_start"] + np.arange(model.FRAME_SAMPLES)
+        adc_i = np.array([model.wrap_signed(int(w), 8) for w in run.adc[slots]])
+        adc_q = np.array([model.wrap_signed(int(w) >> 8, 8) for w in run.adc[slots]])
+        raw_i, raw_q = (values[:model.FRAME_SAMPLES] for values in frame)
+        expected_q = model.invert_q(adc_q) if entry["invert"] else adc_q
+        if not np.array_equal(raw_i, adc_i) or not np.array_equal(raw_q, expected_q):
+            raise ValueError(f"spectrum: the frame of period {entry['period']} is not the ADC samples")
+        if not {-128, 127, -127} <= set(adc_q.tolist()) or -128 not in adc_i:
+            raise ValueError(f"spectrum: the frame of period {entry['period']} lacks a full-scale sample")
+
+    # the towers show only in inverted frames
+    for engine in range(model.ENGINES):
+        records = measurements(run, engine, 0)
+        if [words[0] & 0xFFFF for words in records] != [p["period"] for p in periods]:
+            raise ValueError(f"spectrum: engine {engine} measures periods out of order")
+        on = [words[5] >> 16 for words, p in zip(records, periods) if p["invert"]]
+        off = [words[5] >> 16 for words, p in zip(records, periods) if not p["invert"]]
+        if min(on) < MAGNITUDE_RATIO * max(off):
+            raise ValueError(f"spectrum: engine {engine} gives magnitudes {on} inverted and {off} not")
+        run.notes.append(f"engine {engine}, slot 0 magnitude: inverted {on}, not inverted {off}")
+    run.notes[:0] = ["period  frame start  inversion"] + [f"{p:6d}  {start:11d}  {setting:9d}"
+                                                          for p, start, setting in settings] + [""]
+
+
 # testbench time base in ps: both clocks start 1 ps into the run, the resets are released
 # at the quarter point after the first adc_clk edge that follows 24 core_clk edges, and
 # slot 0 is the next adc_clk edge
@@ -1007,6 +1145,7 @@ RUNS = {
     "drift": run_drift,
     "scan": run_scan,
     "scan_bist": run_scan_bist,
+    "spectrum": run_spectrum,
 }
 
 
@@ -1054,6 +1193,8 @@ def summary(run):
                      f"{', '.join(names)}")
     lines += ["", "events"]
     lines += [f"  slot {time:8.1f}  {text}" for time, text in timeline.log]
+    if run.notes:
+        lines += [""] + run.notes
     return "\n".join(lines) + "\n"
 
 

@@ -1,7 +1,7 @@
 # testbench runs in Verilator and in Poppy
 
 PDK_ROOT ?= /opt/pdk
-SIM_TESTS ?= workload idle core_reset adc_reset backpressure config epoch bist overrun drift scan scan_bist
+SIM_TESTS ?= workload idle core_reset adc_reset backpressure config epoch bist overrun drift scan scan_bist spectrum
 SIM_PERIOD_NS ?= 7.299
 SIM_CASES ?= tests/cases
 SIM_THREADS ?= 3

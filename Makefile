@@ -82,7 +82,7 @@ $(B)/synth_report.txt: $(call sums,$(B)/1_synth.v flow/cell_report.py)
 chan-synth: $(B)/1_synth.v $(B)/synth_report.txt
 
 # floorplan, scan flops and power grid
-$(B)/2_1_floorplan.odb: $(call sums,$(B)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/2_1_floorplan.odb: $(call sums,$(B)/1_synth.v flow/floorplan.tcl flow/frozen_pins.tcl signoff/start/$(CHAN)_release_1_3.def $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,floorplan)
 
 $(B)/2_2_scan_replace.odb: $(call sums,$(B)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON))
@@ -91,10 +91,14 @@ $(B)/2_2_scan_replace.odb: $(call sums,$(B)/2_1_floorplan.odb flow/scan_replace.
 $(B)/2_3_power_grid.odb: $(call sums,$(B)/2_2_scan_replace.odb flow/power_grid.tcl $(B)/reserved.tcl $(FLOW_COMMON))
 	$(call stage,power_grid)
 
-chan-floorplan: $(B)/2_3_power_grid.odb
+# spare cell groups, placed and fixed before the placer runs
+$(B)/2_4_spares.odb: $(call sums,$(B)/2_3_power_grid.odb flow/spares.tcl flow/spare_cells.tcl $(FLOW_COMMON))
+	$(call stage,spares)
+
+chan-floorplan: $(B)/2_4_spares.odb
 
 # placement
-$(B)/3_1_global_place.odb: $(call sums,$(B)/2_3_power_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/3_1_global_place.odb: $(call sums,$(B)/2_4_spares.odb flow/global_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,global_place)
 
 $(B)/3_2_scan_stitch.odb $(B)/3_2_scan_stitch.v $(B)/3_2_scan_stitch.def &: $(call sums,$(B)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
@@ -161,8 +165,8 @@ $(B)/5_4_eco.odb: $(call sums,$(B)/5_3_detail_route.odb flow/eco.tcl $(CHAN_BACK
 $(B)/5_5_fill.odb: $(call sums,$(B)/5_4_eco.odb flow/fill.tcl flow/layout_rules.tcl $(FLOW_COMMON))
 	$(call stage,fill)
 
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final_slow.spef $(B)/6_final_typ.spef $(B)/6_final_fast.spef &: \
-		$(call sums,$(B)/5_5_fill.odb flow/final.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/spare_cells.txt $(B)/6_final_slow.spef $(B)/6_final_typ.spef $(B)/6_final_fast.spef &: \
+		$(call sums,$(B)/5_5_fill.odb flow/final.tcl flow/spare_cells.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,final)
 
 chan-route: $(B)/6_final.def

@@ -1,4 +1,4 @@
-set input 2_3_power_grid
+set input 2_4_spares
 source flow/setup.tcl
 read_sdc $sdc_func
 

@@ -11,13 +11,12 @@ set core_margin_y 3.78
 set utilization_target 50
 set utilization_tolerance 6
 
-# Pins, all on the east edge. Signal pins lie within the given share of the height from the
-# south-east corner, which faces the die's mid-height, in groups from that corner outward.
-set pin_layer Metal3
-set pin_edge right
+# Pins of release 1.3, which the chip's floorplan holds. They lie on the east edge, signal pins
+# within the given share of the height from the south-east corner, which faces the die's
+# mid-height, in groups from that corner outward, and the floorplan check holds them there.
+set frozen_interface signoff/start/srx_chan_release_1_3.def
 set pin_share 0.285
 set pin_groups {pass_* {reg_* core_rst_n} rpt_* bist_* scan_*}
-set clock_pin_layer Metal5
 
 # soft-symbol buffer, pins facing south to the logic
 set macro_orientation R0
@@ -41,6 +40,13 @@ set macro_metal5_pitch 12.60
 set scan_chains 8
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
+
+# Spare groups on a checkerboard over the core, at most this reach from every row point. The
+# pitch gives about 1% of the cell area.
+set spare_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+set spare_pitch 240.00
+set spare_reach 238.00
+set spare_rows 2
 
 # placement
 set place_density 0.60

@@ -62,7 +62,7 @@ top-early: $(T)/1_synth.v top-views
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early/$(TOP)
 
 # floorplan, scan flops and power grid
-$(T)/2_1_floorplan.odb: $(call top_sums,$(T)/1_synth.v flow/srx_top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC))
+$(T)/2_1_floorplan.odb: $(call top_sums,$(T)/1_synth.v flow/srx_top_floorplan.tcl flow/frozen_pins.tcl signoff/start/$(TOP)_release_1_3.def $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_floorplan)
 
 $(T)/2_2_scan_replace.odb: $(call top_sums,$(T)/2_1_floorplan.odb flow/scan_replace.tcl $(TOP_COMMON))
@@ -71,10 +71,14 @@ $(T)/2_2_scan_replace.odb: $(call top_sums,$(T)/2_1_floorplan.odb flow/scan_repl
 $(T)/2_3_power_grid.odb: $(call top_sums,$(T)/2_2_scan_replace.odb flow/srx_top_power_grid.tcl $(T)/reserved.tcl $(TOP_COMMON))
 	$(call top_stage,srx_top_power_grid)
 
-top-floorplan: $(T)/2_3_power_grid.odb
+# spare cell groups over the column, placed and fixed before the placer runs
+$(T)/2_4_spares.odb: $(call top_sums,$(T)/2_3_power_grid.odb flow/spares.tcl flow/spare_cells.tcl $(TOP_COMMON))
+	$(call top_stage,spares)
+
+top-floorplan: $(T)/2_4_spares.odb
 
 # placement and the top's own scan chains, with the crossing count of every macro row
-$(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_3_power_grid.odb flow/global_place.tcl $(TOP_COMMON) $(TOP_SDC))
+$(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_4_spares.odb flow/global_place.tcl $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,global_place)
 
 $(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
@@ -133,8 +137,8 @@ $(T)/5_4_eco.odb: $(call top_sums,$(T)/5_3_detail_route.odb flow/srx_top_eco.tcl
 $(T)/5_5_fill.odb: $(call top_sums,$(T)/5_4_eco.odb flow/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill)
 
-$(T)/6_final.odb $(T)/6_final.def $(T)/6_final.v $(T)/6_final_slow.spef $(T)/6_final_typ.spef $(T)/6_final_fast.spef &: \
-		$(call top_sums,$(T)/5_5_fill.odb flow/srx_top_final.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+$(T)/6_final.odb $(T)/6_final.def $(T)/6_final.v $(T)/spare_cells.txt $(T)/6_final_slow.spef $(T)/6_final_typ.spef $(T)/6_final_fast.spef &: \
+		$(call top_sums,$(T)/5_5_fill.odb flow/srx_top_final.tcl flow/spare_cells.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_final)
 
 top-route: $(T)/6_final.def

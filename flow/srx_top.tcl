@@ -47,16 +47,21 @@ set mouth_reach 30.00
 set port_register_rows 8
 set sram_input_buffer sg13g2_buf_2
 
-# pins: ADC stream in the west channel, host streams in the east channel, the rest on the
-# south edge of the column, on either side of the raw macros
-set pins_west {adc_*}
-set pins_east {cfg_* meas_*}
-set pins_south_west {bist_en bist_sel* bist_addr* bist_din* bist_bm* bist_men bist_wen bist_ren}
-set pins_south_east {bist_dout* scan_* core_rst_n}
-set south_pin_layers {Metal2 Metal4}
-set clock_pin_layer Metal4
-set adc_clock_pin_layer Metal5
-set pin_clearance 0.60
+# Pins of release 1.3, which the chip's floorplan holds: the ADC stream in the west channel, the
+# host streams in the east channel, and the rest on the south edge of the column, on either side
+# of the raw macros.
+set frozen_interface signoff/start/srx_top_release_1_3.def
+
+# Every port has a buffer of its own beside its pin. In each channel a pin-end region at the die's
+# edge is cut out of the channel's blockage for the buffers of its ports, which take the given
+# span from the edge, and a spare group beyond them. The ADC reset's buffer is strong, as the
+# crosstalk study of release 1.3 found it must be, and the inputs' buffers drive the whole
+# channel, while the outputs' drive only their pins.
+set pin_end_width {west 90.00 east 140.00}
+set pin_end_buffers {west 60.00 east 110.00}
+set port_input_buffer sg13g2_buf_2
+set port_output_buffer sg13g2_buf_1
+set port_strong_inputs {adc_rst_n sg13g2_buf_16}
 
 # Routing. Metal2 and Metal3 are derated on top of the layers' margin in proportion to the cell
 # density of the hub (45%) and of the channels between the macro rows (at most 19%).
@@ -82,6 +87,13 @@ set scan_chains 16
 set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
+
+# Spare groups on a checkerboard over the column, at most this reach from every row point. The
+# pitch gives about 1% of the cell area. The pin-end regions get a group each.
+set spare_area [list [expr {$edge_x + $partition_width}] $core_margin_y [expr {$edge_x + $partition_width + $column_width}] [expr {2 * ($edge_y + $partition_height) + $channel - $core_margin_y}]]
+set spare_pitch 260.00
+set spare_reach 238.00
+set spare_rows 2
 
 # placement
 set place_density 0.70

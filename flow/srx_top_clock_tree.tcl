@@ -56,6 +56,23 @@ set_cts_config -sink_clustering_size $clock_fanout -buf_list $clock_buffers -roo
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -no_inverters -apply_ndr none
 unset_dont_touch [get_cells macro_clock_buffer_*]
 detailed_placement
+
+# The ADC clock's root buffer moves to the west pin-end region beside its pin, so that its strong
+# output, and not the port, drives the clock along the channel.
+set adc_pin [lindex [[$block findBTerm $adc_clock_port] getBPins] 0]
+set adc_root [lmap iterm [[[$block findBTerm $adc_clock_port] getNet] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+if {[llength $adc_root] != 1} {
+    error "$adc_clock_port drives [llength $adc_root] cells, expected the tree's root buffer"
+}
+set adc_root [lindex $adc_root 0]
+set box [$adc_pin getBBox]
+$adc_root setLocation [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu [dict get $pin_end_width west]] - [[$adc_root getMaster] getWidth]}] [$box yMin]
+$adc_root setPlacementStatus PLACED
+[$block findGroup pin_end_west] addInst $adc_root
+detailed_placement
+$adc_root setPlacementStatus FIRM
+lassign [$adc_root getLocation] x y
+puts [format "ADC clock root %s at (%.2f, %.2f)" [$adc_root getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 check_placement -verbose
 
 # Each partition's clock pin is fed from the root buffer's net through buffers spaced along the

@@ -149,8 +149,154 @@ foreach macro [lmap inst $blocks { if {[[$inst getMaster] getName] in $macro_mas
 puts "SRAM inputs with a buffer of their own: $isolated"
 detailed_placement
 
-# port buffers, then electrical and setup repair under ideal clocks
-buffer_ports
+# Pin-end regions. Each channel's blockage gives way at the die's edge to a region that takes
+# the buffers of the channel's ports and a spare group.
+set db [ord::get_db]
+set channel_south [ord::microns_to_dbu [expr {$edge_y + $partition_height}]]
+set channel_north [expr {$channel_south + [ord::microns_to_dbu $channel]}]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set regions {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getMaxDensity] > 0 || [$box yMin] != $channel_south || [$box yMax] != $channel_north} continue
+    set side [expr {[$box xMax] < $die_middle ? "west" : "east"}]
+    set width [ord::microns_to_dbu [dict get $pin_end_width $side]]
+    if {$side eq "west"} {
+        set region [list [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]]
+        set kept [list [expr {[$box xMin] + $width}] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        set region [list [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]]
+        set kept [list [$box xMin] [$box yMin] [expr {[$box xMax] - $width}] [$box yMax]]
+    }
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$kept
+    dict set regions $side $region
+}
+if {[lsort [dict keys $regions]] ne {east west}} {
+    error "channel blockages found for [dict keys $regions], expected west and east"
+}
+
+# Each region is a fence of its own, which keeps the repair buffers of the channels' long wires
+# out. Those go to the column, as they did when the whole channel was blocked.
+set fences {}
+dict for {side region} $regions {
+    set fence [odb::dbRegion_create $block pin_end_$side]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence {*}$region
+    dict set fences $side [odb::dbGroup_create $fence pin_end_$side]
+}
+
+# a spare group in each pin-end region
+source flow/spare_cells.tcl
+set runs [spare_free_runs]
+dict for {side region} $regions {
+    lassign $region x1 y1 x2 y2
+    set inside [lmap run $runs {
+        lassign $run y orient low high origin
+        if {$y < $y1 || $y >= $y2 || $high <= $x1 || $low >= $x2} continue
+        list $y $orient [expr {max($low, $x1)}] [expr {min($high, $x2)}] $origin
+    }]
+    set corner [expr {$side eq "west" ? $x2 : $x1}]
+    place_spare_group $side $corner $y2 inside 3
+    foreach inst [$block getInsts] {
+        if {[string match spare_${side}_* [$inst getName]]} {
+            [dict get $fences $side] addInst $inst
+        }
+    }
+}
+
+# Every signal port gets a buffer of its own beside its pin: the one that the port buffering
+# adds, or a new one where the port drives or is driven by more than one cell or by none. Clock
+# ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_input_buffer
+set port_buffers {}
+set channel_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in [list $clock_port $adc_clock_port]} continue
+    set net [$bterm getNet]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set ends [other_end $net $output]
+    set buffer ""
+    if {[llength $ends] == 1 && [llength [$net getITerms]] == 1} {
+        set inst [[lindex $ends 0] getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        }
+    }
+    if {$buffer eq ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster $port_input_buffer] "port_buffer_[llength $port_buffers]"]
+        set inner [odb::dbNet_create $block "port_buffer_net_[llength $port_buffers]"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm [expr {$output ? "X" : "A"}]] connect $net
+        [$buffer findITerm [expr {$output ? "A" : "X"}]] connect $inner
+    }
+    set master [expr {$output ? $port_output_buffer : $port_input_buffer}]
+    if {[dict exists $port_strong_inputs $name]} {
+        set master [dict get $port_strong_inputs $name]
+    }
+    if {[[$buffer getMaster] getName] ne $master} {
+        $buffer swapMaster [$db findMaster $master]
+    }
+
+    # at the pin, or in the pin-end region for a channel's pin
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$x < $die_middle ? "west" : "east"}]
+    lassign [dict get $regions $side] x1 y1 x2 y2
+    if {$y >= $y1 && $y <= $y2} {
+        [dict get $fences $side] addInst $buffer
+        dict lappend channel_buffers $side [list $buffer $y]
+    } else {
+        $buffer setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+    }
+    lappend port_buffers $buffer
+}
+
+# A channel's buffers are spread over its pin-end region but for its spare group, in the order
+# of their pins from south to north, so that the short wires from the pins do not crowd.
+set row_height [ord::microns_to_dbu 3.78]
+dict for {side members} $channel_buffers {
+    lassign [dict get $regions $side] x1 y1 x2 y2
+    set members [lsort -integer -index 1 $members]
+    set rows [expr {($y2 - $y1) / $row_height}]
+    set per_row [expr {int(ceil(double([llength $members]) / $rows))}]
+    set span [expr {[ord::microns_to_dbu [dict get $pin_end_buffers $side]]}]
+    set step [expr {$span / $per_row}]
+    set index 0
+    foreach item $members {
+        lassign $item buffer pin_y
+        set row [expr {$index / $per_row}]
+        set column [expr {$index % $per_row}]
+        set y [expr {$y1 + $row_height + $row * $row_height}]
+        set x [expr {$side eq "west" ? $x1 + $column * $step : $x2 - ($column + 1) * $step}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+detailed_placement
+# The buffers and their pins' nets are kept as they are, so that no later repair puts a cell
+# between a pin and its buffer.
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni [list $clock_port $adc_clock_port]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+puts "port buffers at their pins: [llength $port_buffers]"
+
+# electrical and setup repair under ideal clocks
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -206,66 +206,8 @@ foreach {west east} [list $edge_x $column_west $column_east [expr {$die_width - 
     }
 }
 
-# Pins in the channels go to tracks of Metal3 and Metal5 in turn. Metal5 leaves out the
-# reserved tracks, the clock's own track and the pair of supply straps that the power grid
-# puts in the middle of the channels.
-proc channel_slots {low high strap skip} {
-    upvar rules_reserved_period period
-    set slots {}
-    for {set track [expr {int(ceil($low / 0.42))}]} {$track * 0.42 <= $high} {incr track} {
-        set y [expr {$track * 0.42}]
-        lappend slots [list Metal3 $y]
-        set reserved [expr {abs($y / $period - round($y / $period)) < 1e-6}]
-        set supply [expr {$y > $strap && $y < $strap + 2 * $period}]
-        if {!$reserved && !$supply && abs($y - $skip) > 1e-6} {
-            lappend slots [list Metal5 $y]
-        }
-    }
-    return $slots
-}
-
-proc place_channel_pins {ports x slots} {
-    if {[llength $ports] > [llength $slots]} {
-        error "[llength $ports] pins for [llength $slots] places in the channel"
-    }
-    foreach port $ports slot [lrange $slots 0 [expr {[llength $ports] - 1}]] {
-        lassign $slot layer y
-        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
-    }
-}
-
-proc ports_of {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    lsort -dictionary -unique $names
-}
-
-set pin_low [expr {$channel_south + $pin_clearance}]
-set pin_high [expr {$channel_north - $pin_clearance}]
-set channel_middle [expr {($channel_south + $channel_north) / 2}]
-set strap_track [expr {round($channel_middle / $rules_reserved_period - 1) * $rules_reserved_period}]
-set adc_clock_y [expr {$strap_track - 2 * 0.42}]
-place_pin -pin_name adc_clk -layer $adc_clock_pin_layer -location [list 0 $adc_clock_y] -force_to_die_boundary
-set west_ports [lsearch -all -inline -not -exact [ports_of $pins_west] adc_clk]
-place_channel_pins $west_ports 0 [channel_slots $pin_low $pin_high $strap_track $adc_clock_y]
-place_channel_pins [ports_of $pins_east] $die_width [channel_slots $pin_low $pin_high $strap_track -1]
-
-# Core clock in the middle of the south edge. The other south pins stand beside the raw
-# macros, because the south raw row leaves too few tracks under it to lead wires past it.
-place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [snap $center 0.48 round] 0] -force_to_die_boundary
-set pin_margin 20.00
-set south_raw_x [dict get $raw_place [lindex [dict get $raw_alignment 1] 1]]
-set raw_west [expr {$south_raw_x - $macro_halo_x - $pin_margin}]
-set raw_east [expr {$south_raw_x + $raw_width + $macro_halo_x + $pin_margin}]
-set_io_pin_constraint -pin_names [ports_of $pins_south_west] -region bottom:[expr {$column_west + $pin_margin}]-$raw_west
-set_io_pin_constraint -pin_names [ports_of $pins_south_east] -region bottom:$raw_east-[expr {$column_east - $pin_margin}]
-foreach bus {bist_sel bist_addr bist_din bist_bm bist_dout scan_in scan_out} {
-    set_io_pin_constraint -pin_names [ports_of [list $bus*]] -group -order
-}
-place_pins -hor_layers Metal3 -ver_layers $south_pin_layers
+# Pins are release 1.3's, the chip's floorplan having been built around them.
+source flow/frozen_pins.tcl
+place_frozen_pins $frozen_interface
 
 write_db $build/2_1_floorplan.odb

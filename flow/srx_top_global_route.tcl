@@ -47,13 +47,30 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set load [lindex [input_loads [$bterm getNet]] 0]
     if {$load ne ""} {
+        set kept [[$bterm getNet] isDoNotTouch]
+        [$bterm getNet] setDoNotTouch 0
         add_diode [$bterm getNet] {*}[[$load getInst] getLocation]
+        [$bterm getNet] setDoNotTouch $kept
+        if {[[$load getInst] getGroup] ne "NULL"} {
+            [[$load getInst] getGroup] addInst [$block findInst "antenna_diode_[expr {$diodes - 1}]"]
+        }
     }
 }
 global_connect
 detailed_placement
 check_placement -verbose
 puts "antenna diodes: $diodes"
+
+# The ADC reset's buffered wire runs the west channel beside adc_clk, so it takes six times the
+# spacing, which the crosstalk study of release 1.3 found to leave it no coupling of note. Its
+# stub from the pin keeps the default rule.
+set reset_buffer [lmap iterm [[[$block findBTerm adc_rst_n] getNet] getITerms] { if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} { $iterm getInst } else continue }]
+if {[llength $reset_buffer] != 1} {
+    error "adc_rst_n drives [llength $reset_buffer] cells, expected its port buffer"
+}
+create_ndr -name adc_reset_spacing -spacing {Metal2:TopMetal1 *6} -width {Metal1:TopMetal2 *1}
+set reset_net [[[lindex $reset_buffer 0] findITerm X] getNet]
+assign_ndr -ndr adc_reset_spacing -net [$reset_net getName]
 
 source flow/srx_top_route_layers.tcl
 global_route -guide_file $build/5_1_global_route.guide -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 250 -verbose

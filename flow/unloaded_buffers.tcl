@@ -1,5 +1,5 @@
 # Repair can leave a buffer or inverter whose output drives nothing, which has no wire to extract.
-# Such cells go, with their nets, until none is left.
+# Such cells go, with their nets, until none is left. Spare cells stay.
 proc remove_unloaded_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -7,6 +7,7 @@ proc remove_unloaded_buffers {} {
         set found {}
         foreach inst [$block getInsts] {
             if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+            if {[string match spare_* [$inst getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]

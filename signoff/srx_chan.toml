@@ -6,6 +6,14 @@ synth = "build/srx_chan/1_synth.v"
 def = "build/srx_chan/6_final.def"
 gds = "build/srx_chan/6_final.gds"
 
+
+# Release 2.0 keeps release 1.3's interface, so the chip's floorplan takes it without change. The
+# start file holds release 1.3's outline, rows, pins and macros, written by flow/start_view.py.
+[frozen]
+start = "signoff/start/srx_chan_release_1_3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps the outline, ports and pins of release 1.3, around which the chip's floorplan is built"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -13,6 +13,14 @@ gds = "build/srx_top/6_final.gds"
 [decks]
 extra_rules = false
 
+
+# Release 2.0 keeps release 1.3's interface, so the chip's floorplan takes it without change. The
+# start file holds release 1.3's outline, rows, pins and macros, written by flow/start_view.py.
+[frozen]
+start = "signoff/start/srx_top_release_1_3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps the outline, ports and pins of release 1.3, around which the chip's floorplan is built"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

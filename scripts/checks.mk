@@ -60,8 +60,9 @@ endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
-	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables checks-crosstalk
-CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(CHECKS))
+	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables checks-crosstalk checks-crosstalk-top \
+	checks-powerup checks-port-wires checks-spares
+CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(filter-out checks-crosstalk-top checks-powerup,$(CHECKS)))
 
 .PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
 
@@ -323,3 +324,67 @@ checks-crosstalk-fault:
 	$(call expect_failure,$(CROSSTALK_COUPLED),$(CROSSTALK_FAULTS)/crosstalk_coupled.txt,over its bound: $(CROSSTALK_FAULT_VICTIM) .reset)
 	@grep -q "names 0$$" $(CROSSTALK_FAULTS)/crosstalk_coupled.txt || { echo "crosstalk: the router named a net in the coupled case"; exit 1; }
 	@rm -f $(CROSSTALK_FAULTS)/coupled/6_final_slow.spef $(CROSSTALK_FAULTS)/coupled/6_final_fast.spef
+
+
+# the directed power-up run on the RTL in both simulators
+checks-powerup:
+	@mkdir -p $(CHECKS_BUILD) $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory sim-powerup SIM_OUT=$(CHECKS_BUILD)/sim > $(CHECKS_BUILD)/powerup.log 2>&1; result=$$?; \
+	passed=$$(grep -c '^PASS ' $(CHECKS_BUILD)/powerup.log); failed=$$(grep -c '^FAIL ' $(CHECKS_BUILD)/powerup.log); \
+	{ echo "directed power-up run on the RTL"; \
+	  echo "figure  $$passed of 2 simulators pass, $$failed fail, exit $$result"; \
+	  if [ $$result -eq 0 ] && [ $$passed -eq 2 ]; then echo "result  PASS"; else echo "result  FAIL"; fi; \
+	  echo "read    $(CHECKS_BUILD)/powerup.log"; } > $(CHECKS_OUT)/powerup.txt; \
+	cat $(CHECKS_OUT)/powerup.txt; \
+	grep -q '^result  PASS' $(CHECKS_OUT)/powerup.txt
+
+# routed wire from each signal port of the top to its first cell
+CHECKS_MAX_PORT_WIRE_UM := 150
+# Ports allowed a longer wire, as PORT=UM. The core clock's root buffer stands where its trunk
+# starts, since no row lies beside its pin under the south raw macros.
+CHECKS_PORT_WIRE_KEEP := core_clk=650
+
+
+checks-port-wires:
+	python3 scripts/port_wires.py --def $(CHECKS_TOP_DEF) $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) \
+		--max-um $(CHECKS_MAX_PORT_WIRE_UM) $(foreach keep,$(CHECKS_PORT_WIRE_KEEP),--keep $(keep)) \
+		--table $(CHECKS_OUT)/port_wires_table.txt --out $(CHECKS_OUT)/port_wires.txt
+
+checks-port-wires-fault:
+	$(call expect_failure,python3 scripts/port_wires.py --def $(CHECKS_CASES)/port_wires/long_input.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		--max-um $(CHECKS_MAX_PORT_WIRE_UM) --out $(CHECKS_FAULTS)/port_wires.txt,$(CHECKS_FAULTS)/port_wires.txt,worst data_in .input.: 400.00 um)
+	@grep -qF "over the bound: 1 of 3 (data_ 1)" $(CHECKS_FAULTS)/port_wires.txt || { echo "port_wires: a port within the bound failed"; exit 1; }
+
+# spare cell groups of each level against the flow's list of spares
+CHECKS_SPARE_DISTANCE_UM := 250
+CHECKS_MAX_SPARE_PERCENT := 2
+SPARE_ARGS = $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) \
+	--max-um $(CHECKS_SPARE_DISTANCE_UM) --max-percent $(CHECKS_MAX_SPARE_PERCENT)
+
+.PHONY: checks-spares-$(CHAN) checks-spares-$(TOP) checks-port-wires checks-port-wires-fault
+
+checks-spares:
+	@status=0; for level in $(CHAN) $(TOP); do $(CHECKS_MAKE) checks-spares-$$level || status=1; done; exit $$status
+
+checks-spares-$(CHAN):
+	python3 scripts/spare_cells.py --def $(CHECKS_CHAN_DEF) --spares $(B)/spare_cells.txt $(SPARE_ARGS) \
+		--out $(CHECKS_OUT)/spare_cells_$(CHAN).txt
+
+checks-spares-$(TOP):
+	python3 scripts/spare_cells.py --def $(CHECKS_TOP_DEF) --spares $(T)/spare_cells.txt $(SPARE_ARGS) \
+		--out $(CHECKS_OUT)/spare_cells_$(TOP).txt
+
+# The case has only five logic cells, so its spares are most of its cell area. Its share is
+# therefore judged against 100%, and the three faults in its README must each be named.
+SPARE_FAULT_CASE := $(CHECKS_CASES)/spare_cells
+SPARE_FAULT_OUT := $(CHECKS_FAULTS)/spare_cells.txt
+
+checks-spares-fault:
+	$(call expect_failure,python3 scripts/spare_cells.py --def $(SPARE_FAULT_CASE)/spare_groups.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		--spares $(SPARE_FAULT_CASE)/spare_cells.txt --max-um $(CHECKS_SPARE_DISTANCE_UM) --max-percent 100 \
+		--out $(SPARE_FAULT_OUT),$(SPARE_FAULT_OUT),far: far_buffer at 400.11 um from group g01)
+	@grep -q "untied: spare_g01_nand2_1_0 B on net select, driven by select_nand Y" $(SPARE_FAULT_OUT) \
+		&& grep -q "driving: spare_g00_inv_1_0 Y drives net spare_fix to capture_register D" $(SPARE_FAULT_OUT) \
+		&& grep -q "logic cells 5, 1 beyond" $(SPARE_FAULT_OUT) && grep -qx "figure  untied spare inputs 1" $(SPARE_FAULT_OUT) \
+		&& grep -qx "figure  driving spare outputs 1" $(SPARE_FAULT_OUT) && grep -qx "figure  list mismatches 0" $(SPARE_FAULT_OUT) \
+		|| { echo "spare_cells: the untied input or the driving output was not named, or another fault was found"; exit 1; }

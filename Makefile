@@ -92,7 +92,7 @@ $(B)/2_3_power_grid.odb: $(call sums,$(B)/2_2_scan_replace.odb flow/power_grid.t
 	$(call stage,power_grid)
 
 # spare cell groups, placed and fixed before the placer runs
-$(B)/2_4_spares.odb: $(call sums,$(B)/2_3_power_grid.odb flow/spares.tcl flow/spare_cells.tcl $(FLOW_COMMON))
+$(B)/2_4_spares.odb $(B)/spare_cells.txt &: $(call sums,$(B)/2_3_power_grid.odb flow/spares.tcl flow/spare_cells.tcl $(FLOW_COMMON))
 	$(call stage,spares)
 
 chan-floorplan: $(B)/2_4_spares.odb
@@ -165,8 +165,8 @@ $(B)/5_4_eco.odb: $(call sums,$(B)/5_3_detail_route.odb flow/eco.tcl $(CHAN_BACK
 $(B)/5_5_fill.odb: $(call sums,$(B)/5_4_eco.odb flow/fill.tcl flow/layout_rules.tcl $(FLOW_COMMON))
 	$(call stage,fill)
 
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/spare_cells.txt $(B)/6_final_slow.spef $(B)/6_final_typ.spef $(B)/6_final_fast.spef &: \
-		$(call sums,$(B)/5_5_fill.odb flow/final.tcl flow/spare_cells.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final_slow.spef $(B)/6_final_typ.spef $(B)/6_final_fast.spef &: \
+		$(call sums,$(B)/5_5_fill.odb flow/final.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,final)
 
 chan-route: $(B)/6_final.def

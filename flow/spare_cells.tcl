@@ -1,24 +1,8 @@
 # Spare cells for later metal-only changes, in groups spread over a level's standard-cell area.
-# A group holds the gates that release 1.2's change used, in the design's own sizes, and two of
-# its flip-flops. Every input is tied by a tie cell of the group, each tie cell drives at most
-# seven inputs, and outputs are left open. Flip-flops have their clock, data and reset tied low,
-# so they stay in reset, take no clock power and join no scan chain.
-set spare_mix {
-    sg13g2_inv_1 2 low
-    sg13g2_buf_1 1 low
-    sg13g2_buf_2 1 low
-    sg13g2_xnor2_1 2 low
-    sg13g2_xor2_1 1 low
-    sg13g2_mux2_1 1 low
-    sg13g2_dfrbpq_1 2 low
-    sg13g2_nand2_1 2 high
-    sg13g2_nor2_1 1 high
-    sg13g2_nand4_1 1 high
-    sg13g2_nor4_1 1 high
-    sg13g2_a21oi_1 1 high
-    sg13g2_a22oi_1 1 high
-    sg13g2_o21ai_1 2 high
-}
+# A level's settings give the group's mix as master, count and the tie of its inputs. Every input
+# is tied by a tie cell of the group, each tie cell drives at most seven inputs, and outputs are
+# left open. Flip-flops have their clock, data and reset tied low, so they stay in reset, take no
+# clock power and join no scan chain.
 set spare_tie_fanout 7
 
 # Free stretches of every row as {y orient x1 x2 origin} in database units, without blockages,
@@ -279,6 +263,7 @@ proc place_spare_groups {area pitch reach parts} {
         lappend boxes [place_spare_group [format "g%02d" $count] {*}$worst runs $parts]
         incr count
     }
+
     puts [format "spare groups: %d, farthest row point %.1f um from a group" $count [ord::dbu_to_microns $worst_distance]]
     return $boxes
 }

@@ -41,8 +41,25 @@ set scan_chains 8
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
 
-# Spare groups on a checkerboard over the core, at most this reach from every row point. The
-# pitch gives about 1% of the cell area.
+# Spare groups on a checkerboard over the core, at most this reach from every row point. A group
+# holds the gates that release 1.2's change used, in the design's own sizes, two of the kinds
+# that the logic uses most and two of its flip-flops, which gives about 1% of the cell area.
+set spare_mix {
+    sg13g2_inv_1 2 low
+    sg13g2_buf_1 1 low
+    sg13g2_buf_2 1 low
+    sg13g2_xnor2_1 2 low
+    sg13g2_xor2_1 1 low
+    sg13g2_mux2_1 1 low
+    sg13g2_dfrbpq_1 2 low
+    sg13g2_nand2_1 2 high
+    sg13g2_nor2_1 1 high
+    sg13g2_nand4_1 1 high
+    sg13g2_nor4_1 1 high
+    sg13g2_a21oi_1 1 high
+    sg13g2_a22oi_1 1 high
+    sg13g2_o21ai_1 2 high
+}
 set spare_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 set spare_pitch 240.00
 set spare_reach 238.00

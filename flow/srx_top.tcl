@@ -60,7 +60,7 @@ set frozen_interface signoff/start/srx_top_release_1_3.def
 set pin_end_width {west 90.00 east 140.00}
 set pin_end_buffers {west 60.00 east 110.00}
 set port_input_buffer sg13g2_buf_2
-set port_output_buffer sg13g2_buf_1
+set port_output_buffer sg13g2_buf_2
 set port_strong_inputs {adc_rst_n sg13g2_buf_16}
 
 # Routing. Metal2 and Metal3 are derated on top of the layers' margin in proportion to the cell
@@ -88,8 +88,25 @@ set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
 
-# Spare groups on a checkerboard over the column, at most this reach from every row point. The
-# pitch gives about 1% of the cell area. The pin-end regions get a group each.
+# Spare groups on a checkerboard over the column, at most this reach from every row point, and
+# one in each pin-end region. The column's rows lie between the SRAM rows over 2.7 mm, so it
+# needs more groups for its area than the partition, and a group holds one cell of each kind,
+# which gives about 1.2% of the cell area.
+set spare_mix {
+    sg13g2_inv_1 1 low
+    sg13g2_buf_1 1 low
+    sg13g2_xnor2_1 1 low
+    sg13g2_xor2_1 1 low
+    sg13g2_mux2_1 1 low
+    sg13g2_dfrbpq_1 1 low
+    sg13g2_nand2_1 1 high
+    sg13g2_nor2_1 1 high
+    sg13g2_nand4_1 1 high
+    sg13g2_nor4_1 1 high
+    sg13g2_a21oi_1 1 high
+    sg13g2_a22oi_1 1 high
+    sg13g2_o21ai_1 1 high
+}
 set spare_area [list [expr {$edge_x + $partition_width}] $core_margin_y [expr {$edge_x + $partition_width + $column_width}] [expr {2 * ($edge_y + $partition_height) + $channel - $core_margin_y}]]
 set spare_pitch 260.00
 set spare_reach 238.00

@@ -295,6 +295,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "port buffers at their pins: [llength $port_buffers]"
+write_spare_list $build/spare_cells.txt
 
 # electrical and setup repair under ideal clocks
 estimate_parasitics -placement

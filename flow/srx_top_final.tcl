@@ -10,8 +10,6 @@ source flow/srx_top_corners.tcl
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_masters $build/6_final.v
-source flow/spare_cells.tcl
-write_spare_list $build/spare_cells.txt
 
 # The kit's extraction rules are nominal. The slow and fast files scale the capacitance by the
 # spread of the kit's other rule sets (12%), as the slow and fast corners read them.

@@ -46,6 +46,7 @@ handoff-views-$(CHAN):
 	$(call handoff_sdc,$(CHAN),$(HANDOFF_CHAN_BUILD),func)
 	$(call handoff_sdc,$(CHAN),$(HANDOFF_CHAN_BUILD),shift)
 	for corner in slow typ fast; do cp $(HANDOFF_CHAN_BUILD)/6_final_$$corner.spef $(HC)/$(CHAN)_$$corner.spef; done
+	cp $(HANDOFF_CHAN_BUILD)/spare_cells.txt $(HC)/$(CHAN)_spare_cells.txt
 	-$(HANDOFF_PYTHON) flow/handoff_gds.py --gds $(HANDOFF_CHAN_BUILD)/6_final.gds --top $(CHAN) \
 		--out $(HC)/$(CHAN).gds --report $(HC)/gds.txt > $(HC)/logs/gds.log 2>&1
 	-python3 scripts/check_views.py --lef $(HC)/$(CHAN).lef --def $(HANDOFF_CHAN_BUILD)/6_final.def --tech-lef $(TECH_LEF) \
@@ -64,6 +65,7 @@ handoff-views-$(TOP):
 	$(call handoff_sdc,$(TOP),$(HANDOFF_TOP_BUILD),func,$(HC)/$(CHAN)_slow.lib)
 	$(call handoff_sdc,$(TOP),$(HANDOFF_TOP_BUILD),shift,$(HC)/$(CHAN)_slow.lib)
 	for corner in slow typ fast; do cp $(HANDOFF_TOP_BUILD)/6_final_$$corner.spef $(HT)/$(TOP)_$$corner.spef; done
+	cp $(HANDOFF_TOP_BUILD)/spare_cells.txt $(HT)/$(TOP)_spare_cells.txt
 	-$(HANDOFF_PYTHON) flow/handoff_gds.py --gds $(HANDOFF_TOP_BUILD)/6_final.gds --top $(TOP) \
 		--block $(CHAN)=$(HANDOFF_CHAN_BUILD)/6_final.gds --out $(HT)/$(TOP).gds --report $(HT)/gds.txt > $(HT)/logs/gds.log 2>&1
 	-python3 scripts/check_views.py --lef $(HT)/$(TOP).lef --def $(HANDOFF_TOP_BUILD)/6_final.def --tech-lef $(TECH_LEF) \
@@ -115,3 +117,14 @@ layout-pictures:
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout.png
 	$(HANDOFF_PYTHON) flow/picture.py --gds $(HANDOFF_CHAN_BUILD)/6_final.gds --top $(CHAN) --layers $(PICTURE_LAYERS) \
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout_chan.png
+
+# the top without its power grid, with the spare cells and port buffers marked, and the pin ends
+# of the west and east channels with the port buffers, the spare groups and adc_clk's root buffer
+marked-pictures: $(T)/6_final.def
+	@mkdir -p $(T)/logs $(PICTURE_DIR)
+	LEVEL=$(TOP) BUILD_DIR=$(T) STAGE=6_final PICTURE=$(PICTURE_DIR)/layout_marked.png \
+		PICTURE_WEST=$(PICTURE_DIR)/layout_west.png PICTURE_EAST=$(PICTURE_DIR)/layout_east.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_settings -threads $(THREADS) -exit flow/picture_marks.tcl > $(T)/logs/picture_marks.log 2>&1 \
+		|| { tail -5 $(T)/logs/picture_marks.log; exit 1; }
+
+.PHONY: marked-pictures

@@ -163,6 +163,22 @@ def main():
                 item.fail(f"{spef}: not of design {level}")
     items.append(item)
 
+    # spare cells
+    item = Item("spare list")
+    spares = out / f"{level}_spare_cells.txt"
+    views.append(spares)
+    if need(item, spares):
+        lines = spares.read_text().splitlines()
+        if not lines or lines[0].split("\t") != ["group", "instance", "master", "x", "y", "orientation"]:
+            item.fail(f"{spares}: no header of group, instance, master, x, y and orientation")
+        else:
+            groups = {line.split("\t")[0] for line in lines[1:]}
+            if not groups:
+                item.fail(f"{spares}: no spare")
+            else:
+                item.note(f"{spares.name}: {len(lines) - 1} spares in {len(groups)} groups")
+    items.append(item)
+
     # constraints
     item = Item("SDC")
     for mode in MODES:

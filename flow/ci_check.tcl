@@ -25,11 +25,30 @@ foreach query $unmatched {
     lappend failures "constraint matches nothing: $query"
 }
 
-# every endpoint timed
-with_output_to_variable setup_report { set clean [check_setup -verbose] }
+# Every endpoint timed. Only the spare flip-flops may have no clock, since their clock pins are
+# held by a tie cell of their group.
+with_output_to_variable setup_report {
+    set clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]
+}
 if {!$clean} {
     lappend failures "timing setup: [string trim $setup_report]"
 }
+with_output_to_variable clock_report { check_setup -verbose -no_clock }
+set spares_unclocked 0
+foreach line [split $clock_report \n] {
+    if {![regexp {^\s+(\S+)/(\S+)$} $line -> name pin]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    set driver ""
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        set driver [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    }
+    if {[string match spare_* $name] && $driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        incr spares_unclocked
+    } else {
+        lappend failures "register pin $name/$pin has no clock"
+    }
+}
+puts "spare flip-flops with a tied clock: $spares_unclocked"
 
 # macros fixed inside the core, on the grid, apart, in an allowed orientation
 set block [ord::get_db_block]

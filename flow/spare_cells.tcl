@@ -186,6 +186,17 @@ proc spare_room_near {runs x y distance} {
     return 0
 }
 
+# Manhattan distance from a point to the nearest of the boxes
+proc spare_distance {point boxes} {
+    lassign $point x y
+    set nearest Inf
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        set nearest [expr {min($nearest, max($bx1 - $x, 0, $x - $bx2) + max($by1 - $y, 0, $y - $by2))}]
+    }
+    return $nearest
+}
+
 # Groups on a checkerboard over the area, its edges included, at most the given pitch apart,
 # where it has rows, and then more
 # wherever a point of a row that can take logic lies farther than the reach from every group.
@@ -211,22 +222,25 @@ proc place_spare_groups {area pitch reach parts} {
         }
     }
 
-    # points of the rows that are free of hard blockages, every other row and every 20 um
+    # points of the rows that are free of hard blockages, every 10 um along each row and at its end
     set hard {}
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] > 0} continue
         set box [$blockage getBBox]
         lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set step [ord::microns_to_dbu 20]
+    set step [ord::microns_to_dbu 10]
     set points {}
-    set index 0
     foreach row [$block getRows] {
-        if {[incr index] % 2} continue
         set box [$row getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$y < $y1 || $y > $y2} continue
-        for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+        set row_points {}
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+            lappend row_points $x
+        }
+        lappend row_points [$box xMax]
+        foreach x $row_points {
             if {$x < $x1 || $x > $x2} continue
             set blocked 0
             foreach rect $hard {
@@ -241,27 +255,15 @@ proc place_spare_groups {area pitch reach parts} {
             }
         }
     }
+    set nearest [lmap point $points { spare_distance $point $boxes }]
     while 1 {
-        set worst {}
-        set worst_distance -1
-        foreach point $points {
-            lassign $point x y
-            set nearest {}
-            foreach box $boxes {
-                lassign $box bx1 by1 bx2 by2
-                set distance [expr {max($bx1 - $x, 0, $x - $bx2) + max($by1 - $y, 0, $y - $by2)}]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                }
-            }
-            if {$nearest > $worst_distance} {
-                set worst_distance $nearest
-                set worst $point
-            }
-        }
+        set worst_distance [tcl::mathfunc::max {*}$nearest]
         if {$worst_distance <= $reach} break
-        lappend boxes [place_spare_group [format "g%02d" $count] {*}$worst runs $parts]
+        set worst [lindex $points [lsearch -exact $nearest $worst_distance]]
+        set box [place_spare_group [format "g%02d" $count] {*}$worst runs $parts]
+        lappend boxes $box
         incr count
+        set nearest [lmap point $points distance $nearest { expr {min($distance, [spare_distance $point [list $box]])} }]
     }
 
     puts [format "spare groups: %d, farthest row point %.1f um from a group" $count [ord::dbu_to_microns $worst_distance]]

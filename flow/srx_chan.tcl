@@ -62,7 +62,7 @@ set spare_mix {
 }
 set spare_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 set spare_pitch 240.00
-set spare_reach 238.00
+set spare_reach 244.00
 set spare_rows 2
 
 # placement

@@ -109,7 +109,7 @@ set spare_mix {
 }
 set spare_area [list [expr {$edge_x + $partition_width}] $core_margin_y [expr {$edge_x + $partition_width + $column_width}] [expr {2 * ($edge_y + $partition_height) + $channel - $core_margin_y}]]
 set spare_pitch 260.00
-set spare_reach 238.00
+set spare_reach 244.00
 set spare_rows 2
 
 # placement

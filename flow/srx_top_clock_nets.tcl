@@ -68,3 +68,22 @@ proc report_top_latency {clock file} {
     }
     close $report
 }
+
+# A cell that repair adds joins the fence of the cell that drives it, so a buffer behind a port's
+# buffer would stay in its pin-end region and drive the channel's long wire in its place. Such
+# cells leave the fences, for the legalizer to put them in the column. Port buffers, spares, the
+# ADC clock's root buffer, which are all fixed, and antenna diodes stay.
+proc clear_pin_end_fences {} {
+    global diode_master
+    set block [ord::get_db_block]
+    set moved 0
+    foreach group [$block getGroups] {
+        if {![string match pin_end_* [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] getName] eq $diode_master} continue
+            $group removeInst $inst
+            incr moved
+        }
+    }
+    puts "cells moved out of the pin-end fences: $moved"
+}

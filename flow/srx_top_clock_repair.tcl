@@ -18,6 +18,7 @@ set before [rsz::design_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[rsz::design_area] - $before}]
 
+clear_pin_end_fences
 detailed_placement
 check_placement -verbose
 

@@ -261,12 +261,15 @@ foreach bterm [$block getBTerms] {
 
 # A channel's buffers are spread over its pin-end region but for its spare group, in the order
 # of their pins from south to north, so that the short wires from the pins do not crowd.
-set row_height [ord::microns_to_dbu 3.78]
 dict for {side members} $channel_buffers {
     lassign [dict get $regions $side] x1 y1 x2 y2
     set members [lsort -integer -index 1 $members]
-    set rows [expr {($y2 - $y1) / $row_height}]
-    set per_row [expr {int(ceil(double([llength $members]) / $rows))}]
+    set row_ys [lsort -integer -unique [lmap row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMin] > $x1 || [$box xMax] < $x2} continue
+        $box yMin
+    }]]
+    set per_row [expr {int(ceil(double([llength $members]) / [llength $row_ys]))}]
     set span [expr {[ord::microns_to_dbu [dict get $pin_end_buffers $side]]}]
     set step [expr {$span / $per_row}]
     set index 0
@@ -274,7 +277,7 @@ dict for {side members} $channel_buffers {
         lassign $item buffer pin_y
         set row [expr {$index / $per_row}]
         set column [expr {$index % $per_row}]
-        set y [expr {$y1 + $row_height + $row * $row_height}]
+        set y [lindex $row_ys $row]
         set x [expr {$side eq "west" ? $x1 + $column * $step : $x2 - ($column + 1) * $step}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -303,6 +306,8 @@ repair_design
 repair_timing -setup
 source flow/unloaded_buffers.tcl
 remove_unloaded_buffers
+source flow/srx_top_clock_nets.tcl
+clear_pin_end_fences
 
 detailed_placement
 check_placement -verbose

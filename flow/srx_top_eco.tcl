@@ -50,6 +50,7 @@ foreach bterm [$block getBTerms] {
         puts "input $name gets a buffer of its own"
     }
 }
+clear_pin_end_fences
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/5_4_route_drc.rpt -or_seed $route_seed -verbose 1

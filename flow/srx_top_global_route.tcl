@@ -86,6 +86,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+clear_pin_end_fences
 detailed_placement
 with_output_to_variable last_route { global_route -end_incremental -congestion_iterations 100 }
 puts $last_route

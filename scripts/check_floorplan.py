@@ -372,15 +372,26 @@ def main():
                     reached.append(step)
         return [current for current, inverted in reached if not inverted]
 
+    # Spare flip-flops stay out of the chains, with their clock on a tie cell.
     scan_flops = set()
     plain_flops = []
+    spare_flops = []
     for name, comp in design["components"].items():
         pins = masters.get(comp["master"], {}).get("pins", {})
         if "SCD" in pins:
             scan_flops.add(name)
         elif "CLK" in pins and ("Q" in pins or "Q_N" in pins) and "GCLK" not in pins:
-            plain_flops.append(name)
-    result.check(not plain_flops, f"every register a scan flop" + (f": {len(plain_flops)} not, first {plain_flops[0]}" if plain_flops else ""))
+            (spare_flops if name.startswith("spare_") else plain_flops).append(name)
+    result.check(not plain_flops, f"every register but the spares a scan flop" + (f": {len(plain_flops)} not, first {plain_flops[0]}" if plain_flops else ""))
+    clock_drivers = {}
+    for net in design["nets"].values():
+        for comp, pin in net["pins"]:
+            if pin == "CLK" and comp in spare_flops:
+                clock_drivers[comp] = [other for other, other_pin in net["pins"] if other != comp
+                                       and design["components"].get(other, {}).get("master", "").startswith("sg13g2_tie")]
+    untied = [name for name in spare_flops if not clock_drivers.get(name)]
+    result.check(not untied, f"{len(spare_flops)} spare flops with their clock on a tie cell"
+                 + (f": {len(untied)} not, first {untied[0]}" if untied else ""))
     first_stage = settings.get("sync_first_stage", "")
     stitched = set()
     limit = int(settings["scan_chain_limit"])

@@ -128,3 +128,18 @@ marked-pictures: $(T)/6_final.def
 		|| { tail -5 $(T)/logs/picture_marks.log; exit 1; }
 
 .PHONY: marked-pictures
+
+# What each level's abstract and timing models change against an earlier release's hand-off, for
+# the integration notes. The earlier views come from a build of that release's own commit.
+VIEW_CHANGES_OLD ?=
+VIEW_CHANGES_OLD_NAME ?= release 1.3
+VIEW_CHANGES_NEW_NAME ?= release 2.0
+
+view-changes:
+	@test -n "$(VIEW_CHANGES_OLD)" || { echo "view-changes: set VIEW_CHANGES_OLD to the earlier release's hand-off folder"; exit 1; }
+	for level in $(CHAN) $(TOP); do \
+		python3 flow/view_changes.py --level $$level --old $(VIEW_CHANGES_OLD)/$$level --new $(HANDOFF_DIR)/$$level \
+			--old-name "$(VIEW_CHANGES_OLD_NAME)" --new-name "$(VIEW_CHANGES_NEW_NAME)" --out doc/view_changes_$$level.rst || exit 1; \
+	done
+
+.PHONY: view-changes

@@ -384,10 +384,10 @@ def main():
             (spare_flops if name.startswith("spare_") else plain_flops).append(name)
     result.check(not plain_flops, f"every register but the spares a scan flop" + (f": {len(plain_flops)} not, first {plain_flops[0]}" if plain_flops else ""))
     clock_drivers = {}
-    for net in design["nets"].values():
-        for comp, pin in net["pins"]:
+    for pins in design["nets"].values():
+        for comp, pin in pins:
             if pin == "CLK" and comp in spare_flops:
-                clock_drivers[comp] = [other for other, other_pin in net["pins"] if other != comp
+                clock_drivers[comp] = [other for other, other_pin in pins if other != comp
                                        and design["components"].get(other, {}).get("master", "").startswith("sg13g2_tie")]
     untied = [name for name in spare_flops if not clock_drivers.get(name)]
     result.check(not untied, f"{len(spare_flops)} spare flops with their clock on a tie cell"

@@ -61,16 +61,21 @@ detailed_placement
 check_placement -verbose
 puts "antenna diodes: $diodes"
 
-# The ADC reset's buffered wire runs the west channel beside adc_clk, so it takes six times the
-# spacing, which the crosstalk study of release 1.3 found to leave it no coupling of note. Its
-# stub from the pin keeps the default rule.
-set reset_buffer [lmap iterm [[[$block findBTerm adc_rst_n] getNet] getITerms] { if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} { $iterm getInst } else continue }]
-if {[llength $reset_buffer] != 1} {
-    error "adc_rst_n drives [llength $reset_buffer] cells, expected its port buffer"
-}
+# The ADC reset's buffered wire and the ADC clock's root net run the west channel beside the ADC
+# data wires. The reset takes six times the spacing, which the crosstalk study of release 1.3
+# found to leave it no coupling of note. The clock's root net took 52 fF from one data wire at
+# the default spacing in the first routing of release 2.0, and it takes three times the spacing
+# on Metal5 and TopMetal1, where it runs. Six times the spacing on every layer drove its trunk
+# down to Metal3 beside the power straps. The stubs from the pins keep the default rule.
 create_ndr -name adc_reset_spacing -spacing {Metal2:TopMetal1 *6} -width {Metal1:TopMetal2 *1}
-set reset_net [[[lindex $reset_buffer 0] findITerm X] getNet]
-assign_ndr -ndr adc_reset_spacing -net [$reset_net getName]
+create_ndr -name adc_clock_spacing -spacing {Metal5:TopMetal1 *3} -width {Metal5:TopMetal1 *1}
+foreach {port rule} [list adc_rst_n adc_reset_spacing $adc_clock_port adc_clock_spacing] {
+    set first [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} { $iterm getInst } else continue }]
+    if {[llength $first] != 1} {
+        error "$port drives [llength $first] cells, expected its buffer"
+    }
+    assign_ndr -ndr $rule -net [[[[lindex $first 0] findITerm X] getNet] getName]
+}
 
 source flow/srx_top_route_layers.tcl
 global_route -guide_file $build/5_1_global_route.guide -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 250 -verbose

@@ -71,7 +71,9 @@ def main():
                          + (f" and {len(loaded) - 8} more" if len(loaded) > 8 else ""))
             passed = False
         if unloaded:
-            notes.append(f"{where}: {len(unloaded)} drivers without a load, so without a SPEF net: {', '.join(unloaded)}")
+            spares = sum(1 for name in unloaded if name.split("/")[-2].startswith("spare_"))
+            notes.append(f"{where}: {len(unloaded)} drivers without a load, so without a SPEF net, {spares} of them spare cells' outputs: "
+                         + ", ".join(unloaded[:8]) + (f" and {len(unloaded) - 8} more" if len(unloaded) > 8 else ""))
         for item in ("netlists", "sdc", "parasitics"):
             inputs.extend(word.rstrip(",") for word in report[item].split() if "/" in word)
     inputs = list(dict.fromkeys(inputs))

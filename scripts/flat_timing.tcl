@@ -25,8 +25,14 @@ foreach line [split $annotation "\n"] {
         if {$driver eq ""} {
             error "unannotated driver $name is neither a pin nor a port"
         }
+        # a spare cell's output has no net at all
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} {
+            puts $report "${kind}_driver $name loads 0"
+            continue
+        }
         sta::redirect_string_begin
-        report_net [get_nets -of_objects $driver]
+        report_net $net
         set net_report [sta::redirect_string_end]
         if {![regexp {Number of loads: (\d+)} $net_report match loads]} {
             error "no load count in the net report of $name"

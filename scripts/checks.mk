@@ -309,8 +309,8 @@ checks-crosstalk-top:
 # with the trial repair of the same layout. The router criterion was seen to fail on the changed
 # top of release 1.2.1, which the default build no longer makes (run r18).
 CROSSTALK_FAULTS = $(CHECKS_FAULTS)/crosstalk
-CROSSTALK_FAULT_VICTIM ?= net1256
-CROSSTALK_FAULT_NEIGHBOUR ?= u_residual.data[126]
+CROSSTALK_FAULT_VICTIM ?= net423
+CROSSTALK_FAULT_NEIGHBOUR ?= net12474
 CROSSTALK_FAULT_COUPLING = 0.2
 
 CROSSTALK_COUPLED = $(call crosstalk_check,$(TOP),$(CROSSTALK_TOP_DIR),constraints/$(TOP)_func.sdc,$(CROSSTALK_TOP_LIBERTY),\

@@ -431,7 +431,15 @@ The idle power target was missed with release 1.0 because 446 control registers 
    * - C-13
      - Crosstalk on the asynchronous resets and clocks of both levels.
      - Fault, found by run r15 on release 1.2.1. The port wire of ``adc_rst_n`` ran 1.3 mm unbuffered two tracks from ``adc_clk``, with 42% of its capacitance coupled to that clock, and the router's repair gave it 0.72 of the supply. A spurious ADC reset clears both sides of the capture FIFO. No limit of the specification and no check of the project judged crosstalk.
-     - Release 1.3 buffers the reset at its pin and routes its wire away from the clock (run r17). The crosstalk check (`Suwannee-RX verification`, *Crosstalk check of release 1.3*) fails a level on any net that the router's trial repair names and on any reset or clock net whose held-node estimate exceeds the input threshold of its loads. It fails on release 1.2.1's changed top and passes at both levels of release 1.3
+     - Release 1.3 buffers the reset at its pin and routes its wire away from the clock (run r17). The crosstalk check (`Suwannee-RX verification`, *Crosstalk check*) fails a level on any net that the router's trial repair names and on any reset or clock net whose held-node estimate exceeds the input threshold of its loads. It fails on release 1.2.1's changed top and passes at both levels of release 1.3
+   * - C-14
+     - The wire from each of the top's pins to its first cell.
+     - Weakness, found in release 1.3's top, where 226 of the 405 signal ports ran more than 150 um to their first cell: the ADC and host wires the length of the channels (1.3 to 1.5 mm), scan inputs up to 1.7 mm and ``scan_mode`` 1.1 mm. The chip then drove those wires itself, and the crosstalk of ``adc_rst_n`` (C-13) came from one of them.
+     - Release 2.0 gives every port a buffer within 150 um of its pin (`Suwannee-RX floorplan`, section *Port buffers*). The port wire check (``scripts/port_wires.py``) measures the routed path from every pin to its first cell and fails over 150 um, ``core_clk`` allowed 650 um. It fails on release 1.3's top and on its test case
+   * - C-15
+     - Spare cells for a metal-only change.
+     - Weakness. Neither level had a spare cell, so any later logic change needed new base layers.
+     - Release 2.0 places spare groups at both levels (`Suwannee-RX floorplan`, section *Spare cells*). The spare check (``scripts/spare_cells.py``) fails where a logic cell lies more than 250 um from a group, a spare input is not tied within its group, a spare output drives anything, the layout and the list of spares differ, or spares take more than 2% of the cell area. It fails on its test case
 
 Spectrum inversion of release 1.2
 ---------------------------------
@@ -502,3 +510,37 @@ Release 1.2 adds CAPTURE_CTRL, whose bit 0 negates the Q samples of a frame as t
      - EPOCH_OFFSET and CAPTURE_CTRL applied at one period start, and EPOCH_OFFSET written twice there.
      - Weakness. The offset takes effect in the cycle after its entry and the inversion in cycle s+5+W, so a frame whose preceding sample is read between the two has the new offset and the old inversion. The second case is release 1.1's own window, in which the first of two offsets can set one frame's start.
      - stated in `Suwannee-RX interface`, *Where requests meet*; EPOCH_OFFSET is frozen RTL
+
+Base revision of release 2.0
+----------------------------
+
+Release 2.0 folds the spectrum inversion into the sources, gives every port of the top a buffer beside its pin and adds spare groups at both levels, on release 1.3's outline and pins. The changes were reviewed on the first routed layout of both levels against the requirements and the plan, by working the ports' budgets, the ADC clock's moved root, the fences, the spares, the supply of the pin-end regions and the frozen interface through that layout at the slow and fast corners. Every port budget, hold at the ports, the electrical limits, the partition's utilization, the manufacturability rules and the frozen interface held. The review found two faults and three smaller ones, and each was fixed before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - B-1
+     - The spare flip-flops in the continuous-integration check of the placed partition.
+     - Fault, serious for CI. Their clocks are tied, and the check required the timer's setup check to be clean, which reported 50 unclocked register pins, every one a spare's.
+     - The check now fails on any register pin without a clock but those of spares whose clock is on a tie cell of their group, and it was seen to fail on a copy in which one spare was renamed (run r19). The sign-off command's ``constrained`` check passes with the spares
+   * - B-2
+     - Repair after the pin-end regions were fenced.
+     - Fault. A cell that repair adds joins the fence of its driver, so three delay cells stood behind the buffers of ``adc_data_i[0]``, ``[3]`` and ``[6]`` in the west region and drove their channel wires, 0.18 to 0.20 pF at slews up to 1.28 ns, in place of the buffers.
+     - Every stage that repairs now takes such cells out of the fences before it legalizes, and the legalizer puts them in the column (run r19). The fences then hold only the port buffers, spares, diodes and the ADC clock's root
+   * - B-3
+     - The supply of the pin-end regions.
+     - Weakness. VSS reaches the regions' rails through a TopMetal1 stub onto the channel's TopMetal2 strap, but VDD only along the channel's 1.42 um Metal5 strap and two Metal1 rails from the column, about 60 ohm. The input buffers charge the channel wires from that supply: about 12 uA for an input toggling at random every core cycle, 0.46 mA for the whole host input stream, which would drop about 27 mV against the top's share of 15 mV. The sign-off run's workload sends configuration packets in bursts and passes.
+     - None in release 2.0. A VDD strap on TopMetal2 in the channel would change the top's supply pins, which the chip's floorplan holds. Listed in the integration notes and under *Open* in the README
+   * - B-4
+     - The spread of each channel's buffers over its pin-end region.
+     - Fault, minor. The script counted six rows from the channel's height, where the region holds four, so the legalizer piled the rest into the north row, and one output buffer stood 129 um from the die's edge.
+     - The rows are now taken from the database (run r19)
+   * - B-5
+     - The spare groups' reach and its sampling margin.
+     - Fault, minor. Points were taken every 20 um and stopped short of a row's end, so a cell's center could lie 14 to 24 um from the nearest point, more than the 12 um margin.
+     - Each row's end is a point too, and the reach is 236 um. The spare check measures every cell, and passes at both levels

@@ -174,8 +174,8 @@ Keep-outs
 ---------
 
 * Every macro has a halo of 4.80 um in x and 3.78 um in y, where the rows are cut.
-* The two channels between the partitions carry hard blockages. Their wires are buffered in the column.
-* One cell stands in a channel. Release 1.3 places the input buffer of ``adc_rst_n`` (``eco_adc_reset_input``, a sg13g2_buf_16) in the first site of the west channel's row next to the pin, at x = 9.60 to 21.60 um and y = 1,341.90 to 1,345.68 um, and the channel's blockage is cut to that site alone. The reset's pin lies at the west end of a 1.3 mm channel, and unbuffered, its wire ran two tracks from ``adc_clk`` for 1,246 um with 42% of its capacitance coupled to that clock (run r15). The buffer holds the wire at the pin end. It sits on the row's VSS and VDD rails, which run the length of the channel and reach the grid through the Metal4 straps of each net every 151.68 um, the first at x = 47.52 um (VSS) and 123.36 um (VDD).
+* The two channels between the partitions carry hard blockages, except for a pin-end region at the die's edge in each (`Port buffers`_). Their wires are buffered in the column.
+* Each pin-end region is an exclusive fence. Only its port buffers, its spare group, their antenna diodes and, in the west, the ADC clock's root buffer stand in it, so that repair cannot put a buffer of a channel's long wire there, which would send the wire back and forth along the channel.
 * The passages beside the residual rows, 30 um of each passage's mouth into the logic above and below, and the 30 um of the hub beyond each channel's mouth carry blockages that cap the cell density at 5%. The placer does not keep logic out of a soft blockage.
 * The core strips north and south of the partitions carry hard blockages.
 
@@ -208,7 +208,94 @@ Pins
      - ``bist_dout``, ``scan_`` (98 pins), ``core_rst_n``
      - x = 2,448.48 to 2,784.16, east of the south raw macros, Metal2 and Metal4
 
+Every pin is release 1.3's. The chip's floorplan is built around them, so both floorplans take each signal pin's layer, shape and place from a start file written from release 1.3's layout (``signoff/start/``, by ``flow/start_view.py``), and each level's sign-off configuration holds ports, pins, pin order and outline against it. The table gives where they lie and why they were put there.
+
 The south pins stand beside the south raw macros, because only 11.34 um of core lie under those macros, too little to lead some 300 wires along the edge to a passage. The channel pins leave out the reserved Metal5 tracks and the tracks of the supply straps in the middle of the channel. This leaves 52 Metal3 and 34 Metal5 tracks for the 78 host wires, so global routing must not derate the layers inside the east channel.
+
+Port buffers
+------------
+
+Every signal port of the top has a buffer of its own beside its pin, so that the chip's wire ends at one small load and each of the block's long wires starts at a driver inside the block. The first cell of every signal input, and the driver of every signal output, must stand within 150 um of routed wire from its pin. The detailed placement stage takes the buffer that port buffering gives each port, adds one where a port drives or is driven by more than one cell, and places it as below. The buffers, and the nets between them and their pins, are then kept from later repair, so that no cell comes between a pin and its buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - ports
+     - buffer
+     - place
+   * - ``adc_data_i``, ``adc_data_q``, ``adc_data_valid``
+     - sg13g2_buf_2
+     - west pin-end region
+   * - ``adc_rst_n``
+     - sg13g2_buf_16
+     - west pin-end region. Its output takes six times the minimum spacing from Metal2 to TopMetal1, which moved it away from ``adc_clk`` in release 1.3 (runs r15 and r17).
+   * - ``cfg_`` and ``meas_`` inputs
+     - sg13g2_buf_2
+     - east pin-end region
+   * - ``cfg_`` and ``meas_`` outputs
+     - sg13g2_buf_2
+     - east pin-end region
+   * - south pins
+     - sg13g2_buf_2
+     - in the column's first rows above the pin
+
+A channel's pins lie at the die's edge, more than 1.2 mm from the column. Each channel's blockage is therefore cut at that edge to a pin-end region the height of the channel (y = 1,337.70 to 1,360.80 um), which holds the channel's four full rows. The west region runs from x = 9.60 to 99.60 um and the east one from x = 3,913.12 to 4,053.12 um. The buffers take the first 60 um (west) or 110 um (east) from the die's edge, spread over the four rows in the order of their pins from south to north, so that the short wires from the pins do not crowd each other. A first trial that packed the east region's 78 buffers, their diodes and its spare group into 110 um left 25 gcell edges over capacity at the channel's south edge, and spreading them over the region cleared this. The spare group stands beyond the buffers. An input's buffer drives the whole channel, 1.2 to 1.3 mm of wire, as the stated sg13g2_buf_4 outside the pin did before, while an output's buffer drives only its pin.
+
+One port keeps a longer wire, and ``adc_clk``'s root buffer stands in the west region 102 um of wire from its pin (`Clock structure`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - port
+     - wire to its first cell
+     - reason
+   * - ``core_clk``
+     - 312 um (run r20)
+     - The pin lies under the outer south raw macro, whose halo reaches the core's edge there, so no row lies within 150 um of wire from it. The port's wire runs on TopMetal1 over the macro to the root buffer (`Clock structure`_). The check allows 650 um, because the tree builder places the root anew in every build, and it stood between 312 and 612 um from the pin in the builds of run r19.
+
+Own check C-14 (``scripts/port_wires.py``, ``make checks-port-wires``) measures every port's routed path from its pin to its first cell in the final DEF and fails over 150 um, but for ``core_clk``, which may take up to 650 um. It failed on release 1.3's top, where 226 of the 405 signal ports were over the bound (`Suwannee-RX verification`, section *Port wires and spare cells*).
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for later metal-only changes. A group holds the gates that release 1.2's change used (XNOR, OAI, buffers, wide NAND and NOR, MUX2 and flip-flops), in the sizes that the logic uses most, with tie cells. Its inputs are tied by the group's own tie cells, each of which drives at most seven inputs, and its outputs are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - group
+   * - ``srx_chan``
+     - two each of sg13g2_inv_1, sg13g2_xnor2_1, sg13g2_nand2_1, sg13g2_o21ai_1 and sg13g2_dfrbpq_1, one each of sg13g2_buf_1, sg13g2_buf_2, sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_nor2_1, sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_a21oi_1 and sg13g2_a22oi_1, three sg13g2_tielo and four sg13g2_tiehi (26 cells, 319 um2)
+   * - ``srx_top``
+     - one each of sg13g2_inv_1, sg13g2_buf_1, sg13g2_xnor2_1, sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_dfrbpq_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_a21oi_1, sg13g2_a22oi_1 and sg13g2_o21ai_1, two sg13g2_tielo and four sg13g2_tiehi (19 cells, 218 um2)
+
+Every logic cell must lie within 250 um (Manhattan) of a group. The spare stage places groups on a checkerboard over the standard-cell area, its edges included, with at most 240 um (partition) or 260 um (top) between neighbours, skips points that fall on a macro, and adds a group wherever a point of a row that can take logic still lies more than 244 um from every group. The points are taken every 10 um along every row and at each row's end, so a cell's center lies within 5 um of one, which the margin of 6 um covers. At the top this area is the column, and each pin-end region gets a group of its own in the detailed placement stage. The column's rows lie between the SRAM rows over 2.7 mm, so the top needs more groups for its cell area than the partition, and its groups hold one cell of each kind. Each group stands in two rows (three in a pin-end region), at the free stretch nearest to its point.
+
+The spares are placed and fixed before the placer runs, so the placer, the clock tree and repair work around them. They are plain flip-flops and gates, not the scan twins, so they are in no scan chain. A spare flip-flop has its clock, data and reset tied low. It stays in reset, takes no clock power in idle or in operation, and adds no sink to the tree, which would then have to balance 50 to 100 flops that do nothing. A metal-only change that uses one connects its clock to a leaf of the tree nearby. The flow writes the list of spares (``spare_cells.txt``, with group, instance, master, place and orientation) when the groups are placed, and the hand-off carries it. Own check C-15 (``scripts/spare_cells.py``, ``make checks-spares``) judges the final layout of each level against that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - level (run r20)
+     - groups
+     - spares
+     - spare area
+     - farthest logic cell
+   * - ``srx_chan``
+     - 25
+     - 650
+     - 7,983 um2, 1.07% of 747,936 um2
+     - 230.9 um
+   * - ``srx_top``
+     - 47 (45 in the column, one in each pin-end region)
+     - 893
+     - 10,233 um2, 1.25% of 820,472 um2
+     - 240.0 um
 
 Crossing budget
 ---------------
@@ -370,18 +457,18 @@ VDD! and VDDARRAY! of the SRAMs both join VDD. Rails lie every 3.78 um and reser
      - 10.00
      - 100.80 for a pair
 
-The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection. The channels hold no cells, and the Metal5 pair in the middle of each channel only keeps the channel pins off its tracks.
+The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection. The channels hold cells only in their pin-end regions. Those cells' rails reach VSS through a TopMetal1 stub onto the channel's TopMetal2 strap, and VDD only along the Metal5 pair in the middle of the channel and the rails, from the column, about 60 ohm (`Suwannee-RX integration notes`, section *Release 2.0*).
 
 The static drop of each rail is at most 2.5% of the supply. Because the drops of the two levels add, each level has 1.25%, 15 mV at the typical 1.20 V. The partition's drop is measured from its TopMetal1 pins and the top's from its TopMetal2 pins. A hand estimate of the top gives under 1 mV (est.): a hub rail collects about 60 nA per micrometre at 20 mW in the hub band and is fed every 151.68 um, and an active 256x48 macro draws about 6 mA through nine Metal5 straps a net.
 
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer stands in the channel between the south raw and residual rows, 450 um north of the pin, which the port's wire reaches on TopMetal1 over the south raw macros. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
+``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer (sg13g2_buf_16) stands in the channel between the two south raw rows, 147 um west and 174 um north of the pin and 312 um of routed wire from it (run r20), which the port's wire reaches on TopMetal1 over the outer raw macro. The pin lies under that macro, whose halo reaches the core's edge, so no row lies within 150 um of wire from it, and the tree builder puts the root where the trunk to the hub begins. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
 
 Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers arrive at 2.19 to 2.59 ns at the slow corner and the partitions' registers up to 2.80 ns, with the partitions' clock pins at 0.88 to 0.97 ns (run r12). The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
 
-Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5 and has its own tree of 52 buffers at the west end of the hub.
+Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5. Its root buffer (sg13g2_buf_16), which the tree builder places in the hub, is moved after the tree is built to the west pin-end region, 102 um of routed wire from the pin (run r20), so that the buffer's strong output, and not the port, drives the clock along the channel to the tree's first branch. That branch stands near the die's center, because the ADC side's reset synchronizer stands beside the south pins with ``core_rst_n``'s buffer, so the root's net runs about 2.1 mm. The pin then carries one short wire and one buffer's input, and the long wire gains the buffer's drive against the ADC data wires that run beside it. The tree below the root is balanced as built, so the move shifts every ADC register's clock alike.
 
 Technology views
 ----------------

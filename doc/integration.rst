@@ -3,7 +3,7 @@ Suwannee-RX integration notes
 
 Suwannee-RX is delivered as the routed top level ``srx_top``, which holds four instances of the hardened channel partition ``srx_chan``. The chip places ``srx_top`` as one block. The partition's views are delivered as well, for timing and layout checks inside the block, but the chip connects only to the top's pins. The views are written by ``make handoff`` from the final database of each level into ``build/handoff/srx_top/`` and ``build/handoff/srx_chan/``, together with the rules, sign-off, timing and power reports and a summary (``summary.txt``) that lists every view with its size and the result of its check. The source folders are set by ``HANDOFF_TOP_BUILD`` and ``HANDOFF_CHAN_BUILD`` and the sign-off reports by ``HANDOFF_SIGNOFF``.
 
-The figures below come from the layouts of run r12, the release run of release 1.1. Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt.
+The figures below come from the layouts of run r20, the release run of release 2.0. Tables marked as generated are copied from ``pins.rst`` and ``pin_groups.rst`` in the hand-off folder, which ``flow/handoff_pins.py`` writes from each level's final DEF. They must be copied again whenever a level is rebuilt. Release 2.0 keeps release 1.3's pins, and its tables are the same.
 
 Views
 -----
@@ -50,7 +50,7 @@ The top's timing models include the partitions through their own models at the s
 Outline and partitions
 ----------------------
 
-The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r12 it is 4,062.72 x 2,698.50 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,285 in run r12), so this holds in every one of these orientations.
+The top is a rectangle with its lower left corner at the origin. Its size is given once the level is built, as the first line of ``pins.rst``. In the layout of run r20 it is 4,062.72 x 2,698.50 um. The block may be placed in any orientation that keeps its Metal5 horizontal (R0, R180, MX or MY), with its lower edge on a multiple of 2.10 um of the chip's Metal5 track grid, so that the reserved tracks stay on tracks of the chip (see `Reserved Metal5 tracks`_). Its height is a whole number of these periods (1,285 in run r20), so this holds in every one of these orientations.
 
 .. list-table:: Instances of ``srx_chan`` in ``srx_top`` (generated)
    :header-rows: 1
@@ -550,21 +550,21 @@ Both levels have one supply net and one ground net, ``VDD`` and ``VSS``. The SRA
 
 The top's stripes run across the whole width of the die and end 9.60 um inside its west and east edges. TopMetal2 is the kit's top metal, so the chip's grid lands on these stripes on TopMetal2 itself, by continuing them past the west and east edges or by stripes of its own over them at the same positions. The stripes carry the partitions' supply too: they cross the partitions and join the partitions' TopMetal1 pins through vias. The grid below them is given in `Suwannee-RX floorplan`, section *Power grid*.
 
-The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.054% in the partition and 0.169% in the top (run r12), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe.
+The specification allows a static drop of 2.5% of the supply on each rail inside the block, shared out as 1.25% inside the partition, from its TopMetal1 pins, and 1.25% in the top, from its TopMetal2 pins. The chip's own grid, from its supply to the top's TopMetal2 pins, is left 1.25% per rail (15 mV at the typical 1.20 V). Sign-off measured 0.060% in the partition and 0.189% in the top (run r20), each fed along every pin of its highest layer, so the chip's grid must feed every TopMetal2 stripe. The top's worst point lies in the west pin-end region (section *Release 2.0*).
 
-The block's standard cells draw 35.12 mW at full load (the bench's workload run, eight passes a period) and 3.94 mW in idle (towers configured, capture running, no pass) at the slow corner, and 42.59 mW and 4.60 mW at the typical corner. These figures come from the gate-level activity of the final netlists and leave the SRAMs out (``runs/checks/power_ratio.txt``, run r12). In idle, the core clock's tree before its gates and the partitions' clock feed take about half, and only capture's gated registers run (``runs/checks/power_breakdown_slow.txt``). The sign-off command gives 51.07 mW for the whole block with its SRAMs, at the typical corner and with the activity of its own bench run.
+The block's standard cells draw 35.36 mW at full load (the bench's workload run, eight passes a period) and 3.82 mW in idle (towers configured, capture running, no pass) at the slow corner, and 42.85 mW and 4.43 mW at the typical corner. These figures come from the gate-level activity of the final netlists, spares included, and leave the SRAMs out (``runs/checks/power_ratio.txt``, run r20). In idle, the core clock's tree before its gates and the partitions' clock feed take about half, and only capture's gated registers run (``runs/checks/power_breakdown_slow.txt``). The sign-off command gives 51.28 mW for the whole block with its SRAMs, at the typical corner and with the activity of its own bench run (run r20).
 
 Reserved Metal5 tracks
 ----------------------
 
-Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 225,125 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``).
+Every fifth Metal5 track belongs to the chip, for its front-end control bus and antenna-switch lines. These tracks lie at every multiple of 2.10 um from the block's lower edge (Metal5 pitch 0.42 um, offset 0), 1,286 of them across the top. No signal, clock or power shape of either level lies on a reserved track or within the spacing that the shape's width requires of a 0.20 um wire on it: 0.31 um from the track's centre line for a narrow shape and 0.34 um for a wide one. The manufacturability check found no shape there among the 226,713 Metal5 shapes of the merged GDS (``runs/checks/manufacturing_srx_top.txt``, run r20).
 
 The abstracts obstruct Metal5 in strips of 1.42 um between the tracks, so a window of 0.68 um stays open around each track for the chip's router. A chip wire on a reserved track must be 0.20 um wide, because the block's narrow wires may come within 0.31 um of the track's centre. The partitions stand at multiples of 2.10 um in y and their heights are multiples of 2.10 um, so their tracks coincide with the top's in every orientation.
 
 Keep-outs
 ---------
 
-The top's abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, Metal5 apart from the reserved windows, so the chip places no cell and routes no wire over the block except on the reserved tracks. The block's own keep-outs lie inside its outline and need nothing of the chip: a halo of 4.80 um in x and 3.78 um in y around every SRAM, hard placement blockages in the two channels between the partitions, and strips of the center column held to 5% cell density for wiring. From release 1.3 one cell stands in a channel: the input buffer of ``adc_rst_n`` (``eco_adc_reset_input``, sg13g2_buf_16) in the west channel's first site next to the pin, with the channel's blockage cut to that site (`Suwannee-RX floorplan`, section *Keep-outs*). The chip's wires reach the pins on the pins' own layers. The block needs no halo outside its outline beyond the kit's spacing rules.
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, Metal5 apart from the reserved windows, so the chip places no cell and routes no wire over the block except on the reserved tracks. The block's own keep-outs lie inside its outline and need nothing of the chip: a halo of 4.80 um in x and 3.78 um in y around every SRAM, hard placement blockages in the two channels between the partitions but for a fenced pin-end region at each channel's die edge, which holds the buffers of the channel's ports and a spare group, and strips of the center column held to 5% cell density for wiring (`Suwannee-RX floorplan`, sections *Keep-outs* and *Port buffers*). The chip's wires reach the pins on the pins' own layers. The block needs no halo outside its outline beyond the kit's spacing rules.
 
 Scan
 ----
@@ -586,13 +586,13 @@ Scan shifts at 25 MHz on ``core_clk`` and ``adc_clk`` with ``scan_en`` and ``sca
    * - 32 to 46
      - top
      - ``core_clk``
-     - 577 to 585, in release 1.2 577 to 587
+     - 580 to 585
    * - 47
      - top
      - ``adc_clk``
      - 165
 
-The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build. A shift simulation through every chain passes on the routed netlists of both levels (``runs/checks/scan_shift_srx_chan.txt``, ``runs/checks/scan_shift_srx_top.txt``, and for the changed top of release 1.2 ``runs/checks_eco/scan_shift_srx_top.txt``): at the top it shifts a pattern through all 48 chains, the 32 partition chains among them, and traces each through the buffers and inverters that repair put on the way, with their polarity.
+The longest chain has 816 flops, so a shift takes 816 cycles (32.6 us at 40 ns). Chain lengths are those of ``scan_chains.txt`` of each level's build in release 2.0. Spare flip-flops are in no chain. A shift simulation through every chain passes on the routed netlists of both levels (``runs/checks/scan_shift_srx_chan.txt``, ``runs/checks/scan_shift_srx_top.txt``): at the top it shifts a pattern through all 48 chains, the 32 partition chains among them, and traces each through the buffers and inverters that repair put on the way, with their polarity.
 
 BIST
 ----
@@ -629,14 +629,42 @@ Not checked
 * The physical netlist is not compared with the GDS outside sign-off's LVS.
 * The constraints are checked by reading them back at the slow corner without parasitics, which shows that they give the same timing, not that the timing is met.
 
-ECOs
-----
+Releases
+--------
 
-An ECO leaves the frozen RTL, constraints and scripts as they are, so that make still rebuilds the frozen database. An RTL or testbench change is a patch in ``eco/``, and ``make eco-apply`` copies the committed tree (``ECO_BASE``, the last commit by default) to ``build/eco_tree`` and applies every patch there in name order. The copy is synthesized as the frozen level was, and that netlist is the reference of the ECO's equivalence check.
+Release 2.0 is a base revision of both levels. Releases 1.2 to 1.3 changed the routed top of release 1.1 by ECOs, whose RTL and test changes were patches and whose layout changes were scripts on its final database. Release 2.0 folds them into the sources and builds both levels from the RTL again, so the top's cells, placement, clock tree and routing are all new, while the outline, ports, pin shapes and pin order of both levels are release 1.3's. Releases 1.2 to 1.3 are rebuilt from their own commits. The sections on them below give what each changed for the chip team at the time.
 
-The layout side is a script that starts from a copy of the frozen level's final database in a folder of its own. It removes the fill, makes the new cells and nets and connects them into the start netlist, and puts every new register into a scan chain right after a register on the same clock leaf, with that register's reset and scan enable. Each new cell starts at the mean of the cells that it connects to, and legalization runs with every start cell locked, so the new cells take free sites and nothing of the start layout moves. Every start cell and every net that the patch left alone is marked so that repair cannot resize or buffer it. Only the nets whose pins changed lose their wires, and the incremental global route and the router wire them again. Setup, hold, slew and load are then repaired on extracted wires in a round of their own, and the frozen fill and final stages run on the result. The scan chain list is written again from the chains of the start layout, and ``flow/eco_record.py`` lists the cells added, removed, resized and moved and the nets routed again, from the two DEF files.
+Release 2.0
+~~~~~~~~~~~
 
-An ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table against the start layout and its own targets, and the hand-off is written again from its final database. The frozen flow's stage ``flow/srx_top_eco.tcl`` (and ``flow/eco.tcl`` in the partition) is the last timing repair of the normal flow on extracted wires and is not an ECO in this sense.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change in release 2.0
+   * - registers and host software
+     - none against release 1.3. CAPTURE_CTRL is part of the RTL.
+   * - outline, pins, pin order
+     - release 1.3's at both levels. The floorplans take every signal pin from release 1.3's layout, and the sign-off command's ``frozen`` check holds ports, pins, pin order and outline against it at both levels (`Suwannee-RX floorplan`, section *Pins*).
+   * - port buffers
+     - every signal port of the top has a buffer of its own within 150 um of routed wire from its pin: sg13g2_buf_16 for ``adc_rst_n``, sg13g2_buf_2 for every other port. The ADC and host ports' buffers stand in the pin-end regions at the west and east ends of the channels, the others at the south edge beside their pins. ``adc_clk``'s root buffer stands in the west region. The pins' capacitance and antenna figures change, as given below.
+   * - spare cells
+     - spare groups at both levels, listed with group, master, place and orientation in ``srx_chan_spare_cells.txt`` and ``srx_top_spare_cells.txt``. A metal-only change takes its cells from these groups. Each group's inputs are on its own tie cells and its outputs are open. A spare flip-flop has its clock, data and reset tied low, and a change that uses it connects its clock to a leaf of the tree nearby.
+   * - cells and routing
+     - both levels are placed, clocked and routed anew. The partition's views therefore change too, within the figures below. Its ``scan_en`` pin now drives two repair buffers and two scan flops near the pin, so its capacitance rises from 16.7 to 148.5 fF at the slow corner.
+   * - output drive
+     - every output of the top is driven by its sg13g2_buf_2, whose models allow 600 fF of load. The timing models' output arcs are those of that buffer and its short wire to the pin.
+   * - scan
+     - the chains are stitched anew at both levels. Test patterns must be generated again from the chain lists of this release (``scan_chains.txt`` of each level's build).
+   * - supply of the pin-end regions
+     - VSS reaches the regions' rails through a TopMetal1 stub onto the channel's TopMetal2 strap, but VDD only along the channel's Metal5 strap and rails from the column, about 60 ohm. The host inputs' buffers charge the east channel's wires from that supply: 12 uA for an input toggling at random in every core cycle, and 0.46 mA if the whole configuration stream did so, which would drop about 27 mV on that rail against the top's 15 mV share (estimate from the wire capacitance and the path's resistance). The sign-off run's workload, with configuration packets in bursts, passes the drop limit. The chip should keep the configuration stream idle between packets, as its protocol lets it.
+
+The tables below are generated by ``flow/view_changes.py`` from release 1.3's hand-off views (run r18) and release 2.0's (run r20).
+
+.. include:: view_changes_srx_top.rst
+
+.. include:: view_changes_srx_chan.rst
 
 Release 1.2
 ~~~~~~~~~~~
@@ -689,7 +717,7 @@ Release 1.3 answers the crosstalk risk of release 1.2.1 by the ECO ``flow/srx_to
    * - wiring
      - the pin reaches the buffer through 20.9 um of wire. The buffer drives the 1,320 um wire to the first buffer at the channel's mouth, on Metal3 under six times the minimum spacing, and nothing couples to it above 0.24 fF. 21 hub wires around the mouth were routed again with their pins unchanged.
    * - crosstalk
-     - the router's repair names no net at either level, and the crosstalk check passes at both (`Suwannee-RX verification`, *Crosstalk check of release 1.3*). The held-node estimate of ``adc_clk``'s port wire falls from 0.270 to 0.032 of the supply with the reset's edges counted. The chip no longer needs a strong driver next to the pin of ``adc_rst_n``.
+     - the router's repair names no net at either level, and the crosstalk check passes at both (`Suwannee-RX verification`, *Crosstalk check*). The held-node estimate of ``adc_clk``'s port wire falls from 0.270 to 0.032 of the supply with the reset's edges counted. The chip no longer needs a strong driver next to the pin of ``adc_rst_n``.
    * - pins, outline, abstract
      - pins, outline, obstructions and pin order unchanged. The LEF abstract differs from release 1.2.1's only in the antenna attributes of ``adc_rst_n``, which now reaches one gate of 1.4508 um2 and no wire on Metal5 (ANTENNAGATEAREA 0.1807 before, ANTENNAPARTIALMETALAREA 249.282 um2 on Metal5 before, and none now). Every other line is the same byte for byte.
    * - timing

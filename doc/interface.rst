@@ -551,7 +551,7 @@ Scan
 
 In scan shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. ``scan_en`` opens every clock gate and shifts every scan flop, so functional traffic while it is 1 is lost and the state afterwards is what was shifted in. Both resets must be applied before functional use. Scan capture mode is ``scan_mode`` at 1 with ``scan_en`` at 0. It bypasses the reset synchronizers with the reset pins, and the design otherwise works as in the functional mode, so the timing of a reset release against the clocks is then up to the tester.
 
-Each chain holds flops of one clock domain. The lengths below are those of the stitched netlists of both levels. They change whenever the stitching is redone, so a shift test reads them from the chain list that the stitching writes. The release 1.2 ECO puts its three new registers into two top chains, each right after a register of its own clock leaf, and writes the chain list again.
+Each chain holds flops of one clock domain. The lengths below are those of the stitched netlists of both levels. They change whenever the stitching is redone, so a shift test reads them from the chain list that the stitching writes. The lengths are those of release 2.0. Spare flip-flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -568,10 +568,10 @@ Each chain holds flops of one clock domain. The lengths below are those of the s
      - 811
    * - 32 to 45
      - top, ``core_clk``
-     - 585 each, in release 1.2 586 on bit 41 and 587 on bit 42
+     - 585 each
    * - 46
      - top, ``core_clk``
-     - 577
+     - 580
    * - 47
      - top, ``adc_clk``
      - 165

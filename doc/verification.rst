@@ -37,7 +37,7 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``. The cloc
    * - ``scan``
      - scan capture mode (``scan_mode`` 1, ``scan_en`` 0) from the start, with an ADC reset and a core reset in mid-traffic, and a 3 ns pulse on ``core_rst_n`` within one high phase of ``core_clk`` while samples arrive, followed by a new configuration and a period of passes
    * - ``spectrum``
-     - release 1.2 only: four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change while writes of 1 to index ``0x003`` of the engines are ignored, written 1 and then 0 at a period start two samples before a frame, and set again by a write that waits behind a frame cut by an ADC reset (section *Release 1.2*)
+     - four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change while writes of 1 to index ``0x003`` of the engines are ignored, written 1 and then 0 at a period start two samples before a frame, and set again by a write that waits behind a frame cut by an ADC reset, then a core reset while the setting is 1 (section *Spectrum inversion*)
    * - ``scan_bist``
      - scan capture mode from the start, no configuration and no valid sample before slot 40, and a BIST session of raw bank writes whose length makes ``bist_en`` fall half a core cycle before the edge at which the capture logic takes sample 0, which begins a frame. A 3 ns pulse on ``core_rst_n`` follows that edge, and the status record of the next frame must carry the core reset flag alone
 
@@ -246,10 +246,12 @@ No run reaches these behaviours of the RTL or shows these faults:
 - A residual macro's clock gate held open. Every access of the original design finds the gate open, because its enable contains the macro's A_MEN and, in BIST mode, the whole BIST window. The extra edges therefore all find A_MEN or A_BIST_MEN low, so the macro neither reads nor writes, and A_DOUT holds.
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
 - A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
+- The supply of the pin-end regions under traffic that the bench does not send. The sign-off drop analysis uses the ``workload`` run, whose configuration packets come in bursts, and finds the top's worst drop, 2.3 mV, in the west region. A host stream that toggled every input in every cycle would draw about 0.46 mA through the east region's 60 ohm VDD path (an estimate from the wire capacitance), which no run or analysis covers.
+- A spare group's cells used in a metal-only change. The spare check shows that the spares are tied and open, not that a change can reach them within its routing, and no run has used one.
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
 - A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
 - A change of the cycles from a frame's last read to the setting's effect. After the ``spectrum`` run's core reset, period 1's setting takes effect four cycles after the read of the sample before frame 2 and three cycles before the read of its first sample, on the patched RTL. An effect four or more cycles earlier makes the design invert frame 2, which the run shows as a failure. One four or more cycles later leaves frame 2 upright in the design and in a capture that loads the setting again at a frame's first sample, so the run would pass on that fault. As for ``scan_bist``, the generator places the period start from the interface's cycle rule and the bench's clock periods and cannot see the RTL's own latency.
-- Crosstalk beyond the crosstalk check's model. The held-node estimate takes each reset and clock net as one node, ignores the timing windows of its neighbours and the supply noise, and rests on the stated port drivers and on nominal extraction rules scaled by 12%, so it is an estimate and no noise analysis. Data nets are judged only through the router's repair, which checks nets ahead of set or reset pins or into blocks, and the ``scan_mode`` port wire at the top (1,080 um before its first buffer) is judged by neither.
+- Crosstalk beyond the crosstalk check's model. The held-node estimate takes each reset and clock net as one node, ignores the timing windows of its neighbours and the supply noise, and rests on the stated port drivers and on nominal extraction rules scaled by 12%, so it is an estimate and no noise analysis. Data nets are judged only through the router's repair, which checks nets ahead of set or reset pins or into blocks.
 
 Surviving mutants of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,10 +349,10 @@ The property runs were made with SymbiYosys (k-induction, depth 10) on a copy of
 
 Mutant 93 depends on the timing of ``TAPS`` = 3. With 5 taps or more the tap profile finishes after the division, and the measurement record of every pass but the last would then wait for the next engine clock edge, which is the next ``pass_start``. The records would leave later, in the same order and with the same contents.
 
-Release 1.2
------------
+Spectrum inversion
+------------------
 
-Releases 1.2 and 1.2.1 are release 1.1 with the ECO of CAPTURE_CTRL. Its RTL and test changes are the patches in ``eco/``, which ``make eco-apply`` applies to a copy of the tree in ``build/eco_tree``: the patched model and generator, the ``spectrum`` case and, from release 1.2.1, the ``config`` case's records of release 1.2. The bench is the same, and the sign-off configuration ``signoff/srx_top_eco.toml`` runs it on the patched RTL from the patched case folders (``+cases=build/eco_tree/tests/cases``). The sign-off command takes at most twelve runs in a bench, so that configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim-eco`` runs all thirteen in both simulators, and ``make test`` runs the patched model's test, compares every file of the patched cases with what the patched generator writes and runs the configuration's bench. The frozen tree keeps release 1.1's cases, on which the release 1.1 top's bench passes.
+The spectrum inversion (CAPTURE_CTRL) came in release 1.2 as an ECO, whose RTL and test changes were patches applied to a copy of the tree. From release 2.0 they are part of the sources: the model, the generator, the ``spectrum`` case and the ``config`` case's records of release 1.2. The RTL and the cases are those of release 1.2.1's patched tree byte for byte. The sign-off command takes at most twelve runs in a bench, so the top's configuration runs the eleven locked runs and ``spectrum``, and ``scan_bist`` runs as a second bench of the same top, which the coverage and mutant checks count and the release bars do not. ``make sim`` runs all thirteen in both simulators. Releases 1.2 to 1.3 are rebuilt from their own commits.
 
 The ``spectrum`` run sends the four towers of slot 0 through a front end that mixes from above the carrier with a 40 kHz offset, so the ADC delivers every tower with its Q negated. The host configures the towers as transmitted, with the loops open, so a frame captured without the inversion holds each carrier conjugated and turning against the wipe-off, and only inverted frames show the towers at full magnitude. Every 97th slot carries a full-scale sample in place of the towers' (Q of -128, 127 or -127, or I of -128), about four of each in a frame. The pass count is 1, because pass 1 reads the raw bank and its records show every captured sample. CAPTURE_CTRL changes in the three ways that decide a frame's setting, and one period start writes it twice without changing it. A 1 is applied at period 0 while frame 1 is captured, so frame 1 keeps 0 and frame 2 is the first inverted frame. An EPOCH_OFFSET of 100, applied at period 1, leaves 100 discarded samples between frames 2 and 3, in which period 2 applies a 0 that holds at once for frame 3. Writes of 1 to index ``0x003`` of engine 3 and of all engines follow that 0 in the queue and must leave the setting at 0. An EPOCH_OFFSET of 102, applied at period 3, leaves two discarded samples between frames 4 and 5, in which period 4 starts. It writes a 1 and then a 0 with 15 writes to unused top indices between them, so W is 17, the most that the queue takes when the last packet has one beat. On the patched RTL the staged register holds the 1 from cycle s+4 to s+19, and the sample before frame 5 is read in cycle s+13, so frame 5 must keep 0, the value before and after that period start. With one or three discarded samples the read still falls inside that window, and with four it does not. Period 5 applies a 1 and an offset of 0 while frame 6 is captured, and an ADC reset cuts frame 6, so both take effect at the reset and the frame that then starts at sample 0 is inverted. The model stages CAPTURE_CTRL as the RTL does, so a period start that leaves the setting as it was is not a race. The generator checks the setting of every processed frame (0, 0, 1, 0, 0, 0 and 1), that every frame holds the full-scale samples, and that the prompt magnitude of slot 0 is at least four times as large in each inverted frame as in any other. In release 1.2 the run took 99,762 core cycles, 8.8% of the other twelve, and the changed top's bench took 61 s in the whole run of run r14 and 62 s in its release run, both beside other sign-off runs, against 44.6 s and 39.1 s for the release 1.1 top in run r12.
 
@@ -360,12 +362,12 @@ On the release 1.1 RTL, which ignores the register, the run fails at the first m
 
 Four copies of the patched capture logic with a planted fault each fail the ``spectrum`` run: -128 left as -128, and the frame's setting not taken at an ADC clear, at a frame's end or between frames. So do two copies of the patched sequencer, one that takes index ``0x003`` of any target as CAPTURE_CTRL and one that passes the staged register to the capture in every cycle. From release 1.2.1 the run also fails in both simulators on copies whose CAPTURE_CTRL keeps its value through the core reset (queue 0, record 19, word 5, the measurement record of period 2 after the reset) and whose load condition between frames has ``~phase_match`` stuck at 1 (the same record). A copy whose staged setting keeps its value fails at queue 0, record 15, word 5 in Verilator, the first record after the reset, and at record 0 in the four-state simulator, where that register is unknown from power-up. The copy whose frame copy ``frame_invert`` keeps its value passes both, as argued below.
 
-Mutants of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the spectrum inversion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 1.2 the sign-off command's coverage and mutant checks of the changed top stopped before their first run, because the locked ``config`` run failed with no mutant on, and both stood in ``signoff/pending``. With the ``config`` case's release 1.2 records they run in the sign-off itself from release 1.2.1. Lines are 99.9% and branches 99.6% covered, every new line among them. The mutant check catches 27 of 30 mutants with the bench alone and 28 with ``scan_bist`` beside it, and 15 of 20 in its control draw (run r16). Its survivors are 20, 96, 99, 105, 108 and 109 of the classes above, and mutant 0, ``u_meas.u_record_gate`` held open. That gate is one of the 14 power gates that the clock gate enable check holds open in its copy of the top, and no register of the copy differed from the design in any of the 1,286,467 core cycles of the thirteen runs in run r16, in which the gate was closed in 1,237,889, so mutant 0 changes no register and no output in any run. The draw is the same as in release 1.2's diagnostic run (run r13), because the RTL is the same.
 
-The check draws its 50 mutants over the whole design, and none of them falls in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs of release 1.2 from a start of all ones, as the check's runs start. The copies are not part of the repository. The ``spectrum`` run failed on 66 of them, and the other runs caught two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Of the two survivors of release 1.2, ``~phase_match`` stuck at 1 in the load condition between frames is caught from release 1.2.1 by the ``spectrum`` run's period start after the core reset (section *Release 1.2*). Run again in the same way on the cases of release 1.2.1, 69 of the 70 copies fail, every one of them in the ``spectrum`` run, which now also catches the two that only other runs caught before. One survives with a written reason:
+The check draws its 50 mutants over the whole design, and none of them falls in the new logic. A set of 70 mutants made by hand covers it instead: every operator, constant, condition and register of the patched lines of ``srx_pass_sequencer.sv``, ``srx_adc_capture.sv`` and ``srx_top.sv``, in the style of the check, each in a copy of the patched RTL. They ran in Verilator over all thirteen runs of release 1.2 from a start of all ones, as the check's runs start. The copies are not part of the repository. The ``spectrum`` run failed on 66 of them, and the other runs caught two more, ``capture_ctrl`` without reset and the index compare of CAPTURE_CTRL stuck at 1. Two of the 66, ``top_write`` stuck at 1 in the decode and the staged register passed to the capture in every cycle, survived every run until the ``spectrum`` run took its writes to the engines' index ``0x003`` and its two writes at one period start. They fail it at queue 0, record 7, word 5 and at queue 0, record 11, word 5, where frames 3 and 5 come out inverted. Of the two survivors of release 1.2, ``~phase_match`` stuck at 1 in the load condition between frames is caught from release 1.2.1 by the ``spectrum`` run's period start after the core reset (section *Spectrum inversion*). Run again in the same way on the cases of release 1.2.1, 69 of the 70 copies fail, every one of them in the ``spectrum`` run, which now also catches the two that only other runs caught before. One survives with a written reason. In release 2.0 the 70 copies were made again from the folded sources, byte for byte the same as before, and run in the same way over all thirteen runs: 69 fail, each at the same first record of the same run as in release 1.2.1, and the same one survives. The unmutated design passes all thirteen runs in that build. The sign-off command's own draw is the same as in release 1.2.1, because the RTL is, and it catches 28 of 30 and 15 of 20 (run r20), with lines 99.9% and branches 99.6% covered.
 
 .. list-table::
    :header-rows: 1
@@ -379,18 +381,18 @@ The check draws its 50 mutants over the whole design, and none of them falls in 
      - argument, and a run of release 1.2.1
 
 Own checks of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 Two checks of the project's own close gaps of release 1.1 (`Suwannee-RX design review`, C-11 and C-12). Neither changes the frozen flow. Each is seen to fail on a bad input by ``make checks-faults``.
 
-The clock gate enable check (``scripts/gate_enables.mk``) runs every bench run on the design as built beside a second ``srx_top`` that takes the same inputs and whose power gates are held open, and compares every register of the top outside the partitions at every falling edge of its clock. A power gate is one whose registers carry their own conditions in the RTL, so the open copy must match exactly where the enables cover every change. The 14 gates of the top's control registers are of that kind. The other 141 gates are their registers' load condition, so holding them open changes the function by design, and they stay as built; the script keeps each class with its reason and fails on a gate without one. Registers without reset are unknown in both copies until their first write. The copy's gate wrapper picks its open gates by a parameter, and its default is the RTL wrapper's cell. The bad input is the sequencer's enable without ``status_taken``, which shows ``status_valid`` differing in every run. ``make checks-eco`` runs it on the patched RTL with all thirteen runs and on the RTL of release 1.1 with its twelve.
+The clock gate enable check (``scripts/gate_enables.mk``) runs every bench run on the design as built beside a second ``srx_top`` that takes the same inputs and whose power gates are held open, and compares every register of the top outside the partitions at every falling edge of its clock. A power gate is one whose registers carry their own conditions in the RTL, so the open copy must match exactly where the enables cover every change. The 14 gates of the top's control registers are of that kind. The other 141 gates are their registers' load condition, so holding them open changes the function by design, and they stay as built; the script keeps each class with its reason and fails on a gate without one. Registers without reset are unknown in both copies until their first write. The copy's gate wrapper picks its open gates by a parameter, and its default is the RTL wrapper's cell. The bad input is the sequencer's enable without ``status_taken``, which shows ``status_valid`` differing in every run. ``make checks`` runs it on the RTL with all thirteen runs.
 
 The scan enable check (``scripts/scan_enable.mk``) times ``scan_en`` as an input in the shift mode, flat over the top and its four partitions with the extracted parasitics of both levels, at the slow and the fast corner. Its own constraints read the shift mode, lift the case analysis on ``scan_en`` and give it the shift mode's 40% budget from each shift clock's mean arrival, so both edges of ``scan_en`` are timed through its buffer tree to every scan flop's and clock gate's scan enable. It counts the scan flops and gates in the netlists and fails on any whose scan enable is not timed. The budget is counted against each clock's own registers, and a false path between the two shift clocks keeps one tree's latency from being set against the other's. The bad inputs are a turn at 97.5% of the shift period and one gate's scan enable taken off the paths.
 
-Crosstalk check of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crosstalk check
+---------------
 
-The crosstalk check (`Suwannee-RX design review`, C-13; ``scripts/crosstalk_check.py``) judges every asynchronous reset net and every clock net of a routed level. ``make checks`` runs it on the partition and ``make checks-eco`` on the changed top (``checks-crosstalk-top``). It fails a level on either of two findings.
+The crosstalk check (`Suwannee-RX design review`, C-13; ``scripts/crosstalk_check.py``) judges every asynchronous reset net and every clock net of a routed level. ``make checks`` runs it on the partition (``checks-crosstalk``) and on the top (``checks-crosstalk-top``). It fails a level on either of two findings.
 
 * The router's trial repair names a net. The placer-and-router runs its design repair once on the final database and takes it back, with the ECO's marks lifted, and names the nets ahead of set or reset pins or into blocks that it cannot cure against switching neighbours. The check reads the trial's record and fails on any named net. A missing record, one without the repair's result or one made on another database or level is a failure too.
 * A reset or clock net has a held-node estimate above its bound.
@@ -399,7 +401,7 @@ The held-node estimate takes the net as one node held by its driver through R, t
 
 The bound is the input threshold of the cells that the net drives. A load takes a held-high net as low once it falls below input_threshold_pct_fall of the supply, and a held-low net as high once it rises above input_threshold_pct_rise, so a net's bound is min(rise, 100 - fall) / 100 over all its loads, from each load's library or its pin's own thresholds. Every Liberty of the design (the standard cells, both SRAM types and the partition's views, slow and fast) gives 50 for both, and no pin overrides them, so every bound is 0.50 of the supply. A load without thresholds, or a net whose driver cannot be resolved, fails the check. The bound has no margin of its own. The estimate's margin lies in its model, which adds every neighbour's own peak, takes the fastest edge of each and the whole resistance of the net.
 
-.. list-table:: Crosstalk check, release 1.3 (bound 0.50 of the supply)
+.. list-table:: Crosstalk check (bound 0.50 of the supply)
    :header-rows: 1
    :widths: 16 14 14 28 28
 
@@ -408,17 +410,39 @@ The bound is the input threshold of the cells that the net drives. A load takes 
      - nets judged
      - worst reset
      - worst clock
-   * - partition
+   * - partition, release 1.3
      - finds 0, names 0
      - 1,230 reset, 1,253 clock
      - ``net279`` 0.320, slow (sg13g2_inv_1, R 6.42 kOhm, C 87 fF)
      - ``clknet_4_4_0__00036_`` 0.168, fast
-   * - changed top
+   * - changed top, release 1.3
      - finds 1, names 0
      - 1,788 reset, 1,849 clock
      - ``net1256`` 0.366, slow (sg13g2_buf_1, R 6.67 kOhm, C 136 fF)
      - ``clknet_0__01220_`` 0.303, fast (sg13g2_buf_8)
+   * - partition, release 2.0
+     - finds 0, names 0
+     - 1,216 reset, 1,287 clock
+     - ``net576`` 0.323, slow
+     - below 0.25
+   * - top, release 2.0
+     - finds 0, names 0
+     - 1,814 reset, 1,849 clock
+     - ``net423`` 0.342, slow (sg13g2_buf_1, R 6.73 kOhm, C 202 fF)
+     - ``clknet_0_adc_clk`` 0.312, fast (sg13g2_buf_16)
 
-No net of either level comes within 20% of its bound. The highest are repair buffers of one or two units driving long reset wires at the top, at up to 73% of the bound. The net that the router finds at the top without naming it is the reset's buffered wire ``eco_adc_reset_input_net``, which sessions with single nets held out of the repair showed. The router does not say why it finds that net, whose coupling is 0.38 fF and whose held-node estimate is 0.001.
+No net of either level comes within 20% of its bound. The highest are repair buffers of one or two units driving long reset wires at the top, at up to 73% of the bound. In release 1.3 the router found one net at the top without naming it, the reset's buffered wire ``eco_adc_reset_input_net``, which sessions with single nets held out of the repair showed. The router does not say why it found that net, whose coupling was 0.38 fF and whose held-node estimate 0.001. In release 2.0 its trial finds no net at either level, the buffered reset wire of ``adc_rst_n`` among them, which has the same buffer and spacing rule. The top's worst clock is now the ADC clock's root net, which its root buffer drives along the west channel beside the ADC data wires under three times the spacing (`Suwannee-RX floorplan`, section *Clock structure*).
 
-``make checks-faults`` shows the check failing on two bad inputs. On the changed top of release 1.2.1 the router names ``adc_rst_n`` at 0.72 of the supply. The held-node estimate of that net is 0.324 at the fast corner, under the bound, so there only the router's finding fails it. A copy of release 1.3's parasitics with 0.2 pF added between the reset net ``net1256`` and the switching net ``u_residual.data[126]`` (``scripts/crosstalk_fault.py``), judged with release 1.3's trial, fails on the held-node estimate alone (0.577 at the fast corner).
+``make checks-faults`` shows the check failing on a copy of the top's parasitics with 0.2 pF added between the reset net ``net423`` and the switching net ``net12474`` (``scripts/crosstalk_fault.py``), judged with the same layout's trial, on the held-node estimate alone. On release 1.2.1's changed top, which the default build no longer makes, the router named ``adc_rst_n`` at 0.72 of the supply and the check failed on that finding alone (run r18).
+
+Port wires and spare cells
+--------------------------
+
+Two checks of the project's own judge what release 2.0 designs into the layout (`Suwannee-RX design review`, C-14 and C-15). ``make checks`` runs both on the final layouts, and ``make checks-faults`` shows each failing on its test case.
+
+The port wire check (``scripts/port_wires.py``, ``checks-port-wires``) reads the top's final DEF with the LEF views of its cells, SRAMs and partition. For every signal port it builds the routed net as a graph, with segments split where another segment's end or a via lies on them, vias joining layers and pin shapes joined to the wire ends that touch them, and finds the shortest routed path from the port's pin to its first cell: the nearest load of an input, the driver of an output. Antenna diodes are never a first cell. A net that is not routed, or a cell pin that the routes do not reach, fails the check as one that could not run. The bound is 150 um, and ``core_clk`` is allowed 650 um (`Suwannee-RX floorplan`, section *Port buffers*). The check writes every port's figures to ``runs/checks/port_wires_table.txt``. Its test case (``tests/cases/checks/port_wires``) holds an input whose load is 400 um of wire away, which it must fail on alone, an output whose driver is 60 um away and a clock pin 39 um from its register.
+
+On release 1.3's top it failed: 226 of the 405 signal ports lay over the bound. The ADC and host wires ran 1,321 to 1,545 um to their first cells at the hub, ``adc_clk`` 1,303 um to its root buffer, ``scan_in`` up to 1,748 um, ``scan_out`` up to 369 um, ``bist_dout`` up to 321 um and ``scan_mode`` 1,076 um. ``adc_rst_n``, buffered at its pin in that release, ran 20.9 um, and ``core_clk`` 545.5 um.
+
+The spare check (``scripts/spare_cells.py``, ``checks-spares``) reads each level's final DEF and the list of spares that the flow wrote when it placed the groups. It fails a level in five cases: a logic cell lies more than 250 um (Manhattan, from its center to the nearest point of a group's outline) from every group; a spare's input is not on a net driven by a tie cell of its own group that reaches only that group's spares; a spare's output is on a net with any other pin; the list and the layout differ in a spare's master, place or presence, or a group has no tie cell; or the spares take more than 2% of the level's standard-cell area. Logic cells are every placed cell of class CORE but the spares, fill, decap and antenna diodes. Its test case (``tests/cases/checks/spare_cells``) holds two groups and five logic cells, with one cell 400.11 um from the nearest group, one spare input on a net that a logic cell drives and one spare output that drives a register, and the check must name all three. On release 1.3's partition, which has no spares, it fails with every logic cell too far.
+

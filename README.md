@@ -4,84 +4,85 @@ Suwannee-RX is the beacon receiver baseband of an indoor-positioning chip, on IH
 
 ![Routed top level from its merged GDS: four partitions around the center column of SRAM rows](doc/layout.png)
 
-The picture is the routed top level of release 1.3, drawn from its merged GDS (`make layout-pictures`, `flow/picture.py`), so the partitions' cells and SRAMs show inside their outlines. `doc/floorplan.rst` has the routed partition alone.
+The picture is the routed top level of release 2.0, drawn from its merged GDS (`make layout-pictures`, `flow/picture.py`), so the partitions' cells and SRAMs show inside their outlines. `doc/floorplan.rst` has the routed partition alone.
 
-![Changed top without its power grid: partitions as outlines, signal wires, the capture logic in yellow, release 1.2's 50 ECO cells in red and release 1.3's input buffer in cyan](doc/layout_eco.png)
+![Top without its power grid: partitions as outlines, the spare groups in red and the port buffers in cyan](doc/layout_marked.png)
 
-The second picture is the same layout from its DEF without the power grid's layers (`make eco-picture`, `flow/picture_eco.tcl`). The capture logic is yellow, release 1.2's 50 ECO cells are red and release 1.3's input buffer of `adc_rst_n` is cyan, each with a ring, with the nets that they drive. `doc/layout_eco_center.png` shows the hub band across the center column at a larger scale.
+The second picture is the same layout from its DEF without the power grid's layers (`make marked-pictures`, `flow/picture_marks.tcl`). The top's 47 spare groups are red and its 403 port buffers cyan, each cell with a ring. The buffers of the ADC and host ports stand in the pin-end regions at the west and east ends of the channels between the partitions, and the others along the south edge of the column.
 
-![West channel's pin end: the input buffer of adc_rst_n, the stub from the pin, the buffered reset wire on Metal3 and adc_clk on Metal5](doc/layout_eco_west.png)
+![West pin-end region: the ADC ports' buffers, the spare group and the ADC clock's root buffer](doc/layout_west.png)
 
-The third picture is the west channel's pin end. The buffer `eco_adc_reset_input` (cyan) stands in the channel's first site, the pin's stub (green) reaches its input, and its output wire (magenta) rises to Metal3, well away from `adc_clk` (yellow) on Metal5.
+![East pin-end region: the host ports' buffers and the spare group](doc/layout_east.png)
+
+The last two pictures are the pin-end regions and the first 250 um of the channels, with the port buffers in cyan, the spare groups in red and, in the west, `adc_clk`'s root buffer in yellow.
 
 ## Releases
 
-Release 1.3 is commit a98c7df (run r18), and **release 1.3 is signed off**. From a clean checkout of it, `make release` ran `make signoff`, which rebuilt release 1.1's partition and top, applied both ECOs and judged the partition and the changed top, then the sign-off command's release run of both, and `make handoff`, and exited 0:
+Release 2.0 is commit ede9d05 (run r20), and **release 2.0 is signed off**. From a clean checkout of it, `make release` ran `make signoff`, which built both levels from the RTL and judged them, then the sign-off command's release run of both levels and `make handoff`, and exited 0 after 99 minutes:
 
-    SIGNOFF PASS srx_chan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS srx_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS srx_chan: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS srx_top: 31 passed; not applicable: lock, rebuilt, faults
     signoff run signoff/srx_chan.toml --release:
-    SIGNOFF PASS srx_chan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    signoff run signoff/srx_top_eco.toml --release:
-    SIGNOFF PASS srx_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS srx_chan: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff run signoff/srx_top.toml --release:
+    SIGNOFF PASS srx_top: 31 passed; not applicable: lock, rebuilt, faults
 
-SIGNOFF PASS holds for the partition and the changed top in the whole runs and in the release runs, every own check passes on the changed top, the crosstalk check at both levels among them, `signoff/pending` is empty and `signoff lock` passes.
+SIGNOFF PASS holds for both levels in the whole runs and in the release runs, every own check passes, `signoff/pending` is empty and `signoff lock` passes.
 
-Release 1.3 puts an input buffer, a sg13g2_buf_16, at the pin of `adc_rst_n` in the west channel's first site, and routes the reset's 1.3 mm wire again on Metal3 under six times the minimum spacing, by an ECO on the routed changed top of release 1.2.1 (run r17). Before it, that wire ran unbuffered two tracks from `adc_clk`, with 42% of its capacitance coupled to the clock, and the router's repair gave it 0.72 of the supply (run r15). Now the router's trial repair names no net at either level, and the new crosstalk check (C-13) passes at both levels and fails on release 1.2.1's changed top. The RTL, constraints, tests and partition are release 1.2.1's.
+Release 2.0 is a base revision of both levels. It folds the spectrum inversion of releases 1.2 and 1.2.1 into the sources, so that make builds the product from its RTL again, gives every signal port of the top a buffer within 150 um of routed wire from its pin, and places spare groups at both levels for later metal-only changes. The outline, ports, pin shapes and pin order of both levels are release 1.3's, so the chip's floorplan takes release 2.0 without change. `Suwannee-RX integration notes`, section *Release 2.0*, gives what changes for the chip team.
 
-Release 1.2.1 is commit 866fbc6 (run r16), and release 1.2.1 was signed off. It is release 1.2 with new tests and no design change: the ECO's test patch carries the `config` case's expected records of release 1.2, and the `spectrum` run takes a core reset while CAPTURE_CTRL is 1 and a period start timed to the cycle. Release 1.2 is commit c4de715 (run r14). It added the top register CAPTURE_CTRL, which negates the Q samples of a front end that delivers the spectrum inverted, by an ECO on the routed top of release 1.1 (run r13). It was not signed off, because the locked `config` case kept release 1.1's expected records. Release 1.1 is commit 9856564 (run r12), and the design was signed off at that commit. Release 1.0 is commit 317f168 (run r10). It passed the sign-off command at both levels but missed the idle power target (15.6% of full load at the slow corner against 15%), so it was not signed off.
+| release | commit | run | signed off |
+|---|---|---|---|
+| 2.0 | ede9d05 | r20 | yes |
+| 1.3 | a98c7df | r18 | yes |
+| 1.2.1 | 866fbc6 | r16 | yes |
+| 1.2 | c4de715 | r14 | no: the locked `config` case kept release 1.1's records |
+| 1.1 | 9856564 | r12 | yes |
+| 1.0 | 317f168 | r10 | no: idle power 15.6% of full load against 15% |
+
+Releases 1.2 to 1.3 changed release 1.1's routed top by ECOs, whose patches and scripts are no longer part of the build. Each is rebuilt from its own commit: a clean checkout of that commit and `make release` there build its layouts and views.
 
 ## Targets and results
 
-Figures are those of run r18 at commit a98c7df: the sign-off command's reports of the partition and the changed top, the project's own checks (`runs/checks_eco/`) and the hand-off summary. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty.
+Figures are those of run r20 at commit ede9d05: the sign-off command's reports of both levels, the project's own checks (`runs/checks/`) and the hand-off summary. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty. The last column compares with release 1.3 (run r18), and a figure that is worse has its reason in `runs/r20_release.rst`.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup +0.725 ns, hold +0.103 ns (`srx_chan`); setup +0.741 ns, hold +0.052 ns (changed top); flat +0.504 / +0.029 ns | met |
-| ADC clock | 20.46 MHz, asynchronous | crossings check passes at both levels | met |
-| scan shift | 25 MHz | mode `shift` timed at both levels; shift simulation through all 48 top chains and every partition chain | met |
-| `scan_en` from shift to capture | timed from the shift mode's 40% budget | flat, setup +8.740 ns, hold +0.311 ns slow and +0.083 ns fast, at all 35,027 scan flops and 551 clock gates | met |
-| port budgets | 20 ns ADC, 3.3 ns host, 3.6 ns BIST | sign-off `sdc` and `slack` pass; port skew 0.123 ns | met |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.797 ns, 0.606 ns flat | met |
-| idle power | at most 15% of full load at the slow and the typical corner (standard cells) | 11.2% slow (3.94 of 35.12 mW), 10.8% typical (4.60 of 42.59 mW), from gate-level activity of the final netlists | met |
-| flops behind clock gates | at least 90% | 99.9% partition, 99.5% top, 99.8% flat | met |
-| clock gate enables | every change of a gated register reaches it | lockstep against open power gates: no register differs over 13 runs (patched RTL) and 12 runs (release 1.1 RTL) | met |
-| hold buffers | under 10% of cell area | 0.62% partition, 4.72% top | met |
-| partition utilization | 50% | 48.5% routed | met |
-| channels between partitions | at most 25 um | 23.10 um | met |
-| static IR drop | 1.25% per level | 0.054% partition, 0.169% top | met |
-| manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels; antennas clean | met |
-| eight passes | at most 4,566 cycles | 4,560 | met |
-| DRC, LVS | clean | clean at both levels (the kit's KLayout deck and Magic extraction, through sign-off) | met |
-| power-up and reset | the directed power-up run; no unknown control output after reset | power-up run passes in both simulators on the patched RTL; 0 control outputs unknown | met |
-| testbench | every locked run passes | all twelve runs of the changed top's bench on the RTL and on both netlists, with `config`'s release 1.2 records; coverage 99.9% of lines and 99.6% of branches; mutants 27 of 30 (28 with `scan_bist`) and 15 of 20 | met |
-| crosstalk on resets and clocks (own target, no limit) | the router's trial names no net; held-node estimate under the loads' input threshold (0.50 of the supply) | no net named at either level; worst 0.320 partition, 0.366 top, of 6,120 reset and clock nets; `adc_rst_n` 0.012, its buffered wire 0.001, `adc_clk` 0.032 | met |
-| cells | 18,000 and 14,000 (estimates) | 34,708 partition (`TAPS` = 3), 18,241 top (patched RTL) | over the estimates |
-| outline | about 1.5:1, frozen; die goals 1,680,000 and 11,200,000 um2 | partition 1,248.96 x 1,323.00 um (1,652,374 um2); top 4,062.72 x 2,698.50 um (10,963,250 um2, 1.51:1), both unchanged | met |
-
-The ECOs' own targets, as goals of the changed top's configuration (`signoff/srx_top_eco.toml`) and its `[frozen]` table against the routed top of release 1.1. The goals count both ECOs together: release 1.2's 50 cells and release 1.3's one buffer.
-
-| ECO target | goal | measured | state |
-|---|---|---|---|
-| cells added | at most 55: release 1.2's 50 and at most 5 for release 1.3 | 51: release 1.2's 42 of the patch, 5 fanout and 3 hold buffers, and release 1.3's input buffer `eco_adc_reset_input` | met |
-| start cells moved | 0 | 0 | met |
-| start cells removed | 0 | 0 (none resized either) | met |
-| nets rerouted | recorded | 147 in the sign-off command's count; release 1.3 added 1 net, changed the pins of `adc_rst_n` and moved 21 hub wires (`runs/r17_reset_eco.rst`) | recorded |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes; the clock tree's three new sinks are named under `except` | met |
-| equivalence | changed top equal to the resynthesized patched RTL | 8,947 of 8,947 registers, 103 of 103 outputs proved | met |
-| LEF abstract of release 1.3 | release 1.2.1's byte for byte | equal but for the seven antenna lines of `adc_rst_n`, whose pin now reaches the buffer's gate | not met (see Open) |
+| target | specification | measured | state | against 1.3 |
+|---|---|---|---|---|
+| core clock | 137 MHz (7.299 ns) | setup +0.766 ns, hold +0.103 ns (`srx_chan`); setup +0.477 ns, hold +0.051 ns (`srx_top`); flat +0.206 / +0.038 ns | met | top and flat setup worse (+0.741, +0.504): the core reset's synchronizer stands at the south pins |
+| ADC clock | 20.46 MHz, asynchronous | crossings check passes at both levels | met | same |
+| scan shift | 25 MHz | mode `shift` timed at both levels; shift simulation through all 48 top chains and every partition chain | met | same |
+| `scan_en` from shift to capture | timed from the shift mode's 40% budget | flat, setup +3.754 ns, hold +0.199 ns slow and +0.091 ns fast, at all 35,027 scan flops and 551 clock gates | met | setup worse (+8.740): repair strung buffers on the tree |
+| port budgets | 20 ns ADC, 3.3 ns host, 3.6 ns BIST | sign-off `sdc` and `slack` pass; port skew 0.122 ns | met | same |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns | 3.069 ns, 0.697 ns flat | met | worse (2.797, 0.606): the BIST port registers at the south edge are clocked last |
+| idle power | at most 15% of full load at the slow and the typical corner (standard cells) | 10.8% slow (3.82 of 35.36 mW), 10.3% typical (4.43 of 42.85 mW), from gate-level activity of the final netlists, spares included | met | better (11.2%, 10.8%) |
+| flops behind clock gates | at least 90% | 99.2% partition, 99.0% top, 99.1% flat, the spare flops counted as not gated | met | lower (99.9%, 99.5%, 99.8%): 50 and 47 spare flops |
+| clock gate enables | every change of a gated register reaches it | lockstep against open power gates: no register differs over 13 runs | met | same |
+| hold buffers | under 10% of cell area | 0.58% partition, 5.46% top, spares in the cell area | met | top worse (4.72%) |
+| partition utilization | 50% | 48.9% routed, spares included | met | worse (48.5%): the spares |
+| channels between partitions | at most 25 um | 23.10 um | met | same |
+| static IR drop | 1.25% per level | 0.060% partition, 0.189% top | met | worse (0.054%, 0.169%): the west pin-end region's VDD |
+| manufacturability rules | no trunk wiring below Metal4, no shape on reserved tracks, padding | 0 um, 0 shapes, 0 padding misses at both levels; antennas clean | met | same |
+| eight passes | at most 4,566 cycles | 4,560 | met | same |
+| DRC, LVS | clean | clean at both levels (the kit's KLayout deck and Magic extraction, through sign-off) | met | same |
+| power-up and reset | the directed power-up run; no unknown control output after reset | power-up run passes in both simulators; 0 control outputs unknown | met | same |
+| testbench | every locked run passes | all twelve runs of each level's bench on the RTL and on both netlists, `spectrum` among the top's; coverage 99.9% of lines and 99.6% of branches; mutants 28 of 30 with `scan_bist` (27 in the release run) and 15 of 20 at the top, 27 of 30 and 14 of 20 at the partition | met | same |
+| equivalence | final netlist equal to the RTL | proved at both levels, spares included | met | same |
+| crosstalk on resets and clocks (own target, no limit) | the router's trial names no net; held-node estimate under the loads' input threshold (0.50 of the supply) | the trial finds and names no net at either level; worst 0.323 partition, 0.342 top reset and 0.312 top clock (`adc_clk`'s root net) | met | the net that release 1.3's trial found is gone |
+| port wires (C-14) | first cell within 150 um of routed wire from every signal port's pin | 0 of 405 over; worst 124 um; `core_clk` 312 um to its root buffer, allowed 650 um | met | new (226 over in release 1.3) |
+| spare cells (C-15) | every logic cell within 250 um of a group, inputs tied, outputs open; about 1%, at most 2% of the cell area | 25 groups, 1.07%, farthest cell 231 um (partition); 47 groups, 1.25%, 240 um (top) | met | new |
+| frozen interface | release 1.3's outline, ports, pins and pin order at both levels | sign-off `frozen` passes at both levels against start files written from release 1.3's layouts | met | new |
+| cells | 18,000 and 14,000 (estimates) | 34,708 partition (`TAPS` = 3), 18,252 top | over the estimates | top +11 (the folded spectrum inversion) |
+| outline | about 1.5:1, frozen; die goals 1,680,000 and 11,200,000 um2 | partition 1,248.96 x 1,323.00 um (1,652,374 um2); top 4,062.72 x 2,698.50 um (10,963,250 um2, 1.51:1) | met | same |
 
 ## State
 
-Releases 1.2 to 1.3 change the top by ECOs alone. The RTL, constraints and flow scripts of release 1.1 stand as they were, so make still rebuilds its databases, and the RTL and test changes are patches in `eco/` (`ECO patches`). The spectrum ECO starts from the routed top of release 1.1 and the reset ECO from the spectrum ECO's final database. Each adds its cells in free sites, moves, resizes and removes none of its start layout, and routes only the nets it touches; the partition is unchanged. `Suwannee-RX integration notes`, sections *Release 1.2* to *Release 1.3*, give what changed for the chip team.
-
-Closed in release 1.3: the crosstalk risk of `adc_rst_n` (`Suwannee-RX design review`, C-13), by the input buffer and the spacing, with the crosstalk check in `make checks` and `make checks-eco`. The held-node estimate of `adc_rst_n`'s wire fell from 0.324 to 0.001 of the supply, and that of `adc_clk`'s port wire, with the reset's edges counted, from 0.270 to 0.032 (run r17).
+Closed in release 2.0: the spectrum inversion is part of the sources and make builds the product from its RTL, every port of the top is buffered at its pin (`Suwannee-RX design review`, C-14), and both levels hold spare groups (C-15). The review of the base revision found two faults and three smaller ones, all fixed before the release run (B-1 to B-5).
 
 Open:
 
-- The LEF abstract of the changed top is not release 1.2.1's byte for byte, as the change request asks. Pins, outline, obstructions and every other line are, but the antenna attributes of `adc_rst_n` must change, because its pin now reaches one buffer gate of 1.4508 um2 through 20.9 um of wire in place of a 1.3 mm wire on Metal5 (`Suwannee-RX integration notes`, section *Release 1.3*). A first version of the ECO also changed four ADC inputs' antenna attributes, and its final version leaves them as they were.
-- The bench's CPU time, which the sign-off command wants under 40 s and reports as a note: 69 s in the changed top's whole run and 72 s in its release run of run r18, beside other runs (`Suwannee-RX verification`, sections *Bench time* and *Release 1.2*).
-- No limit of the specification covers crosstalk. The crosstalk check's held-node estimate is a one-node model with nominal extraction and the stated port drivers, so its figures are estimates. The router's trial still finds the reset's buffered wire at the top without naming it, and does not say why.
+- The supply of the pin-end regions (`Suwannee-RX design review`, B-3). Their VDD reaches the grid only along the channel, about 60 ohm, so a configuration stream that toggles every input in every core cycle would drop about 27 mV on that rail against the top's share of 15 mV (estimate). The sign-off workload drops 2.3 mV there, the top's worst point. A VDD strap on TopMetal2 in the channel would change the top's supply pins, which the chip's floorplan holds.
+- The bench's CPU time, which the sign-off command wants under 40 s and reports as a note: 58 s at the top and 56 s at the partition in the whole runs of run r20, and 64 s and 56 s in the release runs, beside other runs.
+- No limit of the specification covers crosstalk. The crosstalk check's held-node estimate is a one-node model with nominal extraction and the stated port drivers, so its figures are estimates.
 - The weaknesses that no run reaches are listed in `Suwannee-RX verification`, section *Known gaps*.
 
 ## Use
@@ -92,18 +93,17 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, applies the ECO patches to a copy of the tree and runs the patched model's self-test, the patched generator's comparison and `signoff run --only lock,design,bench` of the changed top, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (22 minutes from a clean clone with an empty HOME in a rehearsal of CI at commit 2c11242, beside the first release attempt of run r18).
+It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (23 minutes from a clean clone with an empty HOME in a rehearsal of CI at commit ede9d05, beside the release run of run r20).
 
-`make signoff` builds the partition to GDS and its timing views, runs the partition's whole sign-off run while it rebuilds the release 1.1 top, applies both ECOs to a copy of it and writes the changed top's GDS, and then runs the changed top's whole sign-off run beside the project's own checks on it (50 minutes to the partition's verdict and 97 in all in run r18, on 15 cores). `make release` runs `make signoff`, starts the release run of the partition and of the changed top once the top is built and the partition's whole run has ended, and then runs `make handoff`, which writes the changed top's views (98 minutes in run r18). Other targets: `make sim` (all testbench runs in both simulators), `make sim-powerup` (the directed power-up run), `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the release 1.1 top), `make eco-apply`, `make eco-gds`, `make eco-record` and `make eco-signoff` (the ECO's patched tree, layout, record and sign-off run), `make sim-eco` and `make sim-powerup-eco` (the runs on the patched RTL), `make reset-eco-route` and `make reset-eco-record` (the reset ECO's layout and record), `make checks`, `make checks-eco` and `make checks-faults` (the project's own checks, on the changed top, and each on its bad input), `make checks-crosstalk`, `make checks-crosstalk-top` and `make checks-crosstalk-fault` (the crosstalk check alone), `make handoff` and `make handoff-fault` (the hand-off views and their check), `make layout-pictures` and `make eco-picture`, and `make crosstalk` (the crosstalk study of runs r15 and r17).
+`make signoff` builds the partition to GDS and its timing views, runs the partition's whole sign-off run while it builds the top, and then runs the top's whole sign-off run beside the project's own checks (53 minutes to the partition's verdict and 98 in all in run r20, on 15 cores, beside the release runs and a CI rehearsal). `make release` runs `make signoff`, starts the release run of each level once the top is built and the partition's whole run has ended, and then runs `make handoff` (99 minutes in run r20). Other targets: `make sim` (all testbench runs in both simulators), `make sim-powerup` (the directed power-up run), `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top), `make checks` and `make checks-faults` (the project's own checks, and each on its bad input), `make checks-port-wires`, `make checks-spares` and `make checks-crosstalk-top` (single checks), `make handoff` and `make handoff-fault` (the hand-off views and their check), `make view-changes` (the views' changes against an earlier release's hand-off), `make layout-pictures` and `make marked-pictures`.
 
 ## Documents
 
 - `doc/spec.rst`: the design, its data flow, pass timing and arithmetic
 - `doc/interface.rst`: ports, registers, packet and record formats, resets, and where requests meet
-- `doc/floorplan.rst`: floorplan, power grid and clock structure, with the sizes derived
+- `doc/floorplan.rst`: floorplan, pins, port buffers, spare cells, power grid and clock structure, with the sizes derived
 - `doc/integration.rst`: the chip team's reference for the hand-off views
-- `doc/verification.rst`: testbench runs and test files
+- `doc/verification.rst`: testbench runs, test files and the project's own checks
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `eco/README.rst`: the ECO patches
 - `runs/`: run table and records
 - `tools/README.rst`: the tools, their versions and the step each runs

@@ -93,7 +93,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (23 minutes from a clean clone with an empty HOME in a rehearsal of CI at commit ede9d05, beside the release run of run r20).
+It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (19 minutes, 1,129 s, from a clean clone with an empty HOME in a rehearsal of CI at commit 8f74caa, alone on the machine).
 
 `make signoff` builds the partition to GDS and its timing views, runs the partition's whole sign-off run while it builds the top, and then runs the top's whole sign-off run beside the project's own checks (53 minutes to the partition's verdict and 98 in all in run r20, on 15 cores, beside the release runs and a CI rehearsal). `make release` runs `make signoff`, starts the release run of each level once the top is built and the partition's whole run has ended, and then runs `make handoff` (99 minutes in run r20). Other targets: `make sim` (all testbench runs in both simulators), `make sim-powerup` (the directed power-up run), `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top), `make checks` and `make checks-faults` (the project's own checks, and each on its bad input), `make checks-port-wires`, `make checks-spares` and `make checks-crosstalk-top` (single checks), `make handoff` and `make handoff-fault` (the hand-off views and their check), `make view-changes` (the views' changes against an earlier release's hand-off), `make layout-pictures` and `make marked-pictures`.
 

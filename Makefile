@@ -140,7 +140,7 @@ check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
 		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
 
 # clock tree and post-tree repair
-CHAN_BACK := flow/clock_nets.tcl flow/corners.tcl flow/layout_rules.tcl
+CHAN_BACK := flow/clock_nets.tcl tools/router.tcl flow/corners.tcl flow/layout_rules.tcl
 
 $(B)/4_1_clock_tree.odb: $(call sums,$(B)/3_3_detail_place.odb flow/clock_tree.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,clock_tree)

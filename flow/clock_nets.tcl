@@ -1,3 +1,5 @@
+source tools/router.tcl
+
 # A leaf net drives a register or macro clock pin, and every other net of the clock network is
 # part of the trunk. Both lists are walked from the clock port through buffers, inverters and gates.
 proc clock_sink {iterm} {
@@ -43,10 +45,8 @@ proc assign_clock_layers {port} {
     global rules_trunk_layers rules_leaf_layers
     lassign [clock_nets $port] trunk leaves
     set_routing_layers -clock [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end]
-    set_net_routing -layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] \
-        [get_nets [lmap net $trunk { $net getName }]]
-    set_net_routing -layers [lindex $rules_leaf_layers 0]-[lindex $rules_leaf_layers end] \
-        [get_nets [lmap net $leaves { $net getName }]]
+    set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets [lmap net $trunk { $net getName }]]
+    set_net_layers [lindex $rules_leaf_layers 0]-[lindex $rules_leaf_layers end] [get_nets [lmap net $leaves { $net getName }]]
     puts "clock nets of $port: [llength $trunk] trunk, [llength $leaves] leaf"
 }
 

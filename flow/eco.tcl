@@ -7,17 +7,16 @@ read_sdc $sdc_func
 source flow/corners.tcl
 assign_clock_layers $clock_port
 lassign [clock_nets $clock_port] trunk leaves
-set_net_routing -layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets [lmap net $trunk { $net getName }]]
+set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets [lmap net $trunk { $net getName }]]
 
 # last setup and hold misses on extracted wires, rerouted round by round
 set_extraction_rules_file $rcx_rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -or_seed $route_seed]
+repair_extracted_timing $hold_margin $rcx_rules $route_seed
 
 # checks as after routing
 detailed_route -check_only -output_drc $build/5_4_route_check.rpt
 set markers [router_markers $build/5_4_route_check.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 set antennas [check_antennas -report_file $build/5_4_antenna.txt]
 set clock_faults [report_clock_layers $clock_port $build/5_4_clock_layers.txt]
 puts "router markers $markers, wiring faults $wiring, antenna violations $antennas, clock wires off their layers $clock_faults"

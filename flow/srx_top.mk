@@ -84,7 +84,7 @@ $(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_4_spares.odb flow/global_place
 $(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
 	$(call top_stage,scan_stitch)
 
-$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def $(T)/spare_cells.txt &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl flow/spare_cells.tcl flow/srx_top_clock_nets.tcl flow/unloaded_buffers.tcl $(TOP_COMMON) $(TOP_SDC))
+$(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def $(T)/spare_cells.txt &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl flow/spare_cells.tcl flow/srx_top_clock_nets.tcl flow/clock_nets.tcl tools/router.tcl flow/unloaded_buffers.tcl $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_detail_place)
 
 $(T)/crossings.txt: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_crossings.tcl $(TOP_COMMON))
@@ -110,7 +110,7 @@ $(T)/ci_%.pass: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/ci_check.tcl $(TOP
 top-ci: $(T)/ci_func.pass $(T)/ci_shift.pass
 
 # clock trees and the repair behind them
-TOP_BACK := flow/srx_top_clock_nets.tcl flow/clock_nets.tcl flow/srx_top_corners.tcl
+TOP_BACK := flow/srx_top_clock_nets.tcl flow/clock_nets.tcl tools/router.tcl flow/srx_top_corners.tcl
 
 $(T)/4_1_clock_tree.odb: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_clock_tree.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_clock_tree)

@@ -13,12 +13,12 @@ set trunk {}
 foreach port [list $clock_port $adc_clock_port] {
     lappend trunk {*}[lmap net [lindex [clock_nets $port] 0] { $net getName }]
 }
-set_net_routing -layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
+set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
 detailed_route -output_drc $build/5_3_route_drc.rpt -or_seed $route_seed -verbose 1 -first_nets $trunk
 
 # the router's own check, then wiring, antennas and the clock layers
 detailed_route -check_only -output_drc $build/5_3_route_check.rpt
-set faults [check_wiring]
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $build/5_3_antenna.txt]
 set clock_faults 0
 foreach port [list $clock_port $adc_clock_port] {
@@ -50,7 +50,7 @@ while {$clock_faults && $round < 3} {
     global_route -end_incremental
     detailed_route -output_drc $build/5_3_route_drc_again.rpt -or_seed $route_seed -verbose 1 -first_nets $stray
     detailed_route -check_only -output_drc $build/5_3_route_check.rpt
-    set faults [check_wiring]
+    set faults [wiring_faults]
     set antennas [check_antennas -report_file $build/5_3_antenna.txt]
     set clock_faults 0
     foreach port [list $clock_port $adc_clock_port] {
@@ -63,7 +63,7 @@ while {$clock_faults && $round < 3} {
 if {$round} {
     detailed_route -output_drc $build/5_3_route_drc_closed.rpt -or_seed $route_seed -verbose 1
     detailed_route -check_only -output_drc $build/5_3_route_check.rpt
-    set faults [check_wiring]
+    set faults [wiring_faults]
     set antennas [check_antennas -report_file $build/5_3_antenna.txt]
     set clock_faults 0
     foreach port [list $clock_port $adc_clock_port] {

@@ -11,12 +11,11 @@ set trunk {}
 foreach port [list $clock_port $adc_clock_port] {
     lappend trunk {*}[lmap net [lindex [clock_nets $port] 0] { $net getName }]
 }
-set_net_routing -layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
+set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
 
 # last setup and hold misses on extracted wires, rerouted round by round
 set_extraction_rules_file $rcx_rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -or_seed $route_seed]
+repair_extracted_timing $hold_margin $rcx_rules $route_seed
 
 # Slew and load limits at the slow corner. The extraction rules are nominal, and the slow
 # corner takes 12% more capacitance, so the limits are repaired on parasitics scaled so.
@@ -57,7 +56,7 @@ detailed_route -output_drc $build/5_4_route_drc.rpt -or_seed $route_seed -verbos
 
 # checks as after routing
 detailed_route -check_only -output_drc $build/5_4_route_check.rpt
-set faults [check_wiring]
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $build/5_4_antenna.txt]
 set clock_faults 0
 foreach port [list $clock_port $adc_clock_port] {

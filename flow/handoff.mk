@@ -118,12 +118,14 @@ layout-pictures:
 	$(HANDOFF_PYTHON) flow/picture.py --gds $(HANDOFF_CHAN_BUILD)/6_final.gds --top $(CHAN) --layers $(PICTURE_LAYERS) \
 		--width $(PICTURE_WIDTH) --out $(PICTURE_DIR)/layout_chan.png
 
-# the top without its power grid, with the spare cells and port buffers marked, and the pin ends
-# of the west and east channels with the port buffers, the spare groups and adc_clk's root buffer
+# the top without its power grid, with the spare cells and port buffers marked, the pin ends
+# of the west and east channels with the port buffers, the spare groups and adc_clk's root buffer,
+# and the scan_en and core reset trees
 marked-pictures: $(T)/6_final.def
 	@mkdir -p $(T)/logs $(PICTURE_DIR)
 	LEVEL=$(TOP) BUILD_DIR=$(T) STAGE=6_final PICTURE=$(PICTURE_DIR)/layout_marked.png \
-		PICTURE_WEST=$(PICTURE_DIR)/layout_west.png PICTURE_EAST=$(PICTURE_DIR)/layout_east.png QT_QPA_PLATFORM=offscreen \
+		PICTURE_WEST=$(PICTURE_DIR)/layout_west.png PICTURE_EAST=$(PICTURE_DIR)/layout_east.png \
+		PICTURE_TREES=$(PICTURE_DIR)/layout_trees.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_settings -threads $(THREADS) -exit flow/picture_marks.tcl > $(T)/logs/picture_marks.log 2>&1 \
 		|| { tail -5 $(T)/logs/picture_marks.log; exit 1; }
 

@@ -192,3 +192,62 @@ foreach side {west east} variable {PICTURE_WEST PICTURE_EAST} {
 
     save_image -area [list $zoom_x0 $zoom_y0 $zoom_x1 $zoom_y1] -width 1600 $::env($variable)
 }
+
+# buffers and inverters fanning out from a net
+proc tree_cells {net} {
+    set cells {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || $inst in $cells} continue
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend todo [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# scan_en and core reset trees: green and magenta, without the spares' and port buffers' marks
+if {[info exists ::env(PICTURE_TREES)]} {
+    set scan_tree [tree_cells [$block findNet scan_en]]
+    set sync [$block findInst {u_core_reset.u_sync.q$_DFF_PN0_}]
+    if {$sync eq "NULL"} {
+        error "no core reset synchronizer in $build/$stage.def"
+    }
+    set mux [lmap term [[[$sync findITerm Q] getNet] getITerms] {
+        if {[$term isInputSignal] && [string match sg13g2_mux2_* [[[$term getInst] getMaster] getName]]} { $term getInst } else continue
+    }]
+    if {[llength $mux] != 1} {
+        error "the synchronizer drives [llength $mux] scan_mode muxes"
+    }
+    set reset_tree [concat $mux [tree_cells [[[lindex $mux 0] findITerm X] getNet]]]
+    puts "scan_en tree [llength $scan_tree] cells, core reset tree [llength $reset_tree] cells"
+    gui::clear_highlights -1
+    gui::clear_labels
+    foreach insts [list $scan_tree $reset_tree] group {3 5} color {lime magenta} {
+        foreach inst $insts {
+            gui::highlight_inst [$inst getName] $group
+            lassign [extent [list $inst]] x0 y0 x1 y1
+            gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] "\u25cb" center $color 12
+        }
+    }
+    foreach inst $partitions {
+        lassign [extent [list $inst]] x0 y0 x1 y1
+        gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$inst getName] center white 28
+    }
+    gui::set_display_controls "Misc/Regions" visible true
+    foreach {layer color} {
+        Metal1 #404040 Metal2 #2e4466 Metal3 #2e5a3e Metal4 #66552e Metal5 #552e66 TopMetal1 #2e6262 TopMetal2 #62622e
+    } {
+        gui::set_display_controls "Layers/$layer" color $color
+    }
+    save_image -area [list [expr {$die_x0 - $ring_margin}] [expr {$die_y0 - $ring_margin}] [expr {$die_x1 + $ring_margin}] [expr {$die_y1 + $ring_margin}]] \
+        -width 1600 $::env(PICTURE_TREES)
+}

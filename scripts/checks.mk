@@ -23,6 +23,9 @@ CHECKS_TRIAL ?= 0
 # limits of the specification that sign-off does not measure
 CHECKS_MAX_INSERTION_NS := 5.1
 CHECKS_MAX_SKEW_NS := 0.7
+# release targets, under the limits above
+CHECKS_TARGET_INSERTION_NS := 2.90
+CHECKS_TARGET_SKEW_NS := 0.62
 CHECKS_MAX_IDLE_PERCENT := 15
 CHECKS_MIN_GATED_PERCENT := 90
 CHECKS_MAX_HOLD_PERCENT := 10
@@ -59,12 +62,12 @@ else echo "$(notdir $(basename $(2))): did not fail on its bad input (exit $$sta
 endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECKS := checks-flat-timing checks-clock-latency checks-power checks-clock-gates checks-hold-buffers checks-channels \
+CHECKS := checks-flat-timing checks-clock-latency checks-clock-cells checks-power checks-clock-gates checks-hold-buffers checks-channels \
 	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables checks-crosstalk checks-crosstalk-top \
 	checks-powerup checks-port-wires checks-spares
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(filter-out checks-crosstalk-top checks-powerup,$(CHECKS)))
 
-.PHONY: checks checks-faults checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
+.PHONY: checks checks-faults checks-clock-cells checks-clock-cells-fault checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
 
 # The checks read both levels' final layouts, netlists, parasitics and the partition's views, so
 # they build them first. A caller that has just built them passes CHECKS_INPUTS empty.
@@ -107,16 +110,51 @@ checks-flat-timing-fault:
 	@rm -f $(FLAT_FAULT_SPEF)
 
 # insertion delay and skew of the core clock, flat, at the slow corner
+CLOCK_LATENCY_BOUNDS = --max-insertion $(CHECKS_MAX_INSERTION_NS) --max-skew $(CHECKS_MAX_SKEW_NS) \
+	--target-insertion $(CHECKS_TARGET_INSERTION_NS) --target-skew $(CHECKS_TARGET_SKEW_NS)
+
 checks-clock-latency:
 	@rm -f $(CHECKS_BUILD)/clock_latency/func_slow.txt
 	$(call flat_session,slow,func,$(CHECKS_BUILD)/clock_latency/func_slow.txt,,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
-	python3 scripts/clock_latency.py $(CHECKS_BUILD)/clock_latency/func_slow.txt --max-insertion $(CHECKS_MAX_INSERTION_NS) \
-		--max-skew $(CHECKS_MAX_SKEW_NS) --out $(CHECKS_OUT)/clock_latency.txt
+	python3 scripts/clock_latency.py $(CHECKS_BUILD)/clock_latency/func_slow.txt $(CLOCK_LATENCY_BOUNDS) \
+		--out $(CHECKS_OUT)/clock_latency.txt
 
 checks-clock-latency-fault:
 	$(call flat_session,slow,func,$(CHECKS_FAULTS)/clock_latency/func_slow.txt,$(CHECKS_CASES)/clock_latency_source.sdc,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
-	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_FAULTS)/clock_latency/func_slow.txt --max-insertion $(CHECKS_MAX_INSERTION_NS) \
-		--max-skew $(CHECKS_MAX_SKEW_NS) --out $(CHECKS_FAULTS)/clock_latency.txt,$(CHECKS_FAULTS)/clock_latency.txt,from ([6-9]|[1-9][0-9]+)\.[0-9]+ ns at)
+	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_FAULTS)/clock_latency/func_slow.txt $(CLOCK_LATENCY_BOUNDS) \
+		--out $(CHECKS_FAULTS)/clock_latency.txt,$(CHECKS_FAULTS)/clock_latency.txt,from ([6-9]|[1-9][0-9]+)\.[0-9]+ ns at)
+	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_CASES)/clock_latency_targets.txt $(CLOCK_LATENCY_BOUNDS) \
+		--out $(CHECKS_FAULTS)/clock_latency_targets.txt,$(CHECKS_FAULTS)/clock_latency_targets.txt,skew 0.650 ns over the target)
+	@grep -q "insertion delay 2.950 ns over the target" $(CHECKS_FAULTS)/clock_latency_targets.txt \
+		&& ! grep -q "over the limit" $(CHECKS_FAULTS)/clock_latency_targets.txt \
+		|| { echo "clock_latency: the targets were not judged apart from the limits"; exit 1; }
+
+# Cells on the core clock's paths at each level against the clock tree stage's netlist, which is
+# written again from that stage's database, since the partition's flow writes none.
+CLOCK_CELLS_OUT = $(CHECKS_BUILD)/clock_cells
+CLOCK_CELLS_LIBS = $(foreach lib,$(CHECKS_LIBS),--liberty $(lib))
+
+checks-clock-cells:
+	@mkdir -p $(CLOCK_CELLS_OUT)
+	@for level in $(CHAN) $(TOP); do \
+		rm -f $(CLOCK_CELLS_OUT)/$${level}_4_1_clock_tree.v; \
+		NETLIST_DB=build/$$level/4_1_clock_tree.odb NETLIST_OUT=$(CLOCK_CELLS_OUT)/$${level}_4_1_clock_tree.v \
+			$(PNR) scripts/write_netlist.tcl > $(CLOCK_CELLS_OUT)/$${level}_4_1_clock_tree.log 2>&1 \
+			|| tail -5 $(CLOCK_CELLS_OUT)/$${level}_4_1_clock_tree.log; \
+	done
+	python3 scripts/clock_cells.py --level $(CHAN) $(CHECKS_CHAN_NETLIST) $(CLOCK_CELLS_OUT)/$(CHAN)_4_1_clock_tree.v \
+		--level $(TOP) $(CHECKS_TOP_NETLIST) $(CLOCK_CELLS_OUT)/$(TOP)_4_1_clock_tree.v $(CLOCK_CELLS_LIBS) --block $(CHAN) \
+		--clock core_clk --out $(CHECKS_OUT)/clock_cells.txt
+
+# Bad input: a level whose leaf buffer was resized and one register clocked through an added
+# buffer, with an antenna diode on the root net that must not be named.
+CLOCK_CELLS_CASE = $(CHECKS_CASES)/clock_cells
+
+checks-clock-cells-fault:
+	$(call expect_failure,python3 scripts/clock_cells.py --level clock_pair $(CLOCK_CELLS_CASE)/final.v $(CLOCK_CELLS_CASE)/planned.v \
+		--liberty $(firstword $(CHECKS_LIBS)) --block clock_block --out $(CHECKS_FAULTS)/clock_cells.txt,$(CHECKS_FAULTS)/clock_cells.txt,added: repair_buffer .sg13g2_buf_1.)
+	@grep -q "resized: 1 sg13g2_buf_8 to sg13g2_buf_2" $(CHECKS_FAULTS)/clock_cells.txt && ! grep -q "root_diode" $(CHECKS_FAULTS)/clock_cells.txt \
+		|| { echo "clock_cells: the resized buffer was not named, or the diode was"; exit 1; }
 
 include scripts/power.mk
 include scripts/scan_enable.mk

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("report", help="report of scripts/clock_latency.tcl")
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-skew", type=float, required=True)
+    parser.add_argument("--target-insertion", type=float, help="the release's own bound, below the limit")
+    parser.add_argument("--target-skew", type=float, help="the release's own bound, below the limit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     title = "core_clk insertion delay and skew, flat across srx_top and every srx_chan instance"
@@ -40,7 +42,13 @@ def main():
         f"{values.get('macro_pins', '0')} macro clock pins left out",
     ]
     notes = ["latest arrivals at the slow corner with the late derate of the committed SDC"]
-    passed = insertion <= args.max_insertion and skew <= args.max_skew
+    bounds = [("insertion delay", insertion, args.max_insertion, "limit"), ("skew", skew, args.max_skew, "limit"),
+              ("insertion delay", insertion, args.target_insertion, "target"), ("skew", skew, args.target_skew, "target")]
+    passed = True
+    for name, value, bound, kind in bounds:
+        if bound is not None and value > bound:
+            notes.append(f"{name} {value:.3f} ns over the {kind} of {bound} ns")
+            passed = False
     if int(values["partition_pins"]) == 0:
         notes.append("no partition register was reached")
         passed = False
@@ -49,8 +57,11 @@ def main():
         passed = False
     inputs = [args.report] + [word.rstrip(",") for item in ("netlists", "sdc", "parasitics")
                               for word in values.get(item, "").split() if "/" in word]
-    return write(args.out, title, figures,
-                 f"insertion delay at most {args.max_insertion} ns, skew at most {args.max_skew} ns",
+    limit = f"insertion delay at most {args.max_insertion} ns and skew at most {args.max_skew} ns (specification)"
+    if args.target_insertion is not None or args.target_skew is not None:
+        limit += (f", insertion delay at most {args.target_insertion} ns and skew at most {args.target_skew} ns "
+                  "(release target)")
+    return write(args.out, title, figures, limit,
                  passed, list(dict.fromkeys(inputs)), notes)
 
 

@@ -21,12 +21,17 @@ def read_liberty(paths):
                 pins[pin.group(1)] = {
                     "direction": direction.group(1) if direction else "input",
                     "function": function.group(1).replace(" ", "") if function else None,
-                    "clock": bool(re.search(r"\bclock\s*:\s*true", pin_body)),
+                    "clock": bool(re.search(r"\bclock\s*:\s*\"?true", pin_body)),
                 }
+            resets = set()
+            for expression in re.findall(r"^\s*(?:clear|preset)\s*:\s*\"([^\"]*)\"", body, re.M):
+                resets.update(name for name in re.findall(r"[A-Za-z_]\w*", expression) if name in pins)
             cells[match.group(1)] = {
                 "pins": pins,
                 "flop": bool(re.search(r"^\s*ff\s*\(", body, re.M)),
+                "latch": bool(re.search(r"^\s*latch\s*\(", body, re.M)),
                 "clock_gate": "clock_gating_integrated_cell" in body,
+                "resets": sorted(resets),
             }
     return cells
 

@@ -35,6 +35,7 @@ LINES = {
     "tree_unannotated": r"tree_unannotated (\S+) (\S+)",
     "tree_drivers": r"tree_drivers (\d+)",
     "tree_master": r"tree_master (\S+) (\d+)",
+    "sce": rf"sce (\S+) (\d+|none) ({NUMBER}|none)",
 }
 SINGLE = ("mode", "corner", "netlists", "sdc", "parasitics", "unannotated_drivers", "partially_unannotated_drivers", "tree_drivers")
 
@@ -76,7 +77,7 @@ def netlist_counts(top_netlist, top, block_netlist, block):
 def read_report(path):
     report = {"cells": {}, "timed": {}, "untimed": defaultdict(list), "worst": {}, "other": {}, "other_end": [],
               "cross_clock": {}, "clock": defaultdict(dict), "wns": {}, "tree_logic": [], "tree_unannotated": [],
-              "tree_master": {}}
+              "tree_master": {}, "sce": []}
     for number, line in enumerate(open(need(path)).read().splitlines(), 1):
         key = line.split(" ", 1)[0]
         found = re.fullmatch(LINES[key], line) if key in LINES else None
@@ -106,6 +107,9 @@ def read_report(path):
             report["wns"][values[:2]] = float(values[2])
         elif key == "tree_master":
             report["tree_master"][values[0]] = int(values[1])
+        elif key == "sce":
+            pin, stages, slew = values
+            report["sce"].append((pin, None if stages == "none" else int(stages), None if slew == "none" else float(slew)))
         else:
             report[key].append(values)
 
@@ -127,6 +131,8 @@ def read_report(path):
                             f"but lists {len(report['untimed'][group])} untimed")
     if sum(report["tree_master"].values()) != int(report["tree_drivers"]):
         raise CannotRun(f"{path}: the tree's cells by master do not add up to tree_drivers")
+    if len(report["sce"]) != sum(report["cells"].values()):
+        raise CannotRun(f"{path} gives stages and slew of {len(report['sce'])} SCE pins of {sum(report['cells'].values())}")
     return report
 
 
@@ -142,6 +148,10 @@ def main():
     parser.add_argument("--top", default="srx_top")
     parser.add_argument("--block", default="srx_chan")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--max-stages", type=int, help="most cells from scan_en to any SCE pin")
+    parser.add_argument("--max-slew", type=float, help="worst SCE slew in ns, at the slew corner")
+    parser.add_argument("--slew-corner", default="slow")
+    parser.add_argument("--max-tree-cells", type=int, help="most cells in the tree, over the top and every partition instance")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     title = f"scan_en timed from shift to capture, flat over {args.top} with every {args.block} instance"
@@ -247,9 +257,37 @@ def main():
                          "so the exception between the clocks matched nothing")
             passed = False
 
+        # cells and slew from scan_en to each SCE pin
+        staged = [(stages, pin) for pin, stages, _ in report["sce"] if stages is not None]
+        slewed = [(slew, pin) for pin, _, slew in report["sce"] if slew is not None]
+        if staged and slewed:
+            most, most_pin = max(staged)
+            worst_slew, slew_pin = max(slewed)
+            stage_text = f"{corner}: at most {most} cells from scan_en to an SCE pin ({most_pin})"
+            slew_text = f"{corner}: worst SCE slew {worst_slew:.3f} ns ({slew_pin})"
+            if args.max_stages is not None:
+                over = sum(stages > args.max_stages for stages, _ in staged)
+                stage_text += f", {over} of {len(staged)} pins over {args.max_stages} cells"
+                if over:
+                    notes.append(f"{corner}: {most} cells from scan_en to {most_pin}, over the bound of {args.max_stages}")
+                    passed = False
+            if args.max_slew is not None and corner == args.slew_corner:
+                over = sum(slew > args.max_slew for slew, _ in slewed)
+                slew_text += f", {over} of {len(slewed)} pins over {args.max_slew} ns"
+                if over:
+                    notes.append(f"{corner}: SCE slew {worst_slew:.3f} ns at {slew_pin}, over the bound of {args.max_slew} ns")
+                    passed = False
+            figures += [stage_text, slew_text]
+        else:
+            notes.append(f"{corner}: no SCE pin with its cell count and slew")
+            passed = False
+
         # the tree itself
         masters = ", ".join(f"{count} {master}" for master, count in sorted(report["tree_master"].items()))
         figures.append(f"{corner}: scan_en tree of {report['tree_drivers']} cells on the timed paths ({masters})")
+        if args.max_tree_cells is not None and int(report["tree_drivers"]) > args.max_tree_cells:
+            notes.append(f"{corner}: {report['tree_drivers']} tree cells, over the bound of {args.max_tree_cells}")
+            passed = False
         if int(report["tree_drivers"]) == 0:
             notes.append(f"{corner}: no cell between scan_en and its endpoints")
             passed = False
@@ -272,6 +310,19 @@ def main():
     inputs = list(dict.fromkeys(inputs))
     limit = ("scan_en at 40% of the shift period from the mean clock arrival, setup and hold WNS at least 0 ns on both of its edges "
              "at every corner, every scan flop's and clock gate's SCE timed from it through its extracted tree")
+    bounds = []
+    if args.max_stages is not None:
+        bounds.append(f"at most {args.max_stages} cells from scan_en to any SCE pin")
+    if args.max_slew is not None:
+        bounds.append(f"SCE slew at most {args.max_slew} ns at the {args.slew_corner} corner")
+    if args.max_tree_cells is not None:
+        bounds.append(f"at most {args.max_tree_cells} tree cells over the top and every partition instance")
+    if bounds:
+        limit += ", " + ", ".join(bounds)
+        notes.append("the cells to an SCE pin are those whose output lies on its longest timed path from scan_en, "
+                     "found among the worst setup and hold paths from both edges, without the SCE pin's own cell")
+        notes.append("tree cells are the cells whose output lies on any of those paths, counted once in the top "
+                     "and once in each partition instance")
     return write(args.out, title, figures, limit, passed, inputs, notes)
 
 

@@ -59,6 +59,8 @@ foreach line [split $annotation "\n"] {
 set scan_enable [get_ports scan_en]
 set tree_drivers {}
 set seen_pins {}
+set pin_stages {}
+set pin_objects {}
 foreach {check delay} {setup max hold min} {
     foreach {edge from} {fall -fall_from rise -rise_from} {
         set ends [find_timing_paths $from $scan_enable -path_delay $delay -group_path_count $path_limit \
@@ -76,19 +78,23 @@ foreach {check delay} {setup max hold min} {
             if {[get_name [$end startpoint_clock]] ne [get_name [$end target_clk]]} {
                 incr cross_clock
             }
-            set path [$end path]
-            foreach point [$path pins] {
-                if {![dict exists $seen_pins $point]} {
-                    dict set seen_pins $point 1
-                    if {[get_property $point direction] eq "output"} {
-                        lappend tree_drivers $point
-                    }
-                }
-            }
             if {![dict exists $endpoint_kind $pin]} {
                 dict set other $pin $slack
                 continue
             }
+            set stages 0
+            foreach point [[$end path] pins] {
+                if {[get_property $point direction] ne "output"} continue
+                incr stages
+                if {![dict exists $seen_pins $point]} {
+                    dict set seen_pins $point 1
+                    lappend tree_drivers $point
+                }
+            }
+            if {![dict exists $pin_stages $pin] || [dict get $pin_stages $pin] < $stages} {
+                dict set pin_stages $pin $stages
+            }
+            dict set pin_objects $pin [$end pin]
             if {[dict exists $timed $pin] && [dict get $timed $pin] <= $slack} {
                 continue
             }
@@ -162,6 +168,16 @@ foreach {check delay} {setup max hold min} {
             puts "worst $check path from the $edge of scan_en to a [lindex $group 0] in [lindex $group 1]"
             report_checks $from $scan_enable -to [lindex $entry 5] -path_delay $delay -digits 3 -fields {slew cap fanout}
         }
+    }
+}
+
+# cells on the longest path to each SCE pin, and its slew
+dict for {pin kind} $endpoint_kind {
+    if {[dict exists $pin_objects $pin]} {
+        set slew [format %.3f [get_property [dict get $pin_objects $pin] slew_max]]
+        puts $report "sce $pin [dict get $pin_stages $pin] $slew"
+    } else {
+        puts $report "sce $pin none none"
     }
 }
 

@@ -63,7 +63,7 @@ endef
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-clock-cells checks-power checks-clock-gates checks-hold-buffers checks-channels \
-	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-gate-enables checks-crosstalk checks-crosstalk-top \
+	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-reset-tree checks-gate-enables checks-crosstalk checks-crosstalk-top \
 	checks-powerup checks-port-wires checks-spares
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(filter-out checks-crosstalk-top checks-powerup,$(CHECKS)))
 
@@ -158,6 +158,7 @@ checks-clock-cells-fault:
 
 include scripts/power.mk
 include scripts/scan_enable.mk
+include scripts/reset_tree.mk
 include scripts/gate_enables.mk
 
 # flops behind clock gates

@@ -176,9 +176,9 @@ class Cone:
         return path[::-1]
 
     def reaching(self, kinds):
-        """Cells of the cone on a path to an end of one of the kinds"""
+        """Cells of the cone on a path to an end or a load of one of the kinds"""
         found = set()
-        for _, _, _, kind, driver in self.ends:
+        for _, _, _, kind, driver in self.ends + self.loads:
             if kind not in kinds:
                 continue
             pending = [driver]
@@ -217,10 +217,12 @@ def clock_classifier(blocks=()):
     return classify
 
 
-def signal_classifier(wanted):
+def signal_classifier(wanted, blocks=()):
     """Through every combinational cell, to the pins that wanted(master, cell, pin) names"""
 
     def classify(master, cell, pin):
+        if master in blocks:
+            return "load", f"partition {pin}"
         if cell is None:
             raise CannotRun(f"no Liberty cell {master}")
         if is_diode(cell):

@@ -64,10 +64,10 @@ endef
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-clock-cells checks-power checks-clock-gates checks-hold-buffers checks-channels \
 	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-reset-tree checks-gate-enables checks-crosstalk checks-crosstalk-top \
-	checks-powerup checks-port-wires checks-spares
+	checks-powerup checks-port-wires checks-spares checks-cell-counts
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(filter-out checks-crosstalk-top checks-powerup,$(CHECKS)))
 
-.PHONY: checks checks-faults checks-clock-cells checks-clock-cells-fault checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
+.PHONY: checks checks-faults checks-clock-cells checks-clock-cells-fault checks-cell-counts checks-cell-counts-fault checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
 
 # The checks read both levels' final layouts, netlists, parasitics and the partition's views, so
 # they build them first. A caller that has just built them passes CHECKS_INPUTS empty.
@@ -155,6 +155,29 @@ checks-clock-cells-fault:
 		--liberty $(firstword $(CHECKS_LIBS)) --block clock_block --out $(CHECKS_FAULTS)/clock_cells.txt,$(CHECKS_FAULTS)/clock_cells.txt,added: repair_buffer .sg13g2_buf_1.)
 	@grep -q "resized: 1 sg13g2_buf_8 to sg13g2_buf_2" $(CHECKS_FAULTS)/clock_cells.txt && ! grep -q "root_diode" $(CHECKS_FAULTS)/clock_cells.txt \
 		|| { echo "clock_cells: the resized buffer was not named, or the diode was"; exit 1; }
+
+# Cell counts of each level, synthesized and final, with spares and trees apart. There is no bound.
+CELL_COUNTS_LEVELS = --level $(CHAN) $(B)/1_synth.v $(CHECKS_CHAN_NETLIST) $(CHECKS_CHAN_DEF) $(B)/spare_cells.txt \
+	--level $(TOP) $(T)/1_synth.v $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_DEF) $(T)/spare_cells.txt
+CELL_COUNTS_ARGS = $(foreach lib,$(CHECKS_LIBS),--liberty $(lib)) --block $(CHAN) --clock core_clk --clock adc_clk
+
+checks-cell-counts:
+	python3 scripts/cell_counts.py $(CELL_COUNTS_LEVELS) $(CELL_COUNTS_ARGS) --out $(CHECKS_OUT)/cell_counts.txt
+
+# The counts can only fail to run: on a spare list with one line cut short, and on a missing layout.
+CELL_COUNTS_FAULTS = $(CHECKS_FAULTS)/cell_counts
+
+checks-cell-counts-fault:
+	@mkdir -p $(CELL_COUNTS_FAULTS)
+	@awk -F '\t' 'NR == 5 { NF = 4 } { print }' OFS='\t' $(B)/spare_cells.txt > $(CELL_COUNTS_FAULTS)/spare_cells_short.txt
+	@python3 scripts/cell_counts.py --level $(CHAN) $(B)/1_synth.v $(CHECKS_CHAN_NETLIST) $(CHECKS_CHAN_DEF) \
+		$(CELL_COUNTS_FAULTS)/spare_cells_short.txt $(CELL_COUNTS_ARGS) --out $(CELL_COUNTS_FAULTS)/short.txt > /dev/null; \
+	status=$$?; [ $$status -eq 2 ] && grep -q "^result  FAIL, could not run: unread line in" $(CELL_COUNTS_FAULTS)/short.txt \
+		&& echo "cell_counts: fails on a cut spare list" || { echo "cell_counts: did not fail on a cut spare list (exit $$status)"; exit 1; }
+	@python3 scripts/cell_counts.py --level $(CHAN) $(B)/1_synth.v $(CHECKS_CHAN_NETLIST) $(CELL_COUNTS_FAULTS)/absent.def \
+		$(B)/spare_cells.txt $(CELL_COUNTS_ARGS) --out $(CELL_COUNTS_FAULTS)/absent.txt > /dev/null; \
+	status=$$?; [ $$status -eq 2 ] && grep -q "^result  FAIL, could not run: missing input" $(CELL_COUNTS_FAULTS)/absent.txt \
+		&& echo "cell_counts: fails on a missing layout" || { echo "cell_counts: did not fail on a missing layout (exit $$status)"; exit 1; }
 
 include scripts/power.mk
 include scripts/scan_enable.mk

@@ -153,7 +153,7 @@ CLOCK_CELLS_CASE = $(CHECKS_CASES)/clock_cells
 checks-clock-cells-fault:
 	$(call expect_failure,python3 scripts/clock_cells.py --level clock_pair $(CLOCK_CELLS_CASE)/final.v $(CLOCK_CELLS_CASE)/planned.v \
 		--liberty $(firstword $(CHECKS_LIBS)) --block clock_block --out $(CHECKS_FAULTS)/clock_cells.txt,$(CHECKS_FAULTS)/clock_cells.txt,added: repair_buffer .sg13g2_buf_1.)
-	@grep -q "resized: 1 sg13g2_buf_8 to sg13g2_buf_2" $(CHECKS_FAULTS)/clock_cells.txt && ! grep -q "root_diode" $(CHECKS_FAULTS)/clock_cells.txt \
+	@grep -q "resized: clkbuf_leaf_0_core_clk sg13g2_buf_8 to sg13g2_buf_2" $(CHECKS_FAULTS)/clock_cells.txt && ! grep -q "root_diode" $(CHECKS_FAULTS)/clock_cells.txt \
 		|| { echo "clock_cells: the resized buffer was not named, or the diode was"; exit 1; }
 
 # Cell counts of each level, synthesized and final, with spares and trees apart. There is no bound.

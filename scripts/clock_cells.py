@@ -73,14 +73,11 @@ def main():
         changes = Counter(f"{planned_masters[name]} to {final.cells[name]}" for name in resized)
         figures.append(f"{level}: {len(planned.cells)} cells on the clock paths after the clock tree stage, "
                        f"{len(added)} added since, {len(elsewhere)} moved onto the clock since, {len(resized)} resized since")
-        if added:
-            notes.append(f"{level}: added: " + listed(f"{name} ({final.cells[name]})" for name in added))
-        if elsewhere:
-            notes.append(f"{level}: on the clock only after the clock tree stage: "
-                         + listed(f"{name} ({final.cells[name]})" for name in elsewhere))
         if resized:
-            notes.append(f"{level}: resized: " + ", ".join(f"{count} {change}" for change, count in changes.most_common())
-                         + "; for example " + listed((f"{name} {planned_masters[name]} to {final.cells[name]}" for name in resized), 5))
+            notes.append(f"{level}: resized " + ", ".join(f"{count} {change}" for change, count in changes.most_common()))
+        notes += [f"{level}: added: {name} ({final.cells[name]})" for name in added]
+        notes += [f"{level}: on the clock only after the clock tree stage: {name} ({final.cells[name]})" for name in elsewhere]
+        notes += [f"{level}: resized: {name} {planned_masters[name]} to {final.cells[name]}" for name in resized]
         passed &= not (added or elsewhere or resized)
         gone = sorted(name for name in planned.cells if name not in final.cells)
         if gone:

@@ -387,7 +387,7 @@ Two checks of the project's own close gaps of release 1.1 (`Suwannee-RX design r
 
 The clock gate enable check (``scripts/gate_enables.mk``) runs every bench run on the design as built beside a second ``srx_top`` that takes the same inputs and whose power gates are held open, and compares every register of the top outside the partitions at every falling edge of its clock. A power gate is one whose registers carry their own conditions in the RTL, so the open copy must match exactly where the enables cover every change. The 14 gates of the top's control registers are of that kind. The other 141 gates are their registers' load condition, so holding them open changes the function by design, and they stay as built; the script keeps each class with its reason and fails on a gate without one. Registers without reset are unknown in both copies until their first write. The copy's gate wrapper picks its open gates by a parameter, and its default is the RTL wrapper's cell. The bad input is the sequencer's enable without ``status_taken``, which shows ``status_valid`` differing in every run. ``make checks`` runs it on the RTL with all thirteen runs.
 
-The scan enable check (``scripts/scan_enable.mk``) times ``scan_en`` as an input in the shift mode, flat over the top and its four partitions with the extracted parasitics of both levels, at the slow and the fast corner. Its own constraints read the shift mode, lift the case analysis on ``scan_en`` and give it the shift mode's 40% budget from each shift clock's mean arrival, so both edges of ``scan_en`` are timed through its buffer tree to every scan flop's and clock gate's scan enable. It counts the scan flops and gates in the netlists and fails on any whose scan enable is not timed. The budget is counted against each clock's own registers, and a false path between the two shift clocks keeps one tree's latency from being set against the other's. The bad inputs are a turn at 97.5% of the shift period and one gate's scan enable taken off the paths.
+The scan enable check (``scripts/scan_enable.mk``) times ``scan_en`` as an input in the shift mode, flat over the top and its four partitions with the extracted parasitics of both levels, at the slow and the fast corner. Its own constraints read the shift mode, lift the case analysis on ``scan_en`` and give it the shift mode's 40% budget from each shift clock's mean arrival, so both edges of ``scan_en`` are timed through its buffer tree to every scan flop's and clock gate's scan enable. It counts the scan flops and gates in the netlists and fails on any whose scan enable is not timed. The budget is counted against each clock's own registers, and a false path between the two shift clocks keeps one tree's latency from being set against the other's. The bad inputs are a turn at 97.5% of the shift period and one gate's scan enable taken off the paths. From release 2.1 it also bounds the tree itself, flat over the top and its four partitions. No SCE pin may lie more than 12 cells below ``scan_en``, where the cells of a pin are those whose output lies on its longest timed path from the port, its own cell not counted. No SCE pin may see a slew over 0.5 ns at the slow corner. The tree may hold at most 2,500 cells, counted as every cell whose output lies on one of those paths, once in the top and once in each partition instance, and the report gives them by master. A third bad input is a copy of the slow report in which one SCE pin lies 99 cells deep with a slew of 2 ns and the tree holds 2,500 cells more, and the check must name all three.
 
 Crosstalk check
 ---------------
@@ -446,3 +446,54 @@ On release 1.3's top it failed: 226 of the 405 signal ports lay over the bound. 
 
 The spare check (``scripts/spare_cells.py``, ``checks-spares``) reads each level's final DEF and the list of spares that the flow wrote when it placed the groups. It fails a level in five cases: a logic cell lies more than 250 um (Manhattan, from its center to the nearest point of a group's outline) from every group; a spare's input is not on a net driven by a tie cell of its own group that reaches only that group's spares; a spare's output is on a net with any other pin; the list and the layout differ in a spare's master, place or presence, or a group has no tie cell; or the spares take more than 2% of the level's standard-cell area. Logic cells are every placed cell of class CORE but the spares, fill, decap and antenna diodes. Its test case (``tests/cases/checks/spare_cells``) holds two groups and five logic cells, with one cell 400.11 um from the nearest group, one spare input on a net that a logic cell drives and one spare output that drives a register, and the check must name all three. On release 1.3's partition, which has no spares, it fails with every logic cell too far.
 
+Clock, scan enable and reset trees
+----------------------------------
+
+Release 2.1 holds the trees of ``core_clk``, ``scan_en`` and the released core reset to the structure that their stages plan, and gives the cell counts of both levels. ``make checks`` runs every check below on the final layouts, and ``make checks-faults`` shows each failing on a bad input. Each check finds its trees by walking connectivity from a pin (the clock port, ``scan_en`` or the synchronizer's output), so that renamed or rebuilt trees are judged alike.
+
+The clock latency check (``checks-clock-latency``) fails over the specification's limits of 5.1 ns insertion delay and 0.7 ns skew, and also over this release's own targets of 2.90 ns and 0.62 ns, measured flat at the slow corner. Its second bad input is a report that lies between the targets and the limits, which must fail on both targets and on no limit.
+
+The clock cell check (`Suwannee-RX design review`, C-16; ``scripts/clock_cells.py``, ``checks-clock-cells``) walks ``core_clk`` in each level's final netlist from the port through buffers, inverters and clock gates (clock pin to GCLK) to the clock pins of registers and SRAMs. A partition's clock pin ends the walk at the top, and antenna diodes are loads, not cells on the path. Every cell on the paths must stand on the clock in the clock tree stage's netlist, which the check writes again from ``4_1_clock_tree.odb`` of each level, under the same instance name and with the same master. Tree buffers, clock gates, the partitions' feed buffers and the SRAMs' last buffers are all written by that stage. The check names every cell added, moved onto the clock or resized since, and fails on any. Its test case (``tests/cases/checks/clock_cells``) holds a resized leaf buffer, an added buffer and a diode on the root net, and the check must name the two buffers and not the diode.
+
+The reset tree check (`Suwannee-RX design review`, C-17; ``scripts/reset_tree.mk``, ``checks-reset-tree``) starts from the output of the top's core reset synchronizer, the one register named ``u_core_reset.*`` whose output reaches reset pins. It walks through every combinational cell into the partitions and fails when a reset pin lies more than 10 cells below that output, counting the cells on the longest path. Reset pins that a tie cell holds, through buffers or not, are counted apart. The timer then gives recovery and removal at every reset pin of ``srx_chan`` alone from its own constraints, of ``srx_top`` with the partition's timing models and flat, each at the slow and the fast corner in the functional mode. Any negative slack fails, and so does a reset pin of the synchronizer that has no recovery or removal check. At the top the partitions' reset pins are timed by the models' setup and hold arcs. The worst setup path of the top must leave at least 0.70 ns and the flat one at least 0.45 ns, over both corners, and each is named by its startpoint and endpoint. The bad inputs are a small top and partition whose deepest reset pin lies 11 cells below the synchronizer, with one at 10 cells that must pass, and copies of the build's reports with a negative recovery in the flat slow corner and one of the synchronizer's reset pins at the top without a recovery check.
+
+The cell count report (``scripts/cell_counts.py``, ``checks-cell-counts``) gives each level's cells from its synthesized and its final netlist. The final cells are counted in the first group that holds them: spares (the flow's list), clock tree buffers and clock gates, the ``scan_en`` tree, the reset tree, tie cells with the buffers and inverters on their nets, hold buffers (instances named ``hold*`` and every delay cell), antenna diodes, and the other logic. Fill and decap come from the final DEF. The tree groups use the same walks as the checks above, and the ``scan_en`` and reset trees of the top and four partitions add up to the counts of those checks. The report has no bound. It fails when an input is missing or when a line of the spare list, a netlist or the DEF's components cannot be read, which its bad inputs show.
+
+On release 2.0's layouts each new bound fails, as the reports in ``runs/checks/release_2_0/`` show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - check
+     - release 2.0
+     - bound
+   * - insertion delay, flat
+     - 3.069 ns
+     - 2.90 ns
+   * - skew, flat
+     - 0.697 ns
+     - 0.62 ns
+   * - clock tree cells changed since the clock tree stage
+     - 433 at the top (resized), 0 in the partition
+     - 0
+   * - cells from ``scan_en`` to an SCE pin
+     - 75
+     - 12
+   * - SCE slew, slow corner
+     - 1.483 ns
+     - 0.5 ns
+   * - ``scan_en`` tree cells
+     - 6,544
+     - 2,500
+   * - cells from the reset synchronizer to a reset pin
+     - 30
+     - 10
+   * - top setup slack
+     - +0.396 ns
+     - +0.70 ns
+   * - flat setup slack
+     - +0.206 ns
+     - +0.45 ns
+
+The slew bound applies to every SCE pin. The worst, 1.483 ns, is at the clock gate ``u_residual.g_macro[7].u_gate.u_cell``, while the worst setup path from ``scan_en`` ends with 1.018 ns. The top's setup figure is that of the check's own session on the flow's extracted parasitics. The sign-off command extracts the final database again and gives +0.477 ns for the same path, from the synchronizer's clock pin to ``u_chan0/core_rst_n``.

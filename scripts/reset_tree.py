@@ -182,6 +182,12 @@ def main():
                    f"of {total} register reset pins, {tied} of them held by tie cells through "
                    f"{len(top_ties) + len(partitions) * len(block_ties)} buffers and inverters")
 
+    flat_pins = set(top_pins) | {f"{part}/{pin}" for part in partitions for pin in block_pins}
+    flat_tied = set(top_tied) | {f"{part}/{pin}" for part in partitions for pin in block_tied}
+    elsewhere = sorted(flat_pins - flat_tied - {f"{name}/{pin}" for name, _, pin, _, _ in resets})
+    figures.append(f"{len(elsewhere)} reset pins neither tied nor reached from the synchronizer: " + ", ".join(elsewhere[:6])
+                   + (f" and {len(elsewhere) - 6} more" if len(elsewhere) > 6 else ""))
+
     # the pins each scope must time, by the names that its timer gives
     reached = {f"{name}/{pin}" for name, _, pin, kind, _ in resets}
     scope_pins = {

@@ -106,6 +106,15 @@ detailed_placement
 check_placement -verbose
 assign_clock_layers $clock_port
 
+# Later stages must neither resize nor remove the cells of the tree.
+lassign [clock_nets $clock_port] trunk leaves
+foreach net [concat $trunk $leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        [$driver getInst] setDoNotTouch 1
+    }
+}
+
 # reports, with the port budgets counted from the tree
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -74,7 +74,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_macro_buffer sg13g2_buf_4
 set clock_fanout 8
-set clock_max_skew 0.20
+set clock_max_skew 0.12
 
 # post-tree repair
 set hold_margin 0.05

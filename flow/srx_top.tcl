@@ -121,11 +121,12 @@ set adc_clock_port adc_clk
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
-set clock_max_skew 0.30
-set clock_repair_skew 0.15
+set clock_max_skew 0.15
 set clock_macro_buffer sg13g2_buf_8
-set clock_delay_buffer sg13g2_buf_4
-set clock_partition_delay 0
+set clock_delay_buffer sg13g2_buf_8
+set clock_partition_delay {u_chan0 1 u_chan1 2 u_chan2 0 u_chan3 1}
+set clock_top_delay 3
+set clock_top_delay_buffer sg13g2_buf_8
 set clock_partition_stages 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
 set sram_clock_advance 2

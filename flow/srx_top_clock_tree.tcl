@@ -81,6 +81,9 @@ set root [[[$block findBTerm $clock_port] getNet] getITerms]
 set root_buffer [lindex [lmap iterm $root { if {[$iterm isInputSignal]} { $iterm getInst } else continue }] 0]
 set root_net [[$root_buffer findITerm X] getNet]
 lassign [[$root_buffer findITerm X] getAvgXY] found root_x root_y
+set own [lmap iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] } else continue
+}]
 foreach item $partition_pins {
     lassign $item name pin
     $pin connect $root_net
@@ -96,10 +99,9 @@ foreach item $partition_pins {
 }
 detailed_placement
 
-# A partition's clock pin must have its own net, which is routed as a trunk. The top's own tree
-# comes out later on routed wires than the tree builder foresees, against the partitions'
-# branches, which are short, so each partition's pin is fed through delay buffers beside it.
-# Their count is set from the flat latency of a routed run.
+# A partition's clock pin must have its own net, which is routed as a trunk. The feeds differ in
+# length, so the partitions nearer the root are held back by delay buffers beside their pins until
+# the four pins meet within one stage. The counts come from the flat latency of a routed run.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $block_master} continue
     set pin [$inst findITerm $clock_port]
@@ -110,12 +112,22 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     lassign [$pin getAvgXY] found x y
     set x [expr {$x > [[$block getDieArea] xMax] / 2 ? $x - [ord::microns_to_dbu 12] : $x + [ord::microns_to_dbu 12]}]
-    for {set stage 0} {$stage < $clock_partition_delay} {incr stage} {
+    for {set stage 0} {$stage < [dict get $clock_partition_delay $name]} {incr stage} {
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/$clock_port] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${name}_clock_delay_buffer_$stage -net_name ${name}_clock_delay_$stage
     }
 }
+
+# The top's own tree is held back by buffers at its root, so that its registers fall within the
+# window of the partitions' registers, whose trees lie behind the feeds. A single chain in the
+# trunk costs less power than padding every branch, and the count comes from a routed run.
+for {set stage 0} {$stage < $clock_top_delay} {incr stage} {
+    insert_buffer -buffer_cell $clock_top_delay_buffer -load_pins $own \
+        -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+        -buffer_name clock_top_delay_buffer_$stage -net_name clock_top_delay_$stage
+}
+detailed_placement
 
 # An SRAM holds its inputs 0.38 ns past its clock at the fast corner, longer than its port
 # registers take to change their outputs. Each SRAM's own gate is therefore fed from a few
@@ -156,6 +168,17 @@ foreach gate $gates {
 detailed_placement
 foreach port [list $clock_port $adc_clock_port] {
     assign_clock_layers $port
+}
+
+# Later stages must neither resize nor remove the cells of either tree.
+foreach port [list $clock_port $adc_clock_port] {
+    lassign [clock_nets $port] trunk leaves
+    foreach net [concat $trunk $leaves] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+        }
+    }
 }
 
 # reports, with the port budgets counted from the tree

@@ -80,11 +80,6 @@ foreach {port rule} [list adc_rst_n adc_reset_spacing $adc_clock_port adc_clock_
 source flow/srx_top_route_layers.tcl
 global_route -guide_file $build/5_1_global_route.guide -congestion_report_file $build/5_1_congestion.rpt -congestion_iterations 250 -verbose
 
-# The tree is evened out on the routes' parasitics, where the long branches to the south edge
-# come out later than placement foretold.
-estimate_parasitics -global_routing
-repair_clock_tree -max_skew $clock_repair_skew -judge_by skew
-
 # repair on the routes' parasitics, then the routes of what moved
 estimate_parasitics -global_routing
 repair_design

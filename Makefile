@@ -209,6 +209,16 @@ chan-signoff: $(B)/6_final.def $(B)/6_final.gds
 	signoff run signoff/$(CHAN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(CHAN) $(SIGNOFF_ARGS)
 
 include flow/srx_top.mk
+
+# A spare flop's clock on its nearest leaf, at each level, as a trial on the final layout that
+# leaves every build product as it is
+.PHONY: spare-clock-trial
+spare-clock-trial:
+	@for level in $(CHAN) $(TOP); do \
+		LEVEL=$$level BUILD_DIR=build/$$level TRIAL_REPORT=build/$$level/spare_clock_trial.txt $(PNR) flow/spare_clock_trial.tcl \
+			> build/$$level/logs/spare_clock_trial.log 2>&1 || { tail -25 build/$$level/logs/spare_clock_trial.log; exit 1; }; \
+		head -15 build/$$level/spare_clock_trial.txt; \
+	done
 include scripts/checks.mk
 
 # the test command of the README, which CI runs

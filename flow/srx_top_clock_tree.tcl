@@ -164,6 +164,13 @@ foreach gate $gates {
         set old $next
     }
     puts "SRAM clock gate [$gate getName] on [$chosen getName]"
+
+    # The tree sized this buffer for its own branch, and a gate far off on its net made the
+    # registers below it 0.5 ns late on routed wires, so it takes the root buffer's size.
+    set driver [[$chosen getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in $clock_buffers} {
+        $driver swapMaster [$db findMaster $clock_root_buffer]
+    }
 }
 detailed_placement
 foreach port [list $clock_port $adc_clock_port] {

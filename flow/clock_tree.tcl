@@ -132,3 +132,4 @@ report_check_types -max_fanout -max_slew -max_capacitance -violators >> $build/4
 report_design_area
 
 write_db $build/4_1_clock_tree.odb
+write_verilog $build/4_1_clock_tree.v

@@ -125,7 +125,7 @@ set clock_max_skew 0.15
 set clock_macro_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_8
 set clock_partition_delay {u_chan0 0 u_chan1 1 u_chan2 0 u_chan3 0}
-set clock_top_delay 2
+set clock_top_delay 1
 set clock_top_delay_buffer sg13g2_buf_8
 set clock_partition_stages 2
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}

@@ -80,11 +80,11 @@ proc leaf_load {leaf_name driver_pin} {
 }
 
 proc register_window {} {
-    global macro_masters
+    global macro_masters clock_port
     set late {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins -edge_triggered] {
         set master [get_property [get_property $pin instance] ref_name]
-        if {$master in $macro_masters} continue
+        if {$master in $macro_masters || [info exists ::block_master] && $master eq $::block_master} continue
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
             lappend late $arrival

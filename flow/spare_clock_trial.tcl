@@ -99,8 +99,7 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set before [leaf_load $leaf_name $driver_pin]
 set window_before [register_window]
 
-# clock pin moved from its tie to the leaf, and both nets routed again
-begin_trial
+# clock pin moved from its tie to the leaf, and both nets routed again; the database is never written
 set pin [$chosen findITerm CLK]
 set tie [$pin getNet]
 global_route -start_incremental
@@ -112,13 +111,11 @@ foreach net [list $tie $leaf] {
     }
 }
 global_route -end_incremental
-detailed_route -or_seed $route_seed -verbose 0
+with_output_to_variable routed { detailed_route -or_seed $route_seed }
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set after [leaf_load $leaf_name $driver_pin]
 set window_after [register_window]
 set spare_arrival [get_property [get_pins $spare_name/CLK] arrival_max_rise]
-with_output_to_variable markers { detailed_route -check_only }
-end_trial -undo
 
 # report
 set file [open $report_file w]
@@ -143,7 +140,7 @@ puts $file "leaf net before the trial"
 puts $file [dict get $before text]
 puts $file "leaf net in the trial"
 puts $file [dict get $after text]
-puts $file "router check of the trial"
-puts $file $markers
+puts $file "router in the trial"
+puts $file [join [lsearch -all -inline -regexp [split $routed \n] {[Vv]iolations|[Ww]ire length =}] \n]
 close $file
 puts "spare clock trial written to $report_file"

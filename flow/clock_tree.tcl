@@ -106,6 +106,15 @@ detailed_placement
 check_placement -verbose
 assign_clock_layers $clock_port
 
+# Later stages must neither resize nor remove the cells of the tree.
+lassign [clock_nets $clock_port] trunk leaves
+foreach net [concat $trunk $leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        [$driver getInst] setDoNotTouch 1
+    }
+}
+
 # reports, with the port budgets counted from the tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -123,3 +132,4 @@ report_check_types -max_fanout -max_slew -max_capacitance -violators >> $build/4
 report_design_area
 
 write_db $build/4_1_clock_tree.odb
+write_verilog $build/4_1_clock_tree.v

@@ -15,3 +15,9 @@ proc repair_extracted_timing {hold_margin rules seed} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         -route_args [list -or_seed $seed]
 }
+
+# Clock trees of every clock, clusters of the given size, skew within the bound, buffers only and
+# no non-default rule. The bound also caps the skew that the tree builder spends on data paths.
+proc build_clock_trees {fanout max_skew} {
+    clock_tree_synthesis -sink_clustering_size $fanout -max_skew $max_skew -no_inverters -apply_ndr none
+}

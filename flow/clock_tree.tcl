@@ -78,7 +78,7 @@ detailed_placement
 
 # tree
 set_cts_config -sink_clustering_size $clock_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -no_inverters -apply_ndr none
+build_clock_trees $clock_fanout $clock_max_skew
 
 # The tree puts delay buffers between the shared buffer and the macro, since it counts the macro's
 # own clock latency. They go, so that the macro hangs on the shared buffer itself and reads early

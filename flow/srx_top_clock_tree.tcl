@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 
 # both trees
 set_cts_config -sink_clustering_size $clock_fanout -buf_list $clock_buffers -root_buf $clock_root_buffer
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew -no_inverters -apply_ndr none
+build_clock_trees $clock_fanout $clock_max_skew
 unset_dont_touch [get_cells macro_clock_buffer_*]
 detailed_placement
 

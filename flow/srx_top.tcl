@@ -81,6 +81,7 @@ set topmetal1_offset 37.92
 set topmetal2_width 10.00
 set topmetal2_pitch 100.80
 set topmetal2_offset 25.20
+set pin_end_stitch_pitch 25.00
 
 # scan: the top's own chains on scan ports 32 to 46 (core_clk) and 47 (adc_clk)
 set scan_chains 16

@@ -207,6 +207,12 @@ set topvia1 [block_via via5_6_4000_1420]
 set topvia2 [block_via via6_7_4000_10000]
 set swire [odb::dbSWire_create $vdd ROUTED]
 set metal4 [$tech findLayer Metal4]
+
+# The via stack leaves too little Metal3 on a rail for the layer's minimum area, so each stitch
+# gets a pad as long as the area needs at the layer's width.
+set metal3 [$tech findLayer Metal3]
+set metal3_height [$metal3 getWidth]
+set metal3_pad [expr {int(ceil([$metal3 getArea] / double($metal3_height) / 2 / 10.0)) * 10 + 10}]
 set metal5 [$tech findLayer Metal5]
 set topmetal1 [$tech findLayer TopMetal1]
 
@@ -281,6 +287,8 @@ foreach side {west east} {
             foreach via $rail_vias {
                 odb::dbSBox_create $swire $via $x $rail STRIPE
             }
+            odb::dbSBox_create $swire $metal3 [expr {$x - $metal3_pad}] [expr {$rail - $metal3_height / 2}] \
+                [expr {$x + $metal3_pad}] [expr {$rail + $metal3_height / 2}] DRCFILL
         }
         odb::dbSBox_create $swire $metal4_via $x $slot_middle STRIPE
         odb::dbSBox_create $swire $topvia1 $x $slot_middle STRIPE

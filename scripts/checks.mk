@@ -64,7 +64,7 @@ endef
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := checks-flat-timing checks-clock-latency checks-clock-cells checks-power checks-clock-gates checks-hold-buffers checks-channels \
 	checks-manufacturing checks-scan checks-reset checks-scan-enable checks-reset-tree checks-gate-enables checks-crosstalk checks-crosstalk-top \
-	checks-powerup checks-port-wires checks-spares checks-cell-counts
+	checks-powerup checks-port-wires checks-spares checks-cell-counts checks-pin-end-drop
 CHECKS_FAULT_TARGETS := $(addsuffix -fault,$(filter-out checks-crosstalk-top checks-powerup,$(CHECKS)))
 
 .PHONY: checks checks-faults checks-clock-cells checks-clock-cells-fault checks-cell-counts checks-cell-counts-fault checks-trial-gds-$(CHAN) checks-trial-gds-$(TOP) $(CHECKS) $(CHECKS_FAULT_TARGETS)
@@ -183,6 +183,7 @@ include scripts/power.mk
 include scripts/scan_enable.mk
 include scripts/reset_tree.mk
 include scripts/gate_enables.mk
+include scripts/pin_end_drop.mk
 
 # flops behind clock gates
 checks-clock-gates:

@@ -246,7 +246,7 @@ No run reaches these behaviours of the RTL or shows these faults:
 - A residual macro's clock gate held open. Every access of the original design finds the gate open, because its enable contains the macro's A_MEN and, in BIST mode, the whole BIST window. The extra edges therefore all find A_MEN or A_BIST_MEN low, so the macro neither reads nor writes, and A_DOUT holds.
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
 - A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
-- The supply of the pin-end regions under traffic that the bench does not send. The sign-off drop analysis uses the ``workload`` run, whose configuration packets come in bursts, and finds the top's worst drop, 2.3 mV, in the west region. A host stream that toggled every input in every cycle would draw about 0.46 mA through the east region's 60 ohm VDD path (an estimate from the wire capacitance), which no run or analysis covers.
+- The supply of the pin-end regions under traffic that the bench does not send. The sign-off drop analysis uses the ``workload`` run, whose configuration packets come in bursts, and finds the top's worst drop, 2.3 mV, in the west region. A host stream that toggled every input in every cycle is sent by no run, and only the pin-end drop check estimates its drop (section *Pin-end supply*).
 - A spare group's cells used in a metal-only change. The spare check shows that the spares are tied and open, not that a change can reach them within its routing, and no run has used one.
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
 - A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
@@ -497,3 +497,24 @@ On release 2.0's layouts each new bound fails, as the reports in ``runs/checks/r
      - +0.45 ns
 
 The slew bound applies to every SCE pin. The worst, 1.483 ns, is at the clock gate ``u_residual.g_macro[7].u_gate.u_cell``, while the worst setup path from ``scan_en`` ends with 1.018 ns. The top's setup figure is that of the check's own session on the flow's extracted parasitics. The sign-off command extracts the final database again and gives +0.477 ns for the same path, from the synchronizer's clock pin to ``u_chan0/core_rst_n``.
+
+Pin-end supply
+--------------
+
+The pin-end drop check (`Suwannee-RX design review`, C-18; ``scripts/pin_end_drop.py``, ``checks-pin-end-drop``) estimates the static drop on VDD at the cells of the top's two pin-end regions while every host and ADC input toggles in every core cycle, a load that the sign-off workload never gives. It reads the regions and their cells from the top's final DEF and builds the resistor network of VDD from the layout's own supply wires and vias: the regions' rails, the Metal4 and Metal5 straps, the TopMetal1 channel and mouth straps and the stitches. The sheet and cut resistances are those of the technology LEF, which the sign-off drop analysis also takes. Each cell draws its current from the rail under its VDD pin. A cell on an input port's path charges the wire capacitance of its net, from the typical parasitics, every second core cycle (C x 1.20 V x 137 MHz / 2), and the ADC clock's root buffer charges its net once in every period at 20.46 MHz. The drivers of output ports are reported apart and not judged. The network reaches from the die's edge to the die's middle, between the TopMetal2 VDD straps on either side of the channel, and every TopMetal2 shape in it is taken as the supply pin. The rest of the grid, the cells' pin and internal capacitance and any drop inside the partitions are left out, so the figure is an estimate and not a sign-off analysis. The bound is the top's share of the static drop, 15 mV. The check also fails on a missing file, on a line of the DEF's supply nets that it cannot read and on a region without cells.
+
+.. list-table:: Pin-end drop check (bound 15 mV)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - top
+     - east region
+     - west region
+   * - release 2.0
+     - 90.1 mV (0.875 mA, 119 ohm)
+     - 20.2 mV (0.237 mA, 113 ohm)
+   * - first routed top of release 2.1
+     - 10.6 mV (0.906 mA, 20.2 ohm)
+     - 2.7 mV (0.236 mA, 21.4 ohm)
+
+The current is that of the whole region, and the resistance is the one from the supply pins to the worst cell alone, the buffer of ``cfg_tdata[20]`` at the die's east edge and that of ``adc_data_i[0]`` at the west edge. With the output drivers toggling as well, the east region draws 0.052 mA more and its drop rises by 0.3 mV. The figure of release 2.0 is kept in ``runs/checks/release_2_0/pin_end_drop.txt``. ``make checks-faults`` makes its bad inputs from the build's own top: a copy without the TopVia1 cuts of the stitches inside the regions, which then reach the TopMetal1 strap only through the Metal5 strap from the channel's mouth (60.2 mV east and 15.8 mV west on the first routed top of release 2.1), a copy whose east region is moved into the die's south-east corner, where no top cell stands, and a missing parasitics file.

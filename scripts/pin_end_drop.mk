@@ -31,7 +31,7 @@ checks-pin-end-drop-fault:
 		END { print removed + 0 > "$(PIN_END_FAULTS)/removed.txt" },$(PIN_END_FAULTS)/unstitched.def)
 	@[ "$$(cat $(PIN_END_FAULTS)/removed.txt)" -gt 0 ] || { echo "pin_end_drop: no stitch found to remove"; exit 1; }
 	$(call expect_failure,$(PIN_END_DROP) --def $(PIN_END_FAULTS)/unstitched.def --spef $(call checks_spef,CHECKS_SPEF_DIR_TOP,typ) \
-		$(PIN_END_ARGS) --out $(PIN_END_FAULTS)/unstitched.txt,$(PIN_END_FAULTS)/unstitched.txt,east: drop ([2-9][0-9]|[1-9][0-9][0-9]+)\.[0-9]+ mV)
+		$(PIN_END_ARGS) --out $(CHECKS_FAULTS)/pin_end_drop.txt,$(CHECKS_FAULTS)/pin_end_drop.txt,east: drop ([2-9][0-9]|[1-9][0-9][0-9]+)\.[0-9]+ mV)
 	$(call pin_end_mutate,$$2 == "pin_end_east" && regions { $$5 = 100; $$9 = 23200 },$(PIN_END_FAULTS)/moved.def)
 	@$(PIN_END_DROP) --def $(PIN_END_FAULTS)/moved.def --spef $(call checks_spef,CHECKS_SPEF_DIR_TOP,typ) $(PIN_END_ARGS) \
 		--out $(PIN_END_FAULTS)/moved.txt > /dev/null; status=$$?; \

@@ -98,10 +98,10 @@ $(B)/2_4_spares.odb $(B)/spare_cells.txt &: $(call sums,$(B)/2_3_power_grid.odb 
 chan-floorplan: $(B)/2_4_spares.odb
 
 # placement
-$(B)/3_1_global_place.odb: $(call sums,$(B)/2_4_spares.odb flow/global_place.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/3_1_global_place.odb: $(call sums,$(B)/2_4_spares.odb flow/global_place.tcl flow/signal_tree.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,global_place)
 
-$(B)/3_2_scan_stitch.odb $(B)/3_2_scan_stitch.v $(B)/3_2_scan_stitch.def &: $(call sums,$(B)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(B)/3_2_scan_stitch.odb $(B)/3_2_scan_stitch.v $(B)/3_2_scan_stitch.def &: $(call sums,$(B)/3_1_global_place.odb flow/scan_stitch.tcl flow/signal_tree.tcl $(FLOW_COMMON))
 	$(call stage,scan_stitch)
 
 $(B)/3_3_detail_place.odb $(B)/3_3_detail_place.def &: $(call sums,$(B)/3_2_scan_stitch.odb flow/detail_place.tcl flow/unloaded_buffers.tcl $(FLOW_COMMON) $(CHAN_SDC_FUNC))

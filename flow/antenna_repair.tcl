@@ -23,7 +23,10 @@ foreach bterm [$block getBTerms] {
     set inst [odb::dbInst_create $block $diode "input_diode_$count"]
     $inst setLocation {*}[[$load getInst] getLocation]
     $inst setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr count
 }
 global_connect

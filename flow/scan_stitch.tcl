@@ -190,38 +190,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan enable as a buffer tree of at most eight loads a driver, built by location
-set enable [[$block findBTerm scan_en] getNet]
-set loads [lmap iterm [$enable getITerms] {
-    if {![$iterm isInputSignal]} continue
-    list $iterm {*}[centre [$iterm getInst]]
-}]
-set level 0
-while {[llength $loads] > 8} {
-    set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
-    set ordered [strip_order $loads [ord::microns_to_dbu 40]]
-    set loads {}
-    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-        set group [lrange $ordered $first [expr {$first + 7}]]
-        set name "scan_enable_tree_${level}_[expr {$first / 8}]"
-        set net [odb::dbNet_create $block $name]
-        set inst [odb::dbInst_create $block $master $name]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm X] connect $net
-        foreach item $group {
-            [lindex $item 0] connect $net
-        }
-        lappend loads [list [$inst findITerm A] $x $y]
+# scan enable and reset trees on the placed loads
+if {$tree_stage eq "scan_stitch"} {
+    source flow/signal_tree.tcl
+    foreach {prefix net} [tree_nets] {
+        build_signal_tree $net $prefix
     }
-    incr level
 }
-foreach item $loads {
-    [lindex $item 0] connect $enable
-}
-puts "scan chains: $index, scan enable tree levels: $level"
+puts "scan chains: $index"
 
 global_connect
 write_db $build/3_2_scan_stitch.odb

@@ -88,6 +88,21 @@ set scan_ports {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47}
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
 
+# Scan enable and reset trees, as in the partition. The released core reset is the output of the
+# synchronizer's scan mode multiplexer, and the synchronizer stands at the middle of the
+# partitions' reset pins, which is also the middle of the column's registers.
+set tree_ports {scan_en}
+set reset_synchronizer_output {u_core_reset.u_sync.q*}
+set reset_synchronizer_cells {u_core_reset.*}
+set tree_masters {sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
+set tree_fanout 32
+set tree_leaf_span 200.0
+set tree_span 1500.0
+set tree_wire_capacitance 0.000176
+# The top's trees are built in detail placement, after the port registers have moved to the
+# SRAM and partition pins and the scan enable has its port buffer.
+set tree_stage detail_place
+
 # Spare groups on a checkerboard over the column, at most this reach from every row point, and
 # one in each pin-end region. The column's rows lie between the SRAM rows over 2.7 mm, so it
 # needs more groups for its area than the partition, and a group holds one cell of each kind,

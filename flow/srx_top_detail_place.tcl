@@ -227,12 +227,15 @@ foreach bterm [$block getBTerms] {
     if {$buffer eq ""} {
         set buffer [odb::dbInst_create $block [$db findMaster $port_input_buffer] "port_buffer_[llength $port_buffers]"]
         set inner [odb::dbNet_create $block "port_buffer_net_[llength $port_buffers]"]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             $iterm disconnect
             $iterm connect $inner
         }
         [$buffer findITerm [expr {$output ? "X" : "A"}]] connect $net
         [$buffer findITerm [expr {$output ? "A" : "X"}]] connect $inner
+        $net setDoNotTouch $kept
     }
     set master [expr {$output ? $port_output_buffer : $port_input_buffer}]
     if {[dict exists $port_strong_inputs $name]} {
@@ -285,6 +288,17 @@ dict for {side members} $channel_buffers {
     }
 }
 global_connect
+detailed_placement
+
+# Scan enable and reset trees on the placed loads, the scan enable's below its port buffer. The
+# legalizer then places the trees' cells.
+source flow/signal_tree.tcl
+foreach {prefix net} [tree_nets] {
+    if {[llength [$net getBTerms]]} {
+        set net [[[[lindex [other_end $net 0] 0] getInst] findITerm X] getNet]
+    }
+    build_signal_tree $net $prefix
+}
 detailed_placement
 # The buffers and their pins' nets are kept as they are, so that no later repair puts a cell
 # between a pin and its buffer.

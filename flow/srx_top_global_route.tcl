@@ -21,7 +21,10 @@ proc add_diode {net x y} {
     set inst [odb::dbInst_create $block $diode "antenna_diode_$diodes"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr diodes
 }
 proc input_loads {net} {
@@ -47,10 +50,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set load [lindex [input_loads [$bterm getNet]] 0]
     if {$load ne ""} {
-        set kept [[$bterm getNet] isDoNotTouch]
-        [$bterm getNet] setDoNotTouch 0
         add_diode [$bterm getNet] {*}[[$load getInst] getLocation]
-        [$bterm getNet] setDoNotTouch $kept
         if {[[$load getInst] getGroup] ne "NULL"} {
             [[$load getInst] getGroup] addInst [$block findInst "antenna_diode_[expr {$diodes - 1}]"]
         }

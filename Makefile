@@ -145,7 +145,7 @@ CHAN_BACK := flow/clock_nets.tcl flow/corners.tcl flow/layout_rules.tcl
 $(B)/4_1_clock_tree.odb: $(call sums,$(B)/3_3_detail_place.odb flow/clock_tree.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,clock_tree)
 
-$(B)/4_2_clock_repair.odb: $(call sums,$(B)/4_1_clock_tree.odb flow/clock_repair.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
+$(B)/4_2_clock_repair.odb: $(call sums,$(B)/4_1_clock_tree.odb flow/clock_repair.tcl flow/signal_tree.tcl $(CHAN_BACK) $(FLOW_COMMON) $(CHAN_SDC_FUNC))
 	$(call stage,clock_repair)
 
 # routing

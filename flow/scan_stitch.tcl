@@ -190,12 +190,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan enable and reset trees on the placed loads
+# Scan enable and reset trees on the placed loads, so that placement repair sees them. They are
+# built again once the clock tree stands.
 if {$tree_stage eq "scan_stitch"} {
     source flow/signal_tree.tcl
-    foreach {prefix net} [tree_nets] {
-        build_signal_tree $net $prefix
-    }
+    build_signal_trees
 }
 puts "scan chains: $index"
 

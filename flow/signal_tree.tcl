@@ -1,12 +1,31 @@
 # The nets that get a tree of their own, each with the stem of its cells' names: the listed ports'
-# nets and, where the level has a reset synchronizer, the released reset behind its scan mode
-# multiplexer.
+# nets (below the port's own buffer where it has one), the clock gates' test enable where logic
+# drives it, and, where the level has a reset synchronizer, the released reset behind its scan
+# mode multiplexer.
 proc tree_nets {} {
     global tree_ports
     set block [ord::get_db_block]
     set nets {}
     foreach port $tree_ports {
-        lappend nets ${port}_tree [[$block findBTerm $port] getNet]
+        set net [[$block findBTerm $port] getNet]
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set buffer [[lindex $loads 0] getInst]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![string match *_tree_* [$buffer getName]]} {
+            set net [[$buffer findITerm X] getNet]
+        }
+        lappend nets ${port}_tree $net
+    }
+    set enables {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SCE] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+        dict set enables [$net getName] $net
+    }
+    foreach net [dict values $enables] {
+        lappend nets test_enable_tree_[llength [dict keys [dict filter $nets key test_enable_tree_*]]] $net
     }
     if {[info exists ::reset_synchronizer_output]} {
         lappend nets core_rst_sync_n_tree [released_reset]
@@ -59,7 +78,9 @@ proc tree_load {items} {
     list [expr {$pins + $wire * $::tree_wire_capacitance}] [expr {$width + $height}]
 }
 
-# Halves a group at the median of its longer side until each part fits one driver.
+# Splits a group along its longer side until each part fits one driver. A group of more loads
+# than a driver takes is cut after a whole number of full drivers' loads, so that few drivers
+# are left part empty.
 proc tree_clusters {items span} {
     global tree_fanout tree_masters
     lassign [tree_load $items] load extent
@@ -71,7 +92,8 @@ proc tree_clusters {items span} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
+    set count [llength $sorted]
+    set half [expr {$count > $tree_fanout ? $tree_fanout * int(ceil($count / (2.0 * $tree_fanout))) : $count / 2}]
     concat [tree_clusters [lrange $sorted 0 $half-1] $span] [tree_clusters [lrange $sorted $half end] $span]
 }
 
@@ -79,7 +101,7 @@ proc tree_clusters {items span} {
 # gets one driver at its centre, the smallest that drives its load, and the drivers are clustered
 # in turn until one is left, which the net's own driver feeds. The tree's cells and nets are kept
 # from repair, so that no buffer is strung onto them later.
-proc build_signal_tree {net prefix} {
+proc build_signal_tree {net prefix {early {}}} {
     global tree_masters tree_leaf_span tree_span
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -88,8 +110,21 @@ proc build_signal_tree {net prefix} {
     set row [ord::microns_to_dbu 3.78]
     $net setDoNotTouch 0
 
+    # A load whose cell drives another tree stays on the net beside the root, so that the other
+    # tree starts no deeper than this one.
+    set root_loads {}
     set items [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        set drives 0
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] in $early} {
+                set drives 1
+            }
+        }
+        if {$drives} {
+            lappend root_loads $iterm
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             lassign [[$iterm getInst] getLocation] x y
@@ -169,4 +204,37 @@ proc build_signal_tree {net prefix} {
     }
     puts "[$net getName]: tree of $level levels, [expr {[llength $cells] / 2}] cells ([join [lmap {master count} $counts { list $master $count }] {, }])"
     return $level
+}
+
+# Every tree of the level taken out again, its loads back on the net that fed it. The clock
+# tree stage moves clock gates and registers, so the trees are built anew on its placement.
+proc remove_signal_trees {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match *_tree_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        $input setDoNotTouch 0
+        $output setDoNotTouch 0
+        $inst setDoNotTouch 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        $input setDoNotTouch 1
+        incr removed
+    }
+    puts "tree cells removed: $removed"
+}
+
+# every tree of the level
+proc build_signal_trees {} {
+    set nets [tree_nets]
+    foreach {prefix net} $nets {
+        build_signal_tree $net $prefix [dict values $nets]
+    }
 }

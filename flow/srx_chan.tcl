@@ -41,12 +41,13 @@ set scan_chains 8
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}
 
-# Scan enable and reset trees, built on the placed loads. A driver takes at most the given load
-# in pF, at which its output slew at the slow corner is about 0.25 ns. Wires are estimated at the
-# capacitance of Metal2 and Metal3 in the kit's table, in pF per um.
+# Scan enable and reset trees, built on the placed loads. A driver takes at most eight loads,
+# the library's fanout limit, and at most the given load in pF, at which its output slew at
+# the slow corner is about 0.25 ns. Wires are estimated at the capacitance of Metal2 and Metal3
+# in the kit's table, in pF per um.
 set tree_ports {scan_en core_rst_n}
 set tree_masters {sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
-set tree_fanout 32
+set tree_fanout 8
 set tree_leaf_span 200.0
 set tree_span 1500.0
 set tree_wire_capacitance 0.000176

@@ -81,7 +81,7 @@ top-floorplan: $(T)/2_4_spares.odb
 $(T)/3_1_global_place.odb: $(call top_sums,$(T)/2_4_spares.odb flow/global_place.tcl flow/signal_tree.tcl $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,global_place)
 
-$(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl flow/signal_tree.tcl $(TOP_COMMON))
+$(T)/3_2_scan_stitch.odb $(T)/3_2_scan_stitch.v $(T)/3_2_scan_stitch.def &: $(call top_sums,$(T)/3_1_global_place.odb flow/scan_stitch.tcl $(TOP_COMMON))
 	$(call top_stage,scan_stitch)
 
 $(T)/3_3_detail_place.odb $(T)/3_3_detail_place.def $(T)/spare_cells.txt &: $(call top_sums,$(T)/3_2_scan_stitch.odb flow/srx_top_detail_place.tcl flow/signal_tree.tcl flow/spare_cells.tcl flow/srx_top_clock_nets.tcl flow/unloaded_buffers.tcl $(TOP_COMMON) $(TOP_SDC))
@@ -115,7 +115,7 @@ TOP_BACK := flow/srx_top_clock_nets.tcl flow/clock_nets.tcl flow/srx_top_corners
 $(T)/4_1_clock_tree.odb: $(call top_sums,$(T)/3_3_detail_place.odb flow/srx_top_clock_tree.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_clock_tree)
 
-$(T)/4_2_clock_repair.odb: $(call top_sums,$(T)/4_1_clock_tree.odb flow/srx_top_clock_repair.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+$(T)/4_2_clock_repair.odb: $(call top_sums,$(T)/4_1_clock_tree.odb flow/srx_top_clock_repair.tcl flow/signal_tree.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
 	$(call top_stage,srx_top_clock_repair)
 
 top-cts: $(T)/4_2_clock_repair.odb

@@ -95,12 +95,12 @@ set tree_ports {scan_en}
 set reset_synchronizer_output {u_core_reset.u_sync.q*}
 set reset_synchronizer_cells {u_core_reset.*}
 set tree_masters {sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
-set tree_fanout 32
+set tree_fanout 8
 set tree_leaf_span 200.0
 set tree_span 1500.0
 set tree_wire_capacitance 0.000176
-# The top's trees are built in detail placement, after the port registers have moved to the
-# SRAM and partition pins and the scan enable has its port buffer.
+# The top's first trees are built in detail placement, once the scan enable has its port buffer
+# and the port registers stand at the SRAM and partition pins.
 set tree_stage detail_place
 
 # Spare groups on a checkerboard over the column, at most this reach from every row point, and

@@ -10,6 +10,12 @@ foreach port [list $clock_port $adc_clock_port] {
     assign_clock_layers $port
 }
 
+# Scan enable and reset trees again on the placement of the clock tree stage, which moves clock
+# gates. The legalizer places their cells after repair.
+source flow/signal_tree.tcl
+remove_signal_trees
+build_signal_trees
+
 # setup at the slow corner, then hold at both
 estimate_parasitics -placement
 repair_design

@@ -290,15 +290,10 @@ dict for {side members} $channel_buffers {
 global_connect
 detailed_placement
 
-# Scan enable and reset trees on the placed loads, the scan enable's below its port buffer. The
-# legalizer then places the trees' cells.
+# Scan enable and reset trees on the placed loads, the scan enable's below its port buffer, so
+# that repair sees them. They are built again once the clock tree stands.
 source flow/signal_tree.tcl
-foreach {prefix net} [tree_nets] {
-    if {[llength [$net getBTerms]]} {
-        set net [[[[lindex [other_end $net 0] 0] getInst] findITerm X] getNet]
-    }
-    build_signal_tree $net $prefix
-}
+build_signal_trees
 detailed_placement
 # The buffers and their pins' nets are kept as they are, so that no later repair puts a cell
 # between a pin and its buffer.

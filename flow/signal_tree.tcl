@@ -82,13 +82,21 @@ proc tree_load {items} {
 # than a driver takes is cut after a whole number of full drivers' loads, so that few drivers
 # are left part empty.
 proc tree_clusters {items span} {
-    global tree_fanout tree_masters
+    global tree_fanout tree_masters tree_blocked
     lassign [tree_load $items] load extent
-    if {[llength $items] <= $tree_fanout && $extent <= $span && $load <= [lindex $tree_masters end]} {
-        return [list $items]
-    }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
+    set crossed 0
+    foreach box $tree_blocked {
+        lassign $box x1 y1 x2 y2
+        if {[tcl::mathfunc::min {*}$xs] < $x2 && [tcl::mathfunc::max {*}$xs] > $x1 && [tcl::mathfunc::min {*}$ys] < $y2 && [tcl::mathfunc::max {*}$ys] > $y1} {
+            set crossed 1
+            break
+        }
+    }
+    if {[llength $items] <= $tree_fanout && $extent <= $span && $load <= [lindex $tree_masters end] && !$crossed} {
+        return [list $items]
+    }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
@@ -142,11 +150,21 @@ proc build_signal_tree {net prefix {early {}}} {
         set anchor [list {} $x $y 0.0]
     }
 
+    # A group of loads must not reach across an SRAM, whose rows leave narrow channels for the
+    # wires that cross them. The few nets of the upper levels may.
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::macro_masters} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
     set level 0
     set cells {}
     set span $tree_leaf_span
     while 1 {
         # An upper level whose drivers lie farther apart than the span takes a wider one.
+        set ::tree_blocked [expr {$level ? {} : $macros}]
         set clusters [tree_clusters $items $span]
         while {$level && [llength $clusters] == [llength $items]} {
             set span [expr {2 * $span}]

@@ -120,7 +120,6 @@ proc build_signal_tree {net prefix {early {}}} {
 
     # A load whose cell drives another tree stays on the net beside the root, so that the other
     # tree starts no deeper than this one.
-    set root_loads {}
     set items [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set drives 0
@@ -129,16 +128,14 @@ proc build_signal_tree {net prefix {early {}}} {
                 set drives 1
             }
         }
-        if {$drives} {
-            lappend root_loads $iterm
-            continue
-        }
+        if {$drives} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             lassign [[$iterm getInst] getLocation] x y
         }
         list $iterm $x $y [tree_pin_capacitance $iterm]
     }]
+
     # The root stands at the net's driver or pin, so that the net's own wire stays short.
     set bterm [lindex [$net getBTerms] 0]
     if {$bterm ne ""} {
@@ -190,7 +187,8 @@ proc build_signal_tree {net prefix {early {}}} {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / double([llength $cluster]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / double([llength $cluster]))}]
             if {$root} {
-                lassign $anchor - x y
+                set x [lindex $anchor 1]
+                set y [lindex $anchor 2]
             }
             set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) / $site * $site}]
             set y [expr {([$core yMin] + (min(max($y, [$core yMin]), [$core yMax] - $row) - [$core yMin]) / $row * $row)}]

@@ -56,6 +56,17 @@ proc released_reset {} {
     return [[lindex $output 0] getNet]
 }
 
+# A load's pin moves to another net. The clock tree stage keeps its clock gates from repair, and
+# their test enables are loads of these trees, so a kept cell is released for the move alone.
+proc tree_reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
 proc tree_pin_capacitance {iterm} {
     global tree_pin_caps
     set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
@@ -196,8 +207,7 @@ proc build_signal_tree {net prefix {early {}}} {
             $inst setPlacementStatus PLACED
             [$inst findITerm X] connect $output
             foreach item $cluster {
-                [lindex $item 0] disconnect
-                [lindex $item 0] connect $output
+                tree_reconnect [lindex $item 0] $output
             }
             lappend drivers [list [$inst findITerm A] $x $y [tree_pin_capacitance [$inst findITerm A]]]
             lappend cells $inst $output
@@ -236,8 +246,7 @@ proc remove_signal_trees {} {
         $inst setDoNotTouch 0
         foreach iterm [$output getITerms] {
             if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $input
+            tree_reconnect $iterm $input
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output

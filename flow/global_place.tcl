@@ -58,6 +58,13 @@ foreach {prefix net} [tree_nets] {
     $net setDoNotTouch 1
 }
 
+# Without their trees these nets drive thousands of pins each, and the reset's recovery paths
+# would then hold the placer's timing weights at about -56 ns, away from the real paths. Their
+# paths are left out of the placer's timing here alone, and are timed once the trees stand.
+foreach {prefix net} [tree_nets] {
+    set_false_path -through [get_nets [$net getName]]
+}
+
 global_placement -timing_driven -density $place_density
 
 write_db $build/3_1_global_place.odb

@@ -63,6 +63,13 @@ set port_input_buffer sg13g2_buf_2
 set port_output_buffer sg13g2_buf_2
 set port_strong_inputs {adc_rst_n sg13g2_buf_16}
 
+# An input's buffer is sized for the wire and pins that it drives, estimated on the placed loads,
+# as the tree drivers are: the smallest whose load in pF gives about 0.25 ns of slew at the slow
+# corner. The ADC inputs keep the small buffer, because they have 20 ns and run beside the ADC
+# clock's root net, where a stronger driver adds coupling.
+set port_input_sizes {sg13g2_buf_2 0.075 sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}
+set port_unsized_inputs {adc_*}
+
 # Routing. Metal2 and Metal3 are derated on top of the layers' margin in proportion to the cell
 # density of the hub (45%) and of the channels between the macro rows (at most 19%).
 set signal_layers Metal2-TopMetal1
@@ -149,6 +156,10 @@ set sram_clock_advance 2
 
 # post-tree repair
 set hold_margin 0.05
+
+# Setup repair after the tree aims for the release's own slack of +0.70 ns at the top, with the
+# flow's parasitics, which came out about 0.08 ns under sign-off's own extraction in run r20.
+set setup_margin 0.75
 
 # antennas and routing
 set diode_master sg13g2_antennanp

@@ -289,10 +289,41 @@ dict for {side members} $channel_buffers {
 }
 global_connect
 detailed_placement
+source flow/signal_tree.tcl
+
+# input buffers sized for their placed loads
+set sizes {}
+foreach buffer $port_buffers {
+    set input [[$buffer findITerm A] getNet]
+    set bterm [lindex [$input getBTerms] 0]
+    if {$bterm eq "" || [$bterm getIoType] ne "INPUT"} continue
+    set name [$bterm getName]
+    if {[dict exists $port_strong_inputs $name] || [lsearch -glob $port_unsized_inputs $name] >= 0} continue
+    lassign [[$buffer findITerm X] getAvgXY] found x y
+    set items [list [list {} $x $y 0.0]]
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y [tree_pin_capacitance $iterm]]
+    }
+    lassign [tree_load $items] load
+    set master [lindex $port_input_sizes end-1]
+    foreach {candidate limit} $port_input_sizes {
+        if {$load <= $limit} {
+            set master $candidate
+            break
+        }
+    }
+    if {[[$buffer getMaster] getName] ne $master} {
+        $buffer swapMaster [$db findMaster $master]
+    }
+    dict incr sizes $master
+}
+puts "input port buffers by size: $sizes"
+detailed_placement
 
 # Scan enable and reset trees on the placed loads, the scan enable's below its port buffer, so
 # that repair sees them. They are built again once the clock tree stands.
-source flow/signal_tree.tcl
 build_signal_trees
 detailed_placement
 # The buffers and their pins' nets are kept as they are, so that no later repair puts a cell

@@ -83,7 +83,7 @@ global_route -guide_file $build/5_1_global_route.guide -congestion_report_file $
 # repair on the routes' parasitics, then the routes of what moved
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 clear_pin_end_fences

@@ -17,7 +17,7 @@ build_signal_trees
 # setup at the slow corner, then hold at both
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set before [rsz::design_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[rsz::design_area] - $before}]

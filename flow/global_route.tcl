@@ -12,7 +12,7 @@ global_route -guide_file $build/5_1_global_route.guide -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -91,6 +91,10 @@ set clock_max_skew 0.12
 # post-tree repair
 set hold_margin 0.05
 
+# Setup repair after the tree aims for +0.50 ns, so that the flat timing of the top with its
+# partitions keeps the release's own +0.45 ns.
+set setup_margin 0.50
+
 # antennas and routing
 set diode_master sg13g2_antennanp
 set antenna_margin 10

@@ -219,6 +219,17 @@ proc build_signal_tree {net prefix {early {}}} {
     }
     [lindex $drivers 0 0] connect $net
 
+    # A port must meet a buffer alone, so at a port the loads that stayed beside the root go
+    # below it.
+    if {[llength [$net getBTerms]]} {
+        set root [[lindex $drivers 0 0] getInst]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+                tree_reconnect $iterm [[$root findITerm X] getNet]
+            }
+        }
+    }
+
     foreach {inst output} $cells {
         $inst setDoNotTouch 1
         $output setDoNotTouch 1

@@ -11,8 +11,8 @@ proc wiring_faults {} {
 }
 
 # setup and hold repair on extracted wires, rerouting what it changes, round by round
-proc repair_extracted_timing {hold_margin rules seed} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+proc repair_extracted_timing {setup_margin hold_margin rules seed} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         -route_args [list -or_seed $seed]
 }
 

@@ -11,7 +11,9 @@ set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [
 
 # last setup and hold misses on extracted wires, rerouted round by round
 set_extraction_rules_file $rcx_rules
-repair_extracted_timing $hold_margin $rcx_rules $route_seed
+# The routed repair takes misses only. The setup margin is spent before routing, and the
+# partition's utilization stands within a few tenths of a point of its limit.
+repair_extracted_timing 0.0 $hold_margin $rcx_rules $route_seed
 
 # checks as after routing
 detailed_route -check_only -output_drc $build/5_4_route_check.rpt

@@ -98,8 +98,9 @@ set sync_first_stage {*.stage1*}
 
 # Scan enable and reset trees, as in the partition. The released core reset is the output of the
 # synchronizer's scan mode multiplexer, and the synchronizer stands at the middle of the
-# partitions' reset pins, which is also the middle of the column's registers.
-set tree_ports {scan_en}
+# partitions' reset pins, which is also the middle of the column's registers. The raw reset from
+# the south pin to the synchronizers is a planned tree too, since it asserts asynchronously.
+set tree_ports {scan_en core_rst_n}
 set reset_synchronizer_output {u_core_reset.u_sync.q*}
 set reset_synchronizer_cells {u_core_reset.*}
 set tree_masters {sg13g2_buf_4 0.15 sg13g2_buf_8 0.30 sg13g2_buf_16 0.60}

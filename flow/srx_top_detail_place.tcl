@@ -298,7 +298,7 @@ foreach buffer $port_buffers {
     set bterm [lindex [$input getBTerms] 0]
     if {$bterm eq "" || [$bterm getIoType] ne "INPUT"} continue
     set name [$bterm getName]
-    if {[dict exists $port_strong_inputs $name] || [lsearch -glob $port_unsized_inputs $name] >= 0} continue
+    if {[dict exists $port_strong_inputs $name] || [llength [lmap pattern $port_unsized_inputs { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
     lassign [[$buffer findITerm X] getAvgXY] found x y
     set items [list [list {} $x $y 0.0]]
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {

@@ -13,9 +13,9 @@ foreach port [list $clock_port $adc_clock_port] {
 }
 set_net_layers [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end] [get_nets $trunk]
 
-# last setup and hold misses on extracted wires, rerouted round by round
+# setup up to the margin and hold misses on extracted wires, rerouted round by round
 set_extraction_rules_file $rcx_rules
-repair_extracted_timing $hold_margin $rcx_rules $route_seed
+repair_extracted_timing $setup_margin $hold_margin $rcx_rules $route_seed
 
 # Slew and load limits at the slow corner. The extraction rules are nominal, and the slow
 # corner takes 12% more capacitance, so the limits are repaired on parasitics scaled so.

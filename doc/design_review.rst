@@ -440,6 +440,18 @@ The idle power target was missed with release 1.0 because 446 control registers 
      - Spare cells for a metal-only change.
      - Weakness. Neither level had a spare cell, so any later logic change needed new base layers.
      - Release 2.0 places spare groups at both levels (`Suwannee-RX floorplan`, section *Spare cells*). The spare check (``scripts/spare_cells.py``) fails where a logic cell lies more than 250 um from a group, a spare input is not tied within its group, a spare output drives anything, the layout and the list of spares differ, or spares take more than 2% of the cell area. It fails on its test case
+   * - C-16
+     - The core clock's tree after the clock tree stage.
+     - Weakness, found in release 2.0's records. The tree builder spent its skew bound on purpose and hung chains of small buffers below leaves, and the top's global-route stage resized 433 of its 1,779 tree cells to even out the skew on the routes. The flat skew was 0.697 ns against the limit of 0.7 ns, so a spare flop joined to a leaf by a metal-only change could put the block over it. No check compared the final tree with the one that the tree stage built.
+     - Release 2.1 bounds the tree builder's skew at 0.15 ns (top) and 0.12 ns (partition), keeps every tree cell from later repair and leaves the tree alone on the routes (`Suwannee-RX floorplan`, section *Clock structure*). The clock cell check (``scripts/clock_cells.py``) fails on any cell on a core-clock path that the tree stage did not place with the same master. It fails on release 2.0's top (433 resized) and on its test case. The clock latency check also holds the release's own targets of 0.62 ns skew and 2.90 ns insertion delay
+   * - C-17
+     - The released core reset from its synchronizer to every reset pin.
+     - Weakness, found in release 2.0's records. The synchronizer stood beside the south pins, and timing-driven placement and repair built the reset's fanout of small buffers, 30 cells deep. The top's worst setup path was that reset into ``u_chan0``'s pin through 20 repair buffers.
+     - Release 2.1 places the synchronizer at the middle of the partitions' reset pins and builds the reset's tree on the placed loads, kept from repair (`Suwannee-RX floorplan`, section *Scan enable and reset trees*). The reset tree check (``scripts/reset_tree.py``) fails over 10 cells from the synchronizer to a reset pin, on any negative recovery or removal at either level or flat, and under +0.70 ns of setup at the top or +0.45 ns flat. It fails on release 2.0's layouts and on its test cases
+   * - C-18
+     - The drop on VDD in the top's pin-end regions while every host and ADC input toggles in every core cycle.
+     - Weakness, from B-3. The regions' VDD came only along the channel's Metal5 strap and two rails. On release 2.0's top the estimate is 90.1 mV east and 20.2 mV west against the top's 15 mV share, with 119 ohm from the supply pins to the worst east cell. The sign-off workload never gives this load, and no check of the project judged it.
+     - Release 2.1 adds a TopMetal1 VDD strap along each channel and a mouth strap onto the TopMetal2 straps, with stitches every 25 um in the regions, and the supply pins stay as they were (`Suwannee-RX floorplan`, section *Power grid*). The pin-end drop check (``scripts/pin_end_drop.py``) builds the regions' VDD network from the final layout and fails over 15 mV. It fails on release 2.0's top and on the build's top without the stitches' vias
 
 Spectrum inversion of release 1.2
 ---------------------------------
@@ -535,7 +547,7 @@ Release 2.0 folds the spectrum inversion into the sources, gives every port of t
    * - B-3
      - The supply of the pin-end regions.
      - Weakness. VSS reaches the regions' rails through a TopMetal1 stub onto the channel's TopMetal2 strap, but VDD only along the channel's 1.42 um Metal5 strap and two Metal1 rails from the column, about 60 ohm. The input buffers charge the channel wires from that supply: about 12 uA for an input toggling at random every core cycle, 0.46 mA for the whole host input stream, which would drop about 27 mV against the top's share of 15 mV. The sign-off run's workload sends configuration packets in bursts and passes.
-     - None in release 2.0. A VDD strap on TopMetal2 in the channel would change the top's supply pins, which the chip's floorplan holds. Listed in the integration notes and under *Open* in the README
+     - None in release 2.0. A VDD strap on TopMetal2 in the channel would change the top's supply pins, which the chip's floorplan holds. Listed in the integration notes and under *Open* in the README. Closed in release 2.1 by a TopMetal1 strap, which the abstract does not expose as a pin (C-18). The row's 27 mV assumed random data, half the inputs toggling in a cycle, and a single 60 ohm path. With every input toggling, the layout's rails and vias give about 90 mV
    * - B-4
      - The spread of each channel's buffers over its pin-end region.
      - Fault, minor. The script counted six rows from the channel's height, where the region holds four, so the legalizer piled the rest into the north row, and one output buffer stood 129 um from the die's edge.

@@ -452,12 +452,24 @@ VDD! and VDDARRAY! of the SRAMs both join VDD. Rails lie every 3.78 um and reser
      - straps
      - 4.00
      - 151.68 for a pair
+   * - TopMetal1
+     - VDD strap along each channel to its pin-end region
+     - 5.58
+     - one in each channel
+   * - TopMetal1
+     - VDD strap at each channel's mouth, between the TopMetal2 VDD straps
+     - 4.00
+     - one at each mouth
    * - TopMetal2
      - straps and supply pins of the top
      - 10.00
      - 100.80 for a pair
 
-The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection. The channels hold cells only in their pin-end regions. Those cells' rails reach VSS through a TopMetal1 stub onto the channel's TopMetal2 strap, and VDD only along the Metal5 pair in the middle of the channel and the rails, from the column, about 60 ohm (`Suwannee-RX integration notes`, section *Release 2.0*).
+The top's straps on Metal1 to TopMetal1 stop at the partitions, whose abstract blocks those layers. The TopMetal2 straps cross the partitions and land on their TopMetal1 supply pins through a macro grid of the partitions that holds only that connection.
+
+The channels hold cells only in their pin-end regions. Those cells' rails reach VSS through TopMetal1 stubs onto the channel's TopMetal2 strap. Their VDD has a TopMetal1 strap of its own along each channel, between the stubs and the northern partition, 1.64 um from each. It is stitched to the region's two VDD rails every 25 um by a Metal4 strap, which reaches it through the slot of the channel's Metal5 VDD strap, and the channel pins leave that slot free. At the channel's mouth the strap meets a vertical TopMetal1 strap in the column, which lands on the TopMetal2 VDD straps north and south of the channel. A horizontal strap to the column's first TopMetal1 VDD strap would cut the hub's vertical TopMetal1 wires over 70 to 100 um. The abstract's supply pins are its TopMetal2 shapes alone, so the top's supply pins are those of release 2.0. Before release 2.1 the regions' VDD came only along the channel's Metal5 strap and the rails, about 60 ohm from the column (design review, B-3).
+
+A region draws most when every input of its stream toggles in every core cycle, because each input buffer then charges its channel wire (0.28 pF on average in the east) every second cycle. The pin-end drop check (`Suwannee-RX verification`, section *Pin-end supply*) solves the regions' VDD network from the final layout with the technology LEF's resistances, as the sign-off drop analysis takes them, and holds the drop to the top's 15 mV share.
 
 The static drop of each rail is at most 2.5% of the supply. Because the drops of the two levels add, each level has 1.25%, 15 mV at the typical 1.20 V. The partition's drop is measured from its TopMetal1 pins and the top's from its TopMetal2 pins. A hand estimate of the top gives under 1 mV (est.): a hub rail collects about 60 nA per micrometre at 20 mW in the hub band and is fed every 151.68 um, and an active 256x48 macro draws about 6 mA through nine Metal5 straps a net.
 
@@ -468,7 +480,20 @@ Clock structure
 
 Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers arrive at 2.19 to 2.59 ns at the slow corner and the partitions' registers up to 2.80 ns, with the partitions' clock pins at 0.88 to 0.97 ns (run r12). The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
 
+The tree builder spends part of its skew bound on purpose, where delaying a register's clock helps a data path. With a bound of 0.30 ns at the top and 0.20 ns in the partition, it hung chains of small buffers below leaves of the tree, so that some registers sat 10 to 12 cells below the root, and the global-route stage then resized 433 of the top's tree buffers to even out the skew on the routes. Since release 2.1 the bound is 0.15 ns at the top and 0.12 ns in the partition, the tree stage marks every cell of both trees as fixed, and no later stage adds, removes or resizes one (own check C-16). The skew on the routes is set in the tree stage instead. ``u_chan1``, whose feed is the shortest, gets one sg13g2_buf_8 beside its clock pin, and the top's own tree hangs behind one sg13g2_buf_8 at the root, so that the top's registers fall within the window of the partitions' registers. The counts come from routed runs. The tree buffer that feeds the SRAMs' gates takes the root buffer's size, because the advance put gates up to 655 um away on a small buffer. The balancing of the branches behind clock gates cannot be turned off in the tree builder, so some leaves still drive further tree buffers.
+
 Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5. Its root buffer (sg13g2_buf_16), which the tree builder places in the hub, is moved after the tree is built to the west pin-end region, 102 um of routed wire from the pin (run r20), so that the buffer's strong output, and not the port, drives the clock along the channel to the tree's first branch. That branch stands near the die's center, because the ADC side's reset synchronizer stands beside the south pins with ``core_rst_n``'s buffer, so the root's net runs about 2.1 mm. The pin then carries one short wire and one buffer's input, and the long wire gains the buffer's drive against the ADC data wires that run beside it. The tree below the root is balanced as built, so the move shifts every ADC register's clock alike.
+
+Scan enable and reset trees
+---------------------------
+
+``scan_en`` reaches 35,578 test enable pins over both levels, and the released core reset about 9,800 reset pins. Each of these nets gets a buffer tree of the project's own (``flow/signal_tree.tcl``), built on the placed loads: at each level ``scan_en`` (at the top below its port buffer), at the partition ``core_rst_n`` and the test enables of the clock gates where logic drives them, and at the top the released core reset behind the synchronizer's scan mode multiplexer. The nets are kept from the placer's own buffering, which before release 2.1 strung up to 14 levels of small buffers and inverters onto them during timing-driven placement, and later repair added more (68 to 75 cells from ``scan_en``'s pin to the worst test enables in release 2.0).
+
+A tree is built from the leaves up. The loads are split along the longer side of their box until a group fits one driver: at most eight loads, the library's fanout limit, at most the load that gives about 0.25 ns of output slew at the slow corner (0.15, 0.30 and 0.60 pF for sg13g2_buf_4, buf_8 and buf_16, the smallest that fits is taken), a span of at most 200 um, and no group across an SRAM, whose rows leave only narrow channels for the wires that cross them. Each group's driver stands at its loads' center, and the drivers are grouped the same way, with a span of up to 1,500 um, until one is left beside the net's driver. Every cell and net of a tree is then kept from repair, so no later stage can string buffers onto it. The trees are built first at scan stitching (partition) or detailed placement (top) and built again in the clock repair stage on the placement that the clock tree leaves, because the tree builder moves clock gates by up to 1.27 mm.
+
+The eight-load limit sets the size of the trees. The partition's 6,622 test enables need at least 828 leaf drivers and the top's 9,090 at least 1,137, so ``scan_en``'s trees in the top and the four partition instances hold at least about 5,100 cells.
+
+The core reset synchronizer (``u_core_reset``'s two flops and its scan mode multiplexer) stands in one row at the middle of the four partitions' reset pins, which is also the middle of the column's registers, and is fixed before placement. In release 2.0 it stood beside the south pins, and the released reset reached ``u_chan0``'s pin through 20 repair buffers.
 
 Technology views
 ----------------

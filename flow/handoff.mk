@@ -136,12 +136,13 @@ marked-pictures: $(T)/6_final.def
 VIEW_CHANGES_OLD ?=
 VIEW_CHANGES_OLD_NAME ?= release 2.0
 VIEW_CHANGES_NEW_NAME ?= release 2.1
+VIEW_CHANGES_OUT ?= doc/view_changes_2_1
 
 view-changes:
 	@test -n "$(VIEW_CHANGES_OLD)" || { echo "view-changes: set VIEW_CHANGES_OLD to the earlier release's hand-off folder"; exit 1; }
 	for level in $(CHAN) $(TOP); do \
 		python3 flow/view_changes.py --level $$level --old $(VIEW_CHANGES_OLD)/$$level --new $(HANDOFF_DIR)/$$level \
-			--old-name "$(VIEW_CHANGES_OLD_NAME)" --new-name "$(VIEW_CHANGES_NEW_NAME)" --out doc/view_changes_$$level.rst || exit 1; \
+			--old-name "$(VIEW_CHANGES_OLD_NAME)" --new-name "$(VIEW_CHANGES_NEW_NAME)" --out $(VIEW_CHANGES_OUT)_$$level.rst || exit 1; \
 	done
 
 .PHONY: view-changes

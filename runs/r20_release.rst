@@ -119,7 +119,7 @@ Crosstalk: the router's trial finds no net at either level, so the net that it f
 Hand-off
 --------
 
-The hand-off summaries of both levels pass, and each level's views now hold its list of spares. Against release 1.3 the pins, pin order, outline and obstructions of both abstracts are the same, and only antenna attributes differ: at 404 of the top's 407 pins and 284 of the partition's 377. The top's pin capacitances fall at the ADC and host ports, from up to 418 fF to under 40 fF, since each port now reaches one buffer near its pin. ``doc/view_changes_srx_top.rst`` and ``doc/view_changes_srx_chan.rst`` (``make view-changes``) give every port's figures, and `Suwannee-RX integration notes`, section *Release 2.0*, what they mean for the chip team.
+The hand-off summaries of both levels pass, and each level's views now hold its list of spares. Against release 1.3 the pins, pin order, outline and obstructions of both abstracts are the same, and only antenna attributes differ: at 404 of the top's 407 pins and 284 of the partition's 377. The top's pin capacitances fall at the ADC and host ports, from up to 418 fF to under 40 fF, since each port now reaches one buffer near its pin. ``doc/view_changes_2_0_srx_top.rst`` and ``doc/view_changes_2_0_srx_chan.rst`` (``make view-changes``, under these names since release 2.1) give every port's figures, and `Suwannee-RX integration notes`, section *Release 2.0*, what they mean for the chip team.
 
 Not checked
 -----------

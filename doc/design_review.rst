@@ -427,7 +427,7 @@ The idle power target was missed with release 1.0 because 446 control registers 
    * - C-12
      - The fall of ``scan_en`` from shift to capture.
      - Unchecked. Both modes hold ``scan_en`` constant, so its path to the gates' test enables and the scan flops is not timed at that turn, at either level and for every gate, not only the new ones.
-     - timed from release 1.2 by the scan enable check (`Suwannee-RX verification`, *Own checks of release 1.2*); the shift simulation still shifts without a capture
+     - timed from release 1.2 by the scan enable check (`Suwannee-RX verification`, *Own checks of release 1.2*); the shift simulation still shifts without a capture. Release 2.1 builds ``scan_en``'s trees on the placed loads and adds bounds on their depth (12 cells), slew (0.5 ns) and size (2,500 cells, missed, R-1)
    * - C-13
      - Crosstalk on the asynchronous resets and clocks of both levels.
      - Fault, found by run r15 on release 1.2.1. The port wire of ``adc_rst_n`` ran 1.3 mm unbuffered two tracks from ``adc_clk``, with 42% of its capacitance coupled to that clock, and the router's repair gave it 0.72 of the supply. A spurious ADC reset clears both sides of the capture FIFO. No limit of the specification and no check of the project judged crosstalk.
@@ -556,3 +556,57 @@ Release 2.0 folds the spectrum inversion into the sources, gives every port of t
      - The spare groups' reach and its sampling margin.
      - Fault, minor. Points were taken every 20 um and stopped short of a row's end, so a cell's center could lie 14 to 24 um from the nearest point, more than the 12 um margin.
      - Each row's end is a point too, and the reach is 236 um. The spare check measures every cell, and passes at both levels
+
+Margin revision of release 2.1
+------------------------------
+
+Release 2.1 revises the base layers of release 2.0 for margin: the core clock's tree is kept as the tree stage builds it, ``scan_en`` and the released core reset get trees of the project's own on the placed loads, the synchronizer moves to the middle of the column, and the pin-end regions' VDD gets a TopMetal1 strap. The changes were reviewed on the first routed layout of both levels that joined them, against the requirements and issue's targets, by working the trees and the supply through that layout at the slow and fast corners: tree structure and sizes, electrical limits, hold and shift timing on the trees, recovery and removal, crosstalk and antennas on the long tree nets, placement of the tree cells, the synchronizer's clock and its raw reset, the input buffers, the reserved tracks and the supply pins. Every tree cell and net was as the tree stage left it, every clock gate's test enable was reached, placement was legal with no tree cell in a fence or blockage, no electrical limit was broken, recovery, removal, shift timing and ``scan_en``'s turn held at both corners, and the supply pins were release 2.0's. The review found two faults, one moderate fault and seven smaller findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - R-1
+     - The size of ``scan_en``'s trees over the top and the four partition instances.
+     - Fault against the release's own bound of 2,500 cells: 5,329 cells (5,273 sg13g2_buf_4, 50 buf_8, 2 buf_16 and the partitions' four test enable gates). The library's fanout limit of 8, which sign-off's electrical check holds, needs at least 4,448 leaf drivers for the 35,578 test enable pins, and the trees stand near that floor. The top's tree and one partition's hold about 2,390 cells.
+     - Open. The scan enable check keeps the bound and fails on it. A tree of 16 loads a driver would meet it and fail sign-off
+   * - R-2
+     - The input buffers sized for their loads at the top.
+     - Fault, serious. The test that keeps the ADC inputs on the small buffer had its pattern and name reversed and never matched, so all 17 ADC data inputs took sg13g2_buf_8. The ADC clock root's held-node estimate rose from 0.312 to 0.377 of the supply, with 53.65 fF from ``adc_data_i[0]``'s buffer.
+     - Fixed: each pattern is matched against the port's name (run r21)
+   * - R-3
+     - The top's setup slack against the release's +0.70 ns.
+     - Fault, moderate. With the flow's parasitics two scan outputs from ``u_chan0`` had +0.624 and +0.644 ns in the functional mode, after the partition's 3.70 ns to its pin and eight repair inverters. Sign-off's own extraction gave +0.875 ns.
+     - The routed repair of the top now aims for the same +0.75 ns as the repairs before it (run r21)
+   * - R-4
+     - The partitions' pins on the top's trees.
+     - Weakness. The top's trees reach the partitions' ``scan_en`` and reset pins from their leaves, so the flat ``scan_en`` path is exactly 12 cells (bound 12) and the reset 9 (bound 10). Four leaf nets also carry an antenna diode beside their eight pins.
+     - Open. Hanging the partitions' pins near the roots would save about five levels
+   * - R-5
+     - The raw core reset from the south pin to the synchronizer in the column.
+     - Weakness. With the synchronizer at the middle of the column, repair strung 20 cells (nine of them sg13g2_buf_1) on the raw reset over 2.95 ns, a net that asserts asynchronously. Its recovery held with 4.13 ns.
+     - Fixed: the raw reset behind its port buffer is a planned tree too (run r21)
+   * - R-6
+     - Crosstalk on the long upper nets of the trees.
+     - Weakness. The router warned during the flow of 0.78 of the supply on ``core_rst_n_tree_3_0_net`` (2,478 um) and 0.63 on ``core_rst_sync_n_tree_1_0_net``, which repair leaves alone because the nets are kept. The crosstalk check's trial lifts the keep marks and names no net. The check's held-node estimates are 0.130 and 0.231, under the bound of 0.50.
+     - Open. Listed in the verification notes as a gap of the crosstalk check
+   * - R-7
+     - The synchronizer's own clock.
+     - Holds. ``u_core_reset.u_sync`` is clocked 11 cells from the port, through a leaf that drives three more tree buffers. This is the tree builder's balancing behind the clock gates, which cannot be turned off, and the flat skew and insertion delay meet the release's targets.
+     - none needed
+   * - R-8
+     - The partition's utilization.
+     - Weakness. 49.7% routed against the limit of 50%, from 48.9%, mostly the 1,291 tree cells of each partition.
+     - Open. sg13g2_buf_2 for the trees' lightest leaves would give some back
+   * - R-9
+     - The pin-end drop model with the new input buffers.
+     - Weakness, minor. The check counts the channel wires' capacitance and leaves out the cells' own, which the larger host input buffers raised.
+     - Open. The check's figures are marked as estimates
+   * - R-10
+     - The top's hold buffers.
+     - Minor. 7.43% of the cell area against 5.42%, under the 10% target. The cells at the SRAM inputs doubled (1,883 to 3,781), because the SRAMs' clock now leads their port registers by 0.12 to 0.45 ns, against 0.5 to 0.65 ns in release 2.0, where the route stage's tree repair had slowed the registers' leaves.
+     - none needed

@@ -251,6 +251,7 @@ No run reaches these behaviours of the RTL or shows these faults:
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
 - A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
 - A change of the cycles from a frame's last read to the setting's effect. After the ``spectrum`` run's core reset, period 1's setting takes effect four cycles after the read of the sample before frame 2 and three cycles before the read of its first sample, on the patched RTL. An effect four or more cycles earlier makes the design invert frame 2, which the run shows as a failure. One four or more cycles later leaves frame 2 upright in the design and in a capture that loads the setting again at a frame's first sample, so the run would pass on that fault. As for ``scan_bist``, the generator places the period start from the interface's cycle rule and the bench's clock periods and cannot see the RTL's own latency.
+- Crosstalk on the kept nets of the ``scan_en`` and reset trees. The flow's repair warns of them but leaves them, because they are kept, and the crosstalk check's trial lifts the keep marks and names no net. Only the check's held-node estimate judges them (design review, R-6).
 - Crosstalk beyond the crosstalk check's model. The held-node estimate takes each reset and clock net as one node, ignores the timing windows of its neighbours and the supply noise, and rests on the stated port drivers and on nominal extraction rules scaled by 12%, so it is an estimate and no noise analysis. Data nets are judged only through the router's repair, which checks nets ahead of set or reset pins or into blocks.
 
 Surviving mutants of the top

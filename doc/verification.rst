@@ -497,6 +497,45 @@ On release 2.0's layouts each new bound fails, as the reports in ``runs/checks/r
      - +0.206 ns
      - +0.45 ns
 
+On release 2.1's layouts (run r22) every bound but one holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - check
+     - release 2.1
+     - bound
+   * - insertion delay, flat
+     - 2.828 ns
+     - 2.90 ns
+   * - skew, flat
+     - 0.463 ns
+     - 0.62 ns
+   * - clock tree cells changed since the clock tree stage
+     - 0 at both levels
+     - 0
+   * - cells from ``scan_en`` to an SCE pin
+     - 12
+     - 12
+   * - SCE slew, slow corner
+     - 0.159 ns
+     - 0.5 ns
+   * - ``scan_en`` tree cells
+     - 5,270, missed
+     - 2,500
+   * - cells from the reset synchronizer to a reset pin
+     - 9
+     - 10
+   * - top setup slack
+     - +0.739 ns
+     - +0.70 ns
+   * - flat setup slack
+     - +0.535 ns
+     - +0.45 ns
+
+The size bound of ``scan_en``'s trees cannot be met at the library's fanout limit of 8, which sign-off's electrical check holds. The top's 9,090 and each partition's 6,622 test enable pins need at least 4,448 leaf drivers over the five instances, and each level's tree of drivers above them, so the trees cannot hold fewer than about 5,100 cells. The check keeps the bound and fails on it (`Suwannee-RX design review`, R-1). Counted once per netlist, the top's tree and the partition's hold 1,418 and 963 cells.
+
 The slew bound applies to every SCE pin. The worst, 1.483 ns, is at the clock gate ``u_residual.g_macro[7].u_gate.u_cell``, while the worst setup path from ``scan_en`` ends with 1.018 ns. The top's setup figure is that of the check's own session on the flow's extracted parasitics. The sign-off command extracts the final database again and gives +0.477 ns for the same path, from the synchronizer's clock pin to ``u_chan0/core_rst_n``.
 
 Pin-end supply
@@ -514,8 +553,11 @@ The pin-end drop check (`Suwannee-RX design review`, C-18; ``scripts/pin_end_dro
    * - release 2.0
      - 90.1 mV (0.875 mA, 119 ohm)
      - 20.2 mV (0.237 mA, 113 ohm)
-   * - first routed top of release 2.1
+   * - trial build with the new grid (run r21)
      - 10.6 mV (0.906 mA, 20.2 ohm)
      - 2.7 mV (0.236 mA, 21.4 ohm)
+   * - release 2.1 (run r22)
+     - 9.5 mV (0.908 mA, 20.5 ohm)
+     - 2.8 mV (0.249 mA, 21.4 ohm)
 
-The current is that of the whole region, and the resistance is the one from the supply pins to the worst cell alone, the buffer of ``cfg_tdata[20]`` at the die's east edge and that of ``adc_data_i[0]`` at the west edge. With the output drivers toggling as well, the east region draws 0.052 mA more and its drop rises by 0.3 mV. The figure of release 2.0 is kept in ``runs/checks/release_2_0/pin_end_drop.txt``. ``make checks-faults`` makes its bad inputs from the build's own top: a copy without the TopVia1 cuts of the stitches inside the regions, which then reach the TopMetal1 strap only through the Metal5 strap from the channel's mouth (60.2 mV east and 15.8 mV west on the first routed top of release 2.1), a copy whose east region is moved into the die's south-east corner, where no top cell stands, and a missing parasitics file.
+The current is that of the whole region, and the resistance is the one from the supply pins to the worst cell alone, in the trial build the buffer of ``cfg_tdata[20]`` at the die's east edge and that of ``adc_data_i[0]`` at the west edge. The release's larger host input buffers (sg13g2_buf_8 and buf_16) draw more than their wires' charge, which the check leaves out (`Suwannee-RX design review`, R-9). With the output drivers toggling as well, the east region draws 0.052 mA more and its drop rises by 0.3 mV. The figure of release 2.0 is kept in ``runs/checks/release_2_0/pin_end_drop.txt``. ``make checks-faults`` makes its bad inputs from the build's own top: a copy without the TopVia1 cuts of the stitches inside the regions, which then reach the TopMetal1 strap only through the Metal5 strap from the channel's mouth (60.2 mV east and 15.8 mV west on the trial build), a copy whose east region is moved into the die's south-east corner, where no top cell stands, and a missing parasitics file.

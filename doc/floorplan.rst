@@ -487,11 +487,11 @@ Trunks, from the root through the clock gates to the last buffer level, route on
 Scan enable and reset trees
 ---------------------------
 
-``scan_en`` reaches 35,578 test enable pins over both levels, and the released core reset about 9,800 reset pins. Each of these nets gets a buffer tree of the project's own (``flow/signal_tree.tcl``), built on the placed loads: at each level ``scan_en`` (at the top below its port buffer), at the partition ``core_rst_n`` and the test enables of the clock gates where logic drives them, and at the top the released core reset behind the synchronizer's scan mode multiplexer. The nets are kept from the placer's own buffering, which before release 2.1 strung up to 14 levels of small buffers and inverters onto them during timing-driven placement, and later repair added more (68 to 75 cells from ``scan_en``'s pin to the worst test enables in release 2.0).
+``scan_en`` reaches 35,578 test enable pins over both levels, and the released core reset about 9,800 reset pins. Each of these nets gets a buffer tree of the project's own (``flow/signal_tree.tcl``), built on the placed loads: at each level ``scan_en`` (at the top below its port buffer), at the partition ``core_rst_n`` and the test enables of the clock gates where logic drives them, and at the top the released core reset behind the synchronizer's scan mode multiplexer and the raw ``core_rst_n`` behind its port buffer, which reaches the synchronizers in the column from the south pin. The nets are kept from the placer's own buffering, which before release 2.1 strung up to 14 levels of small buffers and inverters onto them during timing-driven placement, and later repair added more (68 to 75 cells from ``scan_en``'s pin to the worst test enables in release 2.0).
 
 A tree is built from the leaves up. The loads are split along the longer side of their box until a group fits one driver: at most eight loads, the library's fanout limit, at most the load that gives about 0.25 ns of output slew at the slow corner (0.15, 0.30 and 0.60 pF for sg13g2_buf_4, buf_8 and buf_16, the smallest that fits is taken), a span of at most 200 um, and no group across an SRAM, whose rows leave only narrow channels for the wires that cross them. Each group's driver stands at its loads' center, and the drivers are grouped the same way, with a span of up to 1,500 um, until one is left beside the net's driver. Every cell and net of a tree is then kept from repair, so no later stage can string buffers onto it. The trees are built first at scan stitching (partition) or detailed placement (top) and built again in the clock repair stage on the placement that the clock tree leaves, because the tree builder moves clock gates by up to 1.27 mm.
 
-The eight-load limit sets the size of the trees. The partition's 6,622 test enables need at least 828 leaf drivers and the top's 9,090 at least 1,137, so ``scan_en``'s trees in the top and the four partition instances hold at least about 5,100 cells.
+The eight-load limit sets the size of the trees. The partition's 6,622 test enables need at least 828 leaf drivers and the top's 9,090 at least 1,137, so ``scan_en``'s trees in the top and the four partition instances hold at least about 5,100 cells. In release 2.1 (run r22) they hold 5,270, with at most 12 cells from the top's pin to a test enable and 0.16 ns of slew at the slow corner. The released reset reaches every reset pin within 9 cells, and its trees hold 1,374 cells over the five instances. At the partition the port's pin meets the tree's root alone, and the cells that drive other trees hang below it, because sign-off wants a buffer between every port and its logic.
 
 The core reset synchronizer (``u_core_reset``'s two flops and its scan mode multiplexer) stands in one row at the middle of the four partitions' reset pins, which is also the middle of the column's registers, and is fixed before placement. In release 2.0 it stood beside the south pins, and the released reset reached ``u_chan0``'s pin through 20 repair buffers.
 

@@ -652,7 +652,7 @@ Release 2.1
    * - scan enable and core reset
      - ``scan_en`` and the released core reset reach their pins through buffer trees that the flow plans on the placed loads (`Suwannee-RX floorplan`, section *Scan enable and reset trees*). The partition's ``scan_en`` and ``core_rst_n`` pins each drive one tree root. The core reset synchronizer stands at the middle of the column.
    * - input port buffers
-     - each input of the top but the ADC inputs has a buffer sized for the wire that it drives, from sg13g2_buf_2 to sg13g2_buf_16. The pins' capacitance rises where the buffer grew, as given below.
+     - each input of the top but the ADC inputs has a buffer sized for the wire that it drives, from sg13g2_buf_2 to sg13g2_buf_16. The pins' capacitance rises where the buffer grew, to at most 36 fF at the scan inputs, as given below. ``core_clk``'s pin rises from 67.0 to 134.8 fF at the slow corner, because the tree builder put the root buffer 589 um of wire from the pin (312 um in release 2.0, allowed 650 um). The partitions' scan outputs reach the top's pins up to 2.1 ns sooner at the slow corner.
    * - supply of the pin-end regions
      - the regions' VDD now has a TopMetal1 strap along each channel and a mouth strap onto the TopMetal2 VDD straps. With every host input toggling in every core cycle the east region's drop is within the top's 15 mV share (estimate, own check C-18), so the configuration stream needs no idle gaps for the supply's sake.
    * - spare cells

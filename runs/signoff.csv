@@ -31,7 +31,7 @@ srx_top,exceptions,22
 srx_top,hold_slack_ns,0.046847
 srx_top,max_delays_ns,67.299
 srx_top,period_ns,7.299
-srx_top,power_mw,13.7002
+srx_top,power_mw,52.6705
 srx_top,setup_slack_ns,0.949779
 srx_top,synth_cells,18251
 srx_top,timed_endpoints,43501

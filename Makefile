@@ -209,6 +209,7 @@ chan-signoff: $(B)/6_final.def $(B)/6_final.gds
 	signoff run signoff/$(CHAN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(CHAN) $(SIGNOFF_ARGS)
 
 include flow/srx_top.mk
+include flow/eco.mk
 
 # A spare flop's clock on its nearest leaf, at each level, as a trial on the final layout that
 # leaves every build product as it is

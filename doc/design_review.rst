@@ -572,8 +572,8 @@ Release 2.1 revises the base layers of release 2.0 for margin: the core clock's 
      - outcome
    * - R-1
      - The size of ``scan_en``'s trees over the top and the four partition instances.
-     - Fault against the release's own bound of 2,500 cells: 5,329 cells (5,273 sg13g2_buf_4, 50 buf_8, 2 buf_16 and the partitions' four test enable gates). The library's fanout limit of 8, which sign-off's electrical check holds, needs at least 4,448 leaf drivers for the 35,578 test enable pins, and the trees stand near that floor. The top's tree and one partition's hold about 2,390 cells.
-     - Open. The scan enable check keeps the bound and fails on it. A tree of 16 loads a driver would meet it and fail sign-off
+     - Fault in the bound, not in the trees: 5,329 cells (5,273 sg13g2_buf_4, 50 buf_8, 2 buf_16 and the partitions' four test enable gates) against the release's own 2,500. The bound was set without the library's fanout limit of 8, which sign-off's electrical check holds, and the 35,578 test enable pins alone need at least 4,448 leaf drivers.
+     - Fixed in the scan enable check (`Suwannee-RX verification`, *Own checks of release 1.2*). The bound is 1.10 times the fewest cells that a fanout of 8 allows for the loads of each tree, summed over the top's tree and the four partition instances' trees. The top's tree has 9,094 loads (9,090 SCE pins and the partitions' four ``scan_en`` pins), a floor of 1,302 cells and a bound of 1,432.2. Each partition instance's has 6,622 loads, a floor of 948 and a bound of 1,042.8. In all, 35,582 loads give a floor of 5,094 and a bound of 5,603.4. Release 2.1 holds 5,270 cells (1,418 at the top and 963 in each partition, as in run r22) and passes
    * - R-2
      - The input buffers sized for their loads at the top.
      - Fault, serious. The test that keeps the ADC inputs on the small buffer had its pattern and name reversed and never matched, so all 17 ADC data inputs took sg13g2_buf_8. The ADC clock root's held-node estimate rose from 0.312 to 0.377 of the supply, with 53.65 fF from ``adc_data_i[0]``'s buffer.

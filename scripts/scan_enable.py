@@ -5,8 +5,11 @@ import argparse
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
 
 from check_result import CannotRun, cannot_run, need, write
+from gate_netlist import read_liberty, read_verilog
+from netlist_trees import Cone, Design, signal_classifier
 
 KINDS = ("flop", "gate")
 CHECKS = ("setup", "hold")
@@ -72,6 +75,43 @@ def netlist_counts(top_netlist, top, block_netlist, block):
     counts = {"top": top_kinds}
     counts.update({partition: block_kinds for partition in partitions})
     return counts
+
+
+def fanout_limit(paths):
+    limits = [int(value) for path in paths for value in re.findall(r"^\s*default_max_fanout\s*:\s*(\d+)", Path(path).read_text(), re.M)]
+    if not limits:
+        raise CannotRun(f"no default_max_fanout in {', '.join(paths)}")
+    return min(limits)
+
+
+def least_drivers(loads, fanout):
+    """Fewest drivers over the loads: ceil(loads / fanout^k) at level k, down to the level of one driver"""
+    total = 0
+    level = loads
+    while level > 1 or (level == 1 and total == 0):
+        level = -(-level // fanout)
+        total += level
+    return total
+
+
+def scan_enable_trees(top_netlist, top, block_netlist, block, cells):
+    """The tree of each level from its scan_en port: SCE pins, partition pins and cells on a path to them"""
+
+    def scan_enable_pin(master, cell, pin):
+        return "enable" if pin == "SCE" and (cell["flop"] or cell["clock_gate"]) else None
+
+    modules = read_verilog(need(block_netlist))
+    modules.update(read_verilog(need(top_netlist)))
+    design = Design(modules, cells)
+    trees = {}
+    for level in (top, block):
+        if "scan_en" not in modules.get(level, {}).get("ports", {}):
+            raise CannotRun(f"no module {level} with a port scan_en in the netlists")
+        cone = Cone(design, level, "scan_en", signal_classifier(scan_enable_pin, [block]))
+        enables = sum(kind == "enable" for *_, kind, _ in cone.ends)
+        partition_pins = sum(kind == "partition scan_en" for *_, kind, _ in cone.loads)
+        trees[level] = (enables, partition_pins, len(cone.reaching({"enable", "partition scan_en"})))
+    return trees
 
 
 def read_report(path):
@@ -151,15 +191,19 @@ def main():
     parser.add_argument("--max-stages", type=int, help="most cells from scan_en to any SCE pin")
     parser.add_argument("--max-slew", type=float, help="worst SCE slew in ns, at the slew corner")
     parser.add_argument("--slew-corner", default="slow")
-    parser.add_argument("--max-tree-cells", type=int, help="most cells in the tree, over the top and every partition instance")
+    parser.add_argument("--liberty", action="append", required=True, help="cell and macro libraries")
+    parser.add_argument("--max-tree-ratio", type=float,
+                        help="most tree cells over the top and every partition instance, as a multiple of the fewest that the fanout limit allows")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     title = f"scan_en timed from shift to capture, flat over {args.top} with every {args.block} instance"
 
-    inputs = list(args.reports) + [args.block_netlist, args.top_netlist]
+    inputs = list(args.reports) + [args.block_netlist, args.top_netlist] + args.liberty
     try:
         expected = netlist_counts(args.top_netlist, args.top, args.block_netlist, args.block)
         reports = [read_report(path) for path in args.reports]
+        fanout = fanout_limit([need(path) for path in args.liberty])
+        level_trees = scan_enable_trees(args.top_netlist, args.top, args.block_netlist, args.block, read_liberty(args.liberty))
     except CannotRun as reason:
         return cannot_run(args.out, title, reason, inputs)
     absent = [corner for corner in args.corners if corner not in [report["corner"] for report in reports]]
@@ -173,6 +217,22 @@ def main():
     notes = []
     passed = True
     partitions = sorted(scope for scope in expected if scope != "top")
+
+    # floor of each tree under the fanout limit
+    trees = [("top", level_trees[args.top])] + [(partition, level_trees[args.block]) for partition in partitions]
+    floors = [least_drivers(enables + partition_pins, fanout) for _, (enables, partition_pins, _) in trees]
+    tree_figures = []
+    for (scope, (enables, partition_pins, cells)), tree_floor in zip(trees, floors):
+        loads = f"{enables + partition_pins} loads ({enables} SCE pins" + (f", {partition_pins} partition pins)" if partition_pins else ")")
+        tree_bound = f", bound {args.max_tree_ratio * tree_floor:.1f}" if args.max_tree_ratio is not None else ""
+        tree_figures.append(f"scan_en tree of {'the top' if scope == 'top' else scope}: {loads}, floor {tree_floor} cells{tree_bound}, {cells} cells")
+    tree_loads = sum(enables + partition_pins for _, (enables, partition_pins, _) in trees)
+    tree_cells = sum(cells for _, (_, _, cells) in trees)
+    floor = sum(floors)
+    bound = round(args.max_tree_ratio * floor, 6) if args.max_tree_ratio is not None else None
+    tree_figures.append(f"scan_en trees in total: {tree_loads} loads, floor {floor} cells at a fanout of {fanout}"
+                        + (f", bound {bound:.1f}" if bound is not None else "") + f", {tree_cells} cells")
+
     for kind in ("gate_without_test_enable", "register_without_scan"):
         for scope, counts in expected.items():
             if counts[kind]:
@@ -285,8 +345,12 @@ def main():
         # the tree itself
         masters = ", ".join(f"{count} {master}" for master, count in sorted(report["tree_master"].items()))
         figures.append(f"{corner}: scan_en tree of {report['tree_drivers']} cells on the timed paths ({masters})")
-        if args.max_tree_cells is not None and int(report["tree_drivers"]) > args.max_tree_cells:
-            notes.append(f"{corner}: {report['tree_drivers']} tree cells, over the bound of {args.max_tree_cells}")
+        if int(report["tree_drivers"]) != tree_cells:
+            notes.append(f"{corner}: {report['tree_drivers']} tree cells on the timed paths where the netlists' trees hold {tree_cells}")
+            passed = False
+        if bound is not None and int(report["tree_drivers"]) > bound:
+            notes.append(f"{corner}: {report['tree_drivers']} tree cells, over the bound of {bound:.1f}, "
+                         f"{args.max_tree_ratio:.2f} times the floor of {floor} at a fanout of {fanout}")
             passed = False
         if int(report["tree_drivers"]) == 0:
             notes.append(f"{corner}: no cell between scan_en and its endpoints")
@@ -307,6 +371,7 @@ def main():
         for item in ("netlists", "sdc", "parasitics"):
             inputs.extend(word.rstrip(",") for word in report[item].split() if "/" in word)
 
+    figures += tree_figures
     inputs = list(dict.fromkeys(inputs))
     limit = ("scan_en at 40% of the shift period from the mean clock arrival, setup and hold WNS at least 0 ns on both of its edges "
              "at every corner, every scan flop's and clock gate's SCE timed from it through its extracted tree")
@@ -315,14 +380,21 @@ def main():
         bounds.append(f"at most {args.max_stages} cells from scan_en to any SCE pin")
     if args.max_slew is not None:
         bounds.append(f"SCE slew at most {args.max_slew} ns at the {args.slew_corner} corner")
-    if args.max_tree_cells is not None:
-        bounds.append(f"at most {args.max_tree_cells} tree cells over the top and every partition instance")
+    if bound is not None:
+        bounds.append(f"tree cells at most {args.max_tree_ratio:.2f} times the fewest that a fanout of {fanout} allows for the loads, "
+                      "summed over the top and every partition instance")
     if bounds:
         limit += ", " + ", ".join(bounds)
         notes.append("the cells to an SCE pin are those whose output lies on its longest timed path from scan_en, "
                      "found among the worst setup and hold paths from both edges, without the SCE pin's own cell")
         notes.append("tree cells are the cells whose output lies on any of those paths, counted once in the top "
                      "and once in each partition instance")
+    notes.append("the loads of a tree are the SCE pins of scan flops and clock gates that it reaches and, at the top, the partitions' "
+                 "scan_en pins, whose buffers belong to the partitions' own trees. Antenna diodes and other pins are not loads")
+    notes.append("a tree's cells are those on a path from its level's scan_en port to its loads in that level's netlist, and "
+                 "their sum over the top and every partition instance must equal the tree cells on the timed paths")
+    notes.append(f"the floor of a tree of N loads is the sum of ceil(N / {fanout}^k) over its levels k = 1, 2, ... down to the level "
+                 f"of one driver, the port's buffer, with the library's default_max_fanout of {fanout}")
     return write(args.out, title, figures, limit, passed, inputs, notes)
 
 

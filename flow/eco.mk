@@ -25,3 +25,68 @@ $(ECO_TREE)/.applied: $(call top_sums,$(ECO_PATCHES))
 	@touch $@
 
 eco-tree: $(ECO_TREE)/.applied
+
+ECO_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+
+$(ECO_RTL): $(ECO_TREE)/.applied
+
+# The patched RTL synthesized as the frozen top was, the reference of equivalence. It is never
+# placed: the layout is release 2.1's with the change made in its metal.
+$(E)/1_synth.v: $(ECO_TREE)/.applied $(call top_sums,tools/synth_top.tcl $(TOP_SDC) $(VIEWS)/srx_chan_slow.lib)
+	@mkdir -p $(E)/logs
+	@echo "$(TOP) change: synthesis of the patched RTL"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_MACROS="$(TOP_MACROS)" \
+	SYNTH_BLOCK_LIBS=$(VIEWS)/srx_chan_slow.lib SYNTH_BLACKBOX=$(CHAN) SYNTH_RESETS="core_rst_n adc_rst_n" \
+	SYNTH_OUT=$(E) THREADS=$(THREADS) $(TOP_SYNTH) > $(E)/logs/synthesis.log 2>&1 || { tail -25 $(E)/logs/synthesis.log; exit 1; }; \
+	echo "$(TOP) change: synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
+
+# One stage script on the change's folder, which holds a copy of the start database, the
+# partition's views and the rules of the frozen top.
+define eco_stage
+@mkdir -p $(E)/logs
+@echo "$(TOP) change: $(1)"
+@start=$$(date +%s); \
+LEVEL=$(TOP) BUILD_DIR=$(E) START_DEF=$(T)/6_final.def $(PNR) flow/$(1).tcl > $(E)/logs/$(1).log 2>&1 || { tail -25 $(E)/logs/$(1).log; exit 1; }; \
+echo "$(TOP) change: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
+endef
+
+$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
+	@mkdir -p $(E)
+	rm -rf $(E)/views
+	cp -r $(VIEWS) $(E)/views
+	cp $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(E)/
+	cp $(T)/6_final.odb $@
+
+$(E)/5_5_fill.odb: $(call top_sums,$(E)/0_start.odb $(T)/6_final.def flow/srx_top_status_eco.tcl flow/eco_keepout.py $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call eco_stage,srx_top_status_eco)
+
+$(E)/6_final.odb $(E)/6_final.def $(E)/6_final.v $(E)/6_final_slow.spef $(E)/6_final_typ.spef $(E)/6_final_fast.spef &: \
+		$(call top_sums,$(E)/5_5_fill.odb flow/srx_top_final.tcl flow/layout_rules.tcl $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
+	$(call eco_stage,srx_top_final)
+
+$(E)/6_final.gds: $(call top_sums,$(E)/6_final.def flow/gds.py $(CHAN_GDS_FINAL))
+	python3 flow/gds.py --def $(E)/6_final.def --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach macro,$(TOP_MACROS),--lef $(call macro_lef,$(macro))) \
+		--lef $(VIEWS)/srx_chan.lef --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(foreach gds,$(TOP_GDS_INPUTS) $(CHAN_GDS_FINAL),--gds $(gds)) --top $(TOP) --out $@
+
+.PHONY: eco-synth eco-route eco-gds eco-record eco-signoff
+
+eco-synth: $(E)/1_synth.v
+eco-route: $(E)/6_final.def
+eco-gds: $(E)/6_final.gds $(E)/1_synth.v
+
+# cells and nets that the change touched against release 2.1, and the slack of its paths
+$(E)/eco_record.txt: $(call top_sums,$(T)/6_final.def $(E)/6_final.def flow/eco_record.py)
+	python3 flow/eco_record.py --start $(T)/6_final.def --final $(E)/6_final.def --out $@
+
+$(E)/eco_paths.txt: $(call top_sums,$(E)/6_final.odb $(E)/6_final_slow.spef $(E)/6_final_fast.spef flow/eco_paths.tcl $(TOP_COMMON) $(TOP_SDC))
+	@echo "$(TOP) change: slack of the changed paths"
+	@LEVEL=$(TOP) BUILD_DIR=$(E) ECO_PATHS=$@ $(PNR) flow/eco_paths.tcl > $(E)/logs/eco_paths.log 2>&1 \
+		|| { tail -25 $(E)/logs/eco_paths.log; exit 1; }
+
+eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
+
+# the whole sign-off run of the changed top
+eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)

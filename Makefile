@@ -236,9 +236,16 @@ test-cases:
 	python3 tests/cases/generate.py --out build/cases_check/runs > build/cases_check/log.txt
 	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks tests/cases build/cases_check/runs
 
+# Release 2.1.1's patched copy and its design and bench checks go beside the frozen levels' runs.
 test-signoff:
-	signoff run signoff/srx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_top
-	signoff run signoff/srx_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_chan
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory test-eco > build/test_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/srx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_top || status=1; \
+	signoff run signoff/srx_chan.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/srx_chan || status=1; \
+	wait $$eco || status=1; \
+	cat build/test_eco.log; \
+	exit $$status
 
 # layout picture of the README, from the top's latest placed or routed DEF
 PICTURE_STAGE ?= 6_final
@@ -248,10 +255,11 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
-# Every level from a clean checkout to GDS and the sign-off command on each. The partition's whole
-# run goes first while the top is built, and is marked as ended, since the top's run reads its
-# report. The top's run and the project's own checks then go side by side. The status of each
-# part is kept, so one miss stops nothing.
+# Every level from a clean checkout to GDS and the sign-off command on each. Release 2.1.1 is a
+# metal-only change on release 2.1's top, so the top's run judges the changed top. The partition's
+# whole run goes first while the top is built and changed, and is marked as ended, since the top's
+# run reads its report. The top's run and the project's own checks then go side by side. The
+# status of each part is kept, so one miss stops nothing.
 CHAN_SIGNOFF_ENDED := build/signoff/$(CHAN).ended
 TOP_BUILT := build/signoff/$(TOP).built
 .PHONY: signoff release
@@ -261,18 +269,20 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory chan-views || status=1; \
 	( $(MAKE) --no-print-directory chan-signoff; status=$$?; touch $(CHAN_SIGNOFF_ENDED); exit $$status ) & chan=$$!; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
+	$(MAKE) --no-print-directory check-chan-gds || status=1; \
+	$(MAKE) --no-print-directory eco-gds eco-record || status=1; \
 	touch $(TOP_BUILT); \
 	wait $$chan || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS_INPUTS= > build/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory checks-eco > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks.log; \
 	exit $$status
 
-# The release: make signoff from a clean build, the sign-off command's release run of each level
-# in a folder of its own once the top is built and the partition's whole run has ended (the top's
-# runs read its finished report), and then the hand-off views.
+# The release: make signoff from a clean build, the sign-off command's release run of the
+# partition and of the changed top, each in a folder of its own, once the top is changed and the
+# partition's whole run has ended (the top's runs read its finished report), and then the
+# hand-off views of the changed top.
 RELEASE_OUT := build/signoff_release
 RELEASE_LOGS := build/release
 release_step = ( $(1) > $(RELEASE_LOGS)/$(2).log 2>&1; echo $$? > $(RELEASE_LOGS)/$(2).exit )
@@ -283,9 +293,9 @@ release:
 	@$(call release_step,$(MAKE) --no-print-directory signoff,signoff) & \
 	while { [ ! -f $(CHAN_SIGNOFF_ENDED) ] || [ ! -f $(TOP_BUILT) ]; } && [ ! -f $(RELEASE_LOGS)/signoff.exit ]; do sleep 20; done; \
 	$(call release_step,signoff run signoff/$(CHAN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(CHAN),chan_release) & \
-	$(call release_step,signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP),top_release) & \
+	$(call release_step,signoff run $(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP)_eco,top_release) & \
 	wait
-	@$(call release_step,$(MAKE) --no-print-directory handoff,handoff)
+	@$(call release_step,$(MAKE) --no-print-directory handoff HANDOFF_TOP_BUILD=$(E) HANDOFF_TOP_SIGNOFF=build/signoff/$(TOP)_eco/report.json,handoff)
 	@status=0; for step in signoff chan_release top_release handoff; do \
 		echo "$$step: exit $$(cat $(RELEASE_LOGS)/$$step.exit)"; \
 		[ "$$(cat $(RELEASE_LOGS)/$$step.exit)" = 0 ] || status=1; \

@@ -9,12 +9,13 @@ ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
 .PHONY: eco-apply eco-tree
 
-# The patched tree: the checkout's files copied into the build folder, with every patch of eco/
+# The patched tree: the checkout's files (all but build/ outside git) copied into the build folder, with every patch of eco/
 # applied in name order. The copy can lie inside the checkout, where git would apply a patch to
 # the checkout itself, so the patches go in by patch, which must apply every hunk exactly.
 eco-apply:
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	git ls-files -z | tar --null -T - -c | tar -x -C $(ECO_TREE)
+	if git rev-parse --is-inside-work-tree > /dev/null 2>&1; then git ls-files -z | tar --null -T - -c; \
+	else tar -c --exclude=./build --exclude=./.git .; fi | tar -x -C $(ECO_TREE)
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco: $$patch"; \
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
@@ -51,11 +52,13 @@ LEVEL=$(TOP) BUILD_DIR=$(E) START_DEF=$(T)/6_final.def $(PNR) flow/$(1).tcl > $(
 echo "$(TOP) change: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/times.txt
 endef
 
-$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
+# The change uses no spare and keeps the scan chains, so the start's lists stand for the changed top.
+$(E)/0_start.odb: $(call top_sums,$(T)/6_final.odb $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(T)/spare_cells.txt $(T)/scan_chains.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srx_chan_$(corner).lib) $(VIEWS)/srx_chan.lef)
 	@mkdir -p $(E)
 	rm -rf $(E)/views
 	cp -r $(VIEWS) $(E)/views
-	cp $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(E)/
+	cp $(T)/rules.tcl $(T)/reserved.tcl $(T)/rules.json $(T)/spare_cells.txt $(T)/scan_chains.txt $(E)/
 	cp $(T)/6_final.odb $@
 
 $(E)/5_5_fill.odb: $(call top_sums,$(E)/0_start.odb $(T)/6_final.def flow/srx_top_status_eco.tcl flow/eco_keepout.py $(TOP_BACK) $(TOP_COMMON) $(TOP_SDC))
@@ -90,3 +93,47 @@ eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
 # the whole sign-off run of the changed top
 eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
+
+# The project's own checks on the changed top beside release 2.1's partition: the RTL runs take
+# the patched tree, its cases and the change's directed run.
+ECO_CASES := $(ECO_TREE)/tests/cases
+ECO_SIM_TESTS := $(SIM_TESTS) capture_status
+
+.PHONY: checks-eco sim-eco test-eco check-chan-gds
+
+checks-eco: $(ECO_TREE)/.applied
+	$(MAKE) --no-print-directory checks CHECKS_INPUTS= CHECKS_TOP_RTL="$(ECO_RTL)" CHECKS_TOP_SYNTH=$(E)/1_synth.v \
+		SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_CASES) GATE_ENABLES_RTL=$(ECO_TREE)/rtl GATE_ENABLES_CASES=$(ECO_CASES) \
+		GATE_ENABLES_RUNS="$(ECO_SIM_TESTS)" CHECKS_TOP_NETLIST=$(E)/6_final.v CHECKS_TOP_DEF=$(E)/6_final.def \
+		CHECKS_TOP_GDS=$(E)/6_final.gds CHECKS_SPEF_DIR_TOP=$(E) CROSSTALK_TOP_DIR=$(E)
+
+# every bench run on the patched RTL in both simulators, the change's directed run included
+sim-eco: $(ECO_TREE)/.applied
+	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_CASES) SIM_TESTS="$(ECO_SIM_TESTS)" SIM_OUT=build/sim_eco
+
+# The patched model's self-test, the patched cases against the patched generator, and the change's
+# design and bench checks, as CI runs them.
+test-eco: $(ECO_TREE)/.applied
+	cd $(ECO_TREE) && python3 model/test_srx_model.py
+	@rm -rf build/cases_check_eco && mkdir -p build/cases_check_eco/runs
+	cd $(ECO_TREE) && python3 tests/cases/generate.py --out $(CURDIR)/build/cases_check_eco/runs > $(CURDIR)/build/cases_check_eco/log.txt
+	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks $(ECO_CASES) build/cases_check_eco/runs
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
+
+# The partition of release 2.1.1 is release 2.1's: its GDS must equal the one that release 2.1's
+# commit builds, whose checksum is kept beside the start views.
+CHAN_GDS_RELEASE_2_1 := signoff/start/$(CHAN)_release_2_1.gds.sha256
+
+check-chan-gds: $(B)/6_final.gds
+	@built=$$(sha256sum < $(B)/6_final.gds | cut -d' ' -f1); kept=$$(cut -d' ' -f1 $(CHAN_GDS_RELEASE_2_1)); \
+	echo "$(CHAN) GDS $$built, release 2.1 $$kept"; \
+	[ -n "$$kept" ] && [ "$$built" = "$$kept" ] || { echo "$(CHAN): the GDS differs from release 2.1's"; exit 1; }
+
+# the changed region without the power grid, CAPTURE_CTRL's net and the tie net marked
+eco-picture: $(E)/6_final.def $(E)/eco_record.txt
+	@mkdir -p $(E)/logs
+	LEVEL=$(TOP) BUILD_DIR=$(E) ECO_RECORD=$(E)/eco_record.txt PICTURE=$(PICTURE_DIR)/layout_eco.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_settings -threads $(THREADS) -exit flow/picture_eco.tcl > $(E)/logs/picture_eco.log 2>&1 \
+		|| { tail -5 $(E)/logs/picture_eco.log; exit 1; }
+
+.PHONY: eco-picture

@@ -15,6 +15,8 @@ CHECKS_CHAN_GDS ?= $(B)/$(CHECKS_STAGE).gds
 CHECKS_TOP_GDS ?= $(T)/$(CHECKS_STAGE).gds
 CHECKS_SPEF_DIR_CHAN ?= $(B)
 CHECKS_SPEF_DIR_TOP ?= $(T)
+CHECKS_TOP_RTL ?= $(TOP_RTL)
+CHECKS_TOP_SYNTH ?= $(T)/1_synth.v
 checks_spef = $($(1))/$(CHECKS_STAGE)_$(2).spef
 
 # A trial (CHECKS_TRIAL=1) times with whatever SPEF exists, for a level that is not routed yet.
@@ -158,7 +160,7 @@ checks-clock-cells-fault:
 
 # Cell counts of each level, synthesized and final, with spares and trees apart. There is no bound.
 CELL_COUNTS_LEVELS = --level $(CHAN) $(B)/1_synth.v $(CHECKS_CHAN_NETLIST) $(CHECKS_CHAN_DEF) $(B)/spare_cells.txt \
-	--level $(TOP) $(T)/1_synth.v $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_DEF) $(T)/spare_cells.txt
+	--level $(TOP) $(CHECKS_TOP_SYNTH) $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_DEF) $(T)/spare_cells.txt
 CELL_COUNTS_ARGS = $(foreach lib,$(CHECKS_LIBS),--liberty $(lib)) --block $(CHAN) --clock core_clk --clock adc_clk
 
 checks-cell-counts:
@@ -311,7 +313,7 @@ checks-scan-fault-%:
 checks-reset:
 	@mkdir -p $(CHECKS_BUILD)/reset
 	@rm -f $(CHECKS_BUILD)/reset/sim.log $(CHECKS_BUILD)/reset/sim.log.exit
-	@printf '%s\n' $(TOP_RTL) scripts/reset_unknown_tb.sv > $(CHECKS_BUILD)/reset/files.f
+	@printf '%s\n' $(CHECKS_TOP_RTL) scripts/reset_unknown_tb.sv > $(CHECKS_BUILD)/reset/files.f
 	@echo "reset run of $(TOP) in the simulator"
 	@$(call reset_sim,$(CHECKS_BUILD)/reset/files.f,reset_unknown_tb,$(CHECKS_BUILD)/reset/sim.log) || true
 	python3 scripts/reset_unknown.py --log $(CHECKS_BUILD)/reset/sim.log --sources $(CHECKS_BUILD)/reset/files.f --out $(CHECKS_OUT)/reset_unknown.txt

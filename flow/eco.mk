@@ -121,13 +121,26 @@ test-eco: $(ECO_TREE)/.applied
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
 
 # The partition of release 2.1.1 is release 2.1's: its GDS must equal the one that release 2.1's
-# commit builds, whose checksum is kept beside the start views.
+# commit builds. A GDS holds the time at which it was written, so the sum is taken with the dates
+# of its headers set to zero.
 CHAN_GDS_RELEASE_2_1 := signoff/start/$(CHAN)_release_2_1.gds.sha256
+CHAN_GDS_CHECKED ?= $(B)/6_final.gds
 
-check-chan-gds: $(B)/6_final.gds
-	@built=$$(sha256sum < $(B)/6_final.gds | cut -d' ' -f1); kept=$$(cut -d' ' -f1 $(CHAN_GDS_RELEASE_2_1)); \
+check-chan-gds: $(CHAN_GDS_CHECKED)
+	@built=$$(python3 flow/gds_sum.py $(CHAN_GDS_CHECKED) | cut -d' ' -f1); kept=$$(cut -d' ' -f1 $(CHAN_GDS_RELEASE_2_1)); \
 	echo "$(CHAN) GDS $$built, release 2.1 $$kept"; \
-	[ -n "$$kept" ] && [ "$$built" = "$$kept" ] || { echo "$(CHAN): the GDS differs from release 2.1's"; exit 1; }
+	[ -n "$$built" ] && [ "$$built" = "$$kept" ] || { echo "$(CHAN): the GDS differs from release 2.1's"; exit 1; }
+
+# the bad input: a copy of the GDS with one byte of its last structure's geometry changed
+check-chan-gds-fault: $(B)/6_final.gds
+	@mkdir -p build/checks/faults
+	@cp $(B)/6_final.gds build/checks/faults/$(CHAN)_changed.gds
+	@size=$$(stat -c %s build/checks/faults/$(CHAN)_changed.gds); \
+	printf '\377' | dd of=build/checks/faults/$(CHAN)_changed.gds bs=1 seek=$$((size - 100)) conv=notrunc status=none
+	@if $(MAKE) --no-print-directory check-chan-gds CHAN_GDS_CHECKED=build/checks/faults/$(CHAN)_changed.gds; then \
+		echo "check-chan-gds: did not fail on a changed GDS"; exit 1; else echo "check-chan-gds: fails on a changed GDS"; fi
+
+.PHONY: check-chan-gds-fault
 
 # the changed region without the power grid, CAPTURE_CTRL's net and the tie net marked
 eco-picture: $(E)/6_final.def $(E)/eco_record.txt

@@ -38,8 +38,10 @@ puts [exec python3 flow/eco_keepout.py --def $::env(START_DEF) --layer Via4 \
     --out $build/5_4_keepouts.tcl]
 source $build/5_4_keepouts.tcl
 
+# The router's own antenna cure may place diodes, which are base-layer cells, so it is left out,
+# and a violation stops the stage: it must be mended by a jump within Metal1 to Metal4.
 set_net_layers Metal2-Metal4 [get_nets [$constant getName]]
-detailed_route -output_drc $build/5_4_route_drc.rpt -or_seed $route_seed -verbose 1 -no_timing
+detailed_route -output_drc $build/5_4_route_drc.rpt -or_seed $route_seed -verbose 1 -no_timing -skip_antennas
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
@@ -49,6 +51,9 @@ detailed_route -check_only -output_drc $build/5_4_route_check.rpt
 set faults [wiring_faults]
 set antennas [check_antennas -report_file $build/5_4_antenna.txt]
 puts "wiring faults $faults, antenna violations $antennas"
+if {$faults || $antennas} {
+    error "$faults wiring faults and $antennas antenna violations after the change's route"
+}
 
 # The final stage reads the fill stage's database. The change adds no cell, so the fill of the
 # start layout stays.

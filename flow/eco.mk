@@ -150,3 +150,16 @@ eco-picture: $(E)/6_final.def $(E)/eco_record.txt
 		|| { tail -5 $(E)/logs/picture_eco.log; exit 1; }
 
 .PHONY: eco-picture
+
+# A spare buffer of the nearest group between CAPTURE_CTRL and the record's register, routed as
+# the change was, as a trial on the changed top that leaves every build product as it is
+spare-use-trial: $(E)/6_final.def
+	@mkdir -p $(E)/trial
+	cp $(E)/6_final.odb $(E)/6_final.def $(E)/rules.tcl $(E)/spare_cells.txt $(E)/trial/
+	rm -rf $(E)/trial/views && cp -r $(E)/views $(E)/trial/views
+	LEVEL=$(TOP) BUILD_DIR=$(E)/trial TRIAL_REPORT=$(E)/trial/spare_use_trial.txt $(PNR) flow/spare_use_trial.tcl \
+		> $(E)/trial/spare_use_trial.log 2>&1 || { tail -25 $(E)/trial/spare_use_trial.log; exit 1; }
+	python3 flow/eco_record.py --start $(E)/6_final.def --final $(E)/trial/spare_use_trial.def --out $(E)/trial/spare_use_record.txt
+	head -3 $(E)/trial/spare_use_trial.txt
+
+.PHONY: spare-use-trial

@@ -87,11 +87,11 @@ def main():
     final_fill = {name: value for name, value in final_cells.items() if FILL.match(value[0])}
     fill_change = (len(start_fill), len(final_fill), sum(1 for name in start_fill if final_fill.get(name) != start_fill[name]))
 
-    # wire and via pieces of the rerouted nets, by the layer that each lies on
+    # wire and via pieces of the rerouted, added and removed nets, by the layer that each lies on
     layers = {}
-    for name in rerouted:
-        before = set(pieces_of(start_routes[name][1]))
-        after = set(pieces_of(final_routes[name][1]))
+    for name in rerouted + new_nets + gone_nets:
+        before = set(pieces_of(start_routes[name][1])) if name in start_routes else set()
+        after = set(pieces_of(final_routes[name][1])) if name in final_routes else set()
         for sign, pieces in (("added", after - before), ("removed", before - after)):
             for piece in pieces:
                 layer = piece_layer(piece)

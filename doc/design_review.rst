@@ -560,7 +560,7 @@ Release 2.0 folds the spectrum inversion into the sources, gives every port of t
 Margin revision of release 2.1
 ------------------------------
 
-Release 2.1 revises the base layers of release 2.0 for margin: the core clock's tree is kept as the tree stage builds it, ``scan_en`` and the released core reset get trees of the project's own on the placed loads, the synchronizer moves to the middle of the column, and the pin-end regions' VDD gets a TopMetal1 strap. The changes were reviewed on the first routed layout of both levels that joined them, against the requirements and issue's targets, by working the trees and the supply through that layout at the slow and fast corners: tree structure and sizes, electrical limits, hold and shift timing on the trees, recovery and removal, crosstalk and antennas on the long tree nets, placement of the tree cells, the synchronizer's clock and its raw reset, the input buffers, the reserved tracks and the supply pins. Every tree cell and net was as the tree stage left it, every clock gate's test enable was reached, placement was legal with no tree cell in a fence or blockage, no electrical limit was broken, recovery, removal, shift timing and ``scan_en``'s turn held at both corners, and the supply pins were release 2.0's. The review found two faults, one moderate fault and seven smaller findings.
+Release 2.1 revises the base layers of release 2.0 for margin: the core clock's tree is kept as the tree stage builds it, ``scan_en`` and the released core reset get trees of the project's own on the placed loads, the synchronizer moves to the middle of the column, and the pin-end regions' VDD gets a TopMetal1 strap. The changes were reviewed on the first routed layout of both levels that joined them, against the requirements and the release's own targets, by working the trees and the supply through that layout at the slow and fast corners: tree structure and sizes, electrical limits, hold and shift timing on the trees, recovery and removal, crosstalk and antennas on the long tree nets, placement of the tree cells, the synchronizer's clock and its raw reset, the input buffers, the reserved tracks and the supply pins. Every tree cell and net was as the tree stage left it, every clock gate's test enable was reached, placement was legal with no tree cell in a fence or blockage, no electrical limit was broken, recovery, removal, shift timing and ``scan_en``'s turn held at both corners, and the supply pins were release 2.0's. The review found two faults, one moderate fault and seven smaller findings.
 
 .. list-table::
    :header-rows: 1
@@ -609,4 +609,46 @@ Release 2.1 revises the base layers of release 2.0 for margin: the core clock's 
    * - R-10
      - The top's hold buffers.
      - Minor. 7.43% of the cell area against 5.42%, under the 10% target. The cells at the SRAM inputs doubled (1,883 to 3,781), because the SRAMs' clock now leads their port registers by 0.12 to 0.45 ns, against 0.5 to 0.65 ns in release 2.0, where the route stage's tree repair had slowed the registers' leaves.
+     - none needed
+
+Metal-only change of release 2.1.1
+----------------------------------
+
+Release 2.1.1 sends CAPTURE_CTRL bit 0 in bit 24 of the period status record's word 0, as a change in the metal of release 2.1's routed top. Release 2.1's top already holds the register of that bit (``u_sequencer.status_words[24]``), which synthesis keeps with its input on a tie net and whose output already reaches the transmitter's word selection. The change moves that input onto the output of CAPTURE_CTRL's register and uses no spare cell. The change was reviewed on its first routed layout, before its sign-off runs, against the requirements, the interface and the release's own targets. The cases were worked cycle by cycle on the patched RTL, and the layout cases were read from the change's record, its path report and the timing of both corners on the extracted layout. The review found two faults, both fixed before the sign-off runs, and three smaller findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - M-1
+     - The first RTL patch, which read CAPTURE_CTRL combinationally in the transmitter as word 0 left.
+     - Fault, found by reading the routed netlist, not by a run. The gate change stores the bit in the record's register, whose next state the first patch left at the constant 0. Equivalence compares register by register, so that register would differ, although both designs send the same bit.
+     - Fixed: the patch stores CAPTURE_CTRL with the record, in the register that the layout has
+   * - M-2
+     - The bit in every state of the transmitter: idle, an engine's record, and each of the four words of the status record, with ``meas_tready`` low while the word stands in the port or the skid register.
+     - Holds. The bit is stored at formation with the other fields and is selected only with word 0 of a status record. In the layout, the register's output reaches the word selection through release 2.1's cells, since the register and its path already existed. An engine record's word 0 bit 24 is the partition's and comes through unchanged. Equivalence of the changed netlist with the patched RTL's synthesis covers the selection.
+     - none needed
+   * - M-3
+     - The sources' stability from formation to transfer.
+     - Holds. The record's registers load only in the cycle of formation (the record clock's enable is ``period_done``). CAPTURE_CTRL changes only by a write applied after ``apply_start``, which comes only with ``start_period``, and a period starts only once ``record_outstanding`` has fallen with the record's last beat. A core reset clears CAPTURE_CTRL and the transmitter together, so the record in flight is dropped and the next one carries 0 and the core reset flag. The bit therefore equals CAPTURE_CTRL from formation to the last beat.
+     - none needed
+   * - M-4
+     - The new nets' loads, slew and crosstalk.
+     - Minor. CAPTURE_CTRL's net goes from three loads and 0.030 pF to four loads and 0.071 pF at the slow corner, and its slew at the register's output from 0.179 to 0.453 ns (limits 0.3 pF and 2.507 ns). Its path to ``spectrum_invert`` arrives 0.249 ns later, with +5.690 ns of setup slack. The new path has +5.834 / +6.622 ns setup and +0.724 / +0.217 ns hold at the slow / fast corner. The tie net loses one load (0.0193 to 0.0155 pF). The crosstalk check's held-node estimates and the router's trial are given in run r23.
+     - none needed
+   * - M-5
+     - The layers of the change's route.
+     - Fault. The router joined the new branch to the Metal5 wire of CAPTURE_CTRL's net through two new Via4 cuts, and a layer range on the net made it route the whole net again without its three Metal5 wires. Either would change the Via4 and Metal5 masks.
+     - Fixed: obstructions on Via4 around the net, with holes round the cuts already there, for the route alone. The change is Metal1 to Metal4 and Via1 to Via3 only, and sign-off's frozen check holds Via4 to TopMetal2
+   * - M-6
+     - The tie cells that the change leaves behind.
+     - Minor. No spare is used, so no spare's tie cell is freed. The constant reached the register through repair's buffers on the tie net (``rebuffer5``, behind ``rebuffer2``), which keep the other four registers of the constant fields.
+     - none needed. Listed with the tie-net buffering of release 2.1
+   * - M-7
+     - Whether a change that needs a gate can reach a spare within Metal1 to Metal4.
+     - Minor. This change needs none. A trial on a copy of the changed top (``make spare-use-trial``) puts the nearest spare sg13g2_buf_1 (``spare_g21_buf_1_0``, 162.9 um away) between the two registers and routes it in the same way, with no wiring fault, antenna or router violation and shapes on Metal1 to Metal4 and Via1 to Via3 only.
      - none needed

@@ -81,7 +81,7 @@ The figures of the attempt at 2dd287f, whose layouts equal this run's, agree wit
 Own checks
 ----------
 
-``runs/checks/`` holds the reports of this run. The figures of issue 26's own targets:
+``runs/checks/`` holds the reports of this run. The figures of the release's own targets:
 
 .. list-table::
    :header-rows: 1

@@ -638,7 +638,7 @@ Release 2.1.1 sends CAPTURE_CTRL bit 0 in bit 24 of the period status record's w
      - none needed
    * - M-4
      - The new nets' loads, slew and crosstalk.
-     - Minor. CAPTURE_CTRL's net goes from three loads and 0.030 pF to four loads and 0.071 pF at the slow corner, and its slew at the register's output from 0.179 to 0.453 ns (limits 0.3 pF and 2.507 ns). Its path to ``spectrum_invert`` arrives 0.249 ns later, with +5.690 ns of setup slack. The new path has +5.834 / +6.622 ns setup and +0.724 / +0.217 ns hold at the slow / fast corner. The tie net loses one load (0.0193 to 0.0155 pF). The crosstalk check's held-node estimates and the router's trial are given in run r23.
+     - Minor. CAPTURE_CTRL's net goes from three loads and 0.030 pF to four loads and 0.071 pF at the slow corner, and its slew at the register's output from 0.179 to 0.453 ns (limits 0.3 pF and 2.507 ns). Its path to ``spectrum_invert`` arrives 0.249 ns later, with +5.690 ns of setup slack. The new path has +5.834 / +6.622 ns setup and +0.724 / +0.217 ns hold at the slow / fast corner. The tie net loses one load (0.0193 to 0.0155 pF). CAPTURE_CTRL's net is a data net into data pins, which the crosstalk check does not judge, and the hold slack above is its margin against coupling. On the changed top the check gives release 2.1's figures: the router's trial finds 16 nets at risk and names none, and the worst held-node estimates are 0.427 of the supply on a reset net and 0.289 on a clock net.
      - none needed
    * - M-5
      - The layers of the change's route.

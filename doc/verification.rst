@@ -247,7 +247,7 @@ No run reaches these behaviours of the RTL or shows these faults:
 - A synchronizer's first stage without reset, except in the capture FIFO's write pointer synchronizer. Such a fault matters only when a reset ends without a clock edge while it is asserted, which needs a pulse in scan capture mode, where the reset synchronizers are bypassed. The ``scan`` run covers the write pointer synchronizer this way: a first stage that keeps a nonzero Gray pointer through the pulse makes the read side take stale FIFO words as samples, which shifts every later frame. The write pointer is zero in one position of 16, and the run relies on it being elsewhere at the pulse, which the generator cannot check because the model does not follow the FIFO cycle by cycle.
 - A term of a power gate's enable whose loss no run exposes. The clock gate enable check finds a missing term only in a cycle of some run in which the gate would close and a register would change. Dropping ``apply_valid`` from the sequencer's enable changes nothing, because the state is away from IDLE whenever it is 1, but dropping ``event_malformed`` is not seen either, because no run sends a malformed packet between periods. The gates that are their registers' load condition (141 of the top's 155) are outside that check, among them the capture's sample gate of ``frame_invert``.
 - The supply of the pin-end regions under traffic that the bench does not send. The sign-off drop analysis uses the ``workload`` run, whose configuration packets come in bursts, and finds the top's worst drop, 2.3 mV, in the west region. A host stream that toggled every input in every cycle is sent by no run, and only the pin-end drop check estimates its drop (section *Pin-end supply*).
-- A spare group's cells used in a metal-only change. The spare check shows that the spares are tied and open, not that a change can reach them within its routing, and no run has used one.
+- A spare in a signed-off layout. Release 2.1.1's change needed no spare, because the record's register already stood in release 2.1's top with its input on a tie net, and the change moved that input in Metal1 to Metal4 alone. A trial on a copy of the changed top (``make spare-use-trial``, run r23) put the nearest spare sg13g2_buf_1 between CAPTURE_CTRL's register and the record's register and routed both nets below Via4 with no router violation, wiring fault or antenna violation, so a spare can be reached within the layers of a metal-only change. The trial layout itself was not signed off: no DRC, LVS, equivalence or timing sign-off covers a layout with a spare in use.
 - The fall of ``scan_en`` from shift to capture in simulation. The scan shift check shifts without a capture. The timing of that turn is checked by the scan enable check (section *Own checks of release 1.2*).
 - A lost reset of the capture's copy of the spectrum inversion (``frame_invert``). It changes nothing, because the ADC clear that follows every core reset reloads it from the staged setting before the first sample, and the ``spectrum`` run's core reset passes on such a copy (section *Mutants of release 1.2*).
 - A change of the cycles from a frame's last read to the setting's effect. After the ``spectrum`` run's core reset, period 1's setting takes effect four cycles after the read of the sample before frame 2 and three cycles before the read of its first sample, on the patched RTL. An effect four or more cycles earlier makes the design invert frame 2, which the run shows as a failure. One four or more cycles later leaves frame 2 upright in the design and in a capture that loads the setting again at a frame's first sample, so the run would pass on that fault. As for ``scan_bist``, the generator places the period start from the interface's cycle rule and the bench's clock periods and cannot see the RTL's own latency.

@@ -296,7 +296,7 @@ Writes to other indices are ignored. The phases of a slot always refer to its RE
      - write 1 to clear: [0] core reset flag, [1] ADC reset flag. The clear acts when its packet is applied at a period start, and only on a flag that the period status record before that start has carried. A reset after that record was formed keeps its flag set, and so does an ADC reset in the cycle in which the clear is applied.
    * - ``0x003``
      - CAPTURE_CTRL
-     - [0] spectrum inversion: every Q sample of a frame captured with this bit at 1 is negated (section *Frames and periods*). From release 1.2; release 1.1 ignores writes to this index.
+     - [0] spectrum inversion: every Q sample of a frame captured with this bit at 1 is negated (section *Frames and periods*). From release 1.2; release 1.1 ignores writes to this index. From release 2.1.1 the period status record carries the bit (section *Measurement stream*).
 
 PASS_COUNT, EPOCH_OFFSET and CAPTURE_CTRL are reset to zero by the core reset only. Writes to other indices of target 4 have no effect.
 
@@ -319,6 +319,9 @@ The transmitter's output stage holds two beats, the port register and one skid r
    * - 0
      - 31:28
      - 1
+   * - 0
+     - 24
+     - CAPTURE_CTRL bit 0 as it stands when the record is formed (from release 2.1.1; releases up to 2.1 send 0)
    * - 0
      - 19:16
      - passes run
@@ -351,6 +354,8 @@ The transmitter's output stage holds two beats, the port register and one skid r
      - frames lost since the last record, saturating at 255
 
 Bits 0 and 1 and the two counts of word 3 cover the events from the cycle in which the previous period status record was formed up to the cycle before this one is formed, so an event in the cycle of formation counts in the next record. Frames lost to an overrun, to ``bist_en`` and to an ADC reset all count in bits 23:16.
+
+Bit 24 of word 0 lets the host see that a CAPTURE_CTRL write has been applied, and that a core reset has returned the setting to 0, although the register is write-only. CAPTURE_CTRL changes only when the writes of a period start are applied or at a core reset, and a period starts only after the previous period status record has been sent. The bit therefore holds the value that stands after the writes of the period start that the record reports, which is the last value written at that or an earlier period start since the last core reset, or 0 if there is none. An ADC reset leaves it as it is. Note that the bit gives the register, not the setting with which the period's frame was captured, which follows section *Frames and periods*.
 
 .. list-table:: Measurement record (type 2, 6 + ``TAPS`` words, 9 with ``TAPS`` = 3)
    :header-rows: 1

@@ -1,0 +1,144 @@
+include = "signoff/srx_top.limits.toml"
+design = "designs/srx_top_eco.json"
+
+# The die is 10 mm2 and holds four routed partitions, so every tool gets three times its time.
+patience = 3
+
+# Release 2.1.1 is a metal-only change on release 2.1's routed top. Equivalence compares the
+# layout with the patched RTL's synthesis.
+[files]
+synth = "build/srx_top_eco/1_synth.v"
+def = "build/srx_top_eco/6_final.def"
+gds = "build/srx_top_eco/6_final.gds"
+
+# The top holds about 180,000 cells with its partitions; the kit's extra rules run as at a release.
+[decks]
+extra_rules = false
+
+# Release 2.1's base layers are taken as made: the change moves one register input from its tie
+# onto CAPTURE_CTRL's register output in Metal1 to Metal4.
+[frozen]
+start = "build/srx_top/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1.1 changes release 2.1's top in Metal1 to Metal4 and Via1 to Via3 alone, on base layers taken as manufactured"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the tie net that loses the register input and CAPTURE_CTRL's net that gains it
+[[goal]]
+figure = "nets_rerouted"
+max = 2
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the hardened channel partition, by the abstract and timing views that the flow writes from its layout
+[[macro]]
+name = "srx_chan"
+lef = "build/srx_top/views/srx_chan.lef"
+gds = "build/srx_chan/6_final.gds"
+lib = { slow = "build/srx_top/views/srx_chan_slow.lib", typical = "build/srx_top/views/srx_chan_typ.lib", fast = "build/srx_top/views/srx_chan_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srx_top_shift.sdc"]
+
+# Scan ports keep 40% of their clock's period outside in both modes, and the functional ports
+# take the same share while the chains shift. Every input is driven and every output loaded alike.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The measurement stream carries four bytes on every beat, so its TKEEP is tied high.
+[[allow]]
+what = "constant_output"
+names = ["meas_tkeep"]
+reason = "every measurement beat carries four bytes, so meas_tkeep is 4'hF by the interface"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after the floorplan and its chains stitched after the first global placement"
+
+# capture FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.write_gray"]
+reason = "Gray write pointer into the core clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.read_gray"]
+reason = "Gray read pointer into the ADC clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_fifo.g_entry*word"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+# reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_reset.u_sync.q"]
+reason = "released ADC reset into the core clock domain, where it clears the FIFO's read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+reason = "asynchronous reset pins, released through srx_reset_sync in each clock domain"
+
+# The bench holds twelve runs, so the top's scan capture run runs as a second bench, which
+# coverage and mutants count.
+# The bench holds twelve runs, so the top's scan capture run and the change's directed run go as
+# second benches, which coverage and mutants count.
+[[extra_bench]]
+top = "srx_tb"
+files = ["tb/srx_tb.sv"]
+plusargs = ["+test=scan_bist +cases=build/eco_tree/tests/cases"]
+
+[[extra_bench]]
+top = "srx_tb"
+files = ["tb/srx_tb.sv"]
+plusargs = ["+test=capture_status +cases=build/eco_tree/tests/cases"]

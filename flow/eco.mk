@@ -111,13 +111,14 @@ checks-eco: $(ECO_TREE)/.applied
 sim-eco: $(ECO_TREE)/.applied
 	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_CASES) SIM_TESTS="$(ECO_SIM_TESTS)" SIM_OUT=build/sim_eco
 
-# The patched model's self-test, the patched cases against the patched generator, and the change's
-# design and bench checks, as CI runs them.
+# The patched model's self-test, the patched cases against the patched generator and against
+# release 2.1's cases, and the change's design and bench checks, as CI runs them.
 test-eco: $(ECO_TREE)/.applied
 	cd $(ECO_TREE) && python3 model/test_srx_model.py
 	@rm -rf build/cases_check_eco && mkdir -p build/cases_check_eco/runs
 	cd $(ECO_TREE) && python3 tests/cases/generate.py --out $(CURDIR)/build/cases_check_eco/runs > $(CURDIR)/build/cases_check_eco/log.txt
 	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks $(ECO_CASES) build/cases_check_eco/runs
+	python3 $(ECO_TREE)/scripts/record_changes.py --before tests/cases --after $(ECO_CASES) --new capture_status
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
 
 # The partition of release 2.1.1 is release 2.1's: its GDS must equal the one that release 2.1's

@@ -42,16 +42,16 @@ srx_top_eco,bench_idle_end_ns,401033
 srx_top_eco,bench_idle_start_ns,201106
 srx_top_eco,bench_workload_end_ns,1.1348e+06
 srx_top_eco,bench_workload_start_ns,134590
-srx_top_eco,cell_area_um2,803382
+srx_top_eco,cell_area_um2,847018
 srx_top_eco,core_area_um2,1.08061e+07
 srx_top_eco,die_area_um2,1.09632e+07
 srx_top_eco,excepted_endpoints,1190
 srx_top_eco,exceptions,22
-srx_top_eco,hold_slack_ns,0.052312
+srx_top_eco,hold_slack_ns,0.046847
 srx_top_eco,max_delays_ns,67.299
 srx_top_eco,period_ns,7.299
-srx_top_eco,power_mw,51.082
-srx_top_eco,setup_slack_ns,0.740855
+srx_top_eco,power_mw,52.6705
+srx_top_eco,setup_slack_ns,0.949779
 srx_top_eco,synth_cells,18241
-srx_top_eco,timed_endpoints,43501
-srx_top_eco,wire_length_um,5.66843e+06
+srx_top_eco,timed_endpoints,43503
+srx_top_eco,wire_length_um,5.58645e+06

@@ -328,7 +328,7 @@ After RTL freeze, the interface and the specification were read on their own for
      - none yet
    * - I-19
      - Read after write, write with read, write without ``bist_men``, ``bist_sel`` changing before data returns.
-     - The written word is read back; write-through returns the written word; without ``bist_men`` nothing happens; every access keeps its own select. Suwannee-RX interface, *BIST*.
+     - The written word is read back; write-through returns the word as stored; without ``bist_men`` nothing happens; every access keeps its own select. Suwannee-RX interface, *BIST*.
      - ``bist`` (one access per cycle, read after write); write-through and ``bist_men`` at 0 none yet
    * - I-20
      - BIST against the host streams.

@@ -229,7 +229,7 @@ The register index of data beat n is the header's index plus n - 1, modulo 4,096
 
 A packet is well formed when its header is as above, every beat has ``cfg_tkeep`` = ``4'hF``, and ``cfg_tlast`` is 1 on beat N and on no other beat. A packet is received into the staging queue of the top (32 entries of target, index and data, one per data beat). It becomes complete when its last beat is accepted, and only then can it be applied. A malformed packet is dropped whole, and the bad-packet count of the next status record increments. A packet whose ``cfg_tlast`` comes before beat N, or on the header, is dropped at that beat, and the next beat is taken as a header. A packet with no ``cfg_tlast`` on beat N is dropped together with every further beat up to and including the next ``cfg_tlast``. A packet with a bad header (type, target 5 to 14, nonzero bits 15:12 or TKEEP) is dropped up to and including its next ``cfg_tlast``. Each malformed packet counts once.
 
-Outside a packet, ``cfg_tready`` is 1 in a cycle only if at least 16 of the 32 queue entries were free in the cycle before. Entries of complete packets that wait to be applied, the stored beats of the packet being received and an accepted beat that can still be stored all count as used. Once a beat without ``cfg_tlast`` has been accepted, ``cfg_tready`` stays 1 up to and including the next beat with ``cfg_tlast``, whatever the queue holds. A packet of any length is therefore taken without a stall once its header has been accepted, the beats of a dropped packet are taken alike, and the queue never overflows because a packet stores at most 16 entries. During and after the core reset, ``cfg_tready`` follows section *Resets*.
+Outside a packet, ``cfg_tready`` is 1 in a cycle exactly when at least 16 of the 32 queue entries were free in the cycle before. Entries of complete packets that wait to be applied, the stored beats of the packet being received and an accepted beat that can still be stored all count as used, and so does a beat accepted with ``cfg_tlast`` in that cycle, whatever packet it ends. The i-th entry that a period start in cycle s applies (i from 0) is free from cycle s+3+i (section *Frames and periods*). Once a beat without ``cfg_tlast`` has been accepted, ``cfg_tready`` stays 1 up to and including the next beat with ``cfg_tlast``, whatever the queue holds. A packet of any length is therefore taken without a stall once its header has been accepted, the beats of a dropped packet are taken alike, and the queue never overflows because a packet stores at most 16 entries. During and after the core reset, ``cfg_tready`` follows section *Resets*.
 
 Complete packets take effect together when the next processed period starts (cycle s, section *Frames and periods*), in the order in which they completed, one queue entry per cycle. A packet is applied at that period start if its ``cfg_tlast`` beat is accepted in cycle s-1 or earlier. A packet that completes later waits for the next processed period, also when it completes while the writes of a period are being applied. A later write to the same register wins. Writes to engine registers never meet a running pass, a tracker update or a report of the engine, because a period starts only after the previous period's status record has been sent.
 
@@ -307,7 +307,7 @@ Measurement stream
 
 Every record is one AXI4-Stream packet, with ``meas_tkeep`` = ``4'hF`` on every beat and ``meas_tlast`` on its last beat. Bits 31:28 of the first word give the record type, and every bit that a record's table does not list is zero. Records are never interleaved, but ``meas_tvalid`` can be 0 between two beats of one record while its next word is still on its way from the engine. During and after the core reset, ``meas_tvalid`` follows section *Resets*.
 
-The transmitter's output stage holds two beats, the port register and one skid register. A record is sent in the cycle in which its last beat is transferred (``meas_tvalid``, ``meas_tready`` and ``meas_tlast`` at 1). A period status record is formed in the cycle after the last beat of the period's fourth engine status record enters the output stage, which is no later than the cycle in which that beat is transferred. A period without passes forms its record 9 + W cycles after it starts (section *Frames and periods*).
+The transmitter's output stage holds two beats, the port register and one skid register. A record is sent in the cycle in which its last beat is transferred (``meas_tvalid``, ``meas_tready`` and ``meas_tlast`` at 1). A period status record is formed in the cycle after the last beat of the period's fourth engine status record enters the output stage, which is no later than the cycle in which that beat is transferred. A period without passes forms its record 9 + W cycles after it starts (section *Frames and periods*). The record's first beat enters the output stage in the second cycle after the record is formed, or later while the skid register is full. On an idle stream it is therefore offered in the third cycle after formation.
 
 .. list-table:: Period status record (type 1, 4 words)
    :header-rows: 1
@@ -464,13 +464,13 @@ Frames and periods
 
 Samples are numbered as they are read from the capture FIFO, from 0 after a reset of either domain, modulo 2^32. A frame starts at every sample whose count n since that reset has n mod 2046 equal to the epoch offset O, so frames follow one another without a gap. Until the sample number first wraps, this is every sample number s with s mod 2046 = O. Because 2^32 mod 2046 is 4, after k wraps (one every 2^32 samples, about 210 s) the frames start at sample numbers with s mod 2046 = (O - 4k) mod 2046, and FRAME_START reports these numbers. The engines compute distances from REF_SAMPLE modulo 2^32, so tracking is not disturbed by a wrap.
 
-A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. A frame that starts with the sample after a complete frame counts as being captured from the end of that frame, so an offset written at a period start always waits for the end of the frame after the period's frame. The period number counts frame starts since the core reset, modulo 2^16, from 0. Frames that are lost count as well, so a gap in the period numbers of the status records shows lost frames.
+A new offset is taken at the end of the frame being captured, or at once if no frame is being captured, and samples are then discarded up to the next sample that meets the rule. For a new offset, a frame that starts with the sample after a complete frame counts as being captured from the end of that frame, so an offset written at a period start always waits for the end of the frame after the period's frame. The period number counts frame starts since the core reset, modulo 2^16, from 0. Frames that are lost count as well, so a gap in the period numbers of the status records shows lost frames.
 
-Every frame is captured with one value of spectrum inversion. The writes of a period start take effect together in cycle s+5+W, after the last staged write has been applied (W queue entries, cycle s as below), so a later write to CAPTURE_CTRL wins for every frame. A frame is captured with the value in effect in the cycle in which the sample before its first sample is read from the FIFO, or in the last cycle of the ADC clear if its first sample is the first after an ADC reset. A frame that starts with the sample after a complete frame therefore keeps the value of that frame's end. When the period waited for its frame, the next frame has already started at cycle s, so a value applied at period p holds from the frame of period p+2 on. When the period waited for its frame and discarded samples follow that frame, the frame's last sample was read in cycle s-1, and the k-th sample after it is read kR cycles later, rounded down or up, or one cycle later through the synchronizers, where R is the ratio of the ``adc_clk`` period to the ``core_clk`` period. At 7.299 ns and 48.875 ns the sample before a frame that follows two discarded samples is therefore read in cycle s+12, s+13 or s+14, so W of 10 or more leaves that frame with the old value and W of 7 or less gives it the new one. When the period started with a frame that was waiting in a bank, the first frame with the new value is the first whose preceding sample is read after cycle s+5+W, which the host can tell only from the timing of its own stream. After a core reset the value is 0 until the first period start applies another, so the frames of periods 0 and 1 are never inverted.
+Every frame is captured with one value of spectrum inversion. The writes of a period start take effect together in cycle s+5+W, after the last staged write has been applied (W queue entries, cycle s as below), so a later write to CAPTURE_CTRL wins for every frame. A frame is captured with the value in effect in the cycle in which the sample before its first sample is read from the FIFO, or in the last cycle of the ADC clear if its first sample is the first after an ADC reset. The last cycle of the clear is the one that ends with the second rising edge of ``core_clk`` after the ADC domain's synchronized reset ends, or one edge later through the synchronizer. A frame that starts with the sample after a complete frame therefore keeps the value of that frame's end. When the period waited for its frame, the next frame has already started at cycle s, so a value applied at period p holds from the frame of period p+2 on. When the period waited for its frame and discarded samples follow that frame, the frame's last sample was read in cycle s-1, and the k-th sample after it is read kR cycles later, rounded down or up, or one cycle later through the synchronizers, where R is the ratio of the ``adc_clk`` period to the ``core_clk`` period. At 7.299 ns and 48.875 ns the sample before a frame that follows two discarded samples is therefore read in cycle s+12, s+13 or s+14, so W of 10 or more leaves that frame with the old value and W of 7 or less gives it the new one. When the period started with a frame that was waiting in a bank, the first frame with the new value is the first whose preceding sample is read after cycle s+5+W, which the host can tell only from the timing of its own stream. After a core reset the value is 0 until the first period start applies another, so the frames of periods 0 and 1 are never inverted.
 
-A frame is captured into a free raw bank. A bank is free again at the end of pass 1 of the period that processes its frame, or in the cycle after ``reg_period`` if that period has no passes. When the measurement stream stalls, both banks can hold complete frames. The older frame is then processed first and the newer one next. A frame that starts while no bank is free (both hold complete frames, or one holds a complete frame and the other is read by pass 1) is lost and counted as an overrun. A lost frame still runs to its last sample, so the next frame starts on the same grid.
+A frame is captured into raw bank 0 if that bank is free in the cycle in which the frame's first sample is read, and otherwise into bank 1 if it is free. A bank is free again from cycle s+644+W of the period that processes its frame, 571 cycles after pass 1's ``pass_start``, or from the cycle after ``reg_period`` if that period has no passes. When the measurement stream stalls, both banks can hold complete frames. The older frame is then processed first and the newer one next. A frame that starts while no bank is free (both hold complete frames, or one holds a complete frame and the other is read by pass 1) is lost and counted as an overrun. A lost frame still runs to its last sample, so the next frame starts on the same grid.
 
-A processed period starts in cycle s, the cycle in which the top takes a complete frame. This needs the previous processed period's status record to have been sent and ``bist_en`` to be 0. If a frame was already waiting, s is two cycles after the cycle in which the last beat of the previous period status record is transferred. If the period waited for its frame, s begins with the fifth rising edge of ``core_clk`` after the ``adc_clk`` edge that follows the one at which the frame's last sample is presented, or one edge later through the synchronizers, which is 78 to 93 ns after the last sample's edge. With W queue entries to apply, the period runs as follows at the partition pins:
+A processed period starts in cycle s, the cycle in which the top takes a complete frame. This needs the previous processed period's status record to have been sent and ``bist_en`` to be 0, in the cycles that section *BIST* gives. If a frame was already waiting, s is two cycles after the cycle in which the last beat of the previous period status record is transferred. If the period waited for its frame, s begins with the fifth rising edge of ``core_clk`` after the ``adc_clk`` edge that follows the one at which the frame's last sample is presented, or one edge later through the synchronizers, which is 78 to 93 ns after the last sample's edge. With W queue entries to apply, the period runs as follows at the partition pins:
 
 .. list-table::
    :header-rows: 1
@@ -513,11 +513,11 @@ BIST
 
 A raw bank holds frame word w at address w mod 256, in its low half for w below 256 and in its high half otherwise. Sample m of the word is in bits 16m+15 to 16m, Q in the upper byte, after spectrum inversion where the frame was captured with it. A residual bank holds word w in pair w / 256 at address w mod 256. Half 0 holds samples 0 and 1 of the word and half 1 samples 2 and 3, the lower-numbered sample in bits 23:0. The soft symbol of slot j at block position p is at address 32j + p of its engine's macro, I in bits 31:16 and Q in bits 15:0.
 
-An access is taken when ``bist_men`` is 1 at the port in a cycle in which ``bist_en`` is 1 and was 1 in the two cycles before, so the first access can come two cycles after ``bist_en`` rises. A write stores ``bist_din`` at ``bist_addr`` in the bits where ``bist_bm`` is 1. A read returns the word on ``bist_dout`` 8 cycles after the cycle of the access, and ``bist_dout`` holds it until the next read's data. With both ``bist_wen`` and ``bist_ren`` at 1, the word is written and the written word is returned, as the macro does in write-through. ``bist_men`` with neither does nothing, and ``bist_wen`` or ``bist_ren`` without ``bist_men`` is ignored. One access can be made in every cycle. Each access keeps the ``bist_sel`` and ``bist_addr`` of its own cycle, so a read returns the word it addressed even when ``bist_sel`` changes before the data returns, and a read in the cycle after a write to the same word returns the written word.
+An access is taken when ``bist_men`` is 1 at the port in a cycle in which ``bist_en`` is 1 and was 1 in the two cycles before, so the first access can come two cycles after ``bist_en`` rises. A write stores ``bist_din`` at ``bist_addr`` in the bits where ``bist_bm`` is 1. A read returns the word on ``bist_dout`` 8 cycles after the cycle of the access, and ``bist_dout`` holds it until the next read's data. With both ``bist_wen`` and ``bist_ren`` at 1, the word is written and returned as stored, with its old bits where ``bist_bm`` is 0, as the macro does in write-through. ``bist_men`` with neither does nothing, and ``bist_wen`` or ``bist_ren`` without ``bist_men`` is ignored. One access can be made in every cycle. Each access keeps the ``bist_sel`` and ``bist_addr`` of its own cycle, so a read returns the word it addressed even when ``bist_sel`` changes before the data returns, and a read in the cycle after a write to the same word returns the written word.
 
 Accesses while ``bist_en`` is 0 are ignored and leave ``bist_dout`` unchanged. An access in the first two cycles in which ``bist_en`` is 1 is dropped, but a read dropped there still loads ``bist_dout`` 8 cycles later, with undefined data. After the last read, ``bist_en`` must stay 1 until its data has returned, or ``bist_dout`` is undefined.
 
-While ``bist_en`` is 1, every macro's clock gate is open and no period starts. Capture numbers and discards its samples, so the frame being captured and every frame that starts are lost and flagged in the next period status record, and each still advances the period number. A period that started in or before the cycle in which ``bist_en`` rises at the port runs to its end. Configuration packets are still received and wait for the first period start after BIST, and records already queued still leave on the measurement stream.
+While ``bist_en`` is 1, every macro's clock gate is open. A frame is lost if its last sample is read after the first cycle in which ``bist_en`` is 1 at the port and its first sample is read before the third cycle after the first cycle in which ``bist_en`` is 0 again. That third cycle is also the earliest cycle in which a waiting frame's period starts. Capture goes on numbering the samples of lost frames, and each lost frame is flagged in the next period status record and still advances the period number. A period that started in or before the cycle in which ``bist_en`` rises at the port runs to its end. Configuration packets are still received and wait for the first period start after BIST, and records already queued still leave on the measurement stream.
 
 The host must raise ``bist_en`` only when no pass can run: after a period status record with 0 passes run has arrived, and while no packet that writes a nonzero PASS_COUNT is complete or being received. Passes that overlap BIST read and write undefined data and send records with undefined contents. If an engine reads a symbol block for its record while its macro is in BIST, the read is lost and the engine's records stop until the next core reset, so no later period starts and every frame is lost as an overrun.
 
@@ -531,7 +531,7 @@ Each reset is asserted asynchronously as soon as its pin falls, for any pulse th
 Core reset
 ~~~~~~~~~~
 
-A core reset alone resets all core logic, both host streams (``core_rst_n`` is their ARESETn), both sides of the capture FIFO and the partitions. The top registers return to zero, status records restart at period 0, the core reset flag is set and the ADC reset flag is cleared. ``bist_dout`` is not reset and keeps its value.
+A core reset alone resets all core logic, both host streams (``core_rst_n`` is their ARESETn), both sides of the capture FIFO and the partitions. The top registers return to zero, status records restart at period 0, the core reset flag is set and the ADC reset flag is cleared. ``bist_dout`` is not reset and keeps its value. Neither reset clears the SRAMs.
 
 ``cfg_tready`` and ``meas_tvalid`` are 0 from the fall of ``core_rst_n`` until one rising edge of ``core_clk`` after the synchronized reset ends. ``cfg_tready`` can therefore first be 1 after the third rising edge after the pin rises (after the first in scan capture mode). A beat offered earlier waits with ``cfg_tvalid`` held, as the AXI4-Stream handshake requires.
 
@@ -542,14 +542,14 @@ An ADC reset sets the ADC reset flag only when the core side has seen the ADC do
 ADC reset
 ~~~~~~~~~
 
-An ADC reset alone resets the ADC input registers and the FIFO's write side. It reaches the core as the ADC domain's synchronized reset, which lasts until at least the second rising edge of ``adc_clk`` after the pin rises however short the pulse, through ``srx_sync`` as a synchronous clear of the FIFO's read side and the capture state. Samples that were in the FIFO are discarded, the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. EPOCH_OFFSET and PASS_COUNT keep their values, so the first frame after the reset starts at sample number O. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
+An ADC reset alone resets the ADC input registers and the FIFO's write side. It reaches the core as the ADC domain's synchronized reset, which lasts until at least the second rising edge of ``adc_clk`` after the pin rises however short the pulse, through ``srx_sync`` as a synchronous clear of the FIFO's read side and the capture state. Samples that were in the FIFO are discarded, the frame being captured is lost, sample numbers restart at 0, and the ADC reset flag is set. A frame is being captured from the cycle in which its first sample is read, so a frame whose first sample is not read before the clear is neither lost nor counted and takes no period number. EPOCH_OFFSET and PASS_COUNT keep their values, so the first frame after the reset starts at sample number O. Passes, records and the streams go on, and a frame waiting in a raw bank is kept.
 
-A frame whose last sample is read from the FIFO before the clear reaches the capture logic is complete and kept. At the ports, a frame whose last sample is presented at ``adc_clk`` edge a is kept if ``adc_rst_n`` falls more than four core cycles after edge a+1, and lost if it falls less than one core cycle after edge a+1. In between, either outcome can occur.
+At the ports, a sample presented at ``adc_clk`` edge a is read before the clear if ``adc_rst_n`` falls more than four core cycles after edge a+1, and discarded if it falls less than one core cycle after edge a+1. In between, either can occur. A frame whose last sample is read before the clear is complete and kept.
 
 First sample
 ~~~~~~~~~~~~
 
-After either reset, the first sample taken is the first valid one presented at or after the third rising edge of ``adc_clk`` after the reset pin rises, or the fourth if the pin rises within the synchronizer's setup and hold window. In scan capture mode it is the first or the second edge. Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset.
+After either reset, the first sample taken is the first valid one presented at or after the third rising edge of ``adc_clk`` after the reset pin rises, or the fourth if the pin rises within the synchronizer's setup and hold window. In scan capture mode it is the first or the second edge. Its number is 0. The FIFO's write side is held in reset by either reset, each through its own synchronizer on ``adc_clk``. A slot's REF_SAMPLE refers to the old sample numbers, so the host must reconfigure the towers after either reset. ``adc_clk`` may start after ``core_clk``, with ``adc_rst_n`` held low until it runs.
 
 Scan
 ----
@@ -617,11 +617,11 @@ Where requests meet
    * - ``bist_en`` rises as a period starts
      - a period started in or before the cycle in which ``bist_en`` rises runs; a later one waits for the end of BIST
    * - ``bist_en`` rises during capture
-     - the frame being captured is lost, flagged BIST
+     - the frame is lost, flagged BIST, if its last sample is read after the first cycle in which ``bist_en`` is 1 (section *BIST*)
    * - BIST access in the first two cycles of ``bist_en``
      - dropped; a read loads undefined data into ``bist_dout``
    * - ``bist_wen`` and ``bist_ren`` in one access
-     - write-through: the word is written and returned
+     - write-through: the word is written and returned as stored
    * - core reset during BIST
      - BIST ends at once; an access under way leaves its word undefined
    * - core reset during a packet on either stream

@@ -193,7 +193,7 @@ Otherwise phi' = phi_F, theta' = theta_F and the rates stay. In both cases REF_S
 Demodulator
 ~~~~~~~~~~~
 
-Each slot has an open symbol O (complex, 28-bit signed), a flag V that O is a whole symbol's start, the position of the next symbol in its block, and a 16-bit symbol sequence number. A SLOT_CTRL write clears O, V and the sequence number, and sets the position and the block's first position to its p0 field. Before the slot's segments are taken, V is cleared if D (its low 21 bits) differs from 2,046, because the frames are then not contiguous. Then, for each prompt epoch of the frame in order, with s the segment that ends at it:
+Each slot has an open symbol O (complex, 28-bit signed, modulo 2^28, as is the completed symbol O + P(s)), a flag V that O is a whole symbol's start, the position of the next symbol in its block, and a 16-bit symbol sequence number. A SLOT_CTRL write clears O, V and the sequence number, and sets the position and the block's first position to its p0 field. Before the slot's segments are taken, V is cleared if D (its low 21 bits) differs from 2,046, because the frames are then not contiguous. Then, for each prompt epoch of the frame in order, with s the segment that ends at it:
 
 - if V is 1, the symbol O + P(s) is completed;
 - O becomes 0 and V becomes 1.

@@ -111,7 +111,8 @@ checks-flat-timing-fault:
 		--out $(CHECKS_FAULTS)/flat_timing_unannotated.txt,$(CHECKS_FAULTS)/flat_timing_unannotated.txt,[1-9][0-9]* drivers with a load without SPEF values)
 	@rm -f $(FLAT_FAULT_SPEF)
 
-# insertion delay and skew of the core clock, flat, at the slow corner
+# insertion delay and skew of the core clock, flat, at the slow corner, over every register and
+# macro clock pin
 CLOCK_LATENCY_BOUNDS = --max-insertion $(CHECKS_MAX_INSERTION_NS) --max-skew $(CHECKS_MAX_SKEW_NS) \
 	--target-insertion $(CHECKS_TARGET_INSERTION_NS) --target-skew $(CHECKS_TARGET_SKEW_NS)
 
@@ -125,6 +126,12 @@ checks-clock-latency-fault:
 	$(call flat_session,slow,func,$(CHECKS_FAULTS)/clock_latency/func_slow.txt,$(CHECKS_CASES)/clock_latency_source.sdc,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
 	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_FAULTS)/clock_latency/func_slow.txt $(CLOCK_LATENCY_BOUNDS) \
 		--out $(CHECKS_FAULTS)/clock_latency.txt,$(CHECKS_FAULTS)/clock_latency.txt,from ([6-9]|[1-9][0-9]+)\.[0-9]+ ns at)
+	$(call flat_session,slow,func,$(CHECKS_FAULTS)/clock_latency/func_slow_macro.txt,$(CHECKS_CASES)/clock_latency_macro.sdc,scripts/clock_latency.tcl,LATENCY_CLOCK=core_clk)
+	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_FAULTS)/clock_latency/func_slow_macro.txt $(CLOCK_LATENCY_BOUNDS) \
+		--out $(CHECKS_FAULTS)/clock_latency_macro.txt,$(CHECKS_FAULTS)/clock_latency_macro.txt,from [0-9.]+ ns at u_raw\.g_macro\[0\]\.u_sram\.u_macro/A_CLK)
+	@grep -q "at u_raw.g_macro\[0\].u_sram.u_macro/A_CLK" $(CHECKS_FAULTS)/clock_latency_macro.txt \
+		&& grep -q "skew [0-9.]* ns over the limit" $(CHECKS_FAULTS)/clock_latency_macro.txt \
+		|| { echo "clock_latency: the early SRAM clock pin did not break the skew limit"; exit 1; }
 	$(call expect_failure,python3 scripts/clock_latency.py $(CHECKS_CASES)/clock_latency_targets.txt $(CLOCK_LATENCY_BOUNDS) \
 		--out $(CHECKS_FAULTS)/clock_latency_targets.txt,$(CHECKS_FAULTS)/clock_latency_targets.txt,skew 0.650 ns over the target)
 	@grep -q "insertion delay 2.950 ns over the target" $(CHECKS_FAULTS)/clock_latency_targets.txt \

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of the core clock at every register, measured flat."""
+"""Insertion delay and skew of the core clock at every register and macro clock pin, measured flat."""
 
 import argparse
 import sys
 
 from check_result import CannotRun, cannot_run, need, write
 
-KEYS = ("register_pins", "partition_pins", "latest_ns", "earliest_late_ns", "earliest_early_ns", "parasitics")
+KEYS = ("sink_pins", "register_pins", "macro_pins", "partition_pins", "latest_ns", "earliest_late_ns",
+        "register_latest_ns", "register_earliest_late_ns", "earliest_early_ns", "parasitics")
 
 
 def main():
@@ -35,13 +36,18 @@ def main():
     earliest, earliest_pin = values["earliest_late_ns"].split(maxsplit=1)
     insertion = float(latest)
     skew = insertion - float(earliest)
+    register_latest = float(values["register_latest_ns"].split()[0])
+    register_earliest = float(values["register_earliest_late_ns"].split()[0])
     figures = [
         f"insertion delay {insertion:.3f} ns at {latest_pin}",
         f"skew {skew:.3f} ns, from {earliest} ns at {earliest_pin}",
-        f"{values['register_pins']} register clock pins, {values['partition_pins']} of them in partitions, "
-        f"{values.get('macro_pins', '0')} macro clock pins left out",
+        f"{values['sink_pins']} clock pins: {values['register_pins']} of registers and {values['macro_pins']} of macros, "
+        f"{values['partition_pins']} of them in partitions",
+        f"registers alone: insertion delay {register_latest:.3f} ns, skew {register_latest - register_earliest:.3f} ns "
+        "(not judged)",
     ]
-    notes = ["latest arrivals at the slow corner with the late derate of the committed SDC"]
+    notes = ["latest arrivals at the slow corner with the late derate of the committed SDC, over every clock pin "
+             "of a register or macro that the clock reaches"]
     bounds = [("insertion delay", insertion, args.max_insertion, "limit"), ("skew", skew, args.max_skew, "limit"),
               ("insertion delay", insertion, args.target_insertion, "target"), ("skew", skew, args.target_skew, "target")]
     passed = True
@@ -51,6 +57,9 @@ def main():
             passed = False
     if int(values["partition_pins"]) == 0:
         notes.append("no partition register was reached")
+        passed = False
+    if int(values["macro_pins"]) == 0:
+        notes.append("no macro clock pin was reached")
         passed = False
     if values["parasitics"].startswith("none"):
         notes.append(f"parasitics {values['parasitics']}, so the figures are not sign-off figures")

@@ -581,7 +581,7 @@ Release 2.1 holds the trees of ``core_clk``, ``scan_en`` and the released core r
 
 The clock latency check (``checks-clock-latency``) fails over the specification's limits of 5.1 ns insertion delay and 0.7 ns skew, and also over this release's own targets of 2.90 ns and 0.62 ns, measured flat at the slow corner. Its second bad input is a report that lies between the targets and the limits, which must fail on both targets and on no limit.
 
-The clock cell check (`Suwannee-RX design review`, C-16; ``scripts/clock_cells.py``, ``checks-clock-cells``) walks ``core_clk`` in each level's final netlist from the port through buffers, inverters and clock gates (clock pin to GCLK) to the clock pins of registers and SRAMs. A partition's clock pin ends the walk at the top, and antenna diodes are loads, not cells on the path. Every cell on the paths must stand on the clock in the clock tree stage's netlist, which the check writes again from ``4_1_clock_tree.odb`` of each level, under the same instance name and with the same master. Tree buffers, clock gates, the partitions' feed buffers and the SRAMs' last buffers are all written by that stage. The check names every cell added, moved onto the clock or resized since, and fails on any. Its test case (``tests/cases/checks/clock_cells``) holds a resized leaf buffer, an added buffer and a diode on the root net, and the check must name the two buffers and not the diode.
+The clock cell check (`Suwannee-RX design review`, C-16; ``scripts/clock_cells.py``, ``checks-clock-cells``) walks ``core_clk`` in each level's final netlist from the port through buffers, inverters and clock gates (clock pin to GCLK) to the clock pins of registers and SRAMs. A partition's clock pin ends the walk at the top, and antenna diodes are loads, not cells on the path. Every cell on the paths must stand on the clock in the clock tree stage's netlist, which the check writes again from ``4_1_clock_tree.odb`` of each level, under the same instance name and with the same master. Tree buffers, clock gates, the partitions' feed buffers and the SRAMs' last buffers are all written by that stage. The check names every cell added, moved onto the clock, resized or removed since, and fails on any. Its test cases (``tests/cases/checks/clock_cells``) are a level with a resized leaf buffer, an added buffer and a diode on the root net, on which the check must name the two buffers and not the diode, and the same level with its leaf buffer removed, on which it must fail by the removal alone.
 
 The reset tree check (`Suwannee-RX design review`, C-17; ``scripts/reset_tree.mk``, ``checks-reset-tree``) starts from the output of the top's core reset synchronizer, the one register named ``u_core_reset.*`` whose output reaches reset pins. It walks through every combinational cell into the partitions and fails when a reset pin lies more than 10 cells below that output, counting the cells on the longest path. Reset pins that a tie cell holds, through buffers or not, are counted apart. The timer then gives recovery and removal at every reset pin of ``srx_chan`` alone from its own constraints, of ``srx_top`` with the partition's timing models and flat, each at the slow and the fast corner in the functional mode. Any negative slack fails, and so does a reset pin of the synchronizer that has no recovery or removal check. At the top the partitions' reset pins are timed by the models' setup and hold arcs. The worst setup path of the top must leave at least 0.70 ns and the flat one at least 0.45 ns, over both corners, and each is named by its startpoint and endpoint. The bad inputs are a small top and partition whose deepest reset pin lies 11 cells below the synchronizer, with one at 10 cells that must pass, and copies of the build's reports with a negative recovery in the flat slow corner and one of the synchronizer's reset pins at the top without a recovery check.
 

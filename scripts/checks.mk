@@ -155,8 +155,9 @@ checks-clock-cells:
 		--level $(TOP) $(CHECKS_TOP_NETLIST) $(CLOCK_CELLS_OUT)/$(TOP)_4_1_clock_tree.v $(CLOCK_CELLS_LIBS) --block $(CHAN) \
 		--clock core_clk --out $(CHECKS_OUT)/clock_cells.txt
 
-# Bad input: a level whose leaf buffer was resized and one register clocked through an added
-# buffer, with an antenna diode on the root net that must not be named.
+# Bad inputs: a level whose leaf buffer was resized and one register clocked through an added
+# buffer, with an antenna diode on the root net that must not be named, and the same level with
+# its leaf buffer removed and nothing else changed.
 CLOCK_CELLS_CASE = $(CHECKS_CASES)/clock_cells
 
 checks-clock-cells-fault:
@@ -164,6 +165,10 @@ checks-clock-cells-fault:
 		--liberty $(firstword $(CHECKS_LIBS)) --block clock_block --out $(CHECKS_FAULTS)/clock_cells.txt,$(CHECKS_FAULTS)/clock_cells.txt,added: repair_buffer .sg13g2_buf_1.)
 	@grep -q "resized: clkbuf_leaf_0_core_clk sg13g2_buf_8 to sg13g2_buf_2" $(CHECKS_FAULTS)/clock_cells.txt && ! grep -q "root_diode" $(CHECKS_FAULTS)/clock_cells.txt \
 		|| { echo "clock_cells: the resized buffer was not named, or the diode was"; exit 1; }
+	$(call expect_failure,python3 scripts/clock_cells.py --level clock_pair $(CLOCK_CELLS_CASE)/removed.v $(CLOCK_CELLS_CASE)/planned.v \
+		--liberty $(firstword $(CHECKS_LIBS)) --block clock_block --out $(CHECKS_FAULTS)/clock_cells_removed.txt,$(CHECKS_FAULTS)/clock_cells_removed.txt,gone: clkbuf_leaf_0_core_clk .sg13g2_buf_8.)
+	@grep -q "0 added since, 0 moved onto the clock since, 0 resized since, 1 gone since" $(CHECKS_FAULTS)/clock_cells_removed.txt \
+		|| { echo "clock_cells: the removed buffer was not the only change found"; exit 1; }
 
 # Cell counts of each level, synthesized and final, with spares and trees apart. There is no bound.
 CELL_COUNTS_LEVELS = --level $(CHAN) $(B)/1_synth.v $(CHECKS_CHAN_NETLIST) $(CHECKS_CHAN_DEF) $(B)/spare_cells.txt \

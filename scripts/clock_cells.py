@@ -70,25 +70,26 @@ def main():
         added = sorted(name for name in final.cells if name not in planned_masters)
         elsewhere = sorted(name for name in final.cells if name in planned_masters and name not in planned.cells)
         resized = sorted(name for name in final.cells if name in planned.cells and planned_masters[name] != final.cells[name])
+        gone = sorted(name for name in planned.cells if name not in final.cells)
         changes = Counter(f"{planned_masters[name]} to {final.cells[name]}" for name in resized)
         figures.append(f"{level}: {len(planned.cells)} cells on the clock paths after the clock tree stage, "
-                       f"{len(added)} added since, {len(elsewhere)} moved onto the clock since, {len(resized)} resized since")
+                       f"{len(added)} added since, {len(elsewhere)} moved onto the clock since, {len(resized)} resized since, "
+                       f"{len(gone)} gone since")
         if resized:
             notes.append(f"{level}: resized " + ", ".join(f"{count} {change}" for change, count in changes.most_common()))
         notes += [f"{level}: added: {name} ({final.cells[name]})" for name in added]
         notes += [f"{level}: on the clock only after the clock tree stage: {name} ({final.cells[name]})" for name in elsewhere]
         notes += [f"{level}: resized: {name} {planned_masters[name]} to {final.cells[name]}" for name in resized]
-        passed &= not (added or elsewhere or resized)
-        gone = sorted(name for name in planned.cells if name not in final.cells)
-        if gone:
-            notes.append(f"{level}: {len(gone)} cells of the clock tree stage no longer on the clock paths: " + listed(gone))
+        notes += [f"{level}: gone: {name} ({planned.cells[name]})" for name in gone]
+        passed &= not (added or elsewhere or resized or gone)
         if loads["other"]:
             notes.append(f"{level}: the clock also reaches pins other than clock pins: "
                          + listed(f"{name}/{pin} ({master})" for name, master, pin, kind, _ in final.loads if kind == "other"))
             passed = False
 
     limit = ("every cell on a path from the clock port to a register's, macro's or partition's clock pin is on the clock "
-             "in the clock tree stage's netlist, by instance name, with the same master")
+             "in the clock tree stage's netlist, by instance name, with the same master, and every cell on the clock there "
+             "is still on it")
     notes.append("cells on the paths are buffers, inverters and clock gates (clock pin to GCLK), walked from the port; "
                  "antenna diodes are loads and a partition's clock pin ends the walk")
     return write(args.out, title, figures, limit, passed, inputs, notes)

@@ -71,7 +71,7 @@ Figures are those of run r23 at commit 586900b: the sign-off command's reports o
 | core reset tree (own targets, C-17) | at most 10 cells; top setup +0.70 ns, flat +0.45 ns; recovery and removal | 9 cells; +0.950 ns sign-off and +0.739 ns in C-17, flat +0.535 ns; recovery / removal flat 3.425 / 0.821 ns slow, 5.618 / 0.291 ns fast | met | same |
 | port budgets | 20 ns ADC, 3.3 ns host, 3.6 ns BIST | sign-off `sdc` and `slack` pass | met | same |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns | 2.828 ns, 0.463 ns flat | met | same |
-| core-clock cells (own target, C-16) | only cells that the tree stage placed or planned | 0 added, moved or resized at either level | met | same |
+| core-clock cells (own target, C-16) | exactly the cells that the tree stage placed or planned | 0 added, moved, resized or removed at either level | met | same |
 | idle power | at most 15% of full load at the slow and the typical corner (standard cells) | 11.5% slow (4.188 of 36.496 mW), 11.0% typical (4.876 of 44.279 mW) | met | same |
 | flops behind clock gates | at least 90% | 99.2% partition, 99.0% top, 99.1% flat | met | same |
 | clock gate enables | every change of a gated register reaches it | lockstep against open gates: no register differs over 14 runs | met | one run more (`capture_status`) |

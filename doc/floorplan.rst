@@ -482,7 +482,7 @@ Each partition's clock pin has a net of its own. Each SRAM has a clock gate of i
 
 The tree builder spends part of its skew bound on purpose, where delaying a register's clock helps a data path. With a bound of 0.30 ns at the top and 0.20 ns in the partition, it hung chains of small buffers below leaves of the tree, so that some registers sat 10 to 12 cells below the root, and the global-route stage then resized 433 of the top's tree buffers to even out the skew on the routes. Since release 2.1 the bound is 0.15 ns at the top and 0.12 ns in the partition, the tree stage marks every cell of both trees as fixed, and no later stage adds, removes or resizes one (own check C-16). The skew on the routes is set in the tree stage instead. ``u_chan1``, whose feed is the shortest, gets one sg13g2_buf_8 beside its clock pin, and the top's own tree hangs behind one sg13g2_buf_8 at the root, so that the top's registers fall within the window of the partitions' registers. The counts come from routed runs. The tree buffer that feeds the SRAMs' gates takes the root buffer's size, because the advance put gates up to 655 um away on a small buffer. The balancing of the branches behind clock gates cannot be turned off in the tree builder, so some leaves still drive further tree buffers.
 
-Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5. Its root buffer (sg13g2_buf_16), which the tree builder places in the hub, is moved after the tree is built to the west pin-end region, 102 um of routed wire from the pin (run r20), so that the buffer's strong output, and not the port, drives the clock along the channel to the tree's first branch. That branch stands near the die's center, because the ADC side's reset synchronizer stands beside the south pins with ``core_rst_n``'s buffer, so the root's net runs about 2.1 mm. The pin then carries one short wire and one buffer's input, and the long wire gains the buffer's drive against the ADC data wires that run beside it. The tree below the root is balanced as built, so the move shifts every ADC register's clock alike.
+Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. A net that drives a buffer or an inverter of the tree is a trunk net, even where it also drives register clock pins. The partition's SRAM shares its last clock buffer with the clock gate of its capture registers, and that buffer's net (``u_demodulator.u_symbols.u_macro_clock``) is a leaf net, because the buffer is the last buffer of both the macro and the gate. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5. Its root buffer (sg13g2_buf_16), which the tree builder places in the hub, is moved after the tree is built to the west pin-end region, 102 um of routed wire from the pin (run r20), so that the buffer's strong output, and not the port, drives the clock along the channel to the tree's first branch. That branch stands near the die's center, because the ADC side's reset synchronizer stands beside the south pins with ``core_rst_n``'s buffer, so the root's net runs about 2.1 mm. The pin then carries one short wire and one buffer's input, and the long wire gains the buffer's drive against the ADC data wires that run beside it. The tree below the root is balanced as built, so the move shifts every ADC register's clock alike.
 
 Scan enable and reset trees
 ---------------------------

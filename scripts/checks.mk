@@ -268,6 +268,14 @@ checks-manufacturing-fault:
 		--def $(CHECKS_CASES)/manufacturing/three_faults.def $(MANUFACTURING_ARGS) --settings flow/$(CHAN).tcl --clock core_clk --out $(CHECKS_FAULTS)/manufacturing.txt,$(CHECKS_FAULTS)/manufacturing.txt,1 on or within spacing)
 	@grep -q "first clock_root" $(CHECKS_FAULTS)/manufacturing.txt && grep -q "1 neighbours closer" $(CHECKS_FAULTS)/manufacturing.txt \
 		|| { echo "manufacturing: the trunk or padding fault was not found"; exit 1; }
+	@$(CHECKS_KLAYOUT_PYTHON) scripts/def_to_gds.py --def $(CHECKS_CASES)/manufacturing/mixed_leaf.def $(foreach lef,$(CHECKS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CHECKS_CELL_GDS),--gds $(gds)) --map $(CHECKS_LAYER_MAP) --out $(CHECKS_FAULTS)/mixed_leaf.gds > $(CHECKS_FAULTS)/mixed_leaf.log 2>&1
+	$(call expect_failure,$(CHECKS_KLAYOUT_PYTHON) scripts/manufacturing_rules.py --gds $(CHECKS_FAULTS)/mixed_leaf.gds \
+		--def $(CHECKS_CASES)/manufacturing/mixed_leaf.def $(MANUFACTURING_ARGS) --settings flow/$(CHAN).tcl --clock core_clk \
+		--out $(CHECKS_FAULTS)/manufacturing_mixed_leaf.txt,$(CHECKS_FAULTS)/manufacturing_mixed_leaf.txt,in 1 nets, first clock_mixed)
+	@grep -qF "clock leaf nets that also drive a clock gate: 1 (clock_leaf)" $(CHECKS_FAULTS)/manufacturing_mixed_leaf.txt \
+		&& grep -q "0 on or within spacing" $(CHECKS_FAULTS)/manufacturing_mixed_leaf.txt && grep -q " 0 neighbours closer" $(CHECKS_FAULTS)/manufacturing_mixed_leaf.txt \
+		|| { echo "manufacturing: the gate's leaf was not taken as a leaf, or another rule failed"; exit 1; }
 
 # scan shift through every chain of each level, on the kit's cell models
 CHECKS_CHAN_CHAINS ?= $(B)/scan_chains.txt

@@ -113,7 +113,8 @@ def main():
         return macros[design["components"][comp]["master"]]["pins"].get(pin, {}).get("direction", "INPUT")
 
     # Clock trunks are the nets from a clock port through buffers and gates to the last buffer level,
-    # up to a partition's clock pin. A net that reaches a register or macro clock pin is a leaf.
+    # up to a partition's clock pin. A leaf net drives register or macro clock pins and nothing else
+    # but clock gates, as the macro's last buffer does for its capture registers' gate.
     def trunk_report():
         pin_net = {}
         for name, net in design["nets"].items():
@@ -121,6 +122,8 @@ def main():
                 pin_net[(comp, pin)] = name
         trunk = []
         leaves = 0
+        shared = []
+        mixed = []
         try:
             reach = re.search(r"^set\s+pin_access_reach\s+([\d.]+)", open(need(args.settings)).read(), re.M)
             if not reach:
@@ -138,11 +141,14 @@ def main():
                     continue
                 seen.add(name)
                 sinks = 0
+                gates = 0
+                others = 0
                 for comp, pin in design["nets"][name]["pins"]:
                     if comp == "PIN" or direction(comp, pin) != "INPUT":
                         continue
                     master_name = design["components"][comp]["master"]
                     if master_name == args.block:
+                        others += 1
                         continue
                     master = macros[master_name]
                     outputs = [item for item, data in master["pins"].items() if data["direction"] == "OUTPUT"]
@@ -150,14 +156,23 @@ def main():
                                      and data["use"] not in ("POWER", "GROUND")]
                     if "GCLK" in master["pins"]:
                         todo.append(pin_net.get((comp, "GCLK")))
+                        gates += pin == "CLK"
+                        others += pin != "CLK"
                     elif master["class"].startswith("BLOCK") or pin == "CLK":
                         sinks += 1
                     elif len(outputs) == 1 and len(signal_inputs) == 1:
                         todo.append(pin_net.get((comp, outputs[0])))
-                if sinks:
+                        others += 1
+                    elif master["class"] != "CORE ANTENNACELL":
+                        others += 1
+                if sinks and not others:
                     leaves += 1
+                    if gates:
+                        shared.append(name)
                 else:
                     trunk.append(name)
+                    if sinks:
+                        mixed.append(name)
             if not trunk:
                 raise CannotRun(f"no trunk net from {', '.join(args.clock)}: the DEF has no clock tree")
             unrouted = [name for name in trunk if not design["nets"][name]["wires"] and not design["nets"][name]["vias"]]
@@ -165,6 +180,8 @@ def main():
                 raise CannotRun(f"{len(unrouted)} of {len(trunk)} trunk nets have no routed wire in the DEF, first {unrouted[0]}")
         except CannotRun as reason:
             return [f"clock trunk: could not run, {reason}"], None
+        shared.sort()
+        mixed.sort()
 
         low_layers = [name for name, data in layers.items() if data["type"] == "ROUTING"
                       and data["index"] < layers[args.lowest_trunk_layer]["index"]]
@@ -210,7 +227,10 @@ def main():
         lines = [f"clock trunk: {len(trunk)} nets from {', '.join(args.clock)} ({leaves} leaf nets apart), "
                  f"{stray_length:.2f} um of {'/'.join(low_layers)} wire beyond {pin_access:g} um of a pin"
                  + (f", in {len(stray_nets)} nets, first {stray_nets[0]}" if stray_nets else ""),
-                 f"clock trunk: {checked} routed shapes compared with the GDS, {absent} not found there"]
+                 f"clock trunk: {checked} routed shapes compared with the GDS, {absent} not found there",
+                 f"clock leaf nets that also drive a clock gate: {len(shared)}" + (f" ({', '.join(shared)})" if shared else ""),
+                 f"clock trunk nets that also drive register or macro clock pins: {len(mixed)}"
+                 + (f" ({', '.join(mixed[:10])}{' and more' if len(mixed) > 10 else ''})" if mixed else "")]
         return lines, not stray_nets and absent == 0 and checked > 0
 
     lines, trunk_passed = trunk_report()

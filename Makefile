@@ -127,17 +127,22 @@ chan-early: $(B)/3_2_scan_stitch.def
 # floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(B)/3_2_scan_stitch.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
 	$(foreach macro,$(CHAN_MACROS),--lef $(call macro_lef,$(macro))) --rules $(B)/rules.json \
-	--settings flow/$(CHAN).tcl --limits $(CHAN_LIMITS)
+	--settings flow/$(CHAN).tcl --limits $(CHAN_LIMITS) $(foreach lib,$(CHAN_LIBS),--liberty $(lib))
 
 check-floorplan: $(B)/3_2_scan_stitch.def $(B)/rules.json
 	$(CHECK_FLOORPLAN)
 
-# The same check must fail on a planted Metal5 strap 1.48 um wide, which leaves 0.21 um to a reserved track.
+# The same check must fail on a planted Metal5 strap 1.48 um wide, which leaves 0.21 um to a reserved track,
+# and on a planted gate on scan_en's pin net that drives nine buffers.
 check-floorplan-fault: $(B)/3_2_scan_stitch.def $(B)/rules.json
 	@$(CHECK_FLOORPLAN) --plant reserved_strap > $(B)/check_floorplan_fault.txt; status=$$?; \
 	grep "^FAIL" $(B)/check_floorplan_fault.txt; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL  no Metal5 shape on or within" $(B)/check_floorplan_fault.txt; then \
 		echo "the planted strap was found"; else echo "the planted strap was not found"; exit 1; fi
+	@$(CHECK_FLOORPLAN) --plant scan_gate_fanout > $(B)/check_floorplan_fault_gate.txt; status=$$?; \
+	grep "^FAIL" $(B)/check_floorplan_fault_gate.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  scan_en drives a tree .*first planted_net (9)" $(B)/check_floorplan_fault_gate.txt; then \
+		echo "the planted gate's fanout was found"; else echo "the planted gate's fanout was not found"; exit 1; fi
 
 # clock tree and post-tree repair
 CHAN_BACK := flow/clock_nets.tcl tools/router.tcl flow/corners.tcl flow/layout_rules.tcl

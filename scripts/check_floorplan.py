@@ -10,7 +10,11 @@ import json
 from fnmatch import fnmatchcase
 from pathlib import Path
 
-PLANTS = ("reserved_strap", "macro_orientation", "pin_side", "pin_order", "long_chain")
+from check_result import CannotRun
+from gate_netlist import read_liberty
+from netlist_trees import signal_classifier
+
+PLANTS = ("reserved_strap", "macro_orientation", "pin_side", "pin_order", "long_chain", "scan_gate_fanout")
 
 
 def read_settings(path):
@@ -173,6 +177,7 @@ def main():
     parser.add_argument("--rules", required=True, help="rules.json of the flow")
     parser.add_argument("--settings", required=True, help="the level's settings (Tcl)")
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells and macros, to tell gates from registers")
     parser.add_argument("--plant", choices=PLANTS, help="plant one fault into what was read, to see the check fail")
     args = parser.parse_args()
 
@@ -181,6 +186,7 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     masters, layers = read_lef(args.lef)
+    cells = read_liberty(args.liberty)
     design = read_def(args.def_file, layers)
     result = Checker()
 
@@ -199,6 +205,16 @@ def main():
         design["pins"]["scan_en"]["y"] = design["die"][1] + 1.0
     elif args.plant == "long_chain":
         settings["scan_chain_limit"] = "10"
+    elif args.plant == "scan_gate_fanout":
+        # a gate on scan_en's pin net that drives nine buffers
+        scan_net = next(net for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins)
+        planted = {"status": "PLACED", "x": 0.0, "y": 0.0, "orient": "N"}
+        design["components"]["planted_gate"] = dict(planted, master="sg13g2_nand2_1")
+        design["nets"][scan_net].append(("planted_gate", "A"))
+        design["nets"]["planted_net"] = [("planted_gate", "Y")]
+        for index in range(9):
+            design["components"][f"planted_buffer_{index}"] = dict(planted, master="sg13g2_buf_1")
+            design["nets"]["planted_net"].append((f"planted_buffer_{index}", "A"))
 
     # outline
     die = design["die"]
@@ -420,20 +436,39 @@ def main():
                      + (", ends on a synchronizer's first stage" if ends_on_first else ""))
     result.check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
 
-    # scan enable as a buffer tree
+    # scan enable tree, through every combinational cell that it reaches
+    classify = signal_classifier(lambda master, cell, pin: None)
     widest = 0
-    buffers = 0
+    tree = {}
+    crowded = []
     nets = [connections.get(("PIN", "scan_en"))]
-    while nets:
-        net = nets.pop()
-        loads = [(comp, pin) for comp, pin in design["nets"].get(net, []) if pin_direction(comp, pin) == "INPUT"]
-        widest = max(widest, len(loads))
-        for comp, pin in loads:
-            kind = re.search(r"_(buf|inv)_\d+$", design["components"][comp]["master"]) if comp != "PIN" else None
-            if kind:
-                buffers += 1
-                nets.append(connections.get((comp, "X" if kind.group(1) == "buf" else "Y")))
-    result.check(0 < widest <= 8, f"scan_en drives a tree of {buffers} buffers and inverters with at most {widest} loads a net")
+    reached = set(nets)
+    try:
+        while nets:
+            net = nets.pop()
+            loads = [(comp, pin) for comp, pin in design["nets"].get(net, []) if pin_direction(comp, pin) == "INPUT"]
+            widest = max(widest, len(loads))
+            if len(loads) > 8:
+                crowded.append(f"{net} ({len(loads)})")
+            for comp, pin in loads:
+                if comp == "PIN":
+                    continue
+                master = design["components"][comp]["master"]
+                action, outputs = classify(master, cells.get(master), pin)
+                if action != "through":
+                    continue
+                tree[comp] = master
+                for output in outputs:
+                    out_net = connections.get((comp, output))
+                    if out_net and out_net not in reached:
+                        reached.add(out_net)
+                        nets.append(out_net)
+        gates = sorted(f"{name} {master}" for name, master in tree.items() if not re.search(r"_(buf|inv)_\d+$", master))
+        result.check(0 < widest <= 8, f"scan_en drives a tree of {len(tree)} cells ({len(tree) - len(gates)} buffers and inverters, "
+                     f"{len(gates)} other gates{': ' + ', '.join(gates[:5]) if gates else ''}) with at most {widest} loads a net"
+                     + (f": {len(crowded)} nets over 8, first {crowded[0]}" if crowded else ""))
+    except CannotRun as reason:
+        result.check(False, f"scan_en tree could not be walked: {reason}")
 
     print(f"{args.def_file}")
     print("\n".join(result.lines))

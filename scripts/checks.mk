@@ -338,12 +338,17 @@ checks-reset:
 	@$(call reset_sim,$(CHECKS_BUILD)/reset/files.f,reset_unknown_tb,$(CHECKS_BUILD)/reset/sim.log) || true
 	python3 scripts/reset_unknown.py --log $(CHECKS_BUILD)/reset/sim.log --sources $(CHECKS_BUILD)/reset/files.f --out $(CHECKS_OUT)/reset_unknown.txt
 
+# Bad input: a top whose cfg_tready and whose partitions' pass_repl_valid have no reset.
 checks-reset-fault:
 	@mkdir -p $(CHECKS_FAULTS)/reset
-	@printf '%s\n' $(CHECKS_CASES)/reset_unknown/srx_top.sv scripts/reset_unknown_tb.sv > $(CHECKS_FAULTS)/reset/files.f
+	@printf '%s\n' $(CHECKS_CASES)/reset_unknown/srx_chan.sv $(CHECKS_CASES)/reset_unknown/srx_top.sv scripts/reset_unknown_tb.sv \
+		> $(CHECKS_FAULTS)/reset/files.f
 	@$(call reset_sim,$(CHECKS_FAULTS)/reset/files.f,reset_unknown_tb,$(CHECKS_FAULTS)/reset/sim.log) || true
 	$(call expect_failure,python3 scripts/reset_unknown.py --log $(CHECKS_FAULTS)/reset/sim.log --sources $(CHECKS_FAULTS)/reset/files.f \
 		--out $(CHECKS_FAULTS)/reset_unknown.txt,$(CHECKS_FAULTS)/reset_unknown.txt,cfg_tready unknown)
+	@[ "$$(grep -c "^figure  u_chan[0-3].pass_repl_valid unknown" $(CHECKS_FAULTS)/reset_unknown.txt)" -eq 4 ] \
+		&& ! grep -q "rpt_valid unknown\|rpt_last unknown" $(CHECKS_FAULTS)/reset_unknown.txt \
+		|| { echo "reset_unknown: the partitions' unknown outputs were not named, or a known one was"; exit 1; }
 
 # Crosstalk on the asynchronous reset and clock nets of a level: the router's trial repair on its
 # final database, then the held-node estimate from its slow and fast parasitics.

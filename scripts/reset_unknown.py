@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judges the four-state reset run: no control output of the top may be unknown once reset has acted."""
+"""Judges the four-state reset run: no control output of the top or of its partitions may be unknown once reset has acted."""
 
 import argparse
 import re
@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--min-cycles", type=int, default=300)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    title = "control outputs of srx_top known after reset, four-state RTL from X"
+    title = "control outputs of srx_top and its partitions known after reset, four-state RTL from X"
 
     try:
         text = open(need(args.log)).read()
@@ -39,7 +39,8 @@ def main():
     if status != 0:
         figures.append(f"the simulator exited with {status}, which an error or a failed assertion of the run gives")
     return write(args.out, title, figures,
-                 "cfg_tready, meas_tvalid, meas_tlast, meas_tkeep and scan_out are 0 or 1 in every cycle from the third core cycle of reset on",
+                 "cfg_tready, meas_tvalid, meas_tlast, meas_tkeep and scan_out, and rpt_valid, rpt_last and pass_repl_valid of "
+                 "u_chan0 to u_chan3, are 0 or 1 in every cycle from the third core cycle of reset on",
                  outputs == 0 and status == 0, [args.log] + sources, ["the simulator starts every register and memory unknown"])
 
 

@@ -69,6 +69,20 @@ module reset_unknown_tb;
       look("meas_tlast", 64'(meas_tlast), 1);
       look("meas_tkeep", 64'(meas_tkeep), 4);
       look("scan_out", 64'(scan_out[47:0]), 48);
+
+      // partition outputs
+      look("u_chan0.rpt_valid", 64'(dut.u_chan0.rpt_valid), 1);
+      look("u_chan0.rpt_last", 64'(dut.u_chan0.rpt_last), 1);
+      look("u_chan0.pass_repl_valid", 64'(dut.u_chan0.pass_repl_valid), 1);
+      look("u_chan1.rpt_valid", 64'(dut.u_chan1.rpt_valid), 1);
+      look("u_chan1.rpt_last", 64'(dut.u_chan1.rpt_last), 1);
+      look("u_chan1.pass_repl_valid", 64'(dut.u_chan1.pass_repl_valid), 1);
+      look("u_chan2.rpt_valid", 64'(dut.u_chan2.rpt_valid), 1);
+      look("u_chan2.rpt_last", 64'(dut.u_chan2.rpt_last), 1);
+      look("u_chan2.pass_repl_valid", 64'(dut.u_chan2.pass_repl_valid), 1);
+      look("u_chan3.rpt_valid", 64'(dut.u_chan3.rpt_valid), 1);
+      look("u_chan3.rpt_last", 64'(dut.u_chan3.rpt_last), 1);
+      look("u_chan3.pass_repl_valid", 64'(dut.u_chan3.pass_repl_valid), 1);
     end
   end
 

@@ -48,6 +48,38 @@ module srx_top (
     end
   end
 
+  srx_chan u_chan0 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pass_repl_valid(),
+    .rpt_valid(),
+    .rpt_last()
+  );
+
+  srx_chan u_chan1 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pass_repl_valid(),
+    .rpt_valid(),
+    .rpt_last()
+  );
+
+  srx_chan u_chan2 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pass_repl_valid(),
+    .rpt_valid(),
+    .rpt_last()
+  );
+
+  srx_chan u_chan3 (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pass_repl_valid(),
+    .rpt_valid(),
+    .rpt_last()
+  );
+
   assign meas_tdata = '0;
   assign bist_dout = '0;
   assign scan_out = '0;

@@ -235,7 +235,7 @@ def main():
         if master is None:
             missing.add(comp["master"])
             continue
-        if re.search(r"_(fill|decap)_\d+$", comp["master"]):
+        if re.search(r"_fill_\d+$", comp["master"]):
             continue
         used += master["width"] * master["height"]
     result.check(not missing, f"every placed master has a LEF view{': missing ' + ', '.join(sorted(missing)) if missing else ''}")

@@ -42,6 +42,7 @@ def main():
         return cannot_run(args.out, title, reason, inputs)
 
     utilization = None
+    views = None
     problem = None
     lines = open(args.utilization).read().splitlines() if Path(args.utilization).is_file() else []
     if lines and lines[0].strip().endswith(".def"):
@@ -50,8 +51,13 @@ def main():
         found = re.match(r"(pass|FAIL)\s+utilization ([\d.]+)% within ([\d.]+) points of ([\d.]+)%", line)
         if found:
             utilization = found.groups()
+        listed = re.match(r"(pass|FAIL)\s+every placed master has a LEF view(.*)$", line)
+        if listed:
+            views = listed.groups()
     if utilization is None:
         problem = f"no utilization line in {args.utilization}"
+    elif views is None:
+        problem = f"no LEF view line in {args.utilization}"
 
     # A space between two partitions that face each other is a plain channel when no macro stands in it.
     channels = []
@@ -82,9 +88,15 @@ def main():
     else:
         mark = "FAIL"
         figures.append(f"{args.block} utilization could not be read: {problem}")
-    passed = bool(channels) and all(0 <= gap <= args.max_channel for *_, gap in channels) and mark == "pass"
+    if views:
+        figures.append(f"{args.block} placed masters with a LEF view: " + ("every one" if views[0] == "pass" else f"not every one{views[1]}"))
+    else:
+        figures.append(f"{args.block} LEF views could not be read: no LEF view line in {args.utilization}")
+    passed = bool(channels) and all(0 <= gap <= args.max_channel for *_, gap in channels) and mark == "pass" \
+        and bool(views) and views[0] == "pass"
     notes = [] if channels else ["no plain channel found between the partitions"]
-    status = write(args.out, title, figures, f"every plain channel at most {args.max_channel:g} um; routed utilization (cells and macros over the core) at most the target",
+    status = write(args.out, title, figures, f"every plain channel at most {args.max_channel:g} um; routed utilization (cells and macros over the core) at most the target, "
+                 "with a LEF view of every placed master",
                  passed, inputs, notes)
     return 2 if problem else status
 

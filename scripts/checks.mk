@@ -228,6 +228,9 @@ checks-channels-fault:
 	$(call expect_failure,python3 scripts/channel_width.py --def $(CHECKS_CASES)/channels/wide_channel.def --lef $(CHECKS_CASES)/channels/block.lef \
 		--block quadrant --utilization $(CHECKS_CASES)/channels/utilization.txt --max-channel $(CHECKS_MAX_CHANNEL_UM) \
 		--out $(CHECKS_FAULTS)/channel_width.txt,$(CHECKS_FAULTS)/channel_width.txt,along y: 34.00 um)
+	$(call expect_failure,python3 scripts/channel_width.py --def $(CHECKS_CASES)/channels/wide_channel.def --lef $(CHECKS_CASES)/channels/block.lef \
+		--block quadrant --utilization $(CHECKS_CASES)/channels/missing_view.txt --max-channel 34 \
+		--out $(CHECKS_FAULTS)/channel_width_view.txt,$(CHECKS_FAULTS)/channel_width_view.txt,LEF view: not every one: missing RM_IHPSG13_1P_256x32_c2_bm_bist)
 
 # manufacturability rules on each level's merged GDS
 MANUFACTURING_ARGS = $(foreach lef,$(CHECKS_LEFS) $(VIEWS)/srx_chan.lef,--lef $(lef)) --tech-lef $(CHECKS_KIT_TECH_LEF) --map $(CHECKS_LAYER_MAP)

@@ -14,7 +14,8 @@ checks-pin-end-drop:
 
 # Bad inputs, made from this build's top: the layout without the TopVia1 cuts of the stitches in
 # the regions, which leaves the TopMetal1 strap unused, a copy whose east region is moved into the
-# die's south-east corner under the partition, where no top cell stands, and a missing parasitics file.
+# die's south-east corner under the partition, where no top cell stands, a copy whose first cell on
+# meas_tready stands 50 um south of the east region, and a missing parasitics file.
 PIN_END_FAULTS = $(CHECKS_FAULTS)/pin_end_drop
 
 define pin_end_mutate
@@ -37,8 +38,16 @@ checks-pin-end-drop-fault:
 		--out $(PIN_END_FAULTS)/moved.txt > /dev/null; status=$$?; \
 	[ $$status -eq 2 ] && grep -q "^result  FAIL, could not run: region pin_end_east holds no cell" $(PIN_END_FAULTS)/moved.txt \
 		&& echo "pin_end_drop: fails on a region without cells" || { echo "pin_end_drop: did not fail on a region without cells (exit $$status)"; exit 1; }
+	@awk 'NR == FNR { if ($$1 == "-" && $$2 == "meas_tready" && $$4 == "PIN") moved = $$8; next } \
+		$$1 == "-" && $$2 == moved { for (i = 1; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") $$(i + 3) -= 50000 } { print }' \
+		$(CHECKS_TOP_DEF) $(CHECKS_TOP_DEF) > $(PIN_END_FAULTS)/outside.def
+	$(call expect_failure,$(PIN_END_DROP) --def $(PIN_END_FAULTS)/outside.def --spef $(call checks_spef,CHECKS_SPEF_DIR_TOP,typ) \
+		$(PIN_END_ARGS) --out $(CHECKS_FAULTS)/pin_end_drop_outside.txt,$(CHECKS_FAULTS)/pin_end_drop_outside.txt,east: 38 input ports reach)
+	@grep -q "39 input ports on the edge, not reached: meas_tready$$" $(CHECKS_FAULTS)/pin_end_drop_outside.txt \
+		&& grep -q "west: 19 input ports reach the region's cells, 19 input ports on the edge$$" $(CHECKS_FAULTS)/pin_end_drop_outside.txt \
+		|| { echo "pin_end_drop: meas_tready was not named, or the west region lost a port"; exit 1; }
 	@$(PIN_END_DROP) --def $(CHECKS_TOP_DEF) --spef $(PIN_END_FAULTS)/absent.spef $(PIN_END_ARGS) \
 		--out $(PIN_END_FAULTS)/absent.txt > /dev/null; status=$$?; \
 	[ $$status -eq 2 ] && grep -q "^result  FAIL, could not run: missing input" $(PIN_END_FAULTS)/absent.txt \
 		&& echo "pin_end_drop: fails on missing parasitics" || { echo "pin_end_drop: did not fail on missing parasitics (exit $$status)"; exit 1; }
-	@rm -f $(PIN_END_FAULTS)/unstitched.def $(PIN_END_FAULTS)/moved.def
+	@rm -f $(PIN_END_FAULTS)/unstitched.def $(PIN_END_FAULTS)/moved.def $(PIN_END_FAULTS)/outside.def

@@ -73,8 +73,10 @@ def read_layout(path, supply):
     for item in statements(parts.get("PINS", "")):
         net = re.search(r"\+\s*NET\s+(\S+)", item)
         direction = re.search(r"\+\s*DIRECTION\s+(\w+)", item)
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         pins[item.split()[1].replace("\\", "")] = (net.group(1).replace("\\", "") if net else item.split()[1],
-                                                   direction.group(1) if direction else "INPUT")
+                                                   direction.group(1) if direction else "INPUT",
+                                                   int(place.group(1)) * scale if place else None)
 
     nets = {}
     for item in statements(parts.get("NETS", "")):
@@ -411,10 +413,22 @@ def main():
     figures = []
     notes = []
     worst_all = 0.0
+    unmatched = []
     for name, (box, members) in regions.items():
         die = layout["die"]
         middle = (die[0] + die[2]) / 2
         west = (box[0] + box[2]) / 2 < middle
+
+        # input ports of the region's edge against those that reach its cells
+        edge = die[0] if west else die[2]
+        edge_inputs = {port for port, (_, direction, x) in layout["pins"].items()
+                       if direction == "INPUT" and x is not None and abs(x - edge) <= 1.0}
+        found = {port for _, kind, port in kinds[name].values() if kind != "output"}
+        if len(found) != len(edge_inputs):
+            unmatched.append(name)
+        missing = sorted(edge_inputs - found)
+        figures.append(f"{name.replace('pin_end_', '')}: {len(found)} input ports reach the region's cells, "
+                       f"{len(edge_inputs)} input ports on the edge" + (f", not reached: {', '.join(missing)}" if missing else ""))
         try:
             pin_straps = [rect for layer, rect in layout["wires"] if layer == args.pin_layer
                           and rect[0] <= box[0] and rect[2] >= box[2] and rect[3] - rect[1] < rect[2] - rect[0]]
@@ -492,8 +506,9 @@ def main():
         f"every {args.pin_layer} shape is taken as the pin, and the network is cut at the die's middle and at the "
         f"{args.pin_layer} straps on either side of each region, which leaves out paths through the rest of the grid",
     ]
-    limit = f"at most {args.max_mv} mV in every region, the top's share of the static drop"
-    return write(args.out, title, figures, limit, worst_all * 1e3 <= args.max_mv, inputs, notes)
+    limit = (f"at most {args.max_mv} mV in every region, the top's share of the static drop, "
+             "with every input port of the region's edge reaching its cells")
+    return write(args.out, title, figures, limit, worst_all * 1e3 <= args.max_mv and not unmatched, inputs, notes)
 
 
 if __name__ == "__main__":

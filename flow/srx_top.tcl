@@ -147,13 +147,11 @@ set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
 set clock_max_skew 0.15
 set clock_macro_buffer sg13g2_buf_8
-set clock_delay_buffer sg13g2_buf_8
-set clock_partition_delay {u_chan0 0 u_chan1 1 u_chan2 0 u_chan3 0}
 set clock_top_delay 1
 set clock_top_delay_buffer sg13g2_buf_8
-set clock_partition_stages 2
+set clock_partition_feeds {u_chan0 {sg13g2_buf_16 sg13g2_buf_16} u_chan1 {sg13g2_buf_8 sg13g2_buf_16} u_chan2 {sg13g2_buf_16 sg13g2_buf_16} u_chan3 {sg13g2_buf_8 sg13g2_buf_16}}
 set sram_clock_gates {u_r*.u_sram_gate.u_cell}
-set sram_clock_advance 2
+set sram_clock_advance 1
 
 # post-tree repair
 set hold_margin 0.05

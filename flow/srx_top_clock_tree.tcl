@@ -76,7 +76,9 @@ puts [format "ADC clock root %s at (%.2f, %.2f)" [$adc_root getName] [ord::dbu_t
 check_placement -verbose
 
 # Each partition's clock pin is fed from the root buffer's net through buffers spaced along the
-# way, from the root outward.
+# way, from the root outward. The south partitions' feeds are half as long as the north ones', so
+# their first buffer is an 8x one, which brings their registers nearer to those of the north
+# partitions (run r24).
 set root [[[$block findBTerm $clock_port] getNet] getITerms]
 set root_buffer [lindex [lmap iterm $root { if {[$iterm isInputSignal]} { $iterm getInst } else continue }] 0]
 set root_net [[$root_buffer findITerm X] getNet]
@@ -88,36 +90,17 @@ foreach item $partition_pins {
     lassign $item name pin
     $pin connect $root_net
     lassign [$pin getAvgXY] found pin_x pin_y
-    for {set stage 1} {$stage <= $clock_partition_stages} {incr stage} {
-        set share [expr {double($stage) / ($clock_partition_stages + 1)}]
+    set feeds [dict get $clock_partition_feeds $name]
+    for {set stage 1} {$stage <= [llength $feeds]} {incr stage} {
+        set share [expr {double($stage) / ([llength $feeds] + 1)}]
         set x [expr {round($root_x + ($pin_x - $root_x) * $share)}]
         set y [expr {round($root_y + ($pin_y - $root_y) * $share)}]
-        insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $name/$clock_port] \
+        insert_buffer -buffer_cell [lindex $feeds $stage-1] -load_pins [list $name/$clock_port] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${name}_clock_feed_$stage -net_name ${name}_clock_feed_$stage
     }
 }
 detailed_placement
-
-# A partition's clock pin must have its own net, which is routed as a trunk. The feeds differ in
-# length, so the partitions nearer the root are held back by delay buffers beside their pins until
-# the four pins meet within one stage. The counts come from the flat latency of a routed run.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $block_master} continue
-    set pin [$inst findITerm $clock_port]
-    set net [$pin getNet]
-    if {[llength [$net getITerms]] != 2} {
-        error "the clock net of [$inst getName] has [llength [$net getITerms]] pins"
-    }
-    set name [$inst getName]
-    lassign [$pin getAvgXY] found x y
-    set x [expr {$x > [[$block getDieArea] xMax] / 2 ? $x - [ord::microns_to_dbu 12] : $x + [ord::microns_to_dbu 12]}]
-    for {set stage 0} {$stage < [dict get $clock_partition_delay $name]} {incr stage} {
-        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/$clock_port] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${name}_clock_delay_buffer_$stage -net_name ${name}_clock_delay_$stage
-    }
-}
 
 # The top's own tree is held back by buffers at its root, so that its registers fall within the
 # window of the partitions' registers, whose trees lie behind the feeds. A single chain in the
@@ -130,9 +113,10 @@ for {set stage 0} {$stage < $clock_top_delay} {incr stage} {
 detailed_placement
 
 # An SRAM holds its inputs 0.38 ns past its clock at the fast corner, longer than its port
-# registers take to change their outputs. Each SRAM's own gate is therefore fed from a few
-# levels higher in the tree than the registers, as high as the fanout limit allows, which puts
-# the macro's clock ahead of theirs. The SRAMs' inputs have over 4 ns of setup slack.
+# registers take to change their outputs. Each SRAM's own gate is therefore fed from the tree net
+# one level above the registers' leaves, which puts the macro's clock ahead of theirs without
+# leaving the core clock's 0.7 ns skew window (run r24). The SRAMs' inputs have over 4 ns of
+# setup slack for the hold buffers that the smaller lead needs.
 set gates [lmap inst [$block getInsts] { if {[string match $sram_clock_gates [$inst getName]]} { set inst } else continue }]
 foreach gate $gates {
     set pin [$gate findITerm CLK]

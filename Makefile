@@ -241,7 +241,7 @@ test-cases:
 	python3 tests/cases/generate.py --out build/cases_check/runs > build/cases_check/log.txt
 	@diff -r -q -x generate.py -x README.rst -x __pycache__ -x checks tests/cases build/cases_check/runs
 
-# Release 2.1.1's patched copy and its design and bench checks go beside the frozen levels' runs.
+# The change's patched copy and its design and bench checks go beside the base levels' runs.
 test-signoff:
 	@mkdir -p build
 	@status=0; \
@@ -260,8 +260,9 @@ picture: build/srx_top/$(PICTURE_STAGE).def
 	LEVEL=srx_top BUILD_DIR=build/srx_top STAGE=$(PICTURE_STAGE) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > build/picture/log.txt 2>&1
 
-# Every level from a clean checkout to GDS and the sign-off command on each. Release 2.1.1 is a
-# metal-only change on release 2.1's top, so the top's run judges the changed top. The partition's
+# Every level from a clean checkout to GDS and the sign-off command on each. The period status
+# record's CAPTURE_CTRL bit is a scripted change on the routed top, so the top's run judges the
+# changed top. The partition's
 # whole run goes first while the top is built and changed, and is marked as ended, since the top's
 # run reads its report. The top's run and the project's own checks then go side by side. The
 # status of each part is kept, so one miss stops nothing.

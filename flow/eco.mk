@@ -1,6 +1,6 @@
-# Release 2.1.1: the period status record's CAPTURE_CTRL bit, a metal-only change on the routed
-# top of release 2.1. The frozen flow builds $(T) as before, and the change starts from its final
-# database in a folder of its own.
+# The period status record's CAPTURE_CTRL bit, a scripted change on the routed top. The base flow
+# builds $(T) from release 2.1's RTL, whose records the locked cases hold, and the change starts
+# from its final database in a folder of its own.
 E := build/$(TOP)_eco
 ECO_TREE ?= build/eco_tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -32,7 +32,7 @@ ECO_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
 $(ECO_RTL): $(ECO_TREE)/.applied
 
 # The patched RTL synthesized as the frozen top was, the reference of equivalence. It is never
-# placed: the layout is release 2.1's with the change made in its metal.
+# placed: the layout is the base top's with the change made in its wiring.
 $(E)/1_synth.v: $(ECO_TREE)/.applied $(call top_sums,tools/synth_top.tcl $(TOP_SDC) $(VIEWS)/srx_chan_slow.lib)
 	@mkdir -p $(E)/logs
 	@echo "$(TOP) change: synthesis of the patched RTL"
@@ -79,7 +79,7 @@ eco-synth: $(E)/1_synth.v
 eco-route: $(E)/6_final.def
 eco-gds: $(E)/6_final.gds $(E)/1_synth.v
 
-# cells and nets that the change touched against release 2.1, and the slack of its paths
+# cells and nets that the change touched against the base top, and the slack of its paths
 $(E)/eco_record.txt: $(call top_sums,$(T)/6_final.def $(E)/6_final.def flow/eco_record.py)
 	python3 flow/eco_record.py --start $(T)/6_final.def --final $(E)/6_final.def --out $@
 
@@ -94,7 +94,7 @@ eco-record: $(E)/eco_record.txt $(E)/eco_paths.txt
 eco-signoff: $(E)/6_final.gds $(E)/1_synth.v
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
 
-# The project's own checks on the changed top beside release 2.1's partition: the RTL runs take
+# The project's own checks on the changed top beside the partition: the RTL runs take
 # the patched tree, its cases and the change's directed run.
 ECO_CASES := $(ECO_TREE)/tests/cases
 ECO_SIM_TESTS := $(SIM_TESTS) capture_status
@@ -121,8 +121,7 @@ test-eco: $(ECO_TREE)/.applied
 	python3 $(ECO_TREE)/scripts/record_changes.py --before tests/cases --after $(ECO_CASES) --new capture_status
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_ci/$(TOP)_eco
 
-# The partition of release 2.1.1 is release 2.1's: its GDS must equal the one that release 2.1's
-# commit builds. A GDS holds the time at which it was written, so the sum is taken with the dates
+# The partition is release 2.1's: its GDS must equal the one that release 2.1's commit builds. A GDS holds the time at which it was written, so the sum is taken with the dates
 # of its headers set to zero.
 CHAN_GDS_RELEASE_2_1 := signoff/start/$(CHAN)_release_2_1.gds.sha256
 CHAN_GDS_CHECKED ?= $(B)/6_final.gds

@@ -134,9 +134,9 @@ marked-pictures: $(T)/6_final.def
 # What each level's abstract and timing models change against an earlier release's hand-off, for
 # the integration notes. The earlier views come from a build of that release's own commit.
 VIEW_CHANGES_OLD ?=
-VIEW_CHANGES_OLD_NAME ?= release 2.0
-VIEW_CHANGES_NEW_NAME ?= release 2.1
-VIEW_CHANGES_OUT ?= doc/view_changes_2_1
+VIEW_CHANGES_OLD_NAME ?= release 2.1.1
+VIEW_CHANGES_NEW_NAME ?= release 2.2
+VIEW_CHANGES_OUT ?= doc/view_changes_2_2
 
 view-changes:
 	@test -n "$(VIEW_CHANGES_OLD)" || { echo "view-changes: set VIEW_CHANGES_OLD to the earlier release's hand-off folder"; exit 1; }

@@ -579,7 +579,7 @@ Clock, scan enable and reset trees
 
 Release 2.1 holds the trees of ``core_clk``, ``scan_en`` and the released core reset to the structure that their stages plan, and gives the cell counts of both levels. ``make checks`` runs every check below on the final layouts, and ``make checks-faults`` shows each failing on a bad input. Each check finds its trees by walking connectivity from a pin (the clock port, ``scan_en`` or the synchronizer's output), so that renamed or rebuilt trees are judged alike.
 
-The clock latency check (``checks-clock-latency``) fails over the specification's limits of 5.1 ns insertion delay and 0.7 ns skew, and also over this release's own targets of 2.90 ns and 0.62 ns, measured flat at the slow corner. Its second bad input is a report that lies between the targets and the limits, which must fail on both targets and on no limit.
+The clock latency check (``checks-clock-latency``) fails over the specification's limits of 5.1 ns insertion delay and 0.7 ns skew, and also over the release's own targets of 2.90 ns and 0.62 ns, measured flat at the slow corner over every clock pin of a register or SRAM that ``core_clk`` reaches, both clock pins of each of the 16 SRAMs among them. Pins are found by their Liberty clock attribute, and the check fails if it reaches no partition register or no macro pin. The figure over registers alone is printed beside it and not judged. Its bad inputs are a source latency of 6 ns, which breaks the insertion delay limit, an SRAM clock pin made 0.9 ns early by an assigned net delay, which must break the skew limit from that pin, and a report that lies between the targets and the limits, which must fail on both targets and on no limit.
 
 The clock cell check (`Suwannee-RX design review`, C-16; ``scripts/clock_cells.py``, ``checks-clock-cells``) walks ``core_clk`` in each level's final netlist from the port through buffers, inverters and clock gates (clock pin to GCLK) to the clock pins of registers and SRAMs. A partition's clock pin ends the walk at the top, and antenna diodes are loads, not cells on the path. Every cell on the paths must stand on the clock in the clock tree stage's netlist, which the check writes again from ``4_1_clock_tree.odb`` of each level, under the same instance name and with the same master. Tree buffers, clock gates, the partitions' feed buffers and the SRAMs' last buffers are all written by that stage. The check names every cell added, moved onto the clock, resized or removed since, and fails on any. Its test cases (``tests/cases/checks/clock_cells``) are a level with a resized leaf buffer, an added buffer and a diode on the root net, on which the check must name the two buffers and not the diode, and the same level with its leaf buffer removed, on which it must fail by the removal alone.
 
@@ -624,7 +624,7 @@ On release 2.0's layouts each new bound fails, as the reports in ``runs/checks/r
      - +0.206 ns
      - +0.45 ns
 
-On release 2.1's layouts (run r22) every bound holds:
+On release 2.1's layouts (run r22) every bound held as the checks then measured them. The skew of run r22 was taken over registers alone. Over every sink, the SRAM clock pins among them, release 2.1.1's top gives 0.850 ns (``runs/checks/release_2_1_1/clock_latency.txt``), over both the limit and the target.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +636,7 @@ On release 2.1's layouts (run r22) every bound holds:
    * - insertion delay, flat
      - 2.828 ns
      - 2.90 ns
-   * - skew, flat
+   * - skew, flat, registers alone
      - 0.463 ns
      - 0.62 ns
    * - clock tree cells changed since the clock tree stage

@@ -608,7 +608,7 @@ Release 2.1 revises the base layers of release 2.0 for margin: the core clock's 
      - Open. The check's figures are marked as estimates
    * - R-10
      - The top's hold buffers.
-     - Minor. 7.43% of the cell area against 5.42%, under the 10% target. The cells at the SRAM inputs doubled (1,883 to 3,781), because the SRAMs' clock now leads their port registers by 0.12 to 0.45 ns, against 0.5 to 0.65 ns in release 2.0, where the route stage's tree repair had slowed the registers' leaves.
+     - Minor. 7.43% of the cell area against 5.42%, under the 10% target. The cells at the SRAM inputs doubled (1,883 to 3,781), because the SRAMs' clock led their port registers by less than in release 2.0, where the route stage's tree repair had slowed the registers' leaves. The lead of the delivered layout is given in `Suwannee-RX floorplan`, section *Clock structure*.
      - none needed
 
 Metal-only change of release 2.1.1
@@ -651,4 +651,42 @@ Release 2.1.1 sends CAPTURE_CTRL bit 0 in bit 24 of the period status record's w
    * - M-7
      - Whether a change that needs a gate can reach a spare within Metal1 to Metal4.
      - Minor. This change needs none. A trial on a copy of the changed top (``make spare-use-trial``) puts the nearest spare sg13g2_buf_1 (``spare_g21_buf_1_0``, 162.9 um away) between the two registers and routes it in the same way, with no wiring fault, antenna or router violation and shapes on Metal1 to Metal4 and Via1 to Via3 only.
+     - none needed
+
+Core clock tree of release 2.2
+------------------------------
+
+Release 2.2 builds the top's core clock tree again, so that its skew, taken over every clock pin of a register or SRAM as the specification's limit reads, is at most 0.7 ns. Release 2.1.1's top gave 0.850 ns over every sink (0.463 ns over registers alone), because each SRAM's gate hung two tree levels above its leaf. In release 2.2 each SRAM's gate hangs one level above its leaf, the delay buffer beside ``u_chan1``'s clock pin is gone, and the south partitions' first feed buffer is an sg13g2_buf_8 (`Suwannee-RX floorplan`, section *Clock structure*). The partition is release 2.1's. The tree was reviewed on the routed development build of run r24, before the release run, by working the cases below through the flat timing at both corners, the project's own checks and the layout's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 44 20
+
+   * - finding
+     - case worked through
+     - result
+     - outcome
+   * - K-1
+     - Skew over every sink, flat at the slow corner.
+     - Weakness. 0.655 ns, from ``u_chan3``'s SRAM at 2.067 ns to the north partitions' registers at 2.722 ns. The partition alone spans 0.607 ns from its SRAM's clock pin, which leads its port registers by 0.49 to 0.57 ns, to its last register, so the four feeds may differ by at most 93 ps. The south partitions' registers arrive 36 and 48 ps before the north ones'. The release's own target of 0.62 ns is missed by 35 ps.
+     - Open. The target needs the four partitions' sinks within 13 ps, or a partition with a smaller SRAM lead
+   * - K-2
+     - Hold at the top's SRAM inputs with the smaller lead.
+     - Minor. The top's SRAMs lead their port registers by 0.11 to 0.54 ns at the slow corner. Hold repair adds 657 cells, to 4,476 hold cells and 7.21% of the top's cell area against the 10% target. Flat hold at the fast corner is +0.027 ns.
+     - none needed
+   * - K-3
+     - The SRAMs' read paths, whose clock now comes later against the read registers.
+     - Holds. The worst setup slack from an SRAM's data output is +1.182 ns (``u_residual.g_macro[1].dout_q[7]``), against +1.243 ns in release 2.1.1.
+     - none needed
+   * - K-4
+     - A spare flop's clock joined to its nearest leaf, as a later metal-only change would do.
+     - Holds. ``make spare-clock-trial`` joins the top's spare flop that stands farthest from a leaf (1,172.3 um) and delays that leaf's sinks by 0.155 ns, to 2.475 ns at the level alone. They stay inside the window, whose edges are the partitions' SRAMs and registers, and the partition's own trial adds 0.021 ns inside its window.
+     - none needed
+   * - K-5
+     - The route of the center column with other feeds.
+     - Weakness. Trials with an sg13g2_buf_8 as the south feeds' last buffer, an sg13g2_buf_2 as their first, or a buffer beside the south partitions' pins left 71 to 124 faults of the detailed route on TopMetal1 over the raw and residual rows. The delivered feeds route with none, but a later change of the tree may meet the same crowding.
+     - Open. Listed in run r24
+   * - K-6
+     - The change of release 2.1.1 made on the rebuilt top.
+     - Holds. The same script moves the record register's input onto CAPTURE_CTRL's net and adds, moves or resizes no cell. The router moved the wires of two neighbouring nets on Via4 and Metal5, which are new layers in this release. Sign-off holds the outline, ports, pins and pin order to release 1.3's, and equivalence holds the changed top to the patched RTL.
      - none needed

@@ -252,7 +252,7 @@ One port keeps a longer wire, and ``adc_clk``'s root buffer stands in the west r
      - wire to its first cell
      - reason
    * - ``core_clk``
-     - 312 um (run r20)
+     - 555 um (run r24)
      - The pin lies under the outer south raw macro, whose halo reaches the core's edge there, so no row lies within 150 um of wire from it. The port's wire runs on TopMetal1 over the macro to the root buffer (`Clock structure`_). The check allows 650 um, because the tree builder places the root anew in every build, and it stood between 312 and 612 um from the pin in the builds of run r19.
 
 Own check C-14 (``scripts/port_wires.py``, ``make checks-port-wires``) measures every port's routed path from its pin to its first cell in the final DEF and fails over 150 um, but for ``core_clk``, which may take up to 650 um. It failed on release 1.3's top, where 226 of the 405 signal ports were over the bound (`Suwannee-RX verification`, section *Port wires and spare cells*).
@@ -476,11 +476,11 @@ The static drop of each rail is at most 2.5% of the supply. Because the drops of
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer (sg13g2_buf_16) stands in the channel between the two south raw rows, 147 um west and 174 um north of the pin and 312 um of routed wire from it (run r20), which the port's wire reaches on TopMetal1 over the outer raw macro. The pin lies under that macro, whose halo reaches the core's edge, so no row lies within 150 um of wire from it, and the tree builder puts the root where the trunk to the hub begins. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
+``core_clk`` enters at the middle of the south edge on Metal4. Its root buffer (sg13g2_buf_16) stands 55 um east and 487 um north of the pin, 555 um of routed wire from it (run r24), which the port's wire reaches on TopMetal1 over the outer raw macro. The pin lies under that macro, whose halo reaches the core's edge, so no row lies within 150 um of wire from it, and the tree builder puts the root where the trunk to the hub begins. The trunk runs on through the gap of the residual rows to the hub's center, where it splits west and east. The hub's tree hangs behind these branches, and the partitions' clock pins, in the channels between the residual rows, are fed from the root as described below.
 
-Each partition's clock pin has a net of its own. Each SRAM has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net two levels above its own leaf, or lower where that net already has eight loads. The SRAM's clock then arrives about 0.5 ns ahead of its port registers at the slow corner, and its inputs need far fewer hold buffers. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two 16x buffers spaced along the way. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. The hub's registers arrive at 2.19 to 2.59 ns at the slow corner and the partitions' registers up to 2.80 ns, with the partitions' clock pins at 0.88 to 0.97 ns (run r12). The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
+Each partition's clock pin has a net of its own. Each SRAM of the top has a clock gate of its own, apart from the gate of its read data register, and a last buffer at its clock pin that drives the macro's two clock pins. The SRAMs hold their inputs 0.38 ns past the clock at the fast corner, longer than a register's clock-to-output delay, so the clock tree stage feeds each SRAM's gate from the tree net one level above its own leaf, or lower where that net already has eight loads. At the slow corner the top's SRAMs' clock then leads their port registers' clock by 0.11 to 0.54 ns, and the partition's SRAM, which hangs on the last buffer that it shares with its read registers' gate, leads its port registers by 0.49 to 0.57 ns (run r24). The lead saves hold buffers at the SRAM inputs. The read side gains the same time, and its hold is safe, because an SRAM takes 1.88 ns from clock to output at the fast corner. The partitions' clock pins are taken off the clock net while the tree builder runs, and are then fed from the root buffer's net through two buffers spaced along the way: two sg13g2_buf_16 for each north partition, and an sg13g2_buf_8 followed by an sg13g2_buf_16 for each south partition, whose feed is half as long. The builder therefore balances the hub's registers among themselves and does not pad each of its branches to the latency of the partitions' own trees, which had cost about a third of the idle power. At the slow corner the partitions' clock pins arrive at 0.863 to 0.886 ns, the top's registers at 2.316 to 2.672 ns, the partitions' registers at 2.541 to 2.722 ns and the SRAM clock pins at 2.067 to 2.249 ns, so the skew over every sink of the core clock is 0.655 ns (run r24). The partition alone spans 0.607 ns from its SRAM's clock pin to its last register, which leaves 93 ps under the limit of 0.7 ns for the spread of the four feeds and for a later metal-only change. The core clock's tree reaches 146 clock gates, 14 of them in front of the top's control registers. Only 46 of the top's flops run free, the port strobe registers, the synchronizers and the ADC side's registers. The placer puts each gate beside its registers. With the gates other than the SRAMs' placed together at the hub's center instead, the tree still had to reach the SRAM rows, the port registers and the partitions' feeds, and its part before the gates took 12% more power in idle (run r11).
 
-The tree builder spends part of its skew bound on purpose, where delaying a register's clock helps a data path. With a bound of 0.30 ns at the top and 0.20 ns in the partition, it hung chains of small buffers below leaves of the tree, so that some registers sat 10 to 12 cells below the root, and the global-route stage then resized 433 of the top's tree buffers to even out the skew on the routes. Since release 2.1 the bound is 0.15 ns at the top and 0.12 ns in the partition, the tree stage marks every cell of both trees as fixed, and no later stage adds, removes or resizes one (own check C-16). The skew on the routes is set in the tree stage instead. ``u_chan1``, whose feed is the shortest, gets one sg13g2_buf_8 beside its clock pin, and the top's own tree hangs behind one sg13g2_buf_8 at the root, so that the top's registers fall within the window of the partitions' registers. The counts come from routed runs. The tree buffer that feeds the SRAMs' gates takes the root buffer's size, because the advance put gates up to 655 um away on a small buffer. The balancing of the branches behind clock gates cannot be turned off in the tree builder, so some leaves still drive further tree buffers.
+The tree builder spends part of its skew bound on purpose, where delaying a register's clock helps a data path. With a bound of 0.30 ns at the top and 0.20 ns in the partition, it hung chains of small buffers below leaves of the tree, so that some registers sat 10 to 12 cells below the root, and the global-route stage then resized 433 of the top's tree buffers to even out the skew on the routes. Since release 2.1 the bound is 0.15 ns at the top and 0.12 ns in the partition, the tree stage marks every cell of both trees as fixed, and no later stage adds, removes or resizes one (own check C-16). The skew on the routes is set in the tree stage instead. The top's own tree hangs behind one sg13g2_buf_8 at the root, so that the top's registers fall within the window of the partitions' registers. The count and the feed buffers' sizes come from routed runs. The tree buffer that feeds an SRAM's gate takes the root buffer's size, because a gate far off on a small buffer's net made the registers below that buffer late on routed wires. The balancing of the branches behind clock gates cannot be turned off in the tree builder, so some leaves still drive further tree buffers.
 
 Trunks, from the root through the clock gates to the last buffer level, route on Metal4 and above, are routed first, and are held to those layers net by net. Leaves route on Metal2 and Metal3. A net that drives a buffer or an inverter of the tree is a trunk net, even where it also drives register clock pins. The partition's SRAM shares its last clock buffer with the clock gate of its capture registers, and that buffer's net (``u_demodulator.u_symbols.u_macro_clock``) is a leaf net, because the buffer is the last buffer of both the macro and the gate. The net from the last buffer to a partition's clock pin is a trunk net, since the partition's own tree continues it, and the pin is on Metal5. ``adc_clk`` enters in the west channel on Metal5. Its root buffer (sg13g2_buf_16), which the tree builder places in the hub, is moved after the tree is built to the west pin-end region, 102 um of routed wire from the pin (run r20), so that the buffer's strong output, and not the port, drives the clock along the channel to the tree's first branch. That branch stands near the die's center, because the ADC side's reset synchronizer stands beside the south pins with ``core_rst_n``'s buffer, so the root's net runs about 2.1 mm. The pin then carries one short wire and one buffer's input, and the long wire gains the buffer's drive against the ADC data wires that run beside it. The tree below the root is balanced as built, so the move shifts every ADC register's clock alike.
 

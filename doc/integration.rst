@@ -424,7 +424,7 @@ Clocks and resets
      - 40 ns (25 MHz)
      - the ADC input registers and the write side of the capture FIFO
 
-The insertion delay of ``core_clk`` from its pin to the registers is at most 2.797 ns, and the arrivals spread over 0.606 ns (2.191 to 2.797 ns), across the top and all four partitions (34,859 register clock pins, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The earliest arrivals are those of the reset synchronizers and other registers on the free clock. The partitions' clock pins are fed from the root of the top's tree apart from the hub's branches, and each SRAM's clock gate two tree levels above its leaf, so that the SRAMs' clock leads their port registers by about 0.5 ns. The tree reaches 146 clock gates, each placed beside its registers, and 46 registers of the top run on the free clock. The sign-off command's own figures for the top alone are 2.255 ns and 0.360 ns. The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The SRAM clock pins (16) are left out of those figures. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
+The insertion delay of ``core_clk`` from its pin is at most 2.722 ns, and the arrivals spread over 0.655 ns (2.067 to 2.722 ns), across every clock pin of a register or SRAM of the top and all four partitions (34,894 clock pins, 32 of them the SRAMs' two clock pins each, slow corner with the late derate, ``runs/checks/clock_latency.txt``). The earliest arrivals are those of the partitions' SRAMs, and the latest those of the north partitions' registers. Over registers alone the spread is 0.406 ns. The partitions' clock pins are fed from the root of the top's tree apart from the hub's branches, and each SRAM's clock leads its port registers by the lead that `Suwannee-RX floorplan`, section *Clock structure*, gives. The tree reaches 146 clock gates, each placed beside its registers, and 46 registers of the top run on the free clock. The sign-off command's own figures for the top alone are 2.317 ns and 0.324 ns. The specification's limits are 5.1 ns and 0.7 ns. The chip must drive ``core_clk`` so that its own insertion delay to the pin, added to these, meets its own budgets. The port budgets count from the mean clock arrival at the port registers, which the delivered SDC gives as a reference pin on each port delay.
 
 Both resets are active low and asserted asynchronously, and each is released through a synchronizer on its own clock. The rules are those of `Suwannee-RX interface`, section *Resets*. At the block's pins they give this sequence:
 
@@ -632,7 +632,39 @@ Not checked
 Releases
 --------
 
-Release 2.1.1 is a metal-only change on release 2.1's routed top: its base layers, the partition and every view but the top's timing models are release 2.1's. Release 2.1 revises the base layers of release 2.0 for margin in the clock tree, the trees of ``scan_en`` and the core reset and the supply of the pin-end regions, with the same RTL, outline, pins and supply pins. Release 2.0 is a base revision of both levels. Releases 1.2 to 1.3 changed the routed top of release 1.1 by ECOs, whose RTL and test changes were patches and whose layout changes were scripts on its final database. Release 2.0 folds them into the sources and builds both levels from the RTL again, so the top's cells, placement, clock tree and routing are all new, while the outline, ports, pin shapes and pin order of both levels are release 1.3's. Releases 1.2 to 1.3 are rebuilt from their own commits. The sections on them below give what each changed for the chip team at the time.
+Release 2.2 builds the top's core clock tree again, so that the skew over every sink of the core clock, the SRAMs' clock pins among them, meets the specification's 0.7 ns, and makes release 2.1.1's change of the period status record on the rebuilt top. Its partition is release 2.1's. Release 2.1.1 is a metal-only change on release 2.1's routed top: its base layers, the partition and every view but the top's timing models are release 2.1's. Release 2.1 revises the base layers of release 2.0 for margin in the clock tree, the trees of ``scan_en`` and the core reset and the supply of the pin-end regions, with the same RTL, outline, pins and supply pins. Release 2.0 is a base revision of both levels. Releases 1.2 to 1.3 changed the routed top of release 1.1 by ECOs, whose RTL and test changes were patches and whose layout changes were scripts on its final database. Release 2.0 folds them into the sources and builds both levels from the RTL again, so the top's cells, placement, clock tree and routing are all new, while the outline, ports, pin shapes and pin order of both levels are release 1.3's. Releases 1.2 to 1.3 are rebuilt from their own commits. The sections on them below give what each changed for the chip team at the time.
+
+Release 2.2
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change in release 2.2
+   * - registers and host software
+     - none against release 2.1.1. The period status record carries CAPTURE_CTRL in word 0, bit 24, as in release 2.1.1.
+   * - core clock
+     - each of the top's SRAM gates hangs one tree level above its leaf instead of two, the delay buffer beside ``u_chan1``'s clock pin is gone, and the south partitions' first feed buffer is an sg13g2_buf_8 (`Suwannee-RX floorplan`, section *Clock structure*). The skew over every register and SRAM clock pin is given in section *Clocks and resets*. The top's timing models' clock latency changes accordingly, as given below.
+   * - cells and routing
+     - the top's synthesis, scan chains, spare groups and placement before the clock tree are release 2.1's, byte for byte. The clock tree, the repair after it and the routing are new, and the top holds 657 more hold cells, most of them at the SRAM inputs. The change of release 2.1.1 is made on the rebuilt top by the same script, and moves the wires of two neighbouring nets besides its own two.
+   * - partition
+     - release 2.1's. Its GDS equals the one that release 2.1's commit builds (``signoff/start/srx_chan_release_2_1.gds.sha256``), and its views are unchanged.
+   * - outline, pins, pin order, supply pins
+     - release 1.3's, as in every release since 2.0, held by the sign-off command's ``frozen`` check. The top's abstract differs from release 2.1.1's in antenna attributes only, at 301 of its 407 pins, and the partition's equals release 2.1.1's byte for byte.
+   * - timing models
+     - the top's are written from the rebuilt top, and the partition's equal release 2.1.1's byte for byte. At the slow corner the median change of the top's arcs is -25 ps for clock to output, -19 ps for setup and +24 ps for hold constraints, and the models' clock insertion moves by up to 0.10 ns. The largest changes are -0.93 ns on ``meas_tdata[7]``'s clock to output and +0.79 ns on ``scan_in[46]``'s setup constraint, as the tables below give.
+   * - spare cells
+     - the lists are release 2.1's. A spare flop's clock joined to its nearest leaf stays inside the core clock's skew window (design review, K-4).
+   * - scan
+     - the chains and their order are release 2.1's. Test patterns of release 2.1.1 stay valid for the logic and the chains. The new tree changes only their timing, which the sign-off runs judge in the shift mode.
+
+The tables below are generated by ``flow/view_changes.py`` from release 2.1.1's hand-off views, written from a build of its commit 586900b, and release 2.2's, written from the development build of run r24, whose layouts the release run repeats.
+
+.. include:: view_changes_2_2_srx_top.rst
+
+.. include:: view_changes_2_2_srx_chan.rst
 
 Release 2.1.1
 ~~~~~~~~~~~~~

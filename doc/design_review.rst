@@ -656,7 +656,7 @@ Release 2.1.1 sends CAPTURE_CTRL bit 0 in bit 24 of the period status record's w
 Core clock tree of release 2.2
 ------------------------------
 
-Release 2.2 builds the top's core clock tree again, so that its skew, taken over every clock pin of a register or SRAM as the specification's limit reads, is at most 0.7 ns. Release 2.1.1's top gave 0.850 ns over every sink (0.463 ns over registers alone), because each SRAM's gate hung two tree levels above its leaf. In release 2.2 each SRAM's gate hangs one level above its leaf, the delay buffer beside ``u_chan1``'s clock pin is gone, and the south partitions' first feed buffer is an sg13g2_buf_8 (`Suwannee-RX floorplan`, section *Clock structure*). The partition is release 2.1's. The tree was reviewed on the routed development build of run r24, before the release run, by working the cases below through the flat timing at both corners, the project's own checks and the layout's reports.
+Release 2.2 builds the top's core clock tree again, so that its skew, taken over every clock pin of a register or SRAM as the specification's limit reads, is at most 0.7 ns. Release 2.1.1's top gave 0.850 ns over every sink (0.463 ns over registers alone), because each SRAM's gate hung two tree levels above its leaf. In release 2.2 each SRAM's gate hangs one level above its leaf, the delay buffer beside ``u_chan1``'s clock pin is gone, and the south partitions' first feed buffer is an sg13g2_buf_8 (`Suwannee-RX floorplan`, section *Clock structure*). The partition is release 2.1's. The tree was reviewed on the routed development build of run r24, before the release run, by working the cases below through the flat timing at both corners, the project's own checks and the layout's reports. A second reading, apart from the tree's design, worked the timing across the partitions' boundary, the SRAMs' inputs and read paths, their gates' enables, the layers of the new clock nets and the joins of spare flops at both levels. It found K-4, K-7 and K-8, and the rest holding: hold across the boundary +0.139 ns at the fast corner, SRAM gate enables +2.456 ns setup and +0.432 ns hold, and the new trunk nets on Metal4 and above but for pin access.
 
 .. list-table::
    :header-rows: 1
@@ -679,9 +679,17 @@ Release 2.2 builds the top's core clock tree again, so that its skew, taken over
      - Holds. The worst setup slack from an SRAM's data output is +1.182 ns (``u_residual.g_macro[1].dout_q[7]``), against +1.243 ns in release 2.1.1.
      - none needed
    * - K-4
-     - A spare flop's clock joined to its nearest leaf, as a later metal-only change would do.
-     - Holds. ``make spare-clock-trial`` joins the top's spare flop that stands farthest from a leaf (1,172.3 um) and delays that leaf's sinks by 0.155 ns, to 2.475 ns at the level alone. They stay inside the window, whose edges are the partitions' SRAMs and registers, and the partition's own trial adds 0.021 ns inside its window.
-     - none needed
+     - A spare flop's clock joined to its nearest leaf, as a later metal-only change would do, routed by the spare clock trial's procedure and timed flat.
+     - Weakness. ``spare_east_dfrbpq_1_0`` on its nearest leaf, ``clknet_leaf_5__01260_`` (sg13g2_buf_4, five loads, 1,148.9 um away), adds 296.9 fF on Metal2 and Metal3, slows the leaf's edge from 0.084 to 0.571 ns (limit 0.5952 ns) and delays its sinks by 0.30 to 0.40 ns. The skew over every sink rises from 0.650 ns on that trial's extraction to 0.851 ns, and to 0.759 ns without the spare's own pin. An sg13g2_buf_16 leaf at the same distance (``clknet_leaf_91__01218_``) adds 0.151 ns. ``make spare-clock-trial`` takes the spare farthest from a leaf, the west group's, which adds only 108.1 fF and 0.155 ns, so the farthest spare is not the worst case. In the partition the join of ``spare_g23_dfrbpq_1_1`` nearest the latest leaf adds 0.030 ns, about 0.686 ns flat (scaled from the partition alone, not timed flat).
+     - Open. A change must pick a leaf with room and drive and pass the clock latency check (`Suwannee-RX floorplan`, section *Spare cells*)
+   * - K-7
+     - The fanout of the spare clock trial's join.
+     - Minor. The trial joins the west spare to ``clknet_leaf_13__01217_``, which then drives 9 loads against the fanout limit of 8 that sign-off holds. The nearest leaf of 36 of the top's 47 spare flops and of 37 of the partition's 50 already has eight loads, so a legal join there needs 330 to 1,190 um of wire.
+     - Open. The trial's join could not be signed off as it stands
+   * - K-8
+     - The figures that K-4's first reading compared.
+     - Minor. The trial times the level alone on its own extraction, which puts the top's registers at 2.220 to 2.549 ns, about 0.1 ns earlier than the flat timing on the final parasitics (2.316 to 2.672 ns). Its arrivals must be compared with the level's own window, not with the flat one.
+     - none needed. K-4 above is timed flat
    * - K-5
      - The route of the center column with other feeds.
      - Weakness. Trials with an sg13g2_buf_8 as the south feeds' last buffer, an sg13g2_buf_2 as their first, or a buffer beside the south partitions' pins left 71 to 124 faults of the detailed route on TopMetal1 over the raw and residual rows. The delivered feeds route with none, but a later change of the tree may meet the same crowding.

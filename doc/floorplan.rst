@@ -275,7 +275,7 @@ Both levels hold groups of spare cells for later metal-only changes. A group hol
 
 Every logic cell must lie within 250 um (Manhattan) of a group. The spare stage places groups on a checkerboard over the standard-cell area, its edges included, with at most 240 um (partition) or 260 um (top) between neighbours, skips points that fall on a macro, and adds a group wherever a point of a row that can take logic still lies more than 244 um from every group. The points are taken every 10 um along every row and at each row's end, so a cell's center lies within 5 um of one, which the margin of 6 um covers. At the top this area is the column, and each pin-end region gets a group of its own in the detailed placement stage. The column's rows lie between the SRAM rows over 2.7 mm, so the top needs more groups for its cell area than the partition, and its groups hold one cell of each kind. Each group stands in two rows (three in a pin-end region), at the free stretch nearest to its point.
 
-The spares are placed and fixed before the placer runs, so the placer, the clock tree and repair work around them. They are plain flip-flops and gates, not the scan twins, so they are in no scan chain. A spare flip-flop has its clock, data and reset tied low. It stays in reset, takes no clock power in idle or in operation, and adds no sink to the tree, which would then have to balance 50 to 100 flops that do nothing. A metal-only change that uses one connects its clock to a leaf of the tree nearby. The flow writes the list of spares (``spare_cells.txt``, with group, instance, master, place and orientation) when the groups are placed, and the hand-off carries it. Own check C-15 (``scripts/spare_cells.py``, ``make checks-spares``) judges the final layout of each level against that list.
+The spares are placed and fixed before the placer runs, so the placer, the clock tree and repair work around them. They are plain flip-flops and gates, not the scan twins, so they are in no scan chain. A spare flip-flop has its clock, data and reset tied low. It stays in reset, takes no clock power in idle or in operation, and adds no sink to the tree, which would then have to balance 50 to 100 flops that do nothing. A metal-only change that uses one connects its clock to a leaf of the tree that has room under the fanout limit of 8 and the drive for the added wire, and the clock latency check must pass on the changed layout. The nearest leaf is not always such a leaf. The east pin-end group's flop on its nearest leaf, an sg13g2_buf_4 1,149 um of wire away, would raise the skew over every sink to 0.851 ns, while an sg13g2_buf_16 leaf at the same distance adds 0.151 ns at its sinks (design review, K-4). The flow writes the list of spares (``spare_cells.txt``, with group, instance, master, place and orientation) when the groups are placed, and the hand-off carries it. Own check C-15 (``scripts/spare_cells.py``, ``make checks-spares``) judges the final layout of each level against that list.
 
 .. list-table::
    :header-rows: 1

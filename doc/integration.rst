@@ -656,7 +656,7 @@ Release 2.2
    * - timing models
      - the top's are written from the rebuilt top, and the partition's equal release 2.1.1's byte for byte. At the slow corner the median change of the top's arcs is -25 ps for clock to output, -19 ps for setup and +24 ps for hold constraints, and the models' clock insertion moves by up to 0.10 ns. The largest changes are -0.93 ns on ``meas_tdata[7]``'s clock to output and +0.79 ns on ``scan_in[46]``'s setup constraint, as the tables below give.
    * - spare cells
-     - the lists are release 2.1's. A spare flop's clock joined to its nearest leaf stays inside the core clock's skew window (design review, K-4).
+     - the lists are release 2.1's. A spare flop's clock must join a leaf with room under the fanout limit and the drive for the added wire, because the nearest leaf can break the skew limit: the east pin-end group's flop on its nearest leaf would give 0.851 ns (design review, K-4).
    * - scan
      - the chains and their order are release 2.1's. Test patterns of release 2.1.1 stay valid for the logic and the chains. The new tree changes only their timing, which the sign-off runs judge in the shift mode.
 

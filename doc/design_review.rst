@@ -668,11 +668,11 @@ Release 2.2 builds the top's core clock tree again, so that its skew, taken over
      - outcome
    * - K-1
      - Skew over every sink, flat at the slow corner.
-     - Weakness. 0.655 ns, from ``u_chan3``'s SRAM at 2.067 ns to the north partitions' registers at 2.722 ns. The partition alone spans 0.607 ns from its SRAM's clock pin, which leads its port registers by 0.49 to 0.57 ns, to its last register, so the four feeds may differ by at most 93 ps. The south partitions' registers arrive 36 and 48 ps before the north ones'. The release's own target of 0.62 ns is missed by 35 ps.
+     - Weakness. 0.655 ns, from ``u_chan3``'s SRAM at 2.067 ns to the north partitions' registers at 2.722 ns. The partition alone spans 0.607 ns from its SRAM's clock pin, which leads its port registers by the lead that `Suwannee-RX floorplan`, section *Clock structure*, gives, to its last register, so the four feeds may differ by at most 93 ps. The south partitions' registers arrive 36 and 48 ps before the north ones'. The release's own target of 0.62 ns is missed by 35 ps.
      - Open. The target needs the four partitions' sinks within 13 ps, or a partition with a smaller SRAM lead
    * - K-2
      - Hold at the top's SRAM inputs with the smaller lead.
-     - Minor. The top's SRAMs lead their port registers by 0.11 to 0.54 ns at the slow corner. Hold repair adds 657 cells, to 4,476 hold cells and 7.21% of the top's cell area against the 10% target. Flat hold at the fast corner is +0.027 ns.
+     - Minor. The top's SRAMs lead their port registers by less than before (`Suwannee-RX floorplan`, section *Clock structure*). Hold repair adds 657 cells, to 4,476 hold cells and 7.21% of the top's cell area against the 10% target. Flat hold at the fast corner is +0.027 ns.
      - none needed
    * - K-3
      - The SRAMs' read paths, whose clock now comes later against the read registers.

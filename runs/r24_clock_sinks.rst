@@ -53,6 +53,9 @@ Arrivals flat at the slow corner with the late derate, release 2.1.1 against the
    * - skew over registers alone
      - 0.463 ns
      - 0.406 ns
+   * - top's SRAMs' clock lead over their port registers
+     - 0.17 to 0.73 ns
+     - 0.11 to 0.54 ns
    * - top's hold cells
      - 3,819, 6.18% of the cell area
      - 4,476, 7.21%

@@ -296,7 +296,7 @@ After RTL freeze, the interface and the specification were read on their own for
      - none yet
    * - I-11
      - Exact condition for ``cfg_tready``.
-     - At least 16 free entries in the cycle before, outside a packet; 1 inside a packet. Suwannee-RX interface, *Configuration stream*.
+     - Stated once, with every entry that counts as used, a dropped packet's data beats among them. Suwannee-RX interface, *Configuration stream*.
      - ``config`` (back-to-back packets at exactly 16 free entries)
    * - I-12
      - Where an engine's records wait while ``rpt_ready`` is low.

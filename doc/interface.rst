@@ -229,7 +229,7 @@ The register index of data beat n is the header's index plus n - 1, modulo 4,096
 
 A packet is well formed when its header is as above, every beat has ``cfg_tkeep`` = ``4'hF``, and ``cfg_tlast`` is 1 on beat N and on no other beat. A packet is received into the staging queue of the top (32 entries of target, index and data, one per data beat). It becomes complete when its last beat is accepted, and only then can it be applied. A malformed packet is dropped whole, and the bad-packet count of the next status record increments. A packet whose ``cfg_tlast`` comes before beat N, or on the header, is dropped at that beat, and the next beat is taken as a header. A packet with no ``cfg_tlast`` on beat N is dropped together with every further beat up to and including the next ``cfg_tlast``. A packet with a bad header (type, target 5 to 14, nonzero bits 15:12 or TKEEP) is dropped up to and including its next ``cfg_tlast``. Each malformed packet counts once.
 
-Outside a packet, ``cfg_tready`` is 1 in a cycle exactly when at least 16 of the 32 queue entries were free in the cycle before. Entries of complete packets that wait to be applied, the stored beats of the packet being received and an accepted beat that can still be stored all count as used, and so does a beat accepted with ``cfg_tlast`` in that cycle, whatever packet it ends. The i-th entry that a period start in cycle s applies (i from 0) is free from cycle s+3+i (section *Frames and periods*). Once a beat without ``cfg_tlast`` has been accepted, ``cfg_tready`` stays 1 up to and including the next beat with ``cfg_tlast``, whatever the queue holds. A packet of any length is therefore taken without a stall once its header has been accepted, the beats of a dropped packet are taken alike, and the queue never overflows because a packet stores at most 16 entries. During and after the core reset, ``cfg_tready`` follows section *Resets*.
+Outside a packet, ``cfg_tready`` is 1 in a cycle exactly when at least 16 of the 32 queue entries were free in the cycle before. Entries of complete packets that wait to be applied, the stored beats of the packet being received and an accepted beat that can still be stored all count as used, and so does a beat accepted with ``cfg_tlast`` in that cycle, whatever packet it ends. The data beats of a dropped packet count as used up to and including the cycle after its ``cfg_tlast`` beat or its beat N, whichever comes first. The i-th entry that a period start in cycle s applies (i from 0) is free from cycle s+3+i (section *Frames and periods*). Once a beat without ``cfg_tlast`` has been accepted, ``cfg_tready`` stays 1 up to and including the next beat with ``cfg_tlast``, whatever the queue holds. A packet of any length is therefore taken without a stall once its header has been accepted, the beats of a dropped packet are taken alike, and the queue never overflows because a packet stores at most 16 entries. During and after the core reset, ``cfg_tready`` follows section *Resets*.
 
 Complete packets take effect together when the next processed period starts (cycle s, section *Frames and periods*), in the order in which they completed, one queue entry per cycle. A packet is applied at that period start if its ``cfg_tlast`` beat is accepted in cycle s-1 or earlier. A packet that completes later waits for the next processed period, also when it completes while the writes of a period are being applied. A later write to the same register wins. Writes to engine registers never meet a running pass, a tracker update or a report of the engine, because a period starts only after the previous period's status record has been sent.
 

@@ -277,6 +277,7 @@ signoff:
 	( $(MAKE) --no-print-directory chan-signoff; status=$$?; touch $(CHAN_SIGNOFF_ENDED); exit $$status ) & chan=$$!; \
 	$(MAKE) --no-print-directory check-chan-gds || status=1; \
 	$(MAKE) --no-print-directory eco-gds eco-record || status=1; \
+	$(MAKE) --no-print-directory top-frozen || status=1; \
 	touch $(TOP_BUILT); \
 	wait $$chan || status=1; \
 	$(MAKE) --no-print-directory checks-eco > build/checks.log 2>&1 & checks=$$!; \
@@ -284,6 +285,11 @@ signoff:
 	wait $$checks || status=1; \
 	cat build/checks.log; \
 	exit $$status
+
+# The change is judged against the top before it, and that top against release 1.3's interface.
+.PHONY: top-frozen
+top-frozen: $(T)/6_final.def
+	signoff run signoff/$(TOP).toml --only frozen --out build/signoff/$(TOP)_frozen
 
 # The release: make signoff from a clean build, the sign-off command's release run of the
 # partition and of the changed top, each in a folder of its own, once the top is changed and the

@@ -20,9 +20,9 @@ puts "[$record getName]/D from [$constant getName] ([$tie getName], [[$tie getMa
 $data disconnect
 $data connect $setting
 
-# The change may use Metal1 to Metal4 only, and the setting's net keeps its wires, Metal5 among
-# them. Only the new branch is routed, so new Via4 cuts are kept out of the box around the net
-# by obstructions, with holes round the cuts already there, and taken out again after the route.
+# New Via4 cuts are kept out of the box around the setting's net by obstructions, with holes
+# round the cuts already there, and taken out again after the route. The router may still move
+# the net's own cut into a neighbour's hole and reroute that neighbour (signoff/srx_top_eco.toml).
 set pins [lmap iterm [$setting getITerms] { [$iterm getInst] getBBox }]
 set margin [ord::microns_to_dbu 60]
 set xs [concat {*}[lmap box $pins { list [$box xMin] [$box xMax] }]]
@@ -39,7 +39,7 @@ puts [exec python3 flow/eco_keepout.py --def $::env(START_DEF) --layer Via4 \
 source $build/5_4_keepouts.tcl
 
 # The router's own antenna cure may place diodes, which are base-layer cells, so it is left out,
-# and a violation stops the stage: it must be mended by a jump within Metal1 to Metal4.
+# and a violation stops the stage.
 set_net_layers Metal2-Metal4 [get_nets [$constant getName]]
 detailed_route -output_drc $build/5_4_route_drc.rpt -or_seed $route_seed -verbose 1 -no_timing -skip_antennas
 foreach keepout $keepouts {

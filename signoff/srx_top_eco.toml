@@ -16,12 +16,38 @@ gds = "build/srx_top_eco/6_final.gds"
 [decks]
 extra_rules = false
 
-# The top keeps release 1.3's interface, as in release 2.0 and 2.1, so the chip's floorplan takes
-# it without change. The change itself adds, moves and resizes no cell (eco_record.txt).
+# The change starts from the routed top before it, and may add, remove, move or resize no cell.
+# The top before the change holds the outline, ports and pins to release 1.3's in its own run.
 [frozen]
-start = "signoff/start/srx_top_release_1_3.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 keeps the outline, ports and pins of release 1.3, around which the chip's floorplan is built"
+start = "build/srx_top/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 2.2 changes the routed top before it in its wiring alone; every mask of release 2.2 is new, since its clock tree was built again, so no wiring layer is held as manufactured"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The tie net that loses the register input and CAPTURE_CTRL's net that gains it, and two
+# neighbours. The router moves CAPTURE_CTRL's Via4 cut into the hole that the change's Via4
+# keepout leaves round the cut of _01339_, and its Metal5 wire onto that net's track, so it
+# reroutes _01339_ through the site that CAPTURE_CTRL's cut left, and
+# u_sequencer.period_passes[2], whose Metal5 wire and Via4 cuts lay beside the moved wire, on
+# Metal2 to Metal4.
+[[goal]]
+figure = "nets_rerouted"
+max = 4
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -268,5 +268,15 @@ Each row is one run of the flow that decided something; its record gives the pat
      - 0
      - 0 (KLayout)
      - 760,807 (chan), 850,959 (top) routed cells
+   * - r26
+     - both
+     - 504ebf6
+     - release 2.2 again, with the change's own targets (frozen 6 of 6, goals 7 of 7): SIGNOFF PASS in the whole and release runs of the partition and the changed top; not signed off, own skew target of 0.62 ns missed (0.655 ns) and listed in signoff/pending
+     - +0.484 (chan), +1.056 (top)
+     - 0
+     - +0.105 (chan), +0.035 (top)
+     - 0
+     - 0 (KLayout)
+     - 760,807 (chan), 850,959 (top) routed cells
 
-Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_, `r14 release 1.2 <r14_release.rst>`_, `r15 crosstalk on the resets <r15_crosstalk.rst>`_, `r16 release 1.2.1 <r16_release.rst>`_, `r17 input buffer of adc_rst_n <r17_reset_eco.rst>`_, `r18 release 1.3 <r18_release.rst>`_, `r19 base revision with port buffers and spare groups <r19_base_revision.rst>`_, `r20 release 2.0 <r20_release.rst>`_, `r21 margin revision <r21_margin_revision.rst>`_, `r22 release 2.1 <r22_release.rst>`_, `r23 release 2.1.1 <r23_release.rst>`_, `r24 the core clock over every sink <r24_clock_sinks.rst>`_, `r25 release 2.2 <r25_release.rst>`_.
+Records: `r01 first partition placement <r01_chan_first_placement.rst>`_, `r02 center column width <r02_top_column_width.rst>`_, `r03 taps against size <r03_taps.rst>`_, `r04 both levels placed <r04_both_levels_placed.rst>`_, `r05 partition clock tree and routing <r05_chan_clock_and_route.rst>`_, `r06 the top from placement to GDS <r06_top_route.rst>`_, `r07 partition sign-off <r07_chan_signoff.rst>`_, `r08 partition signed off <r08_chan_signoff_pass.rst>`_, `r09 partition outline for 50% and the top's hold cells <r09_outline_and_hold.rst>`_, `r10 release 1.0 <r10_release.rst>`_, `r11 idle power <r11_idle_power.rst>`_, `r12 release 1.1 <r12_release.rst>`_, `r13 the spectrum inversion ECO <r13_spectrum_eco.rst>`_, `r14 release 1.2 <r14_release.rst>`_, `r15 crosstalk on the resets <r15_crosstalk.rst>`_, `r16 release 1.2.1 <r16_release.rst>`_, `r17 input buffer of adc_rst_n <r17_reset_eco.rst>`_, `r18 release 1.3 <r18_release.rst>`_, `r19 base revision with port buffers and spare groups <r19_base_revision.rst>`_, `r20 release 2.0 <r20_release.rst>`_, `r21 margin revision <r21_margin_revision.rst>`_, `r22 release 2.1 <r22_release.rst>`_, `r23 release 2.1.1 <r23_release.rst>`_, `r24 the core clock over every sink <r24_clock_sinks.rst>`_, `r25 release 2.2 <r25_release.rst>`_, `r26 release 2.2 with the change's own targets <r26_release.rst>`_.

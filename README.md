@@ -26,7 +26,7 @@ The last picture is the region of the CAPTURE_CTRL change without the power grid
 
 ## Releases
 
-Release 2.2 is commit 4a9a543 (run r25). It builds the top's core clock tree again, so that the skew over every sink of the core clock, the 32 clock pins of the 16 SRAMs among them, meets the specification's 0.7 ns, and it makes release 2.1.1's change of the period status record on the rebuilt top. **Release 2.2 gives SIGNOFF PASS in the whole and the release runs of both levels and meets every limit of the specification, the skew over every sink among them (0.655 ns against 0.7 ns). One own check fails, on the release's own skew target of 0.62 ns alone, so `make release` exits 1 and the release is signed off against the specification's limits but not against that own target.** From a clean checkout of it, `make release` rebuilt both levels, applied the change to the top and signed off:
+Release 2.2 is commit 504ebf6 (run r26). It builds the top's core clock tree again, so that the skew over every sink of the core clock, the 32 clock pins of the 16 SRAMs among them, meets the specification's 0.7 ns, and it makes release 2.1.1's change of the period status record on the rebuilt top. **Release 2.2 is not signed off, because the project's clock latency check fails on the release's own skew target of 0.62 ns (0.655 ns), a miss that stands in `signoff/pending`. Both levels give SIGNOFF PASS in the whole and the release runs, and every limit of the specification is met, the skew over every sink among them (0.655 ns against 0.7 ns).** From a clean checkout of it, `make release` rebuilt both levels, applied the change to the top and signed off:
 
     SIGNOFF PASS srx_chan: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS srx_chan: 30 passed; not applicable: lock, rebuilt, levels, faults
@@ -34,15 +34,15 @@ Release 2.2 is commit 4a9a543 (run r25). It builds the top's core clock tree aga
     SIGNOFF PASS srx_top_eco: 31 passed; not applicable: lock, rebuilt, faults
     signoff: exit 2, chan_release: exit 0, top_release: exit 0, handoff: exit 0
 
-It took 53 minutes on 15 cores. The signoff step and make exit non-zero on the clock latency check's release target alone (0.655 ns against 0.62 ns). Every other own check passes.
+It took 52 minutes on 15 cores. The signoff step and make exit non-zero on the clock latency check's release target alone (0.655 ns against 0.62 ns). Every other own check passes. The change's sign-off run passes `frozen` (6 of 6) and `goals` (7 of 7) against the top before it, and the top before the change passes `frozen` against release 1.3 (4 of 4). Against commit 4a9a543, the release's first build (run r25), commit 504ebf6 changes no design file, flow setting or constraint, and run r26 gives the same sign-off figures and own checks' figures.
 
 The skew limit is now judged over every clock pin of a register or SRAM (`Suwannee-RX verification`, section *Clock, scan enable and reset trees*). Over that set release 2.1.1's top gives 0.850 ns, over the limit, because each SRAM's gate hung two tree levels above its leaf. In release 2.2 each gate hangs one level above its leaf and the partitions' feeds are balanced again (`Suwannee-RX floorplan`, section *Clock structure*, and run r24). The partition is release 2.1's, and its GDS equals the one that release 2.1's commit builds by checksum. The top's synthesis, scan chains, spare groups and placement before the clock tree are release 2.1's, byte for byte.
 
-The period status record carries CAPTURE_CTRL bit 0 in word 0, bit 24, as from release 2.1.1 (`Suwannee-RX interface`, section *Measurement stream*). The locked test cases hold release 2.1's records, so the base RTL, scripts and cases stay release 2.1's and make builds the top from them. The RTL and test changes are patches in `eco/` that make applies to a copy (`build/eco_tree`), and the change is a stage on a copy of the top's final database (`flow/srx_top_status_eco.tcl`, `build/srx_top_eco`) that moves the record register's input from its tie onto CAPTURE_CTRL's register output and adds no cell. The changed top is judged by `signoff/srx_top_eco.toml`, which includes the top's locked limits and holds the outline, ports, pins and pin order to release 1.3's. `Suwannee-RX integration notes`, section *Release 2.2*, gives what changes for the chip team.
+The period status record carries CAPTURE_CTRL bit 0 in word 0, bit 24, as from release 2.1.1 (`Suwannee-RX interface`, section *Measurement stream*). The locked test cases hold release 2.1's records, so the base RTL, scripts and cases stay release 2.1's and make builds the top from them. The RTL and test changes are patches in `eco/` that make applies to a copy (`build/eco_tree`), and the change is a stage on a copy of the top's final database (`flow/srx_top_status_eco.tcl`, `build/srx_top_eco`) that moves the record register's input from its tie onto CAPTURE_CTRL's register output and adds no cell. The changed top is judged by `signoff/srx_top_eco.toml`, which includes the top's locked limits and holds the change to the routed top before it: base layers, clock tree, ports, pins, pin order and outline kept, no cell added, removed, resized or moved, and at most 4 nets rerouted (the change's two and two neighbours whose wires the router moves). In the same `make signoff` run the top before the change is held to release 1.3's outline, ports, pins and pin order by its own `frozen` check (`make top-frozen`). `Suwannee-RX integration notes`, section *Release 2.2*, gives what changes for the chip team.
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 2.2 | 4a9a543 | r25 | SIGNOFF PASS at both levels and every limit of the specification met; the clock latency check fails on the own skew target of 0.62 ns (0.655 ns) |
+| 2.2 | 504ebf6 (first built at 4a9a543, run r25) | r26 | no: the clock latency check fails on the own skew target of 0.62 ns (0.655 ns); SIGNOFF PASS at both levels and every limit of the specification met |
 | 2.1.1 | 586900b | r23 | yes (SIGNOFF PASS at both levels); the skew over every sink, SRAM clock pins included, is 0.850 ns, over the 0.7 ns limit (run r24); its own checks judged registers alone |
 | 2.1 | 6584d89 | r22 | yes (SIGNOFF PASS at both levels); the clock tree of release 2.1.1, with its skew over every sink over the limit; own target C-12's tree size missed against a bound that was later found wrong (R-1) |
 | 2.0 | ede9d05 | r20 | yes; the skew was judged over registers alone |
@@ -56,14 +56,14 @@ Releases 1.2 to 1.3 changed release 1.1's routed top by ECOs, whose patches and 
 
 ## Targets and results
 
-Figures are those of run r25 at commit 4a9a543: the sign-off command's reports of the partition and the changed top, the project's own checks on the changed top (`runs/checks/`) and the hand-off. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty. The last column compares with release 2.1.1 (run r23, own checks in `runs/checks/release_2_1_1/`).
+Figures are those of run r26 at commit 504ebf6: the sign-off command's reports of the partition and the changed top, the project's own checks on the changed top (`runs/checks/`) and the hand-off. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with 5% OCV, extracted parasitics and the uncertainty. The last column compares with release 2.1.1 (run r23, own checks in `runs/checks/release_2_1_1/`).
 
 | target | specification | measured | state | against 2.1.1 |
 |---|---|---|---|---|
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, over every register and SRAM clock pin, flat | 2.722 ns, 0.655 ns (34,894 clock pins); registers alone 0.406 ns | met | was 2.828 ns, 0.850 ns (0.463 ns over registers) |
-| clock tree (own target) | flat skew at most 0.62 ns and insertion at most 2.90 ns, over every register and SRAM clock pin | 0.655 ns, 2.722 ns | skew missed by 35 ps | was 0.850 ns over every sink |
+| clock tree (own target) | flat skew at most 0.62 ns and insertion at most 2.90 ns, over every register and SRAM clock pin | 0.655 ns, 2.722 ns | skew missed by 35 ps, listed in `signoff/pending` | was 0.850 ns over every sink |
 | core-clock cells (own target, C-16) | exactly the cells that the tree stage placed or planned | 0 added, moved, resized or removed at either level | met | same |
-| the change's cells | no cell added, removed, moved or resized | 0, 0, 0, 0; 4 nets routed again, 2 of them with changed pins | met | 2 nets routed again in 2.1.1 |
+| the change (own targets, sign-off `frozen` and `goals`) | against the top before it: base layers and clock tree kept, no cell added, removed, moved or resized, at most 4 nets rerouted | 0, 0, 0, 0; 4 nets rerouted, 2 of them with changed pins; base layers and clock tree kept | met | 2 nets routed again in 2.1.1 |
 | the change's paths | setup and hold at both corners | +5.922 / +6.647 ns setup, +0.655 / +0.197 ns hold (slow / fast) | met | +5.834 / +6.622 and +0.724 / +0.217 ns |
 | partition | release 2.1's | GDS checksum equal to the build of commit 6584d89, headers' dates zeroed | met | same |
 | core clock | 137 MHz (7.299 ns) | setup +0.484 ns, hold +0.105 ns (`srx_chan`); setup +1.056 ns, hold +0.035 ns (`srx_top`); flat +0.535 / +0.027 ns | met | top +0.950 / +0.047, flat +0.535 / +0.030 ns |
@@ -90,7 +90,7 @@ Figures are those of run r25 at commit 4a9a543: the sign-off command's reports o
 | crosstalk on resets and clocks (own target, no limit) | the router's trial names no net; held-node estimate under 0.50 of the supply | the trial finds 5 and 17 nets and names none; worst 0.342 partition, 0.406 top reset, 0.279 top clock | met | 16 nets at the top; 0.427 and 0.289 |
 | port wires (C-14) | first cell within 150 um of routed wire from every signal port's pin; `core_clk` up to 650 um (floorplan, *Port buffers*) | 0 of 405 over; worst 131 um; `core_clk` 555 um | met | 126 um; `core_clk` 589 um |
 | spare cells (C-15) | every logic cell within 250 um of a group; about 1%, at most 2% of the cell area | none used; 25 groups, 1.05%, 231 um (partition); 47 groups, 1.20%, 240 um (top) | met | same groups |
-| frozen interface | release 1.3's outline, ports, pins and pin order | sign-off `frozen` passes | met | same |
+| frozen interface | release 1.3's outline, ports, pins and pin order | sign-off `frozen` of the top before the change passes, and the change keeps them | met | same |
 | cells | 18,000 and 14,000 (estimates) | synthesized 34,708 partition, 18,241 top (patched RTL); final 41,550 and 35,003 | over the estimates | top final +448 |
 | outline | about 1.5:1, frozen; die goals 1,680,000 and 11,200,000 um2 | partition 1,248.96 x 1,323.00 um; top 4,062.72 x 2,698.50 um (1.51:1) | met | same |
 
@@ -100,7 +100,7 @@ Closed in release 2.2: the skew over every sink of the core clock, the SRAMs' cl
 
 Open:
 
-- The release's own skew target of 0.62 ns is missed: 0.655 ns. The partition alone spans 0.607 ns from its SRAM's clock pin to its last register, and the south partitions' registers arrive 36 and 48 ps before the north ones'. Trials of the south feeds scattered by more than the 13 ps that the target leaves (K-1, run r24).
+- The release's own skew target of 0.62 ns is missed: 0.655 ns, listed in `signoff/pending`, so release 2.2 is not signed off. The partition alone spans 0.607 ns from its SRAM's clock pin to its last register, and the south partitions' registers arrive 36 and 48 ps before the north ones'. Trials of the south feeds scattered by more than the 13 ps that the target leaves (K-1, run r24).
 - Feeds that would balance the partitions closer left route faults on TopMetal1 over the raw and residual rows in trials, so the center column's route has little margin for a later change of the tree (K-5).
 - No signed-off layout has a spare in use (`Suwannee-RX verification`, section *Known gaps*). A spare flop's clock on its nearest leaf can break the skew limit (0.851 ns for the east pin-end group's flop on an sg13g2_buf_4 leaf 1,149 um away), so a change must pick a leaf with room and drive and pass the clock latency check (K-4, K-7).
 - Scan patterns of release 2.1 must be generated again where they capture into `u_sequencer.status_words[24]` (`Suwannee-RX integration notes`, section *Release 2.1.1*).
@@ -119,7 +119,7 @@ The test command, which CI runs, is
 
 It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and, beside them, `make test-eco` (the patches applied to a copy, the patched model's self-test, the patched cases against the patched generator and against release 2.1's cases, and `signoff run --only lock,design,bench` of the changed top), takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (15 minutes, 888 s, in a rehearsal of CI at commit 4a9a543, from a clean clone with an empty HOME, beside the release run r25).
 
-`make signoff` builds both levels, holds the partition's GDS to release 2.1's (`make check-chan-gds`), applies the change (`make eco-gds eco-record`), runs the partition's whole sign-off run while the top is built, and then the changed top's whole run beside the project's own checks on it (`make checks-eco`). `make release` runs `make signoff`, the release runs of the partition and the changed top once the top is changed and the partition's whole run has ended, and `make handoff` from the changed top (53 minutes in run r25). Other targets: `make sim` and `make sim-eco` (all testbench runs in both simulators, on release 2.1's RTL or the patched one), `make sim-powerup`, `make eco-tree` (the patched copy), `make eco-route eco-gds eco-record eco-signoff` (the change), `make spare-use-trial`, `make eco-picture`, `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top before the change), `make checks`, `make checks-eco` and `make checks-faults` (the project's own checks on the top before the change, on the changed top, and each on its bad input), `make check-chan-gds-fault`, `make handoff` and `make handoff-fault`, `make view-changes`, `make layout-pictures` and `make marked-pictures`.
+`make signoff` builds both levels, holds the partition's GDS to release 2.1's (`make check-chan-gds`), applies the change (`make eco-gds eco-record`), holds the top before the change to release 1.3's interface (`make top-frozen`), runs the partition's whole sign-off run while the top is built, and then the changed top's whole run beside the project's own checks on it (`make checks-eco`). `make release` runs `make signoff`, the release runs of the partition and the changed top once the top is changed and the partition's whole run has ended, and `make handoff` from the changed top (52 minutes in run r26). Other targets: `make sim` and `make sim-eco` (all testbench runs in both simulators, on release 2.1's RTL or the patched one), `make sim-powerup`, `make eco-tree` (the patched copy), `make eco-route eco-gds eco-record eco-signoff` (the change), `make spare-use-trial`, `make eco-picture`, `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top before the change), `make checks`, `make checks-eco` and `make checks-faults` (the project's own checks on the top before the change, on the changed top, and each on its bad input), `make check-chan-gds-fault`, `make handoff` and `make handoff-fault`, `make view-changes`, `make layout-pictures` and `make marked-pictures`.
 
 ## Documents
 

@@ -71,6 +71,11 @@ Release 2.2 is therefore not signed off. Both levels give SIGNOFF PASS, and ever
      - skew 0.655 ns, insertion 2.722 ns
      - the same
 
+CI
+--
+
+The rehearsal of CI ran ``.ci/run`` from a clean clone of 20aa896, the records' commit, with an empty HOME, and passed in 635 s.
+
 Not checked
 -----------
 

@@ -2,6 +2,9 @@
 
 PDK_ROOT ?= /opt/pdk
 SIM_TESTS ?= workload idle core_reset adc_reset backpressure config epoch bist overrun drift scan scan_bist spectrum
+# runs longer than the sign-off bench can take: make sim runs them in both simulators, and the
+# test command (sim-long) in poppy alone
+SIM_LONG_TESTS ?= sample_count
 SIM_PERIOD_NS ?= 7.299
 SIM_CASES ?= tests/cases
 SIM_THREADS ?= 3
@@ -33,7 +36,7 @@ sim_verdict = seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
   if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then echo "PASS $(2) ($$seconds ms)"; \
   else echo "FAIL $(2) ($$seconds ms, exit $$rc): $$(grep -m 1 'BENCH FAIL' $(1) || echo "$$last")"; exit 1; fi
 
-.PHONY: sim sim-verilator sim-poppy sim-verilator-build sim-poppy-list
+.PHONY: sim sim-verilator sim-poppy sim-verilator-build sim-poppy-list sim-long
 
 sim:
 	@status=0; \
@@ -61,7 +64,7 @@ sim-verilator-%: $(SIM_VERILATOR_BIN)
 	$(call sim_verdict,$(SIM_LOGS)/verilator/$*.log,verilator $*)
 
 sim-verilator: $(SIM_VERILATOR_BIN)
-	@status=0; for test in $(SIM_TESTS); do $(SIM_MAKE) sim-verilator-$$test || status=1; done; exit $$status
+	@status=0; for test in $(SIM_TESTS) $(SIM_LONG_TESTS); do $(SIM_MAKE) sim-verilator-$$test || status=1; done; exit $$status
 
 # poppy, four-state; it compiles at every run and keeps its work in a cache
 sim-poppy-list:
@@ -77,7 +80,10 @@ sim-poppy-%: sim-poppy-list
 	$(call sim_verdict,$(SIM_LOGS)/poppy/$*.log,poppy $*)
 
 sim-poppy: sim-poppy-list
-	@status=0; for test in $(SIM_TESTS); do $(SIM_MAKE) sim-poppy-$$test || status=1; done; exit $$status
+	@status=0; for test in $(SIM_TESTS) $(SIM_LONG_TESTS); do $(SIM_MAKE) sim-poppy-$$test || status=1; done; exit $$status
+
+sim-long: sim-poppy-list
+	@status=0; for test in $(SIM_LONG_TESTS); do $(SIM_MAKE) sim-poppy-$$test || status=1; done; exit $$status
 
 # workload from a power-up state that no reset edge clears, in verilator and poppy;
 # poppy runs the design in two states from zero, because a four-state start gives the

@@ -228,9 +228,9 @@ spare-clock-trial:
 include scripts/checks.mk
 
 # the test command of the README, which CI runs
-.PHONY: test test-model test-cases test-signoff
+.PHONY: test test-model test-cases test-signoff test-long test-long-fault
 
-test: test-model test-cases test-signoff ci check-floorplan-fault
+test: test-model test-cases test-signoff test-long ci check-floorplan-fault
 
 test-model:
 	python3 model/test_srx_model.py
@@ -251,6 +251,32 @@ test-signoff:
 	wait $$eco || status=1; \
 	cat build/test_eco.log; \
 	exit $$status
+
+# The runs that the sign-off bench can't take (sample_count counts past 2^16 samples twice) on
+# release 2.1's RTL and on the patched RTL, and then on each fault copy, which must fail.
+LONG_FAULTS := $(sort $(wildcard tests/cases/checks/sample_count/*.patch))
+
+test-long: $(ECO_TREE)/.applied
+	@status=0; \
+	$(MAKE) --no-print-directory sim-long SIM_OUT=build/sim_long || status=1; \
+	$(MAKE) --no-print-directory sim-long SIM_RTL="$(ECO_RTL)" SIM_CASES=$(ECO_CASES) SIM_OUT=build/sim_long_eco || status=1; \
+	$(MAKE) --no-print-directory test-long-fault || status=1; \
+	exit $$status
+
+# Bad inputs: copies of the RTL with a fault in the sample number's carry. Each must fail a long
+# run with BENCH FAIL, not pass or stop without a verdict.
+test-long-fault:
+	@test -n "$(LONG_FAULTS)" || { echo "no fault copies in tests/cases/checks/sample_count"; exit 1; }
+	@status=0; for patch in $(LONG_FAULTS); do \
+		name=$$(basename $$patch .patch); dir=build/long_faults/$$name; \
+		rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl && patch -s -p1 --fuzz=0 -d $$dir < $$patch \
+			|| { echo "$$name: the fault does not apply"; status=1; continue; }; \
+		if $(MAKE) --no-print-directory sim-long SIM_RTL="$(addprefix $$dir/,$(SIM_RTL))" SIM_OUT=$$dir/sim; then \
+			echo "$$name: the long runs pass on this fault"; status=1; \
+		elif grep -q 'BENCH FAIL' $$dir/sim/logs/*/*.log; then \
+			echo "$$name: the long runs fail on this fault, as they must"; \
+		else echo "$$name: the long runs stopped with no BENCH FAIL"; status=1; fi; \
+	done; exit $$status
 
 # layout picture of the README, from the top's latest placed or routed DEF
 PICTURE_STAGE ?= 6_final

@@ -40,6 +40,8 @@ Each run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/``. The cloc
      - four towers through a front end that negates Q, with full-scale samples, one pass per period, and CAPTURE_CTRL set at a period start while a frame is captured, cleared at once between two frames after an epoch offset change while writes of 1 to index ``0x003`` of the engines are ignored, written 1 and then 0 at a period start two samples before a frame, and set again by a write that waits behind a frame cut by an ADC reset, then a core reset while the setting is 1 (section *Spectrum inversion*)
    * - ``scan_bist``
      - scan capture mode from the start, no configuration and no valid sample before slot 40, and a BIST session of raw bank writes whose length makes ``bist_en`` fall half a core cycle before the edge at which the capture logic takes sample 0, which begins a frame. A 3 ns pulse on ``core_rst_n`` follows that edge, and the status record of the next frame must carry the core reset flag alone
+   * - ``sample_count``
+     - sample numbers past 2^16, twice: frames on epoch offset 63 up to the frame that starts at sample 65,535, an ADC reset, and frames on offset 64 up to the frame that starts at sample 65,536; pass count 0 and no tower. It is not a run of the sign-off bench (section *Sample numbers past 2^16*)
 
 Stimulus and expected files
 ---------------------------
@@ -121,6 +123,8 @@ Some cases hold towers set up for one behaviour, and the generator checks from t
      - The first frame after the ADC reset starts at sample 1000, and its status record has the ADC reset flag.
    * - ``core_reset``
      - The first status record after event 9, and the first after the pulse, is that of period 0 and has the core reset flag without the ADC reset flag.
+   * - ``sample_count``
+     - A status record before the ADC reset has FRAME_START 65,535 (``0000FFFF``), and one after it has 65,536 (``00010000``).
 
 The ``config`` run also writes the registers in ways that must change nothing or wrap. For period 2 a packet to target 4 starts at index ``0xFFF`` with three data beats (6, 12 and 2,046), so its second beat writes a PASS_COUNT of 12, read as 8, after the wrap to ``0x000``, and its third writes an offset that is ignored. It is followed by a write of 1 to index ``0x004`` of target 4, which would set the pass count if only the low index bits were decoded, an EPOCH_OFFSET of ``0x0001_0005``, which is ignored because the whole word is compared, and a LOOP write to every engine with bits 11:9 and 30:21 set. For period 3 the host writes FRAME_START and PERIOD of every engine, which the top overwrites, so the engine records still carry period 3. For period 5 a PASS_COUNT of 16 gives no passes.
 
@@ -233,11 +237,42 @@ The machine's speed varies far more than the designs differ. The same release 1.
 
 A bench check that ran beside the layout flow of the top gave 46 s, and the release run's figures are in run r12. The bench therefore keeps a margin under 40 s on a quiet machine in the better passes only, and not on a loaded one. No locked run was shortened, and the one new run takes about 0.5 s. The remaining lever is the number of gated clock nets: the tracker's 56 field gates in each partition make up 224 of the 551. Merging them by slot would change the signed-off partition, and was not done in this release.
 
+Sample numbers past 2^16
+------------------------
+
+The capture numbers samples in two halves of 16 bits. The upper half takes its carry from a register that is set when the lower half holds ``FFFE``, one sample ahead, so that the adder of each half stays short (``rtl/srx_adc_capture.sv``). The numbers reach the ports as FRAME_START, word 1 of every period status record. A carry needs 65,536 samples after a reset, and the longest run of the sign-off bench, ``workload``, presents 23,827 slots, so no run of that bench sees the upper half change.
+
+The ``sample_count`` run counts past 2^16 twice, with a frame that starts at the last number before the carry and one that starts at the first after it. With the frames on epoch offset 63, the frame of period 32 starts at sample 65,535, and its status record must carry ``0000FFFF``. An ADC reset in the next frame restarts the count. A packet after it moves the offset to 64, and the frame of period 66 starts at sample 65,536, whose status record must carry ``00010000``. A carry that comes early by any number of samples shows in the first of these records, and one that comes late or not at all in the second. No tower is configured and the pass count is 0, so each period sends its status record alone: the run presents 136,693 slots and takes 915,276 core cycles.
+
+The run stands outside the sign-off bench. That bench takes twelve runs at most, and the top's holds twelve with ``scan_bist`` as a second bench. The run alone took 52.4 s of CPU time in Verilator on release 2.1's RTL and 59.6 s on the patched RTL, more than the 40 s that the sign-off command asks for all runs together, since its gate-level and mutant checks repeat them. The four-state simulator ran it in 14.3 s on release 2.1's RTL, as the make target times a run. Each figure comes from a single run on the development machine. The test command runs it through ``make test-long`` in the four-state simulator, on release 2.1's RTL with its cases and on the patched RTL with the patched tree's cases. The patched generator writes the same case, since the run never writes CAPTURE_CTRL, and ``scripts/record_changes.py`` finds it unchanged. ``make sim`` and ``make sim-eco`` run it in both simulators, where it passes in each. The sign-off command's coverage and mutant checks don't count it, and its gate-level check doesn't run it.
+
+``make test-long-fault``, which the test command runs after the long runs, applies each patch of ``tests/cases/checks/sample_count/`` to a copy of ``rtl/`` and requires the run to fail with ``BENCH FAIL``. Each fault is one line of ``rtl/srx_adc_capture.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - copy
+     - fault
+     - first failure in the four-state simulator
+   * - ``upper_half_kept``
+     - the upper half's update left as an empty statement, so the upper half stays 0
+     - ``queue 4 record 65 word 1 expected 00010000 got 00000000``, the status record of the frame at 65,536
+   * - ``carry_late``
+     - the carry register set at ``FFFF``, so the carry comes one sample late
+     - the same record and word
+   * - ``carry_early``
+     - the carry register set at ``FFFC``, so the carry comes two samples early
+     - ``queue 4 record 32 word 1 expected 0000ffff got 0001ffff``, the status record of the frame at 65,535
+
+The target itself was seen to fail on a copy whose patch changes only a comment on that line: the run passed, and the target named the copy and exited non-zero.
+
 Known gaps
 ----------
 
 No run reaches these behaviours of the RTL or shows these faults:
 
+- Bits 17 to 31 of the sample number. No run counts 2^17 samples after a reset, so a fault that holds one of these bits at 0, or that breaks the carry within the upper half, shows in no run. The whole number first wraps after 2^32 samples, about 210 s of capture (section *Sample numbers past 2^16*).
 - The 12-bit saturation of the corrected samples in the canceller. A raw sample is at most 128 in magnitude and the four replicas of a pass subtract at most 512, so passes 1 to 4 stay within 1,664. A later pass reaches 2,048 only if the replicas of several passes keep one sign at one sample, and each replica comes from the residual's own prompt, which removes what it measures. The largest corrected component in all runs is 257.
 - The clamp of the pass count to 8 inside the partition. The top clamps PASS_COUNT before it writes PERIOD to the engines at every period start, so the partition never sees a larger value. The ``config`` run covers the clamp at the top.
 - An engine's root clock gate held open, for example by a busy term of its enable stuck at 1. The gate is closed only while no strobe, register write, pass, tracker update, amplitude division, symbol or BIST work and no record is pending. In those cycles the only engine registers whose inputs differ from their contents are free-running datapath registers: the phase accumulators and output registers of the four NCOs, the delay registers of the correlator and the regenerator, the wipe-off output, the tracker's field read register and the replica port register, which computes zero outside a pass. Each of them is loaded or recomputed from its inputs before a pass or a slot preparation reads it, so the extra clock edges change power and nothing at the ports.

@@ -1132,6 +1132,42 @@ def run_scan_bist():
     return run
 
 
+# Sample numbers carry into their upper half at 2^16 samples after a reset, so this run counts
+# past 2^16 twice, once with the frames on offset 63 and, after an ADC reset, once on offset 64.
+# The first count has a frame start at 65,535, the last number before the carry, and the second
+# at 65,536, the first after it, so a carry that comes early, late or not at all changes
+# FRAME_START in a status record. No tower is set and no pass runs, which keeps the run short.
+CARRY_SAMPLE = 1 << 16
+
+
+def run_sample_count():
+    run = Run("sample_count", 115, "sample numbers past 2^16: frames start at 65,535 and, after an ADC reset, "
+                                   "at 65,536, pass count 0")
+    frames = CARRY_SAMPLE // model.FRAME_SAMPLES + 1
+    run.valid = np.ones(2 * (frames + 1) * model.FRAME_SAMPLES + 2 * END_AFTER_COMPLETE, dtype=bool)
+    run.start_numbering(2)
+    run.towers = []
+    before = CARRY_SAMPLE - 1
+    run.top(5, pass_count=0, epoch_offset=before % model.FRAME_SAMPLES, clear=3)
+
+    # the ADC reset comes after the status record of the frame at 65,535
+    reset = model.Event(run.complete_slot(before) + 200, model.EVENT_ADC_RESET, 3)
+    run.events.append(reset)
+    run.start_numbering(model.first_sample_slot(reset, CYCLE_SLOTS))
+    run.top(reset.slot + 60, epoch_offset=CARRY_SAMPLE % model.FRAME_SAMPLES)
+    run.finish(run.complete_slot(CARRY_SAMPLE) + END_AFTER_COMPLETE)
+    check_sample_count(run, reset)
+    return run
+
+
+def check_sample_count(run, reset):
+    starts = [(p["start"] > reset.slot, p["frame_start"], p["status"][1]) for p in run.timeline.periods]
+    for second, number in ((False, CARRY_SAMPLE - 1), (True, CARRY_SAMPLE)):
+        if (second, number, number) not in starts:
+            raise ValueError(f"sample_count: no status record with FRAME_START {number} "
+                             f"{'after' if second else 'before'} the ADC reset ({starts})")
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1143,6 +1179,7 @@ RUNS = {
     "bist": run_bist,
     "overrun": run_overrun,
     "drift": run_drift,
+    "sample_count": run_sample_count,
     "scan": run_scan,
     "scan_bist": run_scan_bist,
     "spectrum": run_spectrum,

@@ -117,7 +117,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and, beside them, `make test-eco` (the patches applied to a copy, the patched model's self-test, the patched cases against the patched generator and against release 2.1's cases, and `signoff run --only lock,design,bench` of the changed top), then `make test-long` (the `sample_count` run, which counts past 2^16 samples and is too long for the sign-off bench, in the simulator on release 2.1's RTL and on the patched RTL, and on three copies of the RTL with a fault in the sample number's carry, each of which must fail; `Suwannee-RX verification`, section *Sample numbers past 2^16*), takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (11 minutes, 635 s, in a rehearsal of CI at commit 20aa896, from a clean clone with an empty HOME).
+It runs the model's self-test, checks that the committed test cases equal what the generator writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels and, beside them, `make test-eco` (the patches applied to a copy, the patched model's self-test, the patched cases against the patched generator and against release 2.1's cases, and `signoff run --only lock,design,bench` of the changed top), then `make test-long` (the `sample_count` run, which counts past 2^16 samples and is too long for the sign-off bench, in the simulator on release 2.1's RTL and on the patched RTL, and on three copies of the RTL with a fault in the sample number's carry, each of which must fail; `Suwannee-RX verification`, section *Sample numbers past 2^16*), takes the partition through global placement and scan stitching with its constraint checks, proves that netlist equal to the RTL, runs early sign-off on both levels and holds the placed partition to the floorplan and scan targets (13 minutes, 773 s, in a rehearsal of CI at commit cffcdc3, from a clean clone with an empty HOME).
 
 `make signoff` builds both levels, holds the partition's GDS to release 2.1's (`make check-chan-gds`), applies the change (`make eco-gds eco-record`), holds the top before the change to release 1.3's interface (`make top-frozen`), runs the partition's whole sign-off run while the top is built, and then the changed top's whole run beside the project's own checks on it (`make checks-eco`). `make release` runs `make signoff`, the release runs of the partition and the changed top once the top is changed and the partition's whole run has ended, and `make handoff` from the changed top (52 minutes in run r26). Other targets: `make sim` and `make sim-eco` (all testbench runs in both simulators, on release 2.1's RTL or the patched one), `make sim-powerup`, `make eco-tree` (the patched copy), `make eco-route eco-gds eco-record eco-signoff` (the change), `make spare-use-trial`, `make eco-picture`, `make chan-route chan-gds chan-views chan-signoff` (the partition), `make top-route top-gds top-signoff` (the top before the change), `make checks`, `make checks-eco` and `make checks-faults` (the project's own checks on the top before the change, on the changed top, and each on its bad input), `make check-chan-gds-fault`, `make handoff` and `make handoff-fault`, `make view-changes`, `make layout-pictures` and `make marked-pictures`.
 
